@@ -1,0 +1,191 @@
+.. ============================================================================
+.. design_review.rst  Review findings on the plan and their cover
+.. ============================================================================
+
+==========================================
+Kungsbacka-MLE design review
+==========================================
+
+1. Findings
+===========
+
+The plan was reviewed from the requirements and the plan alone, first before
+design work and then a second time. Each finding below
+was shown with a concrete failing case. Findings R1 to R12 come from the
+first review and R13 to R16 from the second. Bench runs are runs of the
+top-level testbench, named by their run. The status column reads "planned"
+until the covering test or run has passed, and it is updated as they land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 28 20 6
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - Serious
+     - After reset every lane is idle and its root clock gate is closed.
+       With ``test_mbist_en`` high the lane BIST engines and 16 of the 19
+       SRAMs get no clock, so ``test_mbist_done`` never rises. A table load
+       into idle lanes writes nothing but is answered OKAY.
+     - The gate enable is also set while the lane is in reset, while
+       ``test_mbist_en`` is high and while a dispatch or table write is
+       announced two cycles ahead. The enable flop resets to open.
+     - Bench runs tables, mbist (RTL and netlists) and reset_random, and the
+       four-state reset check.
+     - planned
+   * - R2
+     - Serious
+     - Empty shots sent as records use buffer space and cycles. 512 photons
+       over 600 shots make 150 words against a 128-word buffer and 1,948
+       cycles against 1,800. Empty shots coded as bin 4095 outweigh the true
+       peak in coarse bin 63.
+     - A no-detection flag (bit 14). Ingest counts the shot and drops the
+       record, the header carries the shot count, a pixel keeps at most 512
+       photons (OVERFLOW), and a pixel without photons gives an EMPTY result.
+     - Bench run edge.
+     - planned
+   * - R3
+     - Serious
+     - The boundary sums as first defined leave out the dead-time term s
+       times the sum of h' at the photons. For a Gaussian pulse (sigma 4
+       bins, D 40 bins, 5 photons a shot) H is -22.5 instead of -40.4 and the
+       range ends 0.97 bins off. At 10 photons a shot the iterates swing by
+       about 4 bins.
+     - The boundary accumulators hold the A minus B differences of h, h' and
+       h'', and G and H are stated in full (lane arithmetic, section 4.2).
+     - Model accuracy run on the pile-up cases against a double-precision
+       solution, and bench run pileup (RTL equal to the model).
+     - planned
+   * - R4
+     - Serious
+     - A core reset that asserts 0.3 ns into a cycle leaves
+       ``s_axis_tready`` high at the next edge. The front end counts the beat
+       as sent while ingest resets, and the beat is lost.
+     - The stream handshake outputs are gated by the asynchronously asserted
+       reset synchronizer output. The AHB slave treats transfers as idle in
+       fabric reset.
+     - Bench runs core_reset and fabric_reset, with resets at several phases
+       in traffic and an access in the first cycle after release.
+     - planned
+   * - R5
+     - Serious
+     - With LVT as default and 35% SLVT, leakage is 3.4 to 4.4 mW against
+       about 30 mW at full load, and ungated spine flops add 2.2 mW in idle.
+       Idle comes to 18 to 23% against 15%, and one lane at a quarter of the
+       input to 38 to 42% against 40%.
+     - A clock gate for each spine unit, RVT as default with LVT and SLVT
+       only where slack needs them, and leakage under about 6% of full load.
+     - Power-ratio script on the final netlists (bench runs idle, quarter and
+       workload), and the SLVT share and leakage from the first placed
+       netlist on.
+     - planned
+   * - R6
+     - Moderate
+     - Table-write acceptance was judged on an idle snapshot taken before a
+       pixel started on lane 0, so the word lands while the lane reads its
+       tables. During BIST a write was accepted while the BIST multiplexer
+       held the port.
+     - The core decides on arrival and its acknowledge carries the answer
+       while the data phase waits. ERROR while running, while a lane is busy
+       and while ``test_mbist_en`` is high.
+     - Bench run tables (race at every offset) and bench run mbist (write
+       during BIST).
+     - planned
+   * - R7
+     - Moderate
+     - SRAM enables come from scan flops, and the clock gates are open in
+       shift, so shifting enables the macros at random and writes into the
+       tables.
+     - Every SRAM wrapper holds its enable low while ``test_scan_en`` is
+       high.
+     - Scan shift simulation, which also checks that no SRAM enable rises.
+     - planned
+   * - R8
+     - Moderate
+     - A core reset alone returns the core's copy of RUN and D to the
+       defaults while the registers still read RUN set. Nothing sends the
+       configuration again, so ingest fills and stalls.
+     - The register block sends every configuration register again when the
+       core leaves a reset of its own, before ingest is enabled.
+     - Bench run core_reset (the following pixels use the configured D).
+     - planned
+   * - R9
+     - Moderate
+     - At a quarter of the peak input a pixel arrives every 1,818 cycles and
+       takes 1,684 in a lane, so round-robin dispatch wakes all four lanes in
+       turn and the one-lane power case never occurs.
+     - The dispatcher picks the lowest-numbered lane with a free buffer.
+     - Bench run quarter (one lane works, activity for the 40% ratio).
+     - planned
+   * - R10
+     - Moderate
+     - The turnaround count left out the three cycles from the last word read
+       to the last photon and the f multiplications of the boundary sums. It
+       is 32 to 36 cycles, not 27.
+     - The turnaround table counts 32 cycles against 40 (specification,
+       section 5.2).
+     - Turnaround assertion in every bench run, and lane_pixel_cycles from
+       bench run workload.
+     - planned
+   * - R11
+     - Not taken
+     - Spine clock latency of 390 to 545 ps was said to consume the 500 ps
+       result port budget.
+     - Port budgets count from the mean clock arrival at the port registers,
+       so insertion delay is outside them. Kept: the top's tree reaches each
+       lane's clock pin early by the lane's insertion delay, and the
+       integration notes state the convention.
+     - Sign-off timing and the flat timing script.
+     - planned
+   * - R12
+     - Not taken
+     - Setting MUL_WIDTH by cell count was said to add logic only to reach a
+       size.
+     - MUL_WIDTH (14 to 18) is the sizing parameter that the requirements
+       name, and every width widens the real datapath. Kept: the range
+       accuracy target must hold at 14 bits.
+     - Model accuracy run at MUL_WIDTH 14, 16 and 18.
+     - planned
+   * - R13
+     - Serious
+     - A pixel without a target (flat background) gives a signal level of
+       zero or below, and the setup and the rate term then divide by a zero
+       or negative value.
+     - Floors on S_q, rho and q in the arithmetic (lane arithmetic, sections
+       3 and 4.1), and the LOW_SIGNAL flag.
+     - Case sky in bench run pileup, and the model's assertions.
+     - planned
+   * - R14
+     - Moderate
+     - After a fabric reset alone the registers read their reset values while
+       the core keeps running on the settings it held before.
+     - The configuration is sent after a fabric reset too, and every pixel
+       carries its configuration in its header.
+     - Bench run fabric_reset.
+     - planned
+   * - R15
+     - Serious
+     - An AHB write in the first cycle after a fabric reset falls into the
+       synchronizer's release. It is answered OKAY and lost.
+     - The address phase is captured during the release, and the data phase
+       is held low until the register block leaves reset.
+     - Bench run fabric_reset.
+     - planned
+   * - R16
+     - Serious
+     - A core reset returns the core's acknowledge toggle to its reset value.
+       If the fabric side sees that change before the reset, it reports an
+       unwritten table word as written.
+     - Toggle synchronizers have four stages against the other domain's
+       two-stage reset synchronizer, and the reset route is bounded by
+       ``set_max_delay``, so the reset is always seen first. The minimum
+       reset length covers the flush (specification, section 3.5).
+     - Bench run reset_random and the crossing constraints. Zero-delay
+       simulation cannot show the race itself, so the structural and timing
+       argument (specification, section 3.2) carries it.
+     - planned

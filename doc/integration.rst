@@ -1,0 +1,209 @@
+.. ============================================================================
+.. integration.rst  Notes for chip integration
+.. ============================================================================
+
+==========================================
+Kungsbacka-MLE integration notes
+==========================================
+
+1. Block
+========
+
+``mle_top`` is delivered as one hardened block of about 262 x 205 um that
+holds four placed instances of the hardened lane ``mle_lane``. It has two
+clocks, ``core_clk`` at 1.0 GHz and ``fabric_clk`` at 400 MHz, which are
+asynchronous to each other. All crossings between them lie inside the block
+and are constrained there, so the chip declares the two clocks as
+asynchronous groups and needs no exception of its own on the block's paths.
+Ports, formats and registers are given in the interface specification.
+Floorplan, clocking and budgets are given in the specification, sections 7 to
+9.
+
+2. Clock convention of the port budgets
+=======================================
+
+Every port budget, at the top's ports and at the lanes' ports, is counted from
+the mean clock arrival at the port's registers. Insertion delay therefore
+does not consume a budget. A 0.400 ns input delay on ``s_axis_tdata`` means
+that the data must arrive within 0.400 ns of the clock edge as it reaches the
+ingest registers, not as it reaches the ``core_clk`` pin.
+
+The clock tree that feeds a block must reach the block's clock pin early by
+the block's own insertion delay. Inside ``mle_top`` the top's tree reaches
+each lane's clock pin early by that lane's insertion delay. At the chip, the
+chip's tree must reach the ``core_clk`` and ``fabric_clk`` pins of
+``mle_top`` early by the insertion delays that its timing views carry. Only
+flat timing across the levels shows that the trees meet, which is why the
+block's own sign-off includes a flat timing run across both of its levels.
+
+The top's port budgets are listed below as the external delays that the
+block's constraints set.
+
+========================= ============ ============ ================
+Ports                     Input        Output       Modes
+========================= ============ ============ ================
+s_axis_*                  0.400 ns     0.400 ns     func, mbist
+m_axis_*                  0.500 ns     0.500 ns     func, mbist
+ahb_*                     1.100 ns     1.200 ns     func, mbist
+every other port          40%          40%          every mode
+every port                40%          40%          shift
+========================= ============ ============ ================
+
+The ingest budget assumes that the front end is adjacent, and the result
+budget that the bridge is across the die.
+
+3. Placement and orientation
+============================
+
+The lanes sit two above and two below a spine that runs across the middle of
+the block. The lane instances are listed below.
+
+========= ============ ===========
+Instance  Position     Orientation
+========= ============ ===========
+u_lane0   upper, west  MX
+u_lane1   upper, east  MX
+u_lane2   lower, west  R0
+u_lane3   lower, east  R0
+========= ============ ===========
+
+In the lane's own frame its port edge is north, so the lower lanes placed R0
+and the upper lanes mirrored about the x axis (MX) all face the spine with
+their port edges. A lane's 236 signal pins all lie on that 126 um edge.
+The lane routes to M6, and ``mle_top`` routes to M7 and crosses the lanes on
+M7.
+
+4. Pins by side
+===============
+
+The top's signal pins are listed below by side. The south side has none.
+
+====== ============================================================= =====
+Side   Ports                                                         Pins
+====== ============================================================= =====
+West   s_axis_* (ingest), core_clk, core_rst_n, test_scan_en,        119
+       test_mbist_en, test_scan_in[39:0]
+East   m_axis_* (results), test_scan_out[39:0], test_mbist_done,     109
+       test_mbist_fail
+North  ahb_* (registers), fabric_clk, fabric_rst_n                   88
+====== ============================================================= =====
+
+The pin layers and exact positions are those of the top's abstract.
+
+5. Power and bumps
+==================
+
+M8 and M9 carry only power, as a mesh over the whole block. The block is fed
+from bumps on a 50 um pitch, alternating VDD and VSS in a checkerboard. Each
+bump is taken as a 20 um square pad, and the block's IR analysis takes its
+sources at the M9 strap points inside each pad's square and nowhere else. The
+chip's bumps must therefore land on these squares. About 20 bumps fall on the
+block, half of each supply. No signal uses M8 or M9.
+
+The static IR limit is 3% per rail at 1.25 times full-load power, with 0.6%
+of the full-load drop inside each lane and 1.8% in the top, from the bumps to
+every cell and lane pin. The drop at the bumps themselves and above them is
+the chip's.
+
+6. Views handed over
+====================
+
+The views handed over for each level are listed below. All are built by the
+Makefile from a clean checkout.
+
+================= ================= ====================================================
+View              Levels            Corners or modes
+================= ================= ====================================================
+GDS               mle_lane, mle_top the top's GDS holds the lanes
+LEF abstract      mle_lane, mle_top
+Liberty           mle_lane, mle_top SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+Netlist           mle_lane, mle_top routed, with scan stitched
+SPEF              mle_lane, mle_top SS and FF
+SDC               mle_lane, mle_top func, mbist and shift
+Power report      mle_lane, mle_top SS, from the testbench's full-load, idle and quarter-load
+                                    activity
+IR report         mle_lane, mle_top SS, at full load
+================= ================= ====================================================
+
+The SRAMs are the kit's abstract macros. Their power counts at fixed figures
+(2.0 mW per 256x64 and 1.2 mW per 128x64, each accessed every cycle), and
+their timing views exist at the typical corner only. Every power, IR and
+timing figure that rests on these models is marked in the reports as an
+estimate.
+
+7. Test access
+==============
+
+The test pins are listed below. ``test_scan_en`` and ``test_mbist_en`` are
+static in every mode.
+
+================== ==== ======================================================================
+Pin                Dir  Use
+================== ==== ======================================================================
+test_scan_en       in   scan shift. Opens every clock gate and holds every SRAM enable low.
+test_scan_in       in   40 chain inputs (0 to 31 lanes, 32 to 37 top core_clk, 38 and 39 top
+                        fabric_clk)
+test_scan_out      out  40 chain outputs
+test_mbist_en      in   memory BIST. Set before the resets are released.
+test_mbist_done    out  every BIST engine has finished
+test_mbist_fail    out  some BIST engine has found a fault
+================== ==== ======================================================================
+
+Both clocks shift at 100 MHz (10.0 ns). The chains use inverting scan flops,
+and each holds at most 1,000 flops of one clock domain, so no lockup latch is
+needed and a chain loads in at most 10 us. The chains are stitched by
+placement, so their order and lengths are read from the routed netlist.
+
+Memory BIST runs March C- on all nineteen SRAMs at once and takes about 2,600
+core cycles. The per-SRAM results are in the MBIST_FAIL register, one bit per
+SRAM, and STATUS bits 3 and 4 repeat the two pins (interface specification,
+section 4). A BIST run goes as follows:
+
+1. Set ``test_mbist_en`` high and hold both resets low for at least 40 ns.
+2. Release both resets. BIST starts at once.
+3. Wait for ``test_mbist_done``, then read ``test_mbist_fail`` or
+   MBIST_FAIL. MBIST_FAIL must be read before step 4, because the reset
+   clears it.
+4. Set ``test_mbist_en`` low and hold both resets low for at least 40 ns.
+5. Configure the block as in section 8, loading the tables again, because
+   BIST leaves test patterns in them.
+
+During BIST no stream port accepts a transfer and a table write ends with
+ERROR.
+
+8. Reset and configuration sequence
+===================================
+
+Software brings the block up as follows:
+
+1. Hold ``core_rst_n`` and ``fabric_rst_n`` low for at least 40 ns with both
+   clocks running and both test pins low, then release them in either order.
+2. Read STATUS until CORE_RESET is 0.
+3. With CTRL.RUN clear, which is its reset value, write TABLE_ADDR with 0 and
+   then TABLE_DATA_LO and TABLE_DATA_HI for each of the 256 entries.
+   TABLE_ADDR advances by itself.
+4. Write DEAD_TIME and STEP_LIMIT if their reset values (40 bins and 2048,
+   which is 8 bins) do not suit.
+5. Set CTRL.RUN. Ingest then takes pixels.
+
+Every TABLE_DATA_HI write must end with OKAY. An ERROR means that the entry
+was not written and TABLE_ADDR kept its value, so the entry is written again.
+The data phase of TABLE_DATA_HI waits for a round trip through two four-stage
+synchronizers, estimated at about eight fabric cycles, so a full table load
+takes about 7 us. This is an estimate from the synchronizer depths, not a
+measurement.
+
+To load new tables in operation, clear RUN, read STATUS until IDLE is 1, load
+the tables and set RUN again. A write to DEAD_TIME or STEP_LIMIT takes effect
+from the next pixel and needs no stop.
+
+After a core reset alone the block needs nothing from software. The tables
+keep their contents and the block sends the configuration to the core again
+before ingest resumes. Pixels in flight and results not yet sent are lost.
+
+After a fabric reset alone the registers are back at their reset values with
+RUN clear. The core finishes the pixel in progress and stops. Software writes
+DEAD_TIME and STEP_LIMIT again if needed and sets RUN. The tables keep their
+contents, because the lanes were not reset.
+
+After memory BIST the tables must always be loaded again (section 7).
