@@ -17,7 +17,8 @@ The operators are:
 * sra(x, n): floor(x / 2^n) for n >= 0, and x * 2^-n for n < 0.
 * shl(x, n): sra(x, -n).
 * sat(x, n): x limited to the n-bit signed range [-2^(n-1), 2^(n-1) - 1].
-* bitlen(x): for x > 0 the position of the highest set bit plus one; 0 for 0.
+* bitlen(x): for x > 0 the position of the highest set bit plus one, and 0
+  for 0.
 * nbits(x): the fewest bits that hold x in two's complement, that is
   bitlen(x) + 1 for x >= 0 and bitlen(-x - 1) + 1 for x < 0.
 * norm(x) returns (mant, k) with k = max(0, nbits(x) - W) and
@@ -56,7 +57,7 @@ From the header (interface section 3.3), with count > 0:
 * rho_w = floor(bg_q * 2^(W-7) / S_q). If rho_w > 2^(W-1) - 1 then
   rho_w = 2^(W-1) - 1 and LOW_SIGNAL is set. rho = rho_w * 2^-(W-1).
 * n3 = nL + nP + nR, x = 16384 * (nR - nL), and
-  tau0 = 256 * (64 * P + 32) + sign(x) * floor(|x| / n3), limited to
+  tau0 = 256 * (64 * P + 32) + sign(x) * floor(\|x\| / n3), limited to
   [0, 2^20 - 1]. tau is unsigned with 8 fractional bits.
 
 A pixel with count = 0 gives tau 0, signal 0 and EMPTY at once, with no pass.
@@ -74,7 +75,7 @@ f = f_w * 2^-(W-1) is the fraction of tau.
 For a photon with time bin t:
 
 * kA = t - tau_int + 128, kB = kA + D. A table is read only where its
-  address lies in 0 to 255; otherwise its entry counts as zero (h, h' and
+  address lies in 0 to 255. Otherwise its entry counts as zero (h, h' and
   h'' all 0) and the table is not enabled.
 * hA, h'A, h''A and hB, h'B, h''B are the 21-bit fields of the two entries.
 * a0 = sra(hA, 21 - W), a1 = sra(h'A, 21 - W), a2 = sra(h''A, 21 - W).
@@ -85,7 +86,7 @@ For a photon with time bin t:
 * cw = sra(a2 * rm, W - 1)  (M5)
 * gg = gw * gw  (M6)
 
-The six sums, each 48 bits and wrapping, add at acc scale:
+The six sums, each 48 bits and wrapping, add the terms below at acc scale.
 
 ==== =================================================
 Sum  Term
@@ -115,8 +116,8 @@ exactly:
   G < 0 and 0 for G = 0, where limit is the header's step limit.
 * Otherwise (mH, LH) = just(-H), rH = recip(mH), (Gm, kg) = norm(G), and
   step = shl(Gm * rH, kg + 10 - W - LH).  (M3, M4)
-* If step > limit it becomes limit, and if step < -limit it becomes -limit;
-  either sets CLAMP.
+* If step > limit it becomes limit, and if step < -limit it becomes -limit.
+  Either sets CLAMP.
 * tau becomes tau + step, limited to [0, 2^20 - 1].
 
 G and H are the first and second derivatives of the log-likelihood

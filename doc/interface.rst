@@ -14,8 +14,7 @@ takes photon records on a 64-bit AXI4-Stream on ``core_clk`` (1.0 GHz),
 returns one 64-bit result word per pixel on a second AXI4-Stream, and is
 configured over AHB-Lite on ``fabric_clk`` (400 MHz, asynchronous to the
 core). It holds four instances of the lane partition ``mle_lane``
-(``u_lane0`` to ``u_lane3``). This document gives every port, format and
-register, and the outcome wherever two requests meet on one resource.
+(``u_lane0`` to ``u_lane3``).
 
 2. Top ports
 ============
@@ -60,8 +59,8 @@ test_mbist_fail    out   1      core_clk     some BIST engine has found a fault
 
 Scan chains 0 to 31 belong to the lanes (chains 8l to 8l+7 to lane l),
 chains 32 to 37 to the top's core_clk registers and chains 38 and 39 to its
-fabric_clk registers. The RTL drives ``test_scan_out`` low; the chains are
-stitched in the layout.
+fabric_clk registers. The RTL drives ``test_scan_out`` low, and the chains
+are stitched in the layout.
 
 3. Formats
 ==========
@@ -70,9 +69,9 @@ stitched in the layout.
 -----------------
 
 A record is 16 bits. Four records make one stream beat, record i in bits
-16i+15 to 16i. Record i is present when ``s_axis_tkeep[2i]`` is set; the two
+16i+15 to 16i. Record i is present when ``s_axis_tkeep[2i]`` is set. The two
 bytes of a record are kept together, and present records are contiguous
-from record 0.
+from record 0. The fields of a record are listed below.
 
 ======= ===================================================================
 Bits    Field
@@ -85,9 +84,9 @@ Bits    Field
 
 Every record with SOS set counts one shot, whether or not ND is set. A
 record with ND set is dropped after the shot is counted. Every other record
-is a photon. The first 512 photons of a pixel are kept; later photons are
+is a photon. The first 512 photons of a pixel are kept. Later photons are
 dropped and the pixel is flagged OVERFLOW. A beat with ``s_axis_tlast`` set
-ends the pixel; it may hold zero to four records.
+ends the pixel, and it may hold zero to four records.
 
 3.2 Coarse histogram
 --------------------
@@ -95,7 +94,7 @@ ends the pixel; it may hold zero to four records.
 A coarse bin is 64 time bins, so the coarse bin of a photon is its time bin
 divided by 64 (bits 11:6). Each of the 64 bins counts kept photons (at most
 512). At the pixel's last beat the histogram is copied to the snapshot bank
-and cleared. The finalize pipeline computes from the snapshot:
+and cleared. The finalize pipeline computes these values from the snapshot:
 
 * the peak bin P, the lowest-numbered bin with the largest count,
 * its count nP and its neighbours' counts nL (bin P-1) and nR (bin P+1),
@@ -111,7 +110,8 @@ and cleared. The finalize pipeline computes from the snapshot:
 The dispatcher sends each pixel to a lane as two header words followed by
 ceil(count / 4) photon words. The configuration fields are the core's copy
 at the moment the pixel's first beat was accepted, so a configuration write
-never changes a pixel that has already started.
+never changes a pixel that has already started. The header fields are
+listed below.
 
 ====== ======== ==============================================================
 Word   Bits     Field
@@ -133,15 +133,16 @@ Word   Bits     Field
 
 A photon word holds four photon records in the record layout of section
 3.1, record i in bits 16i+15 to 16i, in arrival order. Bits 15 and 14 of a
-record inside a lane are don't-care; a lane uses bits 11:0. The last word
-is padded with zero records beyond the photon count.
+record inside a lane are don't-care, and a lane uses bits 11:0. The last
+word is padded with zero records beyond the photon count.
 
 3.4 Pulse table entry
 ---------------------
 
 Each lane holds two identical copies (A and B) of a 256-entry pulse table.
 Entry k describes the pulse at the offset u_k = k - 128 bins from the range
-estimate. Values are two's complement with 20 fractional bits.
+estimate. Values are two's complement with 20 fractional bits, laid out
+as below.
 
 ======= ====================================================================
 Bits    Field
@@ -157,6 +158,8 @@ sums of a 512-photon pixel cannot overflow.
 
 3.5 Result word
 ---------------
+
+Each pixel gives one 64-bit result word, laid out as below.
 
 ========= ====================================================================
 Bits      Field
@@ -181,9 +184,9 @@ high on every beat. An EMPTY pixel has tau 0 and signal 0.
 ============
 
 The registers sit on ``fabric_clk`` and are the master copy of the
-configuration. Only 32-bit accesses (``ahb_hsize`` 3'b010) are supported;
-another size is answered with ERROR. An address that is not listed reads 0
-and ignores writes, with OKAY.
+configuration. Only 32-bit accesses (``ahb_hsize`` 3'b010) are supported,
+and another size is answered with ERROR. An address that is not listed reads
+0 and ignores writes, with OKAY. The registers are listed below.
 
 ======= =============== ==== ========== =====================================================
 Offset  Name            Type Reset      Function
@@ -204,7 +207,7 @@ STATUS holds bit 0 CORE_RESET (the core is in reset), bit 1 CFG_PENDING (a
 configuration update has not yet been acknowledged by the core), bit 2 IDLE
 (RUN is clear in the core, no pixel is held anywhere and every lane is
 idle), bit 3 MBIST_DONE, bit 4 MBIST_FAIL and bits 8:5 the lanes' busy flags.
-Status and RESULT_COUNT are snapshots that the core sends continuously; a
+Status and RESULT_COUNT are snapshots that the core sends continuously. A
 snapshot is at most about 40 fabric cycles old.
 
 MBIST_FAIL bit 0 is u_burst_bank0, bit 1 u_burst_bank1, bit 2
@@ -224,7 +227,7 @@ the register block leaves a fabric reset, so the core always ends up on the
 values that the registers read back. Ingest accepts no beat from core reset
 until the first configuration has arrived.
 
-Clearing RUN stops ingest at the next pixel boundary: the pixel in progress
+Clearing RUN stops ingest at the next pixel boundary. The pixel in progress
 is accepted to its last beat, and no further beat is taken.
 
 4.2 Pulse-table writes
@@ -250,13 +253,14 @@ be loaded again.
 through two-stage synchronizers in their own domain. Each must be held low
 for at least 40 ns (40 core cycles and 16 fabric cycles), which covers the
 synchronizers on both sides of every crossing, the two-cycle reset pipeline
-to the lanes and the four-stage handshake synchronizers.
+to the lanes and the four-stage handshake synchronizers. The effect of each
+reset is listed below.
 
 ========================= =====================================================================
 Reset                     Effect
 ========================= =====================================================================
 core_rst_n alone          Ingest, histogram, burst buffer, dispatcher, result ring and lanes
-                          are cleared; pixels in flight and results not yet sent are lost.
+                          are cleared. Pixels in flight and results not yet sent are lost.
                           s_axis_tready and m_axis_tvalid fall as soon as the reset is
                           asserted. Pulse tables keep their contents. The register block
                           keeps its values, reads STATUS.CORE_RESET = 1, answers a table
@@ -282,19 +286,22 @@ while ``test_mbist_en`` is high.
 6. Where requests meet
 ======================
 
+The outcome of every case in which two requests meet on one address or
+resource is listed below.
+
 ================================== ======================================================
 Case                               Outcome
 ================================== ======================================================
 table write against running lanes  ERROR, nothing written (section 4.2)
 table write during memory BIST     ERROR, nothing written
-table write against a pixel start  decided in the core on arrival: a pixel accepted by
-                                   ingest before the decision makes it ERROR
-burst-buffer bank conflict         ingest wins; the dispatcher waits one cycle and the two
-                                   then alternate banks
+table write against a pixel start  decided in the core on arrival, and a pixel accepted
+                                   by ingest before the decision makes it ERROR
+burst-buffer bank conflict         ingest wins, the dispatcher waits one cycle, and the
+                                   two then alternate banks
 lanes finishing together           each result is held in its lane slot and written to the
-                                   ring one per cycle, lowest lane first; none is lost
+                                   ring one per cycle, lowest lane first. None is lost.
 ring write against drain read      the write wins, the drain reads in the next free cycle
-AHB access while core in reset     registers answer normally; a table write ends ERROR
+AHB access while core in reset     registers answer normally, and a table write ends ERROR
 configuration write in mid-pixel   takes effect from the next pixel (section 4.1)
 ================================== ======================================================
 
@@ -302,7 +309,8 @@ configuration write in mid-pixel   takes effect from the next pixel (section 4.1
 =============
 
 ``mle_lane`` is clocked by ``core_clk`` alone. Every input is registered
-next to its pin, and every output comes straight from a register.
+next to its pin, and every output comes straight from a register. The lane's
+ports are listed below.
 
 ==================== ==== ====== ===========================================================
 Port                 Dir  Width  Function
@@ -335,5 +343,6 @@ test_scan_out        out  8      scan chain outputs
 
 The dispatcher keeps two credits for each lane, one per photon buffer. It
 spends one on each pixel that it starts on the lane and regains it on
-``stat_buf_release``. Dispatch beats are never refused; gaps between beats
-are allowed. A lane accepts no beat until three cycles after its reset ends.
+``stat_buf_release``. Dispatch beats are never refused, and gaps between
+beats are allowed. A lane accepts no beat until three cycles after its reset
+ends.
