@@ -1,0 +1,41 @@
+// =============================================================================
+// fakeram_256x64.sv  Behavioural model of the 256x64 SRAM macro
+// =============================================================================
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [256];
+
+  // Fault injection for the memory BIST test
+  // With +sram_fault_256x64 every instance of this macro has bit 17 of
+  // word 5 stuck at 1, which March C- must report.
+  localparam int FAULT_ADDR = 5;
+  localparam int FAULT_BIT  = 17;
+
+  logic stuck;
+
+  initial begin
+    stuck = $test$plusargs("sram_fault_256x64");
+  end
+
+  // Write replaces the word, read is registered with the old word
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+        if (stuck && addr_in == 8'(FAULT_ADDR)) begin
+          mem[addr_in][FAULT_BIT] <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

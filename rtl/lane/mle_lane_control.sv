@@ -1,0 +1,253 @@
+// =============================================================================
+// mle_lane_control.sv  Pixel and pass sequencing, photon issue, result
+// =============================================================================
+
+module mle_lane_control (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [1:0]  lane_index,
+
+  // Buffer state and headers
+  input  logic [1:0]  filled,
+  input  logic [63:0] header0_buf0,
+  input  logic [63:0] header1_buf0,
+  input  logic [63:0] header0_buf1,
+  input  logic [63:0] header1_buf1,
+
+  // Setup
+  input  logic        setup_ready,
+  input  logic        setup_low_signal,
+  output logic        setup_take,
+
+  // Newton step
+  output logic        pixel_start,
+  output logic        pass_load,
+  output logic [4:0]  turn_count,
+  output logic        accumulator_clear,
+  output logic [7:0]  dead_time,
+  output logic [11:0] step_limit,
+  output logic [9:0]  photon_count,
+  input  logic [19:0] tau,
+  input  logic [15:0] signal_photons,
+  input  logic        clamp_flag,
+  input  logic        curvature_flag,
+
+  // Photon buffer read and photon slots
+  output logic [1:0]  read_ce,
+  output logic [6:0]  read_addr,
+  output logic        read_buffer,
+  output logic        word_load,
+  output logic        photon_valid,
+  output logic [1:0]  photon_slot,
+
+  // Result and buffer release
+  output logic        res_valid,
+  output logic [63:0] res_data,
+  output logic        release_valid,
+  output logic        release_buffer
+);
+
+  localparam logic [4:0] K_NEXT_PASS = 5'd25;
+  localparam logic [4:0] K_CLEAR     = 5'd27;
+  localparam logic [4:0] K_DONE      = 5'd28;
+
+  typedef enum logic [1:0] {
+    CTRL_IDLE,
+    CTRL_START,
+    CTRL_LOAD,
+    CTRL_RUN
+  } ctrl_state_t;
+
+  ctrl_state_t state;
+  logic        buffer;
+  logic [63:0] header0;
+  logic [63:0] header1;
+  logic        overflow;
+  logic [7:0]  sequence_number;
+
+  assign header0 = buffer ? header0_buf1 : header0_buf0;
+  assign header1 = buffer ? header1_buf1 : header1_buf0;
+
+  assign photon_count    = header0[45:36];
+  assign overflow        = header0[62];
+  assign sequence_number = header1[7:0];
+  assign dead_time       = header1[27:20];
+  assign step_limit      = header1[39:28];
+  assign read_buffer     = buffer;
+
+  // ---------------------------------------------------------------------------
+  // Pixel and pass sequence
+  // ---------------------------------------------------------------------------
+
+  logic       issuing;
+  logic [9:0] photon_index;
+  logic       photon_last;
+  logic [1:0] pass_number;
+  logic       finishing;
+  logic       low_signal;
+  logic       result_now;
+  logic       empty_now;
+
+  assign photon_last = (photon_index == photon_count - 10'd1);
+  assign empty_now   = (state == CTRL_START) & (photon_count == '0);
+  assign result_now  = empty_now | (finishing & (turn_count == K_DONE));
+
+  assign pixel_start       = (state == CTRL_START);
+  assign setup_take        = (state == CTRL_START);
+  assign pass_load         = (state == CTRL_LOAD) | (turn_count == K_DONE);
+  assign accumulator_clear = (state == CTRL_START) | (turn_count == K_CLEAR);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= CTRL_IDLE;
+      buffer       <= 1'b0;
+      issuing      <= 1'b0;
+      photon_index <= '0;
+      pass_number  <= '0;
+      finishing    <= 1'b0;
+      low_signal   <= 1'b0;
+    end
+    else begin
+      case (state)
+        CTRL_IDLE: begin
+          if (filled[buffer] && setup_ready) begin
+            state <= CTRL_START;
+          end
+        end
+        CTRL_START: begin
+          low_signal   <= setup_low_signal;
+          pass_number  <= '0;
+          finishing    <= 1'b0;
+          photon_index <= '0;
+          if (empty_now) begin
+            state  <= CTRL_IDLE;
+            buffer <= ~buffer;
+          end
+          else begin
+            state   <= CTRL_LOAD;
+            issuing <= 1'b1;
+          end
+        end
+        CTRL_LOAD: begin
+          state <= CTRL_RUN;
+        end
+        default: begin
+          if (turn_count == K_NEXT_PASS) begin
+            if (pass_number == 2'd2) begin
+              finishing <= 1'b1;
+            end
+            else begin
+              issuing      <= 1'b1;
+              photon_index <= '0;
+              pass_number  <= pass_number + 1'b1;
+            end
+          end
+          if (result_now) begin
+            state  <= CTRL_IDLE;
+            buffer <= ~buffer;
+          end
+        end
+      endcase
+
+      // One photon a cycle while issuing
+      if (issuing) begin
+        photon_index <= photon_index + 1'b1;
+        if (photon_last) begin
+          issuing <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // S0 to S2: buffer read and photon slots
+  // ---------------------------------------------------------------------------
+
+  logic       valid0;
+  logic       valid1;
+  logic [1:0] slot0;
+  logic [1:0] slot1;
+  logic       last0;
+  logic       last1;
+  logic       last2;
+  logic       read0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid0       <= 1'b0;
+      valid1       <= 1'b0;
+      photon_valid <= 1'b0;
+      read0        <= 1'b0;
+    end
+    else begin
+      valid0       <= issuing;
+      valid1       <= valid0;
+      photon_valid <= valid1;
+      read0        <= issuing & (photon_index[1:0] == 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot0       <= photon_index[1:0];
+    last0       <= photon_last;
+    read_addr   <= photon_index[8:2];
+    slot1       <= slot0;
+    last1       <= last0;
+    photon_slot <= slot1;
+    last2       <= last1;
+  end
+
+  assign read_ce   = {read0 & buffer, read0 & ~buffer};
+  assign word_load = valid1 & (slot1 == 2'd0);
+
+  // Turnaround count: k in cycle X + k after the last photon left S2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_count <= '0;
+    end
+    else if (photon_valid && last2) begin
+      turn_count <= 5'd1;
+    end
+    else if (turn_count == K_DONE) begin
+      turn_count <= '0;
+    end
+    else if (turn_count != '0) begin
+      turn_count <= turn_count + 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Result word and buffer release
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid      <= 1'b0;
+      release_valid  <= 1'b0;
+      release_buffer <= 1'b0;
+      res_data       <= '0;
+    end
+    else begin
+      res_valid     <= result_now;
+      release_valid <= result_now;
+      if (result_now) begin
+        release_buffer <= buffer;
+        res_data       <= '0;
+        res_data[53:52] <= lane_index;
+        res_data[45]    <= overflow;
+        res_data[27:20] <= sequence_number;
+        if (empty_now) begin
+          res_data[44] <= 1'b1;
+        end
+        else begin
+          res_data[19:0]  <= tau;
+          res_data[43:28] <= signal_photons;
+          res_data[46]    <= clamp_flag;
+          res_data[47]    <= curvature_flag;
+          res_data[48]    <= low_signal;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,78 @@
+// =============================================================================
+// mle_normalizer.sv  Two-stage norm and justify of a 64-bit value
+// =============================================================================
+
+// norm: scale = max(0, nbits - WIDTH) and mantissa = value >>> scale.
+// justify (value > 0): scale = bitlen and the mantissa holds the top WIDTH
+// bits with the leading one in its MSB. Both are the top WIDTH bits of the
+// value shifted left, so one shifter serves both.
+module mle_normalizer #(
+  parameter int WIDTH = 16
+) (
+  input  logic             clk,
+  input  logic             load,
+  input  logic             justify,
+  input  logic [63:0]      value,
+  output logic [WIDTH-1:0] mantissa,
+  output logic [6:0]       scale
+);
+
+  logic [63:0] magnitude;
+  logic [6:0]  length;
+  logic [6:0]  sign_bits;
+  logic [6:0]  left_shift;
+  logic [6:0]  scale_next;
+
+  logic        load_q;
+  logic [63:0] value_q;
+  logic [5:0]  left_shift_q;
+  logic [6:0]  scale_q;
+  logic [63:0] aligned;
+
+  // Stage 1: length and shift
+  assign magnitude = value ^ {64{value[63]}};
+
+  mle_bitlen #(
+    .WIDTH (64)
+  ) u_bitlen (
+    .value  (magnitude),
+    .length (length)
+  );
+
+  assign sign_bits = length + 7'd1;
+
+  always_comb begin
+    if (justify) begin
+      left_shift = 7'd64 - length;
+      scale_next = length;
+    end
+    else if (sign_bits > 7'(WIDTH)) begin
+      left_shift = 7'd64 - sign_bits;
+      scale_next = sign_bits - 7'(WIDTH);
+    end
+    else begin
+      left_shift = 7'(64 - WIDTH);
+      scale_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_q <= load;
+    if (load) begin
+      value_q      <= value;
+      left_shift_q <= left_shift[5:0];
+      scale_q      <= scale_next;
+    end
+  end
+
+  // Stage 2: shift
+  assign aligned = value_q << left_shift_q;
+
+  always_ff @(posedge clk) begin
+    if (load_q) begin
+      mantissa <= aligned[63:64-WIDTH];
+      scale    <= scale_q;
+    end
+  end
+
+endmodule
