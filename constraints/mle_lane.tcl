@@ -1,0 +1,64 @@
+# ==============================================================================
+# mle_lane.tcl  Lane clock, port budgets and exceptions
+# ==============================================================================
+
+# Times in ps and loads in fF. The mode file sets core_period, port_delay and
+# the values of the two test-mode pins (0, 1, or free in the flow).
+
+# ------------------------------------------------------------------------------
+# core_clk
+# ------------------------------------------------------------------------------
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold  10 [get_clocks core_clk]
+
+# ------------------------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM models have only a typical view, so they carry 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# ------------------------------------------------------------------------------
+# Test mode
+# ------------------------------------------------------------------------------
+
+if {$scan_enable ne "free"} {
+  # Scan shift enable, static within a mode
+  set_case_analysis $scan_enable [get_ports test_scan_en]
+}
+if {$mbist_enable ne "free"} {
+  # Memory BIST enable, static within a mode
+  set_case_analysis $mbist_enable [get_ports test_mbist_en]
+}
+
+# ------------------------------------------------------------------------------
+# Port environment
+# ------------------------------------------------------------------------------
+
+# The clock pin is fed by the top's tree, so only data inputs get a driver.
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+set_load 10 $outputs
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Every port is registered next to its pin. The budgets count from the mean
+# arrival of core_clk at the lane's registers.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+set_input_delay  {*}$core -max $port_delay $inputs
+set_input_delay  {*}$core -min 0           $inputs
+set_output_delay {*}$core -max $port_delay $outputs
+set_output_delay {*}$core -min 0           $outputs
