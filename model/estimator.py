@@ -266,8 +266,16 @@ class PassSums:
     bc: int = 0
 
 
-def run_pass(photons, tau, rho_w, dead_time, table, width):
-    """Accumulate the six 48-bit sums of one pass at range tau."""
+def _shift(x, n, rounding):
+    return sra(x + (1 << (n - 1)), n) if rounding else sra(x, n)
+
+
+def run_pass(photons, tau, rho_w, dead_time, table, width, rounding=False):
+    """Accumulate the six 48-bit sums of one pass at range tau.
+
+    rounding=True adds half an LSB before the table, M1, M2, M4 and M5
+    shifts. It is a variant for the accuracy study, not the documented lane.
+    """
     tau_int = tau >> 8
     f_w = (tau & 0xFF) << (width - 9)
     q_min = 1 << (width - 11)
@@ -279,17 +287,17 @@ def run_pass(photons, tau, rho_w, dead_time, table, width):
         h_a, h1_a, h2_a = table[k_a] if 0 <= k_a < 256 else zero
         h_b, h1_b, h2_b = table[k_b] if 0 <= k_b < 256 else zero
 
-        a0 = sra(h_a, 21 - width)
-        a1 = sra(h1_a, 21 - width)
-        a2 = sra(h2_a, 21 - width)
-        hc = a0 + sra(f_w * a1, width - 1)
-        hpc = a1 + sra(f_w * a2, width - 1)
+        a0 = _shift(h_a, 21 - width, rounding)
+        a1 = _shift(h1_a, 21 - width, rounding)
+        a2 = _shift(h2_a, 21 - width, rounding)
+        hc = a0 + _shift(f_w * a1, width - 1, rounding)
+        hpc = a1 + _shift(f_w * a2, width - 1, rounding)
         q = max(hc + rho_w, q_min)
         assert q > 0, "rate term is not positive"
         m, length = just(q, width)
         rm = recip(m, width)
-        gw = sra(sat(hpc, width) * rm, width - 1)
-        cw = sra(a2 * rm, width - 1)
+        gw = _shift(sat(hpc, width) * rm, width - 1, rounding)
+        cw = _shift(a2 * rm, width - 1, rounding)
         gg = gw * gw
 
         sums.r = wrap(sums.r + shl(rm, 25 - length))

@@ -160,6 +160,9 @@ def edge_pixels():
 # Case list
 # ------------------------------------------------------------------------------
 
+CASE_NAMES = ("workload", "edge", "pileup5", "pileup10", "sky", "known", "deadtime20", "short")
+
+
 def build_cases():
     """name -> (dead time, step limit, list of pixels as beat lists)."""
     workload = workload_pixels()
@@ -188,6 +191,38 @@ def write_lines(path, lines):
             handle.write(line + "\n")
 
 
+def read_values(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+
+
+def read_beats(path):
+    return [(value >> 72 & 1, value >> 64 & 0xFF, value & (1 << 64) - 1) for value in read_values(path)]
+
+
+def check_files(root):
+    """Recompute every results file under root from its beats and configuration.
+
+    Returns a list of mismatch descriptions, empty when every file agrees.
+    """
+    table = [pulse.unpack_entry(word) for word in read_values(os.path.join(root, "pulse_table.hex"))]
+    problems = []
+    for width in WIDTHS:
+        folder = os.path.join(root, "w%d" % width)
+        for name in CASE_NAMES:
+            dead_time, step_limit, beat_count, pixel_count = read_values(os.path.join(folder, name + ".cfg"))
+            beats = read_beats(os.path.join(folder, name + ".beats.hex"))
+            expected = read_values(os.path.join(folder, name + ".results.hex"))
+            results = estimator.estimate(beats, table, width, dead_time, step_limit)
+            if len(beats) != beat_count or len(results) != pixel_count or len(expected) != pixel_count:
+                problems.append("w%d/%s: counts differ" % (width, name))
+                continue
+            for index, (got, want) in enumerate(zip(results, expected)):
+                if got != want:
+                    problems.append("w%d/%s pixel %d: model %016x, file %016x" % (width, name, index, got, want))
+    return problems
+
+
 def check_case(name, width, pixels, results):
     for pixel, word in zip(pixels, results):
         low_signal = bool(word & estimator.FLAG_LOW_SIGNAL)
@@ -196,10 +231,18 @@ def check_case(name, width, pixels, results):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--widths", type=int, nargs="*", default=list(WIDTHS))
+    parser.add_argument("--check", action="store_true", help="compare existing files with the model")
     arguments = parser.parse_args()
+
+    if arguments.check:
+        problems = check_files(arguments.out)
+        for problem in problems:
+            print(problem)
+        print("case files: %d mismatches" % len(problems))
+        sys.exit(1 if problems else 0)
 
     os.makedirs(arguments.out, exist_ok=True)
     words = pulse.table_words()
@@ -207,6 +250,7 @@ def main():
     table = table_entries()
 
     cases = build_cases()
+    assert tuple(cases) == CASE_NAMES
     for width in arguments.widths:
         folder = os.path.join(arguments.out, "w%d" % width)
         os.makedirs(folder, exist_ok=True)

@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# accuracy.py  Fixed-point estimator against the maximum-likelihood range
+# ==============================================================================
+
+import argparse
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import numpy as np
+
+import estimator
+import gen_cases
+import photons
+from likelihood import Likelihood, parameters
+from photons import Source
+
+WIDTHS = (14, 16, 18)
+POPULATIONS = {
+    # name: (seed, signal photons a shot, background photons a shot)
+    "ordinary": (3001, (0.15, 0.6), (0.3, 1.2)),
+    "pileup5": (3002, (5.0, 5.0), (0.2, 0.6)),
+    "pileup10": (3003, (10.0, 10.0), (0.2, 0.6)),
+}
+
+
+def study_pixels(name, count):
+    seed, signal_range, background_range = POPULATIONS[name]
+    source = Source(seed)
+    pixels = []
+    for _ in range(count):
+        tau = source.uniform(96.0, 4000.0)
+        signal = source.uniform(*signal_range)
+        background = source.uniform(*background_range)
+        shots = photons.pixel_shots(source, tau, signal, background, gen_cases.DEAD_TIME, 512)
+        beats = photons.pack_beats(photons.shot_records(shots))
+        pixels.append((tau, estimator.ingest(beats, gen_cases.DEAD_TIME, gen_cases.STEP_LIMIT)[0]))
+    return pixels
+
+
+# ------------------------------------------------------------------------------
+# Proposed start range
+# ------------------------------------------------------------------------------
+
+def window_start(header, photon_times):
+    """Background-corrected centroid of the photons in the peak coarse bin
+    and its neighbours, in 1/256 bin. Falls back to the documented start
+    when the signal level is at its floor."""
+    first = max(header.peak - 1, 0)
+    last = min(header.peak + 1, 63)
+    n3 = header.n_peak + header.n_left + header.n_right
+    s_big = 256 * n3 - (last - first + 1) * header.bg_q
+    if s_big < 256:
+        return None
+    window_sum = sum(t for t in photon_times if first <= t >> 6 <= last)
+    middle2 = 64 * (first + last + 1) - 1
+    tau0 = 128 * middle2 + (32768 * (2 * window_sum - n3 * middle2)) // s_big
+    return max(0, min(estimator.TAU_MAX, tau0))
+
+
+def fixed_passes(header, photon_times, table, width, start=None, rounding=False):
+    """The lane's setup and three passes, from the documented start or a given one."""
+    setup = estimator.pixel_setup(header, width)
+    tau = setup.tau0 if start is None else start
+    flags = 0
+    for _ in range(3):
+        sums = estimator.run_pass(photon_times, tau, setup.rho_w, header.dead_time, table, width, rounding)
+        step = estimator.newton_step(sums, tau, setup.s_q, header.step_limit, width)
+        flags |= (4 if step.clamp else 0) | (8 if step.curvature else 0)
+        tau = max(0, min(estimator.TAU_MAX, tau + step.step))
+    return tau / 256.0, flags
+
+
+# ------------------------------------------------------------------------------
+# Study
+# ------------------------------------------------------------------------------
+
+def evaluate(truth, pixel, table):
+    words = estimator.dispatch_words(pixel)
+    header = estimator.unpack_header(words[0], words[1])
+    rho, s = parameters(header)
+    model = Likelihood(pixel.photons, rho, s, header.dead_time)
+    tau0 = estimator.pixel_setup(header, 16).tau0
+    ml = model.maximum(tau0 / 256.0)
+    window = window_start(header, pixel.photons)
+    window = tau0 if window is None else window
+
+    row = {"ML - truth": ml - truth,
+           "start - ML": tau0 / 256.0 - ml,
+           "double, 3 passes - ML": model.newton_passes(tau0 / 256.0, header.step_limit / 256.0) - ml,
+           "window start - ML": window / 256.0 - ml,
+           "flags": {}}
+    for width in WIDTHS:
+        word = estimator.lane(words, table, width)
+        assert (word & 0xFFFFF) / 256.0 == fixed_passes(header, pixel.photons, table, width)[0]
+        row[("fixed - ML", width)] = (word & 0xFFFFF) / 256.0 - ml
+        row["flags"][("fixed - ML", width)] = word >> 44 & 0xC
+        for label, rounding in (("window, fixed - ML", False), ("window, rounded - ML", True)):
+            tau, flags = fixed_passes(header, pixel.photons, table, width, window, rounding)
+            row[(label, width)] = tau - ml
+            row["flags"][(label, width)] = flags
+    return row
+
+
+def statistics(values):
+    values = np.abs(np.asarray(values))
+    return values.max(), math.sqrt(float(np.mean(values ** 2)))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--ordinary", type=int, default=200)
+    parser.add_argument("--pileup", type=int, default=100)
+    arguments = parser.parse_args()
+
+    table = gen_cases.table_entries()
+    counts = {"ordinary": arguments.ordinary, "pileup5": arguments.pileup, "pileup10": arguments.pileup}
+    single = ("ML - truth", "start - ML", "double, 3 passes - ML", "window start - ML")
+    per_width = ("fixed - ML", "window, fixed - ML", "window, rounded - ML")
+
+    print("%-15s %-22s %19s %19s %19s %s" % ("pixels", "error in bins", "W=14 max  rms", "W=16 max  rms",
+                                             "W=18 max  rms", "clamp/curv. W=14,16,18"))
+    for name, count in counts.items():
+        if count == 0:
+            continue
+        rows = [evaluate(truth, pixel, table) for truth, pixel in study_pixels(name, count)]
+        label = "%s (%d)" % (name, len(rows))
+        for measure in single:
+            print("%-15s %-22s %8.4f %7.4f" % ((label, measure) + statistics([r[measure] for r in rows])))
+        for measure in per_width:
+            cells = []
+            flags = []
+            for width in WIDTHS:
+                cells.append("%8.4f %7.4f  " % statistics([r[(measure, width)] for r in rows]))
+                marks = [r["flags"][(measure, width)] for r in rows]
+                flags.append("%d/%d" % (sum(1 for f in marks if f & 4), sum(1 for f in marks if f & 8)))
+            print("%-15s %-22s %s %s" % (label, measure, "".join(cells), " ".join(flags)))
+
+
+if __name__ == "__main__":
+    main()
