@@ -59,8 +59,8 @@ define equivalence
 	    -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
 	    -e "s|, *\]|]|g; s|, *}|}|g" \
 	    tools/equiv.yaml > $(8)/job.yaml
-	cd $$(realpath $(8)) && $(EQUIV) --config job.yaml > equiv.out 2>&1; \
-	  status=$$?; grep -E 'Verdict|error' $$(realpath $(8))/equiv.out | tail -3; exit $$status
+	cd $$(realpath $(8)) && { $(EQUIV) --config job.yaml > equiv.out 2>&1; \
+	  status=$$?; grep -E 'Verdict|error' equiv.out | tail -3; exit $$status; }
 endef
 
 comma := ,
