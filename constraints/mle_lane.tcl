@@ -43,11 +43,14 @@ if {$mbist_enable ne "free"} {
 # Port environment
 # ------------------------------------------------------------------------------
 
-# The clock pin is fed by the top's tree, so only data inputs get a driver.
 set inputs  [all_inputs -no_clocks]
 set outputs [all_outputs]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
 set_load 10 $outputs
+
+# The lane's timing views are written without this line, because the model
+# would count the driver into every arc of the clock pin.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
 
 # ------------------------------------------------------------------------------
 # Port budgets
