@@ -85,7 +85,7 @@ module mle_mbist_engine #(
       if (last_op) begin
         if (last_addr) begin
           element <= element + 3'd1;
-          addr    <= (element == ELEMENT_R1W0_U) ? ADDR_LAST : '0;
+          addr    <= ((element == ELEMENT_R1W0_U) || (element == ELEMENT_R0W1_D)) ? ADDR_LAST : '0;
         end
         else begin
           addr <= descending ? addr - 1'b1 : addr + 1'b1;

@@ -37,7 +37,8 @@ module mle_lane
   output logic [7:0]  test_scan_out
 );
 
-  localparam int W = MUL_WIDTH;
+  localparam int W      = MUL_WIDTH;
+  localparam int DIGITS = (W + 1) / 2;
 
   // ---------------------------------------------------------------------------
   // Reset, root clock gate and its enable
@@ -338,8 +339,8 @@ module mle_lane
   logic signed [13:0] base_a;
   logic signed [13:0] base_b;
   logic [W-1:0]       rho_w;
-  logic [W-1:0]       m1_multiplier;
-  logic [W-1:0]       m2_multiplier;
+  logic [3*DIGITS-1:0] m1_digits;
+  logic [3*DIGITS-1:0] m2_digits;
   logic               m1_newton;
   logic               m2_newton;
   logic               m4_newton;
@@ -379,8 +380,8 @@ module mle_lane
     .table_b_ce      (table_b_ce),
     .table_b_addr    (table_b_addr),
     .table_b_data    (table_b_rd_data),
-    .m1_multiplier   (m1_multiplier),
-    .m2_multiplier   (m2_multiplier),
+    .m1_digits       (m1_digits),
+    .m2_digits       (m2_digits),
     .m1_newton       (m1_newton),
     .m2_newton       (m2_newton),
     .m4_newton       (m4_newton),
@@ -424,8 +425,8 @@ module mle_lane
     .sum_bh          (sum_bh),
     .sum_bd          (sum_bd),
     .sum_bc          (sum_bc),
-    .m1_multiplier   (m1_multiplier),
-    .m2_multiplier   (m2_multiplier),
+    .m1_digits       (m1_digits),
+    .m2_digits       (m2_digits),
     .m1_newton       (m1_newton),
     .m2_newton       (m2_newton),
     .m4_newton       (m4_newton),

@@ -31,6 +31,7 @@ module mle_lane_setup
   typedef enum logic [2:0] {
     SETUP_IDLE,
     SETUP_PREPARE,
+    SETUP_SUM,
     SETUP_START,
     SETUP_DIVIDE,
     SETUP_FINISH,
@@ -65,6 +66,7 @@ module mle_lane_setup
 
   logic [5:0]          peak_q;
   logic [11:0]         window_count;
+  logic [13:0]         bg_window_q;
   logic signed [21:0]  signal_raw;
   logic signed [10:0]  offset_sign;
   logic [15:0]         shots;
@@ -77,10 +79,13 @@ module mle_lane_setup
     if (state == SETUP_PREPARE) begin
       peak_q       <= peak;
       window_count <= 12'(n_peak) + 12'(n_left) + 12'(n_right);
-      signal_raw   <= $signed({2'b00, 12'(n_peak) + 12'(n_left) + 12'(n_right), 8'd0}) - $signed({8'd0, bg_window});
+      bg_window_q  <= bg_window;
       offset_sign  <= $signed({1'b0, n_right}) - $signed({1'b0, n_left});
       shots        <= (shot_count == '0) ? 16'd1 : shot_count;
       bg_held      <= bg_q;
+    end
+    if (state == SETUP_SUM) begin
+      signal_raw <= $signed({2'b00, window_count, 8'd0}) - $signed({8'd0, bg_window_q});
     end
   end
 
@@ -193,6 +198,9 @@ module mle_lane_setup
           end
         end
         SETUP_PREPARE: begin
+          state <= SETUP_SUM;
+        end
+        SETUP_SUM: begin
           state <= SETUP_START;
         end
         SETUP_START: begin

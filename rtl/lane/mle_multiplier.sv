@@ -2,22 +2,23 @@
 // mle_multiplier.sv  Two-stage signed Booth multiplier with addend
 // =============================================================================
 
-// The first stage recodes the multiplier in radix 4 and reduces the partial
-// products and the addend to a sum and a carry row, which are registered. The
-// carry-propagate add is the second stage; the caller registers its result.
+// The first stage selects the partial products by the registered Booth
+// digits of the multiplier and reduces them and the addend to a sum and a
+// carry row, which are registered. The carry-propagate add is the second
+// stage, and the caller registers its result.
 module mle_multiplier #(
-  parameter int WIDTH = 16
+  parameter int WIDTH  = 16,
+  parameter int DIGITS = (WIDTH + 1) / 2
 ) (
   input  logic                      clk,
-  input  logic signed [WIDTH-1:0]   multiplier,
+  input  logic        [3*DIGITS-1:0] digits,
   input  logic signed [WIDTH-1:0]   multiplicand,
   input  logic        [2*WIDTH-1:0] addend,
   output logic signed [2*WIDTH-1:0] product
 );
 
-  localparam int PW     = 2 * WIDTH;
-  localparam int DIGITS = (WIDTH + 1) / 2;
-  localparam int ROWS   = 11;
+  localparam int PW   = 2 * WIDTH;
+  localparam int ROWS = 11;
 
   // Sign-extension constant, minus the sum of 2^(WIDTH + 2j)
   function automatic logic [PW-1:0] sign_constant();
@@ -31,12 +32,10 @@ module mle_multiplier #(
 
   localparam logic [PW-1:0] SIGN_CONSTANT = sign_constant();
 
-  logic [2*DIGITS:0]   recode;
   logic [WIDTH:0]      cand_ext;
   logic [PW-1:0]       rows [ROWS];
   logic [PW-1:0]       neg_bits;
 
-  assign recode   = {(2 * DIGITS)'(multiplier), 1'b0};
   assign cand_ext = {multiplicand[WIDTH-1], multiplicand};
 
   // Radix-4 partial products
@@ -52,10 +51,9 @@ module mle_multiplier #(
       rows[r] = '0;
     end
     for (int j = 0; j < DIGITS; j++) begin
-      one       = recode[2*j+1] ^ recode[2*j];
-      two       = (recode[2*j+2] & ~recode[2*j+1] & ~recode[2*j])
-                | (~recode[2*j+2] & recode[2*j+1] & recode[2*j]);
-      neg       = recode[2*j+2];
+      one       = digits[3*j];
+      two       = digits[3*j+1];
+      neg       = digits[3*j+2];
       magnitude = ({(WIDTH+1){one}} & cand_ext) | ({(WIDTH+1){two}} & {multiplicand, 1'b0});
       partial   = magnitude ^ {(WIDTH+1){neg}};
       rows[j]   = PW'({~partial[WIDTH], partial[WIDTH-1:0]}) << (2 * j);

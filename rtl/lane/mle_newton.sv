@@ -5,7 +5,8 @@
 module mle_newton
   import mle_pkg::*;
 #(
-  parameter int W = MUL_WIDTH
+  parameter int W      = MUL_WIDTH,
+  parameter int DIGITS = (W + 1) / 2
 ) (
   input  logic                 clk,
 
@@ -32,8 +33,8 @@ module mle_newton
   input  logic [47:0]          sum_bc,
 
   // Shared multipliers and reciprocal
-  output logic [W-1:0]         m1_multiplier,
-  output logic [W-1:0]         m2_multiplier,
+  output logic [3*DIGITS-1:0]  m1_digits,
+  output logic [3*DIGITS-1:0]  m2_digits,
   output logic                 m1_newton,
   output logic                 m2_newton,
   output logic                 m4_newton,
@@ -104,37 +105,31 @@ module mle_newton
   logic [63:0] g_sum;
   logic [63:0] h_neg;
 
-  always_comb begin
-    norm_a_load    = 1'b1;
-    norm_b_load    = 1'b1;
-    norm_b_justify = 1'b0;
-    case (turn_count)
-      K_NORM_B: begin
-        norm_a_value = 64'(signed'(sum_bd));
-        norm_b_value = 64'(signed'(sum_bc));
-      end
-      K_NORM_T: begin
-        norm_a_value = 64'(signed'(t1));
-        norm_b_value = 64'(signed'(t2));
-      end
-      K_NORM_R: begin
-        norm_a_value = 64'(signed'(sum_r));
-        norm_b_value = 64'(signed'(t2));
-        norm_b_load  = 1'b0;
-      end
-      K_NORM_GH: begin
-        norm_a_value   = g_sum;
-        norm_b_value   = h_neg;
-        norm_b_justify = 1'b1;
-      end
-      default: begin
-        norm_a_value = 64'(signed'(signal_level));
-        norm_b_value = h_neg;
-        norm_a_load  = pixel_start;
-        norm_b_load  = 1'b0;
-      end
-    endcase
+  // Input selects, registered a cycle ahead
+  logic norm_boundary;
+  logic norm_terms;
+  logic norm_rate;
+  logic norm_step;
+
+  always_ff @(posedge clk) begin
+    norm_boundary <= (turn_count == K_NORM_B - 5'd1);
+    norm_terms    <= (turn_count == K_NORM_T - 5'd1);
+    norm_rate     <= (turn_count == K_NORM_R - 5'd1);
+    norm_step     <= (turn_count == K_NORM_GH - 5'd1);
   end
+
+  assign norm_a_load    = norm_boundary | norm_terms | norm_rate | norm_step | pixel_start;
+  assign norm_b_load    = norm_boundary | norm_terms | norm_step;
+  assign norm_b_justify = norm_step;
+
+  assign norm_a_value = ({64{norm_boundary}} & 64'(signed'(sum_bd)))
+                      | ({64{norm_terms}}    & 64'(signed'(t1)))
+                      | ({64{norm_rate}}     & 64'(signed'(sum_r)))
+                      | ({64{norm_step}}     & g_sum)
+                      | ({64{pixel_start}}   & 64'(signal_level));
+  assign norm_b_value = ({64{norm_boundary}} & 64'(signed'(sum_bc)))
+                      | ({64{norm_terms}}    & 64'(signed'(t2)))
+                      | ({64{norm_step}}     & h_neg);
 
   mle_normalizer #(
     .WIDTH (W)
@@ -171,27 +166,50 @@ module mle_newton
   // Multiplier ownership and operands
   // ---------------------------------------------------------------------------
 
-  logic [W-1:0] fraction;
+  logic [W-1:0]        fraction;
+  logic [W-1:0]        m1_operand;
+  logic [W-1:0]        m2_operand;
+  logic [3*DIGITS-1:0] m1_next_digits;
+  logic [3*DIGITS-1:0] m2_next_digits;
+
+  always_comb begin
+    case (turn_count)
+      K_NORM_R: begin
+        m1_operand = sm;
+        m2_operand = sm;
+      end
+      K_PROD_S: begin
+        m1_operand = rho_w;
+        m2_operand = fraction;
+      end
+      default: begin
+        m1_operand = fraction;
+        m2_operand = fraction;
+      end
+    endcase
+  end
+
+  mle_booth_recoder #(
+    .WIDTH (W)
+  ) u_m1_recoder (
+    .multiplier (m1_operand),
+    .digits     (m1_next_digits)
+  );
+
+  mle_booth_recoder #(
+    .WIDTH (W)
+  ) u_m2_recoder (
+    .multiplier (m2_operand),
+    .digits     (m2_next_digits)
+  );
 
   always_ff @(posedge clk) begin
     m1_newton    <= (turn_count == K_OWN_F) | (turn_count == K_NORM_R) | (turn_count == K_PROD_S);
     m2_newton    <= (turn_count == K_OWN_F) | (turn_count == K_NORM_R);
     recip_newton <= (turn_count == K_OWN_RECIP);
     m4_newton    <= (turn_count == K_OWN_M4);
-    case (turn_count)
-      K_NORM_R: begin
-        m1_multiplier <= sm;
-        m2_multiplier <= sm;
-      end
-      K_PROD_S: begin
-        m1_multiplier <= rho_w;
-        m2_multiplier <= fraction;
-      end
-      default: begin
-        m1_multiplier <= fraction;
-        m2_multiplier <= fraction;
-      end
-    endcase
+    m1_digits    <= m1_next_digits;
+    m2_digits    <= m2_next_digits;
   end
 
   // ---------------------------------------------------------------------------

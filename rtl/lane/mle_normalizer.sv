@@ -19,17 +19,17 @@ module mle_normalizer #(
 
   logic [63:0] magnitude;
   logic [6:0]  length;
-  logic [6:0]  sign_bits;
   logic [6:0]  left_shift;
-  logic [6:0]  scale_next;
 
   logic        load_q;
+  logic        justify_q;
   logic [63:0] value_q;
+  logic [6:0]  length_q;
   logic [5:0]  left_shift_q;
-  logic [6:0]  scale_q;
+  logic [6:0]  sign_bits;
   logic [63:0] aligned;
 
-  // Stage 1: length and shift
+  // Stage 1: bit length of the magnitude and the aligning shift
   assign magnitude = value ^ {64{value[63]}};
 
   mle_bitlen #(
@@ -39,20 +39,15 @@ module mle_normalizer #(
     .length (length)
   );
 
-  assign sign_bits = length + 7'd1;
-
   always_comb begin
     if (justify) begin
       left_shift = 7'd64 - length;
-      scale_next = length;
     end
-    else if (sign_bits > 7'(WIDTH)) begin
-      left_shift = 7'd64 - sign_bits;
-      scale_next = sign_bits - 7'(WIDTH);
+    else if (length >= 7'(WIDTH)) begin
+      left_shift = 7'd63 - length;
     end
     else begin
       left_shift = 7'(64 - WIDTH);
-      scale_next = '0;
     end
   end
 
@@ -60,18 +55,28 @@ module mle_normalizer #(
     load_q <= load;
     if (load) begin
       value_q      <= value;
+      length_q     <= length;
+      justify_q    <= justify;
       left_shift_q <= left_shift[5:0];
-      scale_q      <= scale_next;
     end
   end
 
-  // Stage 2: shift
-  assign aligned = value_q << left_shift_q;
+  // Stage 2: shift and scale
+  assign aligned   = value_q << left_shift_q;
+  assign sign_bits = length_q + 7'd1;
 
   always_ff @(posedge clk) begin
     if (load_q) begin
       mantissa <= aligned[63:64-WIDTH];
-      scale    <= scale_q;
+      if (justify_q) begin
+        scale <= length_q;
+      end
+      else if (sign_bits > 7'(WIDTH)) begin
+        scale <= sign_bits - 7'(WIDTH);
+      end
+      else begin
+        scale <= '0;
+      end
     end
   end
 

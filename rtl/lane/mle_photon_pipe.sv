@@ -5,7 +5,8 @@
 module mle_photon_pipe
   import mle_pkg::*;
 #(
-  parameter int W = MUL_WIDTH
+  parameter int W      = MUL_WIDTH,
+  parameter int DIGITS = (W + 1) / 2
 ) (
   input  logic                 clk,
 
@@ -29,8 +30,8 @@ module mle_photon_pipe
   input  logic [63:0]          table_b_data,
 
   // Multiplier operands of the Newton step
-  input  logic [W-1:0]         m1_multiplier,
-  input  logic [W-1:0]         m2_multiplier,
+  input  logic [3*DIGITS-1:0]  m1_digits,
+  input  logic [3*DIGITS-1:0]  m2_digits,
   input  logic                 m1_newton,
   input  logic                 m2_newton,
   input  logic                 m4_newton,
@@ -143,7 +144,7 @@ module mle_photon_pipe
     .WIDTH (W)
   ) u_m1 (
     .clk          (clk),
-    .multiplier   (m1_multiplier),
+    .digits       (m1_digits),
     .multiplicand (m1_multiplicand),
     .addend       (m1_addend),
     .product      (m1_product)
@@ -153,7 +154,7 @@ module mle_photon_pipe
     .WIDTH (W)
   ) u_m2 (
     .clk          (clk),
-    .multiplier   (m2_multiplier),
+    .digits       (m2_digits),
     .multiplicand (m2_multiplicand),
     .addend       (m2_addend),
     .product      (m2_product)
@@ -269,8 +270,9 @@ module mle_photon_pipe
   // S9 to S11: reciprocal rm (M3)
   // ---------------------------------------------------------------------------
 
-  logic [W-1:0] recip_in;
-  logic [W-1:0] rm;
+  logic [W-1:0]        recip_in;
+  logic [W-1:0]        rm;
+  logic [3*DIGITS-1:0] rm_digits;
 
   assign recip_in = recip_newton ? norm_b_mantissa : rate_mantissa;
 
@@ -279,7 +281,8 @@ module mle_photon_pipe
   ) u_reciprocal (
     .clk        (clk),
     .mantissa   (recip_in),
-    .reciprocal (rm)
+    .reciprocal        (rm),
+    .reciprocal_digits (rm_digits)
   );
 
   // ---------------------------------------------------------------------------
@@ -295,7 +298,7 @@ module mle_photon_pipe
     .WIDTH (W)
   ) u_m4 (
     .clk          (clk),
-    .multiplier   (rm),
+    .digits       (rm_digits),
     .multiplicand (m4_multiplicand),
     .addend       ('0),
     .product      (m4_product)
@@ -305,7 +308,7 @@ module mle_photon_pipe
     .WIDTH (W)
   ) u_m5 (
     .clk          (clk),
-    .multiplier   (rm),
+    .digits       (rm_digits),
     .multiplicand (a2_d[12]),
     .addend       ('0),
     .product      (m5_product)
@@ -326,10 +329,20 @@ module mle_photon_pipe
 
   logic signed [W-1:0] gw;
   logic signed [W-1:0] cw;
+  logic [3*DIGITS-1:0] gw_digits;
+  logic [3*DIGITS-1:0] gw_next_digits;
+
+  mle_booth_recoder #(
+    .WIDTH (W)
+  ) u_gw_recoder (
+    .multiplier (m4_product[PW-2:W-1]),
+    .digits     (gw_next_digits)
+  );
 
   always_ff @(posedge clk) begin
-    gw <= m4_product[PW-2:W-1];
-    cw <= m5_product[PW-2:W-1];
+    gw        <= m4_product[PW-2:W-1];
+    gw_digits <= gw_next_digits;
+    cw        <= m5_product[PW-2:W-1];
   end
 
   // ---------------------------------------------------------------------------
@@ -345,7 +358,7 @@ module mle_photon_pipe
     .WIDTH (W)
   ) u_m6 (
     .clk          (clk),
-    .multiplier   (gw),
+    .digits       (gw_digits),
     .multiplicand (gw),
     .addend       ('0),
     .product      (m6_product)
