@@ -1,0 +1,71 @@
+# =============================================================================
+# place.tcl  Global placement, repair and legalization at SS
+# =============================================================================
+
+source [file dirname [info script]]/load.tcl
+
+read_db $results/3_scan.odb
+read_constraints $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# -----------------------------------------------------------------------------
+# Constraint coverage
+# -----------------------------------------------------------------------------
+
+tee -file $results/check_setup.rpt {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+if {[file size $results/check_setup.rpt] > 0} {
+  utl::error FLW 30 "check_setup found gaps in the constraints, see $results/check_setup.rpt"
+}
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+
+set options [list -density $::env(PLACE_DENSITY) -routability_driven]
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend options -timing_driven
+}
+global_placement {*}$options
+
+if {$::env(POST_GLOBAL_PLACE_TCL) ne ""} {
+  source $::env(POST_GLOBAL_PLACE_TCL)
+}
+
+# -----------------------------------------------------------------------------
+# Repair and legalization
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+foreach tie_pin $::env(TIE_CELL_PINS) {
+  repair_tie_fanout -separation 1.0 $tie_pin
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $results/grid_$net.rpt
+}
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set report $results/4_place_timing.rpt
+file delete $report
+tee -file $report -append {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}}
+tee -file $report -append {report_checks -path_delay min -group_path_count 2}
+tee -file $report -append {report_wns}
+tee -file $report -append {report_tns}
+tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $report -append {report_design_area}
+save_checkpoint 4_place
+write_verilog $results/4_place.v

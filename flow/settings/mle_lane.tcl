@@ -1,0 +1,63 @@
+# =============================================================================
+# mle_lane.tcl  Lane partition settings by stage
+# =============================================================================
+
+setting ADDITIONAL_LEFS  [list $::env(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                               $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef]
+setting ADDITIONAL_LIBS  [list $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                               $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib]
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The routed lane must sit at 56%. Scan, repair, the clock tree and hold
+# buffers are expected to add 10% to the synthesized cell area, so the core
+# is sized for the grown area, and placement lands near 51%.
+setting CORE_UTILIZATION    56
+setting AREA_GROWTH         0.10
+setting CORE_ASPECT_RATIO   0.6
+setting CORE_MARGIN         {0.432 0.540}
+setting DIE_AREA            {}
+setting PLACE_SITE          asap7sc7p5t
+setting MACRO_PLACE_HALO    {3.0 1.08}
+setting TAP_CELL_NAME       TAPCELL_ASAP7_75t_R
+setting TAPCELL_DISTANCE    25
+
+# Port edge: dispatch and table writes west of the clock, results east
+setting IO_PLACER_H         M4
+setting IO_PLACER_V         M5
+setting PIN_EDGE            top
+setting PIN_GROUPS_WEST     {disp_* tbl_*}
+setting PIN_GROUPS_CENTRE   {core_rst_n cfg_* test_*}
+setting PIN_GROUPS_EAST     {res_* stat_*}
+setting PIN_CLOCK           core_clk
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+setting PDN_PIN_LAYER       M6
+setting PDN_M5_STRAP        {0.12 0.072 5.4 0.300}
+setting PDN_M6_STRAP        {0.288 0.096 5.4 0.513}
+setting PDN_MACRO_M5_STRAP  {0.12 0.072 2.16 0.600}
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+setting SCAN_ENABLE         test_scan_en
+setting SCAN_CHAINS         8
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+setting MIN_ROUTING_LAYER     M2
+setting MIN_CLK_ROUTING_LAYER M4
+setting MAX_ROUTING_LAYER     M6
+setting PLACE_DENSITY         0.62
+setting GPL_TIMING_DRIVEN     1
+setting POST_GLOBAL_PLACE_TCL {}
+setting TIE_CELL_PINS         {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H}
+setting DONT_USE_CELLS        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
