@@ -15,15 +15,11 @@ module fakeram_256x64 (
 
   // Fault injection for the memory BIST test
   // With +sram_fault_256x64 every instance of this macro has bit 17 of
-  // word 5 stuck at 1, which March C- must report.
+  // word 5 stuck at 1, which March C- must report. The plusarg is tested at
+  // each write, not held in a variable, so that a random start state of the
+  // model's variables cannot turn the fault on.
   localparam int FAULT_ADDR = 5;
   localparam int FAULT_BIT  = 17;
-
-  logic stuck;
-
-  initial begin
-    stuck = $test$plusargs("sram_fault_256x64");
-  end
 
   // Write replaces the word, read is registered with the old word
   always_ff @(posedge clk) begin
@@ -31,7 +27,7 @@ module fakeram_256x64 (
       rd_out <= mem[addr_in];
       if (we_in) begin
         mem[addr_in] <= wd_in;
-        if (stuck && addr_in == 8'(FAULT_ADDR)) begin
+        if ((addr_in == 8'(FAULT_ADDR)) && $test$plusargs("sram_fault_256x64")) begin
           mem[addr_in][FAULT_BIT] <= 1'b1;
         end
       end
