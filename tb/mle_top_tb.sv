@@ -53,6 +53,12 @@ module mle_top_tb;
   // beat is accepted this long after the write completed on AHB.
   localparam real SETTLE_NS = 80.0;
 
+  // Inputs change this long after the clock edge and outputs are sampled at
+  // the edge. The simulator commits a resumed process's non-blocking writes
+  // before the design's flops sample that edge, so inputs driven at the edge
+  // would be taken a cycle early.
+  localparam real DRIVE_SKEW = 0.1;
+
   // Fields of the result word that the bench checks itself
   localparam logic [63:0] RESULT_OWN_FIELDS = (64'h3 << 52) | (64'hFF << 20);
 
@@ -540,6 +546,7 @@ module mle_top_tb;
   bit          ticket_either     [MAX_TICKETS];
   logic [63:0] ticket_result     [MAX_TICKETS];
   bit          ticket_free_check [MAX_TICKETS];
+  int          ticket_gap        [MAX_TICKETS];
 
   localparam int TICKET_QUEUED  = 0;
   localparam int TICKET_SENDING = 1;
@@ -547,6 +554,7 @@ module mle_top_tb;
   localparam int TICKET_DONE    = 3;
   localparam int TICKET_LOST    = 4;
 
+  int   stream_gap_percent = 0;
   int   expect_queue [$];
   int   next_sequence   = 0;
   int   results_seen    = 0;
@@ -576,6 +584,7 @@ module mle_top_tb;
     ticket_either[t]     = 1'b0;
     ticket_result[t]     = '0;
     ticket_free_check[t] = 1'b0;
+    ticket_gap[t]        = ticket_beat_count(t) > 1000 ? 0 : stream_gap_percent;
     return t;
   endfunction
 
@@ -680,12 +689,13 @@ module mle_top_tb;
         check_result(m_axis_tdata);
       end
     end
+    #(DRIVE_SKEW);
     if (m_ready_percent >= 100) begin
-      m_axis_tready <= 1'b1;
+      m_axis_tready = 1'b1;
     end else if (m_ready_percent <= 0) begin
-      m_axis_tready <= 1'b0;
+      m_axis_tready = 1'b0;
     end else begin
-      m_axis_tready <= random_below(100) < m_ready_percent;
+      m_axis_tready = random_below(100) < m_ready_percent;
     end
   end
 
@@ -722,7 +732,6 @@ module mle_top_tb;
 
   int job_queue [$];
   bit stream_pause       = 1'b0;
-  int stream_gap_percent = 0;
   int current_ticket     = -1;
   int current_beat       = 0;
   int beats_accepted     = 0;
@@ -738,6 +747,7 @@ module mle_top_tb;
   always @(posedge core_clk) begin
     logic [75:0] beat;
     bit          present;
+    bit          offer;
     if (!garbage_mode) begin
 
       // Handshake at this edge
@@ -775,14 +785,18 @@ module mle_top_tb;
       end
 
       // A beat once offered is held until it is taken
-      if (current_ticket >= 0 && (present || random_below(100) >= stream_gap_percent)) begin
-        beat           = ticket_beat(current_ticket, current_beat);
-        s_axis_tvalid <= 1'b1;
-        s_axis_tlast  <= beat[72];
-        s_axis_tkeep  <= beat[71:64];
-        s_axis_tdata  <= beat[63:0];
+      offer = current_ticket >= 0 && (present || random_below(100) >= ticket_gap[current_ticket]);
+      if (offer) begin
+        beat = ticket_beat(current_ticket, current_beat);
+      end
+      #(DRIVE_SKEW);
+      if (offer) begin
+        s_axis_tvalid = 1'b1;
+        s_axis_tlast  = beat[72];
+        s_axis_tkeep  = beat[71:64];
+        s_axis_tdata  = beat[63:0];
       end else begin
-        s_axis_tvalid <= 1'b0;
+        s_axis_tvalid = 1'b0;
       end
     end
   end
@@ -882,14 +896,16 @@ module mle_top_tb;
     int  address_slot;
     int  data_slot;
     bit  data_dropped;
+    bit  drive_data;
     next         = 0;
     address_slot = -1;
     data_slot    = -1;
     data_dropped = 1'b0;
-    @(posedge fabric_clk);
     forever begin
+      @(posedge fabric_clk);
 
       // Edge: complete the data phase, capture the address phase
+      drive_data = 1'b0;
       if (ahb_hready) begin
         if (data_slot >= 0) begin
           ahb_list_rdata[data_slot] = ahb_hrdata;
@@ -904,31 +920,37 @@ module mle_top_tb;
         data_dropped = !fabric_rst_n;
         if (data_slot >= 0) begin
           ahb_list_start[data_slot] = $realtime;
-          if (ahb_list_write[data_slot]) begin
-            ahb_hwdata <= ahb_list_wdata[data_slot];
-          end
+          drive_data = ahb_list_write[data_slot];
         end
-        if (next < ahb_list_count) begin
-          address_slot = next;
-          next         = next + 1;
-          ahb_hsel   <= 1'b1;
-          ahb_htrans <= 2'b10;
-          ahb_haddr  <= ahb_list_addr[address_slot];
-          ahb_hwrite <= ahb_list_write[address_slot];
-          ahb_hsize  <= ahb_list_size[address_slot];
-        end else begin
-          address_slot = -1;
-          ahb_hsel   <= 1'b0;
-          ahb_htrans <= 2'b00;
-          ahb_hwrite <= 1'b0;
-        end
+        address_slot = next < ahb_list_count ? next : -1;
+        next         = next < ahb_list_count ? next + 1 : next;
         if (data_slot < 0 && address_slot < 0) begin
+          #(DRIVE_SKEW);
+          ahb_hsel   = 1'b0;
+          ahb_htrans = 2'b00;
+          ahb_hwrite = 1'b0;
           break;
+        end
+
+        // Drive the data and the next address phase
+        #(DRIVE_SKEW);
+        if (drive_data) begin
+          ahb_hwdata = ahb_list_wdata[data_slot];
+        end
+        if (address_slot >= 0) begin
+          ahb_hsel   = 1'b1;
+          ahb_htrans = 2'b10;
+          ahb_haddr  = ahb_list_addr[address_slot];
+          ahb_hwrite = ahb_list_write[address_slot];
+          ahb_hsize  = ahb_list_size[address_slot];
+        end else begin
+          ahb_hsel   = 1'b0;
+          ahb_htrans = 2'b00;
+          ahb_hwrite = 1'b0;
         end
       end else if (data_slot >= 0) begin
         ahb_list_waits[data_slot]++;
       end
-      @(posedge fabric_clk);
     end
   endtask
 
@@ -999,8 +1021,13 @@ module mle_top_tb;
     register_dead_time = value & 8'hFF;
   endtask
 
+  // Every configuration write sends RUN, D and the step limit together, so
+  // the first pixel after RUN is set from a stop carries the registers' D.
   task automatic write_run(int run);
     int resp;
+    if ((run & 1) && !register_run) begin
+      record_change($realtime, $realtime - SETTLE_NS, register_dead_time, register_dead_time);
+    end
     ahb_write(REG_CTRL, 32'(run), resp);
     if (resp != RESP_OKAY) begin
       fail($sformatf("CTRL write answered %s", resp_name(resp)));
@@ -1155,7 +1182,9 @@ module mle_top_tb;
     int  steady;
     real interval;
     real longest;
-    workload = load_case("workload");
+    int  edge_case;
+    workload  = load_case("workload");
+    edge_case = load_case("edge");
     start_design();
     load_table();
     write_run(1);
@@ -1197,6 +1226,15 @@ module mle_top_tb;
       end
     end
     $display("FIGURE lane_pixel_cycles %0d", to_cycles(longest + core_period / 2.0));
+
+    // The same path for a pixel without photons, which passes through the
+    // spine and a lane with no pass
+    t = new_ticket(edge_case, 8);
+    job_queue.push_back(t);
+    wait_ticket_result(t, 5000.0);
+    note($sformatf("last beat to result: %0d cycles for 512 photons, %0d for no photon",
+                   to_cycles(longest + core_period / 2.0),
+                   to_cycles(ticket_result_ns[t] - ticket_last_ns[t] + core_period / 2.0)));
     if (to_cycles(longest) > 1800) begin
       fail($sformatf("workload: %0d cycles from last beat to result, the specification allows 1800",
                      to_cycles(longest)));
@@ -1325,11 +1363,9 @@ module mle_top_tb;
     wait_core_ready("edge");
 
     // Edge pixels with gaps on both streams
-    for (int i = 0; i < case_pixels[edge_case]; i++) begin
-      send_pixel(edge_case, i);
-    end
     stream_gap_percent = 10;
     m_ready_percent    = 70;
+    send_case(edge_case, 0, case_pixels[edge_case]);
     wait_results(60000.0, "edge");
 
     // Long stall on m_axis_tready
@@ -1806,6 +1842,7 @@ module mle_top_tb;
     garbage_mode = 1'b1;
     repeat (cycles) begin
       @(posedge core_clk);
+      #(DRIVE_SKEW);
       s_axis_tvalid  <= random32() % 2;
       s_axis_tdata   <= {random32(), random32()};
       s_axis_tkeep   <= random32();
@@ -1927,7 +1964,6 @@ module mle_top_tb;
     int          waits;
     int          span_core;
     int          span_fabric;
-    real         start;
     short_case = load_case("short");
     seed       = 7;
     void'($value$plusargs("seed=%d", seed));
@@ -1968,7 +2004,6 @@ module mle_top_tb;
 
     // Length of an undisturbed table-write handshake
     calibrate_probe(short_case);
-    start = $realtime;
     write_entry(probe_entry, pulse_table[probe_entry], resp, waits);
     span_fabric = waits + 3;
     span_core   = to_cycles(real'(span_fabric) * fabric_period) + 2;

@@ -2,10 +2,8 @@
 # =============================================================================
 # run.sh  Build the mle_top bench and run each of its runs
 # =============================================================================
-#
-# Usage: tb/run.sh [--rtl FILE_LIST] [RUN ...]
-# Builds under build/tb/obj with the simulator's binary mode and runs every
-# named run (default all) from the project's root, as sign-off does.
+
+# tb/run.sh [--rtl FILE_LIST] [RUN ...]   (no run named: all twelve)
 
 set -u
 cd "$(dirname "$0")/.."
@@ -41,6 +39,7 @@ else
   mapfile -t RTL < <(ls rtl/common/*_pkg.sv 2>/dev/null; \
                      ls rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv macros/*.sv 2>/dev/null | grep -v '_pkg\.sv$')
 fi
+KIT_CELLS=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH=(tb/mle_stream_checker.sv tb/mle_ahb_checker.sv tb/mle_top_tb.sv)
 if [ ${#RTL[@]} -eq 0 ]; then
   echo "run.sh: no RTL found" >&2
@@ -50,7 +49,7 @@ fi
 # Build
 mkdir -p "$BUILD" "$LOGS"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
-       --top-module mle_top_tb -Mdir "$BUILD" "${RTL[@]}" "${BENCH[@]}" > "$LOGS/build.log" 2>&1; then
+       --top-module mle_top_tb -Mdir "$BUILD" -v "$KIT_CELLS" "${RTL[@]}" "${BENCH[@]}" > "$LOGS/build.log" 2>&1; then
   tail -30 "$LOGS/build.log"
   echo "run.sh: build failed, see $LOGS/build.log"
   exit 1
