@@ -106,8 +106,21 @@ def evaluate(truth, pixel, table):
 
 
 def statistics(values):
-    values = np.abs(np.asarray(values))
-    return values.max(), math.sqrt(float(np.mean(values ** 2)))
+    values = np.asarray(values)
+    return np.abs(values).max(), math.sqrt(float(np.mean(values ** 2))), float(np.mean(values))
+
+
+def open_sky(photon_count, count=100, seed=4001):
+    """Pixels of background alone, one photon a shot; how many end LOW_SIGNAL."""
+    source = Source(seed + photon_count)
+    table = gen_cases.table_entries()
+    flagged = 0
+    for _ in range(count):
+        shots = [[source.integer(0, photons.TIME_BINS - 1)] for _ in range(photon_count)]
+        pixel = estimator.ingest(photons.pack_beats(photons.shot_records(shots)))[0]
+        word = estimator.lane(estimator.dispatch_words(pixel), table, 14)
+        flagged += bool(word & estimator.FLAG_LOW_SIGNAL)
+    return flagged
 
 
 def main():
@@ -121,23 +134,27 @@ def main():
     single = ("ML - truth", "start - ML", "double, 3 passes - ML", "window start - ML")
     per_width = ("fixed - ML", "window, fixed - ML", "window, rounded - ML")
 
-    print("%-15s %-22s %19s %19s %19s %s" % ("pixels", "error in bins", "W=14 max  rms", "W=16 max  rms",
-                                             "W=18 max  rms", "clamp/curv. W=14,16,18"))
+    print("%-15s %-22s %26s %26s %26s %s" % ("pixels", "error in bins", "W=14 max   rms   mean",
+                                             "W=16 max   rms   mean", "W=18 max   rms   mean",
+                                             "clamp/curv. W=14,16,18"))
     for name, count in counts.items():
         if count == 0:
             continue
         rows = [evaluate(truth, pixel, table) for truth, pixel in study_pixels(name, count)]
         label = "%s (%d)" % (name, len(rows))
         for measure in single:
-            print("%-15s %-22s %8.4f %7.4f" % ((label, measure) + statistics([r[measure] for r in rows])))
+            print("%-15s %-22s %8.4f %7.4f %+8.4f" % ((label, measure) + statistics([r[measure] for r in rows])))
         for measure in per_width:
             cells = []
             flags = []
             for width in WIDTHS:
-                cells.append("%8.4f %7.4f  " % statistics([r[(measure, width)] for r in rows]))
+                cells.append("%8.4f %7.4f %+8.4f  " % statistics([r[(measure, width)] for r in rows]))
                 marks = [r["flags"][(measure, width)] for r in rows]
                 flags.append("%d/%d" % (sum(1 for f in marks if f & 4), sum(1 for f in marks if f & 8)))
             print("%-15s %-22s %s %s" % (label, measure, "".join(cells), " ".join(flags)))
+
+    for photon_count in (64, 128, 512):
+        print("open sky, %d photons uniform: LOW_SIGNAL in %d of 100 pixels" % (photon_count, open_sky(photon_count)))
 
 
 if __name__ == "__main__":
