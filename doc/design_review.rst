@@ -16,6 +16,12 @@ first review and R13 to R16 from the second. Bench runs are runs of the
 top-level testbench, named by their run. The status column reads "planned"
 until the covering test or run has passed, and it is updated as they land.
 
+The model accuracy run has been made. From a start range within reach of
+three passes, the G and H of the R3 fix converge on every pile-up pixel of
+the study. The accuracy target of R12 is met only with two changes to the
+lane arithmetic that the run proposes (specification, section 5.5), so R12
+stays open.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 9 32 28 20 6
@@ -60,7 +66,7 @@ until the covering test or run has passed, and it is updated as they land.
        h'', and G and H are stated in full (lane arithmetic, section 4.2).
      - Model accuracy run on the pile-up cases against a double-precision
        solution, and bench run pileup (RTL equal to the model).
-     - planned
+     - model run made, bench planned
    * - R4
      - Serious
      - A core reset that asserts 0.3 ns into a cycle leaves
@@ -150,7 +156,7 @@ until the covering test or run has passed, and it is updated as they land.
        name, and every width widens the real datapath. Kept: the range
        accuracy target must hold at 14 bits.
      - Model accuracy run at MUL_WIDTH 14, 16 and 18.
-     - planned
+     - open
    * - R13
      - Serious
      - A pixel without a target (flat background) gives a signal level of

@@ -18,6 +18,7 @@ Kungsbacka-MLE specification                design, resets, lane timing, memorie
 Kungsbacka-MLE interface specification      ports, formats, registers and protocols, and the outcome
                                             where requests meet
 Kungsbacka-MLE lane arithmetic              the lane's computation, bit for bit
+Kungsbacka-MLE reference model              the bit-accurate model, its test cases and its accuracy
 Kungsbacka-MLE integration notes            clock convention, orientation, pins, bumps, views,
                                             test access and the software sequence
 Kungsbacka-MLE design review                findings on the plan, their fixes and the tests that
