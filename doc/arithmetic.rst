@@ -56,9 +56,24 @@ From the header (interface section 3.3), with count > 0:
 * s_q = floor(S_q * 2^16 / shots), the signal per shot at acc scale.
 * rho_w = floor(bg_q * 2^(W-7) / S_q). If rho_w > 2^(W-1) - 1 then
   rho_w = 2^(W-1) - 1 and LOW_SIGNAL is set. rho = rho_w * 2^-(W-1).
-* n3 = nL + nP + nR, x = 16384 * (nR - nL), and
-  tau0 = 256 * (64 * P + 32) + sign(x) * floor(\|x\| / n3), limited to
-  [0, 2^20 - 1]. tau is unsigned with 8 fractional bits.
+* n3 = nL + nP + nR. The window is the coarse bins first = max(P - 1, 0)
+  to last = min(P + 1, 63), and mid2 = 64 * (first + last + 1) - 1 is twice
+  its centre in bins.
+* tsum is the sum of the time bins t of the pixel's photons whose coarse
+  bin lies in the window. The lane forms it while its photon buffer fills.
+* When LOW_SIGNAL is clear, tau0 = 128 * mid2 +
+  floor(32768 * (2 * tsum - n3 * mid2) / S_q), the centroid of the window's
+  photons after the background, which is uniform over the window, is taken
+  out.
+* When LOW_SIGNAL is set, x = 16384 * (nR - nL) and
+  tau0 = 256 * (64 * P + 32) + sign(x) * floor(\|x\| / n3), the centroid
+  of the three coarse bins.
+* tau0 is limited to [0, 2^20 - 1]. tau is unsigned with 8 fractional bits.
+
+The coarse centroid alone is not a usable start, because a pulse of a few
+bins lies inside one 64-bin coarse bin and the centroid then stays near the
+bin centre, up to about 27 bins from the pulse and beyond the reach of the
+pulse table's derivatives.
 
 A pixel with count = 0 gives tau 0, signal 0 and EMPTY at once, with no pass.
 
@@ -78,13 +93,18 @@ For a photon with time bin t:
   address lies in 0 to 255. Otherwise its entry counts as zero (h, h' and
   h'' all 0) and the table is not enabled.
 * hA, h'A, h''A and hB, h'B, h''B are the 21-bit fields of the two entries.
-* a0 = sra(hA, 21 - W), a1 = sra(h'A, 21 - W), a2 = sra(h''A, 21 - W).
-* hc = a0 + sra(f_w * a1, W - 1)  (M1)
-* hpc = a1 + sra(f_w * a2, W - 1)  (M2)
+* a0 = sra(hA + 2^(20-W), 21 - W), a1 = sra(h'A + 2^(20-W), 21 - W),
+  a2 = sra(h''A + 2^(20-W), 21 - W).
+* hc = a0 + sra(f_w * a1 + 2^(W-2), W - 1)  (M1)
+* hpc = a1 + sra(f_w * a2 + 2^(W-2), W - 1)  (M2)
 * q = max(hc + rho_w, 2^(W-11)), (m, L) = just(q), rm = recip(m).  (M3)
-* gw = sra(sat(hpc, W) * rm, W - 1)  (M4)
-* cw = sra(a2 * rm, W - 1)  (M5)
+* gw = sra(sat(hpc, W) * rm + 2^(W-2), W - 1)  (M4)
+* cw = sra(a2 * rm + 2^(W-2), W - 1)  (M5)
 * gg = gw * gw  (M6)
+
+These per-photon values are rounded (half up) rather than truncated,
+because a truncation lowers every photon's term by half an LSB and over 512
+photons that adds up to a range bias of about 0.1 bin at W = 14.
 
 The six sums, each 48 bits and wrapping, add the terms below at acc scale.
 
