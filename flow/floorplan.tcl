@@ -51,7 +51,8 @@ lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 tapcell -distance $::env(TAPCELL_DISTANCE) \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
-  -halo_width_x $halo_x -halo_width_y $halo_y
+  -halo_width_x $halo_x -halo_width_y $halo_y \
+  -row_min_width $::env(TAP_ROW_MIN_WIDTH)
 
 # -----------------------------------------------------------------------------
 # Pins

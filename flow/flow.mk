@@ -11,6 +11,10 @@ LANE_VIEWS := $(BUILD)/mle_lane/mle_lane.lef $(BUILD)/mle_lane/mle_lane_ss.lib
 VIEWS_mle_lane :=
 VIEWS_mle_top  := $(LANE_VIEWS)
 
+# Cells are drawn only where a row is at least a pixel high.
+PICTURE_WIDTH_mle_lane := 800
+PICTURE_WIDTH_mle_top  := 1600
+
 stage_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_$(1)) SDC_FILE=$(FLOW_SDC_$(1)) \
   LANE_LEF=$(BUILD)/mle_lane/mle_lane.lef LANE_LIB=$(BUILD)/mle_lane/mle_lane_ss.lib
@@ -48,7 +52,7 @@ $(LANE_VIEWS) &: $(BUILD)/mle_lane/4_place.odb flow/abstract.tcl $(SDC_FILES_mle
 # ------------------------------------------------------------------------------
 
 $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.def flow/picture.tcl
-	$(call stage_env,$*) PICTURE_STAGE=4_place PICTURE_WIDTH=800 PICTURE_FILE=$@ \
+	$(call stage_env,$*) PICTURE_STAGE=4_place PICTURE_WIDTH=$(PICTURE_WIDTH_$*) PICTURE_FILE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/$*/picture.log; exit 1)
 

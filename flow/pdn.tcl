@@ -1,10 +1,12 @@
 # =============================================================================
-# pdn.tcl  Supply nets, standard-cell and SRAM grids
+# pdn.tcl  Supply nets, standard-cell, SRAM and lane grids
 # =============================================================================
 
 source [file dirname [info script]]/load.tcl
 
 read_db $results/1_floorplan.odb
+
+set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
 # Supply nets
@@ -19,41 +21,119 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard-cell grid
 # -----------------------------------------------------------------------------
 
-define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
+if {$::env(PDN_PIN_LAYER) ne ""} {
+  define_pdn_grid -name core -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
+} else {
+  define_pdn_grid -name core -voltage_domains CORE
+}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-lassign $::env(PDN_M5_STRAP) width spacing pitch offset
-add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
-lassign $::env(PDN_M6_STRAP) width spacing pitch offset
-add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+
+# Straps from M5 up; a layer without a setting has none
+set below M2
+foreach layer {M5 M6 M7 M8 M9} {
+  if {![info exists ::env(PDN_${layer}_STRAP)] || $::env(PDN_${layer}_STRAP) eq ""} {
+    continue
+  }
+  lassign $::env(PDN_${layer}_STRAP) width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  set cut_pitch [dict get [concat {M2 {} M5 {} M6 {} M7 {} M8 {}} $::env(PDN_CUT_PITCH)] $below]
+  if {$cut_pitch ne ""} {
+    add_pdn_connect -grid core -layers [list $below $layer] -cut_pitch $cut_pitch
+  } else {
+    add_pdn_connect -grid core -layers [list $below $layer]
+  }
+  set below $layer
+}
 
 # -----------------------------------------------------------------------------
-# SRAM grid
+# SRAM and lane grids
 # -----------------------------------------------------------------------------
 
-# The SRAM supplies are M4 bars across the macro. Denser M5 straps over each
-# macro pick them up and land on the M6 straps above.
-set sram_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
+set srams {}
+set partitions {}
+foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] && [string match fakeram* [$master getName]]} {
-    lappend sram_masters [$master getName]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[string match fakeram* [$master getName]]} {
+    lappend srams [$master getName]
+  } else {
+    lappend partitions [$master getName]
   }
 }
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $sram_masters] \
-  -halo [list $halo_x $halo_y $halo_x $halo_y]
-lassign $::env(PDN_MACRO_M5_STRAP) width spacing pitch offset
-add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+
+# The SRAM supplies are M4 bars across the macro. Denser M5 straps over each
+# macro pick them up and land on the M6 straps above. The macro grids have no
+# halo, so the core straps run up to each macro and reach the rails of the
+# first rows beyond its keep-out.
+if {[llength $srams] > 0} {
+  define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $srams] -halo {0 0 0 0}
+  lassign $::env(PDN_MACRO_M5_STRAP) width spacing pitch offset
+  add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+  add_pdn_connect -grid sram -layers {M4 M5}
+  add_pdn_connect -grid sram -layers {M5 M6}
+}
+
+# A lane's supply pins are its M6 straps, which the top's M7 straps cross.
+if {[llength $partitions] > 0} {
+  define_pdn_grid -name lanes -voltage_domains CORE -macro -cells [lsort -unique $partitions] -halo {0 0 0 0}
+  add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch [dict get $::env(PDN_CUT_PITCH) M6]
+}
 
 pdngen
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $results/grid_$net.rpt
 }
+
+# -----------------------------------------------------------------------------
+# Bumps
+# -----------------------------------------------------------------------------
+
+# Bumps stand on a square grid, VDD and VSS alternating as on a checkerboard,
+# and each feeds only the M9 straps of its net under its square pad. The
+# feed points go to sign-off as its power sources.
+if {[info exists ::env(BUMP_PITCH)]} {
+  set dbu   [$block getDbUnitsPerMicron]
+  set pitch $::env(BUMP_PITCH)
+  set half  [expr {$::env(BUMP_SIZE) / 2.0}]
+  set die   [$block getDieArea]
+  set width  [expr {[$die dx] / double($dbu)}]
+  set height [expr {[$die dy] / double($dbu)}]
+  set sources [dict create VDD {} VSS {}]
+  set bumps 0
+  for {set i 0} {($i + 0.5) * $pitch + $half <= $width} {incr i} {
+    for {set j 0} {($j + 0.5) * $pitch + $half <= $height} {incr j} {
+      set net [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
+      set x [expr {($i + 0.5) * $pitch}]
+      set y [expr {($j + 0.5) * $pitch}]
+      incr bumps
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+            continue
+          }
+          set strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+          if {abs($strap_x - $x) < $half} {
+            foreach dy [list [expr {-$half / 2.0}] 0.0 [expr {$half / 2.0}]] {
+              dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $dy}]]
+            }
+          }
+        }
+      }
+    }
+  }
+  set file [open $results/power_sources.toml w]
+  puts $file "# Generated by flow/pdn.tcl: M9 feed points under each bump of $design"
+  puts $file "\[power\]"
+  foreach net {VDD VSS} {
+    puts $file "sources.$net = \[\n  [join [dict get $sources $net] ",\n  "]\n\]"
+  }
+  close $file
+  utl::info FLW 60 "$bumps bumps, [llength [dict get $sources VDD]] VDD and [llength [dict get $sources VSS]] VSS feed points"
+}
+
 save_checkpoint 2_pdn

@@ -7,6 +7,9 @@ source [file dirname [info script]]/load.tcl
 read_db $results/3_scan.odb
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
+foreach {layer resistance} $::env(LAYER_RC) {
+  set_layer_rc -layer $layer -resistance $resistance
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -220,6 +220,9 @@ if {$level eq "mle_top"} {
       judge [expr {$channel > 0 && $channel <= 10.0}] channel/$west-$east [format "%.2f um" $channel]
     }
   }
+  # Burst banks at the west end with their pins facing each other, the
+  # result queue at the east end with its pins toward the spine
+  set banks {}
   foreach inst $macros {
     set name [$inst getName]
     if {![string match fakeram* [[$inst getMaster] getName]]} {
@@ -227,16 +230,20 @@ if {$level eq "mle_top"} {
     }
     lassign [box_of $inst] x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2.0 - $die_x0}]
+    set in_spine [expr {$y0 > $die_centre_y - 30.0 && $y1 < $die_centre_y + 30.0}]
     if {[string match *burst_bank* $name]} {
-      judge [expr {$x < 0.25 * ($die_x1 - $die_x0) && [pin_side $inst] eq "east"}] spine/$name \
-        [format "x %.1f, pins %s" $x [pin_side $inst]]
+      lappend banks [list $x $inst]
+      judge [expr {$in_spine && $x < 0.3 * ($die_x1 - $die_x0)}] spine/$name [format "x %.1f" $x]
     } elseif {[string match *result_queue* $name]} {
-      judge [expr {$x > 0.75 * ($die_x1 - $die_x0) && [pin_side $inst] eq "west"}] spine/$name \
+      judge [expr {$in_spine && $x > 0.7 * ($die_x1 - $die_x0) && [pin_side $inst] eq "west"}] spine/$name \
         [format "x %.1f, pins %s" $x [pin_side $inst]]
     } else {
       judge 0 spine/$name "not a spine SRAM of the plan"
     }
   }
+  set banks [lsort -real -index 0 $banks]
+  judge [expr {[llength $banks] == 2 && [pin_side [lindex $banks 0 1]] eq "east" &&
+               [pin_side [lindex $banks 1 1]] eq "west"}] burst_banks_face "pins face each other"
 }
 
 # =============================================================================

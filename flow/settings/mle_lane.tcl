@@ -23,6 +23,7 @@ setting PLACE_SITE          asap7sc7p5t
 setting MACRO_PLACE_HALO    {3.0 1.08}
 setting TAP_CELL_NAME       TAPCELL_ASAP7_75t_R
 setting TAPCELL_DISTANCE    25
+setting TAP_ROW_MIN_WIDTH   14
 
 # Port edge: dispatch and table writes west of the clock, results east
 setting IO_PLACER_H         M4
@@ -41,13 +42,15 @@ setting PDN_PIN_LAYER       M6
 setting PDN_M5_STRAP        {0.12 0.072 5.4 0.300}
 setting PDN_M6_STRAP        {0.288 0.096 5.4 0.513}
 setting PDN_MACRO_M5_STRAP  {0.12 0.072 2.16 0.600}
+setting PDN_CUT_PITCH       {}
 
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 
 setting SCAN_ENABLE         test_scan_en
-setting SCAN_CHAINS         8
+# Chains by clock: the first scan port and the number of chains
+setting SCAN_CHAINS         {core_clk 0 8}
 
 # -----------------------------------------------------------------------------
 # Placement
@@ -56,8 +59,9 @@ setting SCAN_CHAINS         8
 setting MIN_ROUTING_LAYER     M2
 setting MIN_CLK_ROUTING_LAYER M4
 setting MAX_ROUTING_LAYER     M6
+setting LAYER_RC              {}
 setting PLACE_DENSITY         0.62
 setting GPL_TIMING_DRIVEN     1
-setting POST_GLOBAL_PLACE_TCL {}
+setting POST_GLOBAL_PLACE_TCL [file dirname [info script]]/../scan_stitch.tcl
 setting TIE_CELL_PINS         {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H}
 setting DONT_USE_CELLS        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}

@@ -1,0 +1,79 @@
+# =============================================================================
+# mle_top.tcl  Top settings by stage
+# =============================================================================
+
+setting ADDITIONAL_LEFS  [list $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef $::env(LANE_LEF)]
+setting ADDITIONAL_LIBS  [list $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $::env(LANE_LIB)]
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The die follows the lane abstract: two lanes above and two below the
+# spine, with the channel between west and east lanes on the 0.432 um grid
+# that both the sites and the M5 tracks share.
+setting SPINE_HEIGHT        51.3
+setting CHANNEL_WIDTH       7.776
+setting CORE_MARGIN         {0.432 0.540}
+setting PLACE_SITE          asap7sc7p5t
+setting MACRO_PLACE_HALO    {3.0 1.08}
+setting TAP_CELL_NAME       TAPCELL_ASAP7_75t_R
+setting TAPCELL_DISTANCE    25
+setting TAP_ROW_MIN_WIDTH   14
+
+# Spine SRAMs: ingest west of the burst banks, whose pins face each other
+# across the burst-buffer logic, and the result stream east of the queue.
+# Each zone leaves rows of at least TAP_ROW_MIN_WIDTH beside the halos.
+setting INGEST_WIDTH        17.28
+setting BANK_GAP            20.088
+setting EGRESS_WIDTH        17.28
+
+# Pins by side
+setting IO_PLACER_H         {M4 M6}
+setting IO_PLACER_V         {M5 M7}
+setting PIN_GROUPS_WEST     {s_axis_* core_clk core_rst_n test_scan_en test_mbist_en test_scan_in*}
+setting PIN_GROUPS_EAST     {m_axis_* test_scan_out* test_mbist_done test_mbist_fail}
+setting PIN_GROUPS_NORTH    {ahb_* fabric_clk fabric_rst_n}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+# Spine grid as in the lane, then M7 straps over the whole die that land on
+# the lanes' M6 pins, and an M8 and M9 mesh fed from bumps on a 50 um
+# checkerboard. Cut pitches keep pdngen's via arrays within the V6 and V8
+# spacing rules.
+setting PDN_PIN_LAYER       M9
+setting PDN_M5_STRAP        {0.12 0.072 5.4 0.300}
+setting PDN_M6_STRAP        {0.288 0.096 5.4 0.513}
+setting PDN_MACRO_M5_STRAP  {0.12 0.072 2.16 0.600}
+setting PDN_M7_STRAP        {0.544 0.128 10.0 2.0}
+setting PDN_M8_STRAP        {1.6 1.0 10.0 2.0}
+setting PDN_M9_STRAP        {1.6 1.0 10.0 2.0}
+setting PDN_CUT_PITCH       {M6 0.078 M8 0.114}
+setting BUMP_PITCH          50.0
+setting BUMP_SIZE           20.0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+setting SCAN_ENABLE         test_scan_en
+
+# Chains by clock: the first scan port and the number of chains. Chains 0
+# to 31 belong to the lanes.
+setting SCAN_CHAINS         {core_clk 32 6 fabric_clk 38 2}
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+setting MIN_ROUTING_LAYER     M2
+setting MIN_CLK_ROUTING_LAYER M4
+setting MAX_ROUTING_LAYER     M7
+setting LAYER_RC              {M8 8.4e-3 M9 8.9e-3}
+setting PLACE_DENSITY         0.60
+setting GPL_TIMING_DRIVEN     1
+setting POST_GLOBAL_PLACE_TCL [file dirname [info script]]/../scan_stitch.tcl
+setting TIE_CELL_PINS         {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H}
+setting DONT_USE_CELLS        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
