@@ -25,8 +25,8 @@ Floorplan, clocking and budgets are given in the specification, sections 7 to
 Every port budget, at the top's ports and at the lanes' ports, is counted from
 the mean clock arrival at the port's registers. Insertion delay therefore
 does not consume a budget. A 0.400 ns input delay on ``s_axis_tdata`` means
-that the data must arrive within 0.400 ns of the clock edge as it reaches the
-ingest registers, not as it reaches the ``core_clk`` pin.
+that the data reaches the pin 0.400 ns after the clock edge as it arrives at
+the ingest registers, not as it arrives at the ``core_clk`` pin.
 
 The clock tree that feeds a block must reach the block's clock pin early by
 the block's own insertion delay. Inside ``mle_top`` the top's tree reaches
