@@ -18,9 +18,10 @@ until the covering test or run has passed, and it is updated as they land.
 
 The model accuracy run has been made. From a start range within reach of
 three passes, the G and H of the R3 fix converge on every pile-up pixel of
-the study. The accuracy target of R12 is met only with two changes to the
-lane arithmetic that the run proposes (specification, section 5.5), so R12
-stays open.
+the study. The accuracy target of R12 was met only with two changes to the
+lane arithmetic that the run proposed, which the lane arithmetic now holds
+(specification, section 5.5). R12 stays open until the run is repeated on
+the model that follows them.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +157,7 @@ stays open.
        name, and every width widens the real datapath. Kept: the range
        accuracy target must hold at 14 bits.
      - Model accuracy run at MUL_WIDTH 14, 16 and 18.
-     - open
+     - rerun planned
    * - R13
      - Serious
      - A pixel without a target (flat background) gives a signal level of
