@@ -42,29 +42,13 @@ def study_pixels(name, count):
 
 
 # ------------------------------------------------------------------------------
-# Proposed start range
+# Earlier arithmetic
 # ------------------------------------------------------------------------------
 
-def window_start(header, photon_times):
-    """Background-corrected centroid of the photons in the peak coarse bin
-    and its neighbours, in 1/256 bin. Falls back to the documented start
-    when the signal level is at its floor."""
-    first = max(header.peak - 1, 0)
-    last = min(header.peak + 1, 63)
-    n3 = header.n_peak + header.n_left + header.n_right
-    s_big = 256 * n3 - (last - first + 1) * header.bg_q
-    if s_big < 256:
-        return None
-    window_sum = sum(t for t in photon_times if first <= t >> 6 <= last)
-    middle2 = 64 * (first + last + 1) - 1
-    tau0 = 128 * middle2 + (32768 * (2 * window_sum - n3 * middle2)) // s_big
-    return max(0, min(estimator.TAU_MAX, tau0))
-
-
-def fixed_passes(header, photon_times, table, width, start=None, rounding=False):
-    """The lane's setup and three passes, from the documented start or a given one."""
-    setup = estimator.pixel_setup(header, width)
-    tau = setup.tau0 if start is None else start
+def fixed_passes(header, photon_times, table, width, start, rounding):
+    """The lane's three passes from a given start, with rounded or truncated shifts."""
+    setup = estimator.pixel_setup(header, estimator.window_sum(header.peak, photon_times), width)
+    tau = start
     flags = 0
     for _ in range(3):
         sums = estimator.run_pass(photon_times, tau, setup.rho_w, header.dead_time, table, width, rounding)
@@ -83,23 +67,25 @@ def evaluate(truth, pixel, table):
     header = estimator.unpack_header(words[0], words[1])
     rho, s = parameters(header)
     model = Likelihood(pixel.photons, rho, s, header.dead_time)
-    tau0 = estimator.pixel_setup(header, 16).tau0
-    ml = model.maximum(tau0 / 256.0)
-    window = window_start(header, pixel.photons)
-    window = tau0 if window is None else window
+    coarse = max(0, min(estimator.TAU_MAX, estimator.coarse_start(header)))
+    window = estimator.pixel_setup(header, estimator.window_sum(header.peak, pixel.photons), 16).tau0
+    ml = model.maximum(coarse / 256.0)
+    limit = header.step_limit / 256.0
 
     row = {"ML - truth": ml - truth,
-           "start - ML": tau0 / 256.0 - ml,
-           "double, 3 passes - ML": model.newton_passes(tau0 / 256.0, header.step_limit / 256.0) - ml,
+           "coarse start - ML": coarse / 256.0 - ml,
            "window start - ML": window / 256.0 - ml,
+           "double, coarse - ML": model.newton_passes(coarse / 256.0, limit) - ml,
+           "double, window - ML": model.newton_passes(window / 256.0, limit) - ml,
            "flags": {}}
     for width in WIDTHS:
         word = estimator.lane(words, table, width)
-        assert (word & 0xFFFFF) / 256.0 == fixed_passes(header, pixel.photons, table, width)[0]
-        row[("fixed - ML", width)] = (word & 0xFFFFF) / 256.0 - ml
-        row["flags"][("fixed - ML", width)] = word >> 44 & 0xC
-        for label, rounding in (("window, fixed - ML", False), ("window, rounded - ML", True)):
-            tau, flags = fixed_passes(header, pixel.photons, table, width, window, rounding)
+        amended, flags = fixed_passes(header, pixel.photons, table, width, window, True)
+        assert (word & 0xFFFFF) / 256.0 == amended
+        row[("amended - ML", width)] = amended - ml
+        row["flags"][("amended - ML", width)] = flags
+        for label, start in (("coarse, truncated - ML", coarse), ("window, truncated - ML", window)):
+            tau, flags = fixed_passes(header, pixel.photons, table, width, start, False)
             row[(label, width)] = tau - ml
             row["flags"][(label, width)] = flags
     return row
@@ -131,8 +117,9 @@ def main():
 
     table = gen_cases.table_entries()
     counts = {"ordinary": arguments.ordinary, "pileup5": arguments.pileup, "pileup10": arguments.pileup}
-    single = ("ML - truth", "start - ML", "double, 3 passes - ML", "window start - ML")
-    per_width = ("fixed - ML", "window, fixed - ML", "window, rounded - ML")
+    single = ("ML - truth", "coarse start - ML", "window start - ML", "double, coarse - ML",
+              "double, window - ML")
+    per_width = ("coarse, truncated - ML", "window, truncated - ML", "amended - ML")
 
     print("%-15s %-22s %26s %26s %26s %s" % ("pixels", "error in bins", "W=14 max   rms   mean",
                                              "W=16 max   rms   mean", "W=18 max   rms   mean",

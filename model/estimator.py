@@ -226,7 +226,26 @@ class Setup:
     low_signal: bool
 
 
-def pixel_setup(header, width):
+def coarse_start(header):
+    n3 = header.n_left + header.n_peak + header.n_right
+    assert n3 > 0, "start range from an empty window"
+    x = 16384 * (header.n_right - header.n_left)
+    offset = abs(x) // n3
+    return 256 * (64 * header.peak + 32) + (offset if x >= 0 else -offset)
+
+
+def window_bounds(peak):
+    first = max(peak - 1, 0)
+    last = min(peak + 1, COARSE_BINS - 1)
+    return first, last, 64 * (first + last + 1) - 1
+
+
+def window_sum(peak, photons):
+    first, last, _ = window_bounds(peak)
+    return sum(t for t in photons if first <= t >> 6 <= last)
+
+
+def pixel_setup(header, tsum, width):
     assert header.count > 0
     window = 2 if header.peak in (0, COARSE_BINS - 1) else 3
     low_signal = False
@@ -246,12 +265,15 @@ def pixel_setup(header, width):
         rho_w = (1 << (width - 1)) - 1
         low_signal = True
 
-    # start range from the peak and its neighbours
-    n3 = header.n_left + header.n_peak + header.n_right
-    assert n3 > 0, "start range from an empty window"
-    x = 16384 * (header.n_right - header.n_left)
-    offset = abs(x) // n3
-    tau0 = 256 * (64 * header.peak + 32) + (offset if x >= 0 else -offset)
+    # start range
+    # The window centroid divides with a floor, unlike the coarse centroid,
+    # which truncates its offset toward zero.
+    if low_signal:
+        tau0 = coarse_start(header)
+    else:
+        n3 = header.n_left + header.n_peak + header.n_right
+        _, _, middle2 = window_bounds(header.peak)
+        tau0 = 128 * middle2 + (32768 * (2 * tsum - n3 * middle2)) // s_big
     tau0 = max(0, min(TAU_MAX, tau0))
     return Setup(s_q=s_q, rho_w=rho_w, tau0=tau0, low_signal=low_signal)
 
@@ -270,11 +292,11 @@ def _shift(x, n, rounding):
     return sra(x + (1 << (n - 1)), n) if rounding else sra(x, n)
 
 
-def run_pass(photons, tau, rho_w, dead_time, table, width, rounding=False):
+def run_pass(photons, tau, rho_w, dead_time, table, width, rounding=True):
     """Accumulate the six 48-bit sums of one pass at range tau.
 
-    rounding=True adds half an LSB before the table, M1, M2, M4 and M5
-    shifts. It is a variant for the accuracy study, not the documented lane.
+    rounding=False truncates the table, M1, M2, M4 and M5 shifts as the
+    earlier arithmetic did. It serves the accuracy study only.
     """
     tau_int = tau >> 8
     f_w = (tau & 0xFF) << (width - 9)
@@ -376,7 +398,7 @@ def lane(words, table, width, lane_index=0, trace=None):
     if header.count == 0:
         return result_word(0, header.sequence, 0, flags | FLAG_EMPTY, lane_index)
 
-    setup = pixel_setup(header, width)
+    setup = pixel_setup(header, window_sum(header.peak, photons), width)
     if setup.low_signal:
         flags |= FLAG_LOW_SIGNAL
     tau = setup.tau0

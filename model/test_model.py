@@ -2,11 +2,13 @@
 # test_model.py  Unit tests of the reference model
 # ==============================================================================
 
+import math
 import os
 import shutil
 import sys
 import tempfile
 import unittest
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -155,6 +157,77 @@ class IngestTest(unittest.TestCase):
 
 
 # ------------------------------------------------------------------------------
+# Start range
+# ------------------------------------------------------------------------------
+
+def start_of(records, width=16):
+    pixel = estimator.ingest(pack_beats(records))[0]
+    header = estimator.unpack_header(*estimator.header_words(pixel))
+    tsum = estimator.window_sum(header.peak, pixel.photons)
+    return pixel, header, estimator.pixel_setup(header, tsum, width)
+
+
+def exact_window_start(header, photon_times):
+    """floor(256 x centroid) in exact fractions, with the window's uniform
+    background of nwin bg_q / 256 photons taken out."""
+    first, last = max(header.peak - 1, 0), min(header.peak + 1, 63)
+    inside = [t for t in photon_times if first <= t // 64 <= last]
+    signal = Fraction(256 * len(inside) - (last - first + 1) * header.bg_q, 256)
+    background = len(inside) - signal
+    centre = Fraction(64 * (first + last + 1) - 1, 2)
+    return math.floor(256 * (sum(inside) - background * centre) / signal)
+
+
+class StartTest(unittest.TestCase):
+
+    def test_window_sum_bounds(self):
+        self.assertEqual(estimator.window_sum(15, [800, 895, 896, 1000, 1087, 1088]), 896 + 1000 + 1087)
+        self.assertEqual(estimator.window_sum(0, [0, 127, 128]), 127)
+        self.assertEqual(estimator.window_sum(63, [3967, 3968, 4095]), 3968 + 4095)
+        self.assertEqual(estimator.window_bounds(0), (0, 1, 127))
+        self.assertEqual(estimator.window_bounds(63), (62, 63, 8063))
+
+    def test_single_bin_pixel(self):
+        for width in (14, 16, 18):
+            _, _, setup = start_of([SOS | 1000] * 8, width)
+            self.assertFalse(setup.low_signal)
+            self.assertEqual(setup.tau0, 1000 * 256)
+
+    def test_negative_offset_floors(self):
+        # Centroid 991.33 bins below the window centre 991.5: the offset
+        # -42.67 must floor to -43, where truncation would give -42.
+        _, _, setup = start_of([SOS | 990, SOS | 991, SOS | 993])
+        self.assertEqual(setup.tau0, 253781)
+
+    def test_exact_centroid_on_workload(self):
+        for beats in gen_cases.workload_pixels():
+            pixel = estimator.ingest(beats)[0]
+            header = estimator.unpack_header(*estimator.header_words(pixel))
+            setup = estimator.pixel_setup(header, estimator.window_sum(header.peak, pixel.photons), 14)
+            self.assertEqual(setup.tau0, exact_window_start(header, pixel.photons))
+
+    def test_low_signal_keeps_coarse_start(self):
+        for beats in gen_cases.sky_pixels():
+            pixel = estimator.ingest(beats)[0]
+            header = estimator.unpack_header(*estimator.header_words(pixel))
+            setup = estimator.pixel_setup(header, estimator.window_sum(header.peak, pixel.photons), 14)
+            self.assertTrue(setup.low_signal)
+            self.assertEqual(setup.tau0, max(0, min(estimator.TAU_MAX, estimator.coarse_start(header))))
+
+    def test_start_limited(self):
+        # Ten photons in bin 0 (or 4095) over four a coarse bin elsewhere:
+        # the background correction moves the start beyond the range.
+        background = [SOS | 64 * b + 17 for b in range(2, 64) for _ in range(4)]
+        _, header, setup = start_of([SOS | 0] * 10 + background)
+        self.assertEqual((header.peak, header.bg_q), (0, 1024))
+        self.assertEqual(setup.tau0, 0)
+        background = [SOS | 64 * b + 17 for b in range(0, 62) for _ in range(4)]
+        _, header, setup = start_of([SOS | 4095] * 10 + background)
+        self.assertEqual(header.peak, 63)
+        self.assertEqual(setup.tau0, estimator.TAU_MAX)
+
+
+# ------------------------------------------------------------------------------
 # Lane
 # ------------------------------------------------------------------------------
 
@@ -168,7 +241,7 @@ class LaneTest(unittest.TestCase):
         ml = Likelihood(pixel.photons, rho, s, header.dead_time).maximum(1500.0)
         for width in (14, 16, 18):
             word = estimator.lane(estimator.dispatch_words(pixel), TABLE, width)
-            self.assertLess(abs((word & 0xFFFFF) / 256.0 - ml), 0.25, "W=%d" % width)
+            self.assertLess(abs((word & 0xFFFFF) / 256.0 - ml), 0.10, "W=%d" % width)
 
     def test_sky_pixels_low_signal(self):
         for beats in gen_cases.sky_pixels():
