@@ -1,0 +1,237 @@
+// =============================================================================
+// mle_hist_finalize.sv  Peak search and pixel header
+// =============================================================================
+
+module mle_hist_finalize (
+  input  logic             core_clk,
+  input  logic             rst_n,
+  input  logic             test_scan_en,
+
+  input  logic             start,
+  input  logic [63:0][9:0] snapshot,
+
+  // Pixel totals from ingest
+  input  logic [9:0]       pixel_count,
+  input  logic [15:0]      pixel_shots,
+  input  logic             pixel_overflow,
+  input  logic [7:0]       pixel_seq,
+  input  logic [7:0]       pixel_dead_time,
+  input  logic [11:0]      pixel_step_limit,
+
+  // Header to the pixel queue
+  output logic             header_valid,
+  output logic [62:0]      header_word0,
+  output logic [39:0]      header_word1
+);
+
+  // Pixels start at least eight cycles apart, so a stage register is read by
+  // the later stages without being carried along, and the snapshot and the
+  // pixel totals hold until the header is written.
+
+  // ---------------------------------------------------------------------------
+  // Stage valid bits and clock gate
+  // ---------------------------------------------------------------------------
+
+  logic [6:1] stage_valid_q;
+  logic       finalize_enable;
+  logic       finalize_clk;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      stage_valid_q <= '0;
+    end
+    else begin
+      stage_valid_q <= {stage_valid_q[5:1], start};
+    end
+  end
+
+  assign finalize_enable = start | (|stage_valid_q[5:1]);
+  assign header_valid    = stage_valid_q[6];
+
+  mle_clock_gate u_finalize_gate (
+    .CLK  (core_clk),
+    .ENA  (finalize_enable),
+    .SE   (test_scan_en),
+    .GCLK (finalize_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Four-way maximum, lowest index on ties
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [3:0] pick_of_four(input logic [3:0][9:0] value);
+    logic ge01;
+    logic ge02;
+    logic ge03;
+    logic ge12;
+    logic ge13;
+    logic ge23;
+    ge01 = value[0] >= value[1];
+    ge02 = value[0] >= value[2];
+    ge03 = value[0] >= value[3];
+    ge12 = value[1] >= value[2];
+    ge13 = value[1] >= value[3];
+    ge23 = value[2] >= value[3];
+    pick_of_four[0] = ge01 & ge02 & ge03;
+    pick_of_four[1] = ~ge01 & ge12 & ge13;
+    pick_of_four[2] = ~ge02 & ~ge12 & ge23;
+    pick_of_four[3] = ~ge03 & ~ge13 & ~ge23;
+  endfunction
+
+  function automatic logic [9:0] select_of_four(input logic [3:0][9:0] value,
+                                                input logic [3:0] pick);
+    select_of_four = '0;
+    for (int i = 0; i < 4; i++) begin
+      select_of_four = select_of_four | (value[i] & {10{pick[i]}});
+    end
+  endfunction
+
+  function automatic logic [1:0] index_of_four(input logic [3:1] pick);
+    index_of_four = {pick[3] | pick[2], pick[3] | pick[1]};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: 64 bins to 16
+  // ---------------------------------------------------------------------------
+
+  logic [15:0][9:0] group_value_q;
+  logic [15:0][1:0] group_index_q;
+  logic [15:0][3:0] group_pick;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_pick[g] = pick_of_four(snapshot[4*g +: 4]);
+    end
+  end
+
+  always_ff @(posedge finalize_clk) begin
+    if (start) begin
+      for (int g = 0; g < 16; g++) begin
+        group_value_q[g] <= select_of_four(snapshot[4*g +: 4], group_pick[g]);
+        group_index_q[g] <= index_of_four(group_pick[g][3:1]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: 16 to 4
+  // ---------------------------------------------------------------------------
+
+  logic [3:0][9:0] quarter_value_q;
+  logic [3:0][3:0] quarter_index_q;
+  logic [3:0][3:0] quarter_pick;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      quarter_pick[k] = pick_of_four(group_value_q[4*k +: 4]);
+    end
+  end
+
+  always_ff @(posedge finalize_clk) begin
+    if (stage_valid_q[1]) begin
+      for (int k = 0; k < 4; k++) begin
+        quarter_value_q[k] <= select_of_four(group_value_q[4*k +: 4], quarter_pick[k]);
+        quarter_index_q[k] <= {index_of_four(quarter_pick[k][3:1]),
+                               group_index_q[4*k + 0] & {2{quarter_pick[k][0]}}
+                             | group_index_q[4*k + 1] & {2{quarter_pick[k][1]}}
+                             | group_index_q[4*k + 2] & {2{quarter_pick[k][2]}}
+                             | group_index_q[4*k + 3] & {2{quarter_pick[k][3]}}};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 3: 4 to the peak
+  // ---------------------------------------------------------------------------
+
+  logic [5:0] peak_q;
+  logic [9:0] peak_count_q;
+  logic [3:0] final_pick;
+
+  assign final_pick = pick_of_four(quarter_value_q);
+
+  always_ff @(posedge finalize_clk) begin
+    if (stage_valid_q[2]) begin
+      peak_count_q <= select_of_four(quarter_value_q, final_pick);
+      peak_q       <= {index_of_four(final_pick[3:1]),
+                       quarter_index_q[0] & {4{final_pick[0]}}
+                     | quarter_index_q[1] & {4{final_pick[1]}}
+                     | quarter_index_q[2] & {4{final_pick[2]}}
+                     | quarter_index_q[3] & {4{final_pick[3]}}};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 4: neighbours
+  // ---------------------------------------------------------------------------
+
+  logic [63:0][9:0] left_of;
+  logic [63:0][9:0] right_of;
+  logic [9:0]       left_count_q;
+  logic [9:0]       right_count_q;
+  logic             edge_peak_q;
+
+  // Bins outside 0 to 63 count as zero
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      left_of[b]  = (b == 0)  ? 10'd0 : snapshot[(b + 63) % 64];
+      right_of[b] = (b == 63) ? 10'd0 : snapshot[(b + 1) % 64];
+    end
+  end
+
+  always_ff @(posedge finalize_clk) begin
+    if (stage_valid_q[3]) begin
+      left_count_q  <= left_of[peak_q];
+      right_count_q <= right_of[peak_q];
+      edge_peak_q   <= (peak_q == 6'd0) | (peak_q == 6'd63);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 5: background sum
+  // ---------------------------------------------------------------------------
+
+  logic [9:0] bgsum_q;
+  logic [9:0] bgsum;
+
+  // The three window bins are kept photons, so the difference is never negative
+  assign bgsum = pixel_count - peak_count_q - left_count_q - right_count_q;
+
+  always_ff @(posedge finalize_clk) begin
+    if (stage_valid_q[4]) begin
+      bgsum_q <= bgsum;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 6: background level
+  // ---------------------------------------------------------------------------
+
+  logic [11:0] bg_level;
+
+  mle_bg_level u_bg_level (
+    .clk       (finalize_clk),
+    .load      (stage_valid_q[5]),
+    .bgsum     (bgsum_q),
+    .edge_peak (edge_peak_q),
+    .bg_q      (bg_level)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Header words
+  // ---------------------------------------------------------------------------
+
+  assign header_word0 = {pixel_overflow,
+                         pixel_shots,
+                         pixel_count,
+                         right_count_q,
+                         left_count_q,
+                         peak_count_q,
+                         peak_q};
+
+  assign header_word1 = {pixel_step_limit,
+                         pixel_dead_time,
+                         bg_level,
+                         pixel_seq};
+
+endmodule

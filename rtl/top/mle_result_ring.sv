@@ -1,0 +1,210 @@
+// =============================================================================
+// mle_result_ring.sv  Result reorder ring and result stream
+// =============================================================================
+
+module mle_result_ring (
+  input  logic             core_clk,
+  input  logic             rst_n,
+  input  logic             test_scan_en,
+  input  logic             test_mbist_en,
+
+  // Lane result ports
+  input  logic [3:0]       res_valid,
+  input  logic [3:0][63:0] res_data,
+  input  logic [3:0]       stat_busy,
+  output logic [3:0]       lane_busy,
+
+  // Result queue SRAM
+  output logic             ram_ce,
+  output logic             ram_we,
+  output logic [7:0]       ram_addr,
+  output logic [63:0]      ram_wdata,
+  input  logic [63:0]      ram_rdata,
+
+  // Result stream
+  output logic [63:0]      m_axis_tdata,
+  output logic             m_axis_tlast,
+  output logic             m_axis_tvalid,
+  input  logic             m_axis_tready,
+
+  output logic             drain,
+  output logic [31:0]      result_count,
+  output logic             ring_empty
+);
+
+  // ---------------------------------------------------------------------------
+  // Lane slots
+  // ---------------------------------------------------------------------------
+
+  logic [3:0]       slot_valid_q;
+  logic [3:0][63:0] slot_data_q;
+  logic [3:0]       slot_clk;
+  logic [3:0]       grant;
+  logic             write;
+  logic [63:0]      write_data;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      lane_busy <= 4'd0;
+    end
+    else begin
+      lane_busy <= stat_busy;
+    end
+  end
+
+  // A lane reports busy in the cycle before its result, so each slot gate
+  // opens on the registered busy flag.
+  for (genvar l = 0; l < 4; l++) begin : g_slot
+    mle_clock_gate u_slot_gate (
+      .CLK  (core_clk),
+      .ENA  (lane_busy[l]),
+      .SE   (test_scan_en),
+      .GCLK (slot_clk[l])
+    );
+
+    logic [63:0] data_q;
+
+    always_ff @(posedge slot_clk[l]) begin
+      if (res_valid[l]) begin
+        data_q <= res_data[l];
+      end
+    end
+
+    assign slot_data_q[l] = data_q;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      slot_valid_q <= 4'd0;
+    end
+    else begin
+      slot_valid_q <= res_valid | (slot_valid_q & ~grant);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write arbiter, lowest lane first
+  // ---------------------------------------------------------------------------
+
+  assign grant[0] = slot_valid_q[0];
+  assign grant[1] = slot_valid_q[1] & ~slot_valid_q[0];
+  assign grant[2] = slot_valid_q[2] & ~(|slot_valid_q[1:0]);
+  assign grant[3] = slot_valid_q[3] & ~(|slot_valid_q[2:0]);
+  assign write    = |slot_valid_q;
+
+  always_comb begin
+    write_data = 64'd0;
+    for (int l = 0; l < 4; l++) begin
+      write_data = write_data | (slot_data_q[l] & {64{grant[l]}});
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ring clock gate
+  // ---------------------------------------------------------------------------
+
+  logic       out_valid_q;
+  logic       skid_valid_q;
+  logic       read_pending_q;
+  logic [8:0] entries_q;
+  logic       ring_enable;
+  logic       ring_clk;
+
+  assign ring_empty = ~write & (entries_q == 9'd0) & ~out_valid_q & ~skid_valid_q & ~read_pending_q;
+  assign ring_enable = ~ring_empty | ~rst_n;
+
+  mle_clock_gate u_ring_gate (
+    .CLK  (core_clk),
+    .ENA  (ring_enable),
+    .SE   (test_scan_en),
+    .GCLK (ring_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Ring slots by sequence number
+  // ---------------------------------------------------------------------------
+
+  logic [255:0] present_q;
+  logic [7:0]   head_q;
+  logic [7:0]   write_seq;
+  logic [1:0]   occupancy;
+  logic         read;
+
+  assign write_seq = write_data[27:20];
+  assign occupancy = {1'b0, out_valid_q} + {1'b0, skid_valid_q} + {1'b0, read_pending_q};
+
+  // A write wins over the drain read, which then waits for a free cycle
+  assign read  = ~write & present_q[head_q] & (occupancy < 2'd2);
+  assign drain = read;
+
+  assign ram_ce    = write | read;
+  assign ram_we    = write;
+  assign ram_addr  = write ? write_seq : head_q;
+  assign ram_wdata = write_data;
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      present_q <= '0;
+      head_q    <= 8'd0;
+      entries_q <= 9'd0;
+    end
+    else begin
+      if (write) begin
+        present_q[write_seq] <= 1'b1;
+      end
+      if (read) begin
+        present_q[head_q] <= 1'b0;
+        head_q            <= head_q + 8'd1;
+      end
+      entries_q <= entries_q + {8'd0, write} - {8'd0, read};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Skid buffer to the result stream
+  // ---------------------------------------------------------------------------
+
+  logic [63:0] skid_data_q;
+  logic        take;
+
+  assign m_axis_tvalid = out_valid_q & rst_n & ~test_mbist_en;
+  assign m_axis_tlast  = 1'b1;
+  assign take          = m_axis_tvalid & m_axis_tready;
+
+  always_ff @(posedge ring_clk) begin
+    if (!rst_n) begin
+      out_valid_q    <= 1'b0;
+      skid_valid_q   <= 1'b0;
+      read_pending_q <= 1'b0;
+      result_count   <= 32'd0;
+    end
+    else begin
+      read_pending_q <= read;
+      if (take) begin
+        result_count <= result_count + 32'd1;
+      end
+      if (!out_valid_q || take) begin
+        out_valid_q  <= skid_valid_q | read_pending_q;
+        skid_valid_q <= skid_valid_q & read_pending_q;
+      end
+      else if (read_pending_q) begin
+        skid_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!out_valid_q || take) begin
+      if (skid_valid_q) begin
+        m_axis_tdata <= skid_data_q;
+      end
+      else if (read_pending_q) begin
+        m_axis_tdata <= ram_rdata;
+      end
+    end
+    if (read_pending_q && (skid_valid_q || (out_valid_q && !take))) begin
+      skid_data_q <= ram_rdata;
+    end
+  end
+
+endmodule
