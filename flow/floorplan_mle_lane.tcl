@@ -79,7 +79,12 @@ if {[llength $buffers] != 2 || [llength $tables] != 2} {
 set buffers [lsort $buffers]
 set tables  [lsort $tables]
 
-lassign $core_area_box core_x0 core_y0 core_x1 core_y1
+# The core as the rows made it, which may sit inside the box asked for
+set core [$block getCoreArea]
+lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] core_x0 core_y0 core_x1 core_y1
+foreach name {core_x0 core_y0 core_x1 core_y1} {
+  set $name [expr {[set $name] / double($dbu)}]
+}
 set buffer_height 21.6
 set macro_width   16.72
 set site 0.054

@@ -27,6 +27,12 @@ initialize_floorplan -die_area $die_area -core_area [list $core_x0 $core_y0 $cor
   -site $::env(PLACE_SITE)
 source $platform/openRoad/make_tracks.tcl
 
+set core [$block getCoreArea]
+lassign [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] core_x0 core_y0 core_x1 core_y1
+foreach name {core_x0 core_y0 core_x1 core_y1} {
+  set $name [expr {[set $name] / double($dbu)}]
+}
+
 # -----------------------------------------------------------------------------
 # Lanes
 # -----------------------------------------------------------------------------

@@ -30,6 +30,10 @@ endef
 # Stages
 # ------------------------------------------------------------------------------
 
+# Every checkpoint stays, so that a later stage can start from it.
+.NOTINTERMEDIATE: $(BUILD)/%/1_floorplan.odb $(BUILD)/%/2_pdn.odb $(BUILD)/%/3_scan.odb \
+  $(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def $(BUILD)/%/4_place.v
+
 $(BUILD)/%/1_floorplan.odb: $$(SYNTH_NETLIST_$$*) $$(SDC_FILES_$$*) $$(VIEWS_$$*) \
     flow/floorplan.tcl flow/floorplan_$$*.tcl $(FLOW_SCRIPTS)
 	$(call run_stage,$*,floorplan,1_floorplan)
@@ -55,6 +59,10 @@ $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.def flow/picture.tcl
 	$(call stage_env,$*) PICTURE_STAGE=4_place PICTURE_WIDTH=$(PICTURE_WIDTH_$*) PICTURE_FILE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/$*/picture.log; exit 1)
+
+# The pictures kept in runs/, cut to a small palette
+runs/%_place.png: $(BUILD)/%/4_place.png
+	convert $< -resize 800x -colors 64 $@
 
 check-floorplan-%: $(BUILD)/%/4_place.def
 	$(call stage_env,$*) CHECK_DEF=$< $(OPENROAD) -exit scripts/check_floorplan.tcl \
