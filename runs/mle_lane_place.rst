@@ -33,16 +33,16 @@ aspect of 0.6.
 
 The table below gives the outline and the SRAM columns.
 
-==================== ==================== =============== ============
-Item                 Box (um)             Orientation     Pins face
-==================== ==================== =============== ============
-Die                  0 0 119.232 72.360
-Core                 0.432 0.540 118.800 71.820
-u_photon_buf0        0.432 50.208 17.152 71.808  MY       east
-u_pulse_table_a      0.432 0.576 17.152 42.576   MY       east
-u_photon_buf1        102.060 50.208 118.780 71.808 R0     west
-u_pulse_table_b      102.060 0.576 118.780 42.576 R0      west
-==================== ==================== =============== ============
+================= ================================= =========== =========
+Item              Box (um)                          Orientation Pins face
+================= ================================= =========== =========
+Die               0 0 119.232 72.360
+Core              0.432 0.540 118.800 71.820
+u_photon_buf0     0.432 50.208 17.152 71.808        MY          east
+u_pulse_table_a   0.432 0.576 17.152 42.576         MY          east
+u_photon_buf1     102.060 50.208 118.780 71.808     R0          west
+u_pulse_table_b   102.060 0.576 118.780 42.576      R0          west
+================= ================================= =========== =========
 
 Every SRAM has a keep-out of 3.0 um on its pin side and 1.08 um above and
 below. The rows between the two SRAMs of a column run the full width of the

@@ -34,17 +34,17 @@ channels hold routing only.
 
 The table below gives the placed macros.
 
-==================== ============================= =========== ===========
-Instance             Box (um)                      Orientation Pins face
-==================== ============================= =========== ===========
-u_lane2              0.432 0.540 119.664 72.900    R0          north
-u_lane3              127.440 0.540 246.672 72.900  R0          north
-u_lane0              0.432 124.200 119.664 196.560 MX          south
-u_lane1              127.440 124.200 246.672 196.560 MX        south
-u_burst_bank0        17.712 77.568 34.432 119.568  MY          east
-u_burst_bank1        54.540 77.568 71.260 119.568  R0          west
-u_result_queue       212.652 77.568 229.372 119.568 R0         west
-==================== ============================= =========== ===========
+================= ================================= =========== =========
+Instance          Box (um)                          Orientation Pins face
+================= ================================= =========== =========
+u_lane2           0.432 0.540 119.664 72.900        R0          north
+u_lane3           127.440 0.540 246.672 72.900      R0          north
+u_lane0           0.432 124.200 119.664 196.560     MX          south
+u_lane1           127.440 124.200 246.672 196.560   MX          south
+u_burst_bank0     17.712 77.568 34.432 119.568      MY          east
+u_burst_bank1     54.540 77.568 71.260 119.568      R0          west
+u_result_queue    212.652 77.568 229.372 119.568    R0          west
+================= ================================= =========== =========
 
 Ingest has 17.3 um of rows west of the burst banks, whose pins face each
 other across a 20.1 um gap for the burst-buffer logic, and the result
@@ -64,20 +64,20 @@ build/mle_top/power_sources.toml for sign-off.
 
 The table below gives the figures of the placed top.
 
-============================== ===================================
-Figure                         Value
-============================== ===================================
-Spine utilization              34.2% (3,201.6 over 9,351.1 um2)
-Scan flops, chains             3,850 SDFH in chains 32 to 39, 4 reset
-                               synchronizer flops kept
-Worst setup slack, all paths   -409.1 ps (TNS -1,621 ps)
-Worst setup slack, register    +15.1 ps core_clk, +540.4 ps fabric_clk
-and data-port paths
-Worst hold slack at SS         +31.0 ps (ideal clocks)
-Cells by Vt (R, L, SL)         19,696, 2,415, 1,332 (5.7% SLVT)
-Global route overflow          1 gcell edge over its adjusted capacity
-                               by 1 track (M2 to M7, 25% reserve)
-============================== ===================================
+================================ ==========================================
+Figure                           Value
+================================ ==========================================
+Spine utilization                34.2% (3,201.6 over 9,351.1 um2)
+Scan flops, chains               3,850 SDFH in chains 32 to 39
+Reset synchronizer flops         4, kept without scan
+Worst setup slack, all paths     -409.1 ps (TNS -1,621 ps)
+Worst setup slack, core_clk      +15.1 ps from registers and data ports
+Worst setup slack, fabric_clk    +540.4 ps
+Worst hold slack at SS           +31.0 ps (ideal clocks)
+Cells by Vt (R, L, SL)           19,696, 2,415, 1,332 (5.7% SLVT)
+Global route overflow            one gcell edge over its adjusted capacity
+                                 by one track (M2 to M7, 25% reserve)
+================================ ==========================================
 
 Every failing path starts at a static or reset input, which the flow SDC
 leaves free:
