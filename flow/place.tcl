@@ -15,15 +15,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # -----------------------------------------------------------------------------
-# Constraint coverage
-# -----------------------------------------------------------------------------
-
-tee -file $results/check_setup.rpt {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
-if {[file size $results/check_setup.rpt] > 0} {
-  utl::error FLW 30 "check_setup found gaps in the constraints, see $results/check_setup.rpt"
-}
-
-# -----------------------------------------------------------------------------
 # Global placement
 # -----------------------------------------------------------------------------
 
@@ -35,6 +26,15 @@ global_placement {*}$options
 
 if {$::env(POST_GLOBAL_PLACE_TCL) ne ""} {
   source $::env(POST_GLOBAL_PLACE_TCL)
+}
+
+# -----------------------------------------------------------------------------
+# Constraint coverage, with the scan chains in place
+# -----------------------------------------------------------------------------
+
+tee -file $results/check_setup.rpt {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+if {[file size $results/check_setup.rpt] > 0} {
+  utl::error FLW 30 "check_setup found gaps in the constraints, see $results/check_setup.rpt"
 }
 
 # -----------------------------------------------------------------------------
