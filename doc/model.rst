@@ -53,8 +53,8 @@ Command                                  Function
 ======================================== =============================================
 python3 model/gen_cases.py               writes tests/cases for W = 14, 16 and 18
 python3 model/gen_cases.py --check       recomputes every result file from its beats
-python3 -m unittest discover model       unit tests (24), including the file check
-python3 model/accuracy.py                accuracy study, about 2.5 minutes on one core
+python3 -m unittest discover model       unit tests (30), including the file check
+python3 model/accuracy.py                accuracy study, about 2.2 minutes on one core
 ======================================== =============================================
 
 3. Photon synthesis
@@ -118,8 +118,21 @@ Where the specification leaves a choice, the model reads it as follows.
   exceeds the limit.
 * The sums are read as 48-bit two's complement values after wrapping, and
   G, H, T1 and T2 are formed from them without a width limit.
-* The start range offset is truncated toward zero (sign(x) floor(|x| / n3)),
+* tsum is taken over the kept photons (the first 512), the same photons
+  that nP, nL and nR count, with the coarse bin of a photon as t / 64.
+* The window start is used when the pixel's LOW_SIGNAL flag is clear after
+  both the floor on S_q and the bound on rho_w, and its S_q is then the
+  value before any floor. The coarse start is used otherwise.
+* The window start divides with a floor, so a negative offset rounds toward
+  minus infinity. Its offset before the limit lies within +-2^24 (at most
+  32768 x 191 x n3 / S_q with S_q at least 256 and n3 at most 512), and
+  the start with it fits 25 signed bits.
+* The coarse start offset is truncated toward zero (sign(x) floor(\|x\| / n3)),
   while every other division and shift rounds toward minus infinity.
+* A value rounded half up is formed by adding half an LSB and then shifting
+  with a floor, so a negative half moves toward plus infinity (-2.5 gives
+  -2). sat(hpc, W), gg and the terms of R, Sg and Sc take the rounded
+  values, and the boundary sums take the raw table fields.
 * The signal field uses R of the third pass, which ran at tau2.
 * An EMPTY pixel has tau 0, signal 0 and no flag other than EMPTY.
 
@@ -130,14 +143,31 @@ The accuracy study compares the fixed-point range with the maximum of the
 double-precision log-likelihood on 200 ordinary pixels and on 100 pixels
 each at 5 and 10 signal photons a shot, at W = 14, 16 and 18 (command
 ``python3 model/accuracy.py``). The model accuracy run record gives the
-full table. As the lane arithmetic stands, the start range from the coarse
-histogram lies up to 27 bins from the maximum, beyond the reach of three
-passes with an 8-bin step limit, so the range misses the maximum by up to
-46 bins at every width. From a start at the background-corrected centroid of
-the photons in the peak window, the documented passes come within 0.233 bin
-(RMS 0.100) of the maximum at W = 14, 0.067 bin at W = 16 and 0.044 bin at
-W = 18. Rounding instead of truncating five shifts of the photon pipeline
-brings every study pixel within 0.050 bin at every width.
+full table, for the earlier arithmetic and for the lane arithmetic as it
+now stands. The largest errors of the lane model are listed below.
+
+========== ============= ============= =============
+Largest    W = 14        W = 16        W = 18
+========== ============= ============= =============
+Error      0.042 bin     0.050 bin     0.040 bin
+RMS        0.015 bin     0.016 bin     0.015 bin
+========== ============= ============= =============
+
+The range-accuracy target therefore holds at MUL_WIDTH 14 and at every
+width of the study: every study pixel lies within 0.10 bin of the
+maximum-likelihood range, with an RMS error of at most 0.03 bin in each
+population. With the earlier start from the coarse centroid, the range
+missed the maximum by up to 46 bins at every width, because the start lay
+up to 27 bins away, beyond the reach of the pulse table's derivatives.
+
+Three findings of the study stay open. Open-sky pixels of random
+background are mostly not flagged LOW_SIGNAL (2 to 8 of 100 pixels of one
+photon a shot), and a detection threshold is a system decision that this
+block does not make. The bound on rho_w cannot act, because bg_q is at most
+2148 and S_q at least 256. At 5 and 10 photons a shot the maximum-likelihood
+range itself is early against the true range (2.7 and 4.1 bins on average),
+because s stays near one detected signal photon a shot. This is a property
+of the likelihood, not of the arithmetic.
 
 The reciprocal unit's 64-segment interpolation is accurate to about 7e-5 of
 the result, which is below one LSB at W = 14 and about nine LSBs at W = 18.
