@@ -1190,9 +1190,23 @@ module mle_top_tb;
     write_run(1);
     wait_core_ready("workload");
 
-    // Sustained pixels
+    // Sustained pixels, with the status read under full load
     send_case(workload, 0, case_pixels[workload]);
-    wait_results(60000.0, "workload");
+    fork
+      wait_results(60000.0, "workload");
+      begin
+        core_cycles(3000);
+        expect_read(REG_STATUS, 32'h1E4, 32'h1E0, "STATUS with every lane busy");
+      end
+    join
+
+    // From idle each lane takes two pixels, one per buffer, lowest lane first
+    for (int i = 0; i < 8; i++) begin
+      if (ticket_result[i][53:52] != 2'(i / 2)) begin
+        fail($sformatf("workload pixel %0d went to lane %0d, expected lane %0d", i, ticket_result[i][53:52],
+                       i / 2));
+      end
+    end
     lanes = 0;
     for (int l = 0; l < 4; l++) begin
       if (lane_results[l] > 0) begin
@@ -1331,7 +1345,13 @@ module mle_top_tb;
     for (int i = 0; i < 5; i++) begin
       t = new_ticket(workload, i);
       job_queue.push_back(t);
-      core_cycles(4 * 454);
+      if (i == 2) begin
+        core_cycles(900);
+        expect_read(REG_STATUS, 32'h1E0, 32'h020, "STATUS with lane 0 alone busy");
+        core_cycles(4 * 454 - 900 - 40);
+      end else begin
+        core_cycles(4 * 454);
+      end
     end
     wait_results(5000.0, "quarter");
     $display("FIGURE power_start_ns %0d", int'(start));
@@ -1501,7 +1521,7 @@ module mle_top_tb;
     calibrate_probe(short_case);
     okay_count  = 0;
     error_count = 0;
-    for (int offset = -4; offset < 24; offset += 2) begin
+    for (int offset = -4; offset < 36; offset += 2) begin
       write_run(1);
       ahb_lock();
       ahb_add(REG_TABLE_ADDR, 1'b1, 32'(probe_entry), 3'b010);
