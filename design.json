@@ -91,7 +91,8 @@
   "model": "model/estimator.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "mle_lane"
   ],
   "platform": "asap7",
   "flow": {
