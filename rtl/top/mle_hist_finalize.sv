@@ -24,7 +24,7 @@ module mle_hist_finalize (
   output logic [39:0]      header_word1
 );
 
-  // Pixels start at least eight cycles apart, so a stage register is read by
+  // Pixels start at least nine cycles apart, so a stage register is read by
   // the later stages without being carried along, and the snapshot and the
   // pixel totals hold until the header is written.
 
@@ -32,7 +32,7 @@ module mle_hist_finalize (
   // Stage valid bits and clock gate
   // ---------------------------------------------------------------------------
 
-  logic [6:1] stage_valid_q;
+  logic [7:1] stage_valid_q;
   logic       finalize_enable;
   logic       finalize_clk;
 
@@ -41,12 +41,12 @@ module mle_hist_finalize (
       stage_valid_q <= '0;
     end
     else begin
-      stage_valid_q <= {stage_valid_q[5:1], start};
+      stage_valid_q <= {stage_valid_q[6:1], start};
     end
   end
 
-  assign finalize_enable = start | (|stage_valid_q[5:1]);
-  assign header_valid    = stage_valid_q[6];
+  assign finalize_enable = start | (|stage_valid_q[6:1]);
+  assign header_valid    = stage_valid_q[7];
 
   mle_clock_gate u_finalize_gate (
     .CLK  (core_clk),
@@ -59,6 +59,7 @@ module mle_hist_finalize (
   // Four-way maximum, lowest index on ties
   // ---------------------------------------------------------------------------
 
+  // The six comparisons run side by side, so a stage is one comparator deep
   function automatic logic [3:0] pick_of_four(input logic [3:0][9:0] value);
     logic ge01;
     logic ge02;
@@ -94,9 +95,9 @@ module mle_hist_finalize (
   // Stage 1: 64 bins to 16
   // ---------------------------------------------------------------------------
 
+  logic [15:0][3:0] group_pick;
   logic [15:0][9:0] group_value_q;
   logic [15:0][1:0] group_index_q;
-  logic [15:0][3:0] group_pick;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
@@ -117,9 +118,9 @@ module mle_hist_finalize (
   // Stage 2: 16 to 4
   // ---------------------------------------------------------------------------
 
+  logic [3:0][3:0] quarter_pick;
   logic [3:0][9:0] quarter_value_q;
   logic [3:0][3:0] quarter_index_q;
-  logic [3:0][3:0] quarter_pick;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -144,9 +145,9 @@ module mle_hist_finalize (
   // Stage 3: 4 to the peak
   // ---------------------------------------------------------------------------
 
+  logic [3:0] final_pick;
   logic [5:0] peak_q;
   logic [9:0] peak_count_q;
-  logic [3:0] final_pick;
 
   assign final_pick = pick_of_four(quarter_value_q);
 
@@ -162,33 +163,31 @@ module mle_hist_finalize (
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 4: neighbours
+  // Stages 4 and 5: neighbours, one bin read a cycle
   // ---------------------------------------------------------------------------
 
-  logic [63:0][9:0] left_of;
-  logic [63:0][9:0] right_of;
-  logic [9:0]       left_count_q;
-  logic [9:0]       right_count_q;
-  logic             edge_peak_q;
+  logic [5:0] neighbour_index;
+  logic [9:0] neighbour_count;
+  logic [9:0] left_count_q;
+  logic [9:0] right_count_q;
+  logic       edge_peak_q;
+
+  assign neighbour_index = stage_valid_q[3] ? peak_q - 6'd1 : peak_q + 6'd1;
+  assign neighbour_count = snapshot[neighbour_index];
 
   // Bins outside 0 to 63 count as zero
-  always_comb begin
-    for (int b = 0; b < 64; b++) begin
-      left_of[b]  = (b == 0)  ? 10'd0 : snapshot[(b + 63) % 64];
-      right_of[b] = (b == 63) ? 10'd0 : snapshot[(b + 1) % 64];
-    end
-  end
-
   always_ff @(posedge finalize_clk) begin
     if (stage_valid_q[3]) begin
-      left_count_q  <= left_of[peak_q];
-      right_count_q <= right_of[peak_q];
-      edge_peak_q   <= (peak_q == 6'd0) | (peak_q == 6'd63);
+      left_count_q <= (peak_q == 6'd0) ? 10'd0 : neighbour_count;
+      edge_peak_q  <= (peak_q == 6'd0) | (peak_q == 6'd63);
+    end
+    if (stage_valid_q[4]) begin
+      right_count_q <= (peak_q == 6'd63) ? 10'd0 : neighbour_count;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 5: background sum
+  // Stage 6: background sum
   // ---------------------------------------------------------------------------
 
   logic [9:0] bgsum_q;
@@ -198,20 +197,20 @@ module mle_hist_finalize (
   assign bgsum = pixel_count - peak_count_q - left_count_q - right_count_q;
 
   always_ff @(posedge finalize_clk) begin
-    if (stage_valid_q[4]) begin
+    if (stage_valid_q[5]) begin
       bgsum_q <= bgsum;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 6: background level
+  // Stages 7 and 8: background level
   // ---------------------------------------------------------------------------
 
   logic [11:0] bg_level;
 
   mle_bg_level u_bg_level (
     .clk       (finalize_clk),
-    .load      (stage_valid_q[5]),
+    .load      (stage_valid_q[6]),
     .bgsum     (bgsum_q),
     .edge_peak (edge_peak_q),
     .bg_q      (bg_level)

@@ -50,9 +50,9 @@ module mle_ingest (
   // Stream handshake
   // ---------------------------------------------------------------------------
 
-  // Pixel ends are spaced at least eight cycles apart, so the snapshot bank
-  // and every finalize stage register hold one pixel for eight cycles.
-  localparam logic [2:0] PIXEL_GAP   = 3'd7;
+  // Pixel ends are spaced at least nine cycles apart, so the snapshot bank
+  // and every finalize stage register hold one pixel for nine cycles.
+  localparam logic [3:0] PIXEL_GAP   = 4'd8;
   localparam logic [9:0] BURST_LIMIT = 10'd508;
 
   logic        tready_q;
@@ -61,8 +61,8 @@ module mle_ingest (
   logic        last_accept;
   logic        mid_pixel_q;
   logic        mid_pixel_d;
-  logic [2:0]  gap_q;
-  logic [2:0]  gap_d;
+  logic [3:0]  gap_q;
+  logic [3:0]  gap_d;
   logic [2:0]  pending_q;
   logic [2:0]  pending_d;
   logic [9:0]  wr_ptr_q;
@@ -75,23 +75,29 @@ module mle_ingest (
   assign last_accept   = accept & s_axis_tlast;
 
   assign mid_pixel_d = accept ? ~s_axis_tlast : mid_pixel_q;
-  assign gap_d       = last_accept ? PIXEL_GAP : ((gap_q != 3'd0) ? gap_q - 3'd1 : 3'd0);
+  assign gap_d       = last_accept ? PIXEL_GAP : ((gap_q != 4'd0) ? gap_q - 4'd1 : 4'd0);
   assign pending_d   = pending_q + {2'd0, last_accept} - {2'd0, pixel_pop};
   assign burst_used  = wr_ptr_q - burst_read_ptr;
 
-  // Up to three accepted words are not yet counted in wr_ptr_q
-  assign tready_d = cfg_valid
-                  & ~test_mbist_en
-                  & (cfg_run | mid_pixel_d)
-                  & (gap_d == 3'd0)
-                  & (pending_d < 3'd4)
-                  & (burst_used <= BURST_LIMIT);
+  // Up to three accepted words are not yet counted in wr_ptr_q. The stream
+  // inputs arrive late, so they only select between two precomputed values.
+  logic ready_common;
+  logic ready_between;
+
+  assign ready_common  = cfg_valid
+                       & ~test_mbist_en
+                       & ((pending_q - {2'd0, pixel_pop}) < 3'd4)
+                       & (burst_used <= BURST_LIMIT);
+  assign ready_between = ready_common
+                       & (cfg_run | mid_pixel_q)
+                       & (gap_q <= 4'd1);
+  assign tready_d      = accept ? (~s_axis_tlast & ready_common) : ready_between;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       tready_q    <= 1'b0;
       mid_pixel_q <= 1'b0;
-      gap_q       <= 3'd0;
+      gap_q       <= 4'd0;
       pending_q   <= 3'd0;
     end
     else begin

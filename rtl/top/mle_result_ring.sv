@@ -103,15 +103,15 @@ module mle_result_ring (
   // Ring clock gate
   // ---------------------------------------------------------------------------
 
-  logic       out_valid_q;
-  logic       skid_valid_q;
+  logic [1:0] fifo_count_q;
   logic       read_pending_q;
+  logic       take_q;
   logic [8:0] entries_q;
   logic       ring_enable;
   logic       ring_clk;
 
-  assign ring_empty = ~write & (entries_q == 9'd0) & ~out_valid_q & ~skid_valid_q & ~read_pending_q;
-  assign ring_enable = ~ring_empty | ~rst_n;
+  assign ring_empty  = ~write & (entries_q == 9'd0) & (fifo_count_q == 2'd0) & ~read_pending_q;
+  assign ring_enable = ~ring_empty | take_q | ~rst_n;
 
   mle_clock_gate u_ring_gate (
     .CLK  (core_clk),
@@ -131,7 +131,7 @@ module mle_result_ring (
   logic         read;
 
   assign write_seq = write_data[27:20];
-  assign occupancy = {1'b0, out_valid_q} + {1'b0, skid_valid_q} + {1'b0, read_pending_q};
+  assign occupancy = fifo_count_q + {1'b0, read_pending_q};
 
   // A write wins over the drain read, which then waits for a free cycle
   assign read  = ~write & present_q[head_q] & (occupancy < 2'd2);
@@ -161,49 +161,43 @@ module mle_result_ring (
   end
 
   // ---------------------------------------------------------------------------
-  // Skid buffer to the result stream
+  // Two-entry output buffer
   // ---------------------------------------------------------------------------
 
-  logic [63:0] skid_data_q;
-  logic        take;
+  // m_axis_tready arrives late, so it steers only the read pointer, the
+  // count and a registered take, never the 64-bit data enables.
+  logic [1:0][63:0] fifo_data_q;
+  logic             fifo_write_q;
+  logic             fifo_read_q;
+  logic             take;
 
-  assign m_axis_tvalid = out_valid_q & rst_n & ~test_mbist_en;
+  assign m_axis_tvalid = (fifo_count_q != 2'd0) & rst_n & ~test_mbist_en;
+  assign m_axis_tdata  = fifo_data_q[fifo_read_q];
   assign m_axis_tlast  = 1'b1;
   assign take          = m_axis_tvalid & m_axis_tready;
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
-      out_valid_q    <= 1'b0;
-      skid_valid_q   <= 1'b0;
       read_pending_q <= 1'b0;
+      fifo_count_q   <= 2'd0;
+      fifo_write_q   <= 1'b0;
+      fifo_read_q    <= 1'b0;
+      take_q         <= 1'b0;
       result_count   <= 32'd0;
     end
     else begin
       read_pending_q <= read;
-      if (take) begin
-        result_count <= result_count + 32'd1;
-      end
-      if (!out_valid_q || take) begin
-        out_valid_q  <= skid_valid_q | read_pending_q;
-        skid_valid_q <= skid_valid_q & read_pending_q;
-      end
-      else if (read_pending_q) begin
-        skid_valid_q <= 1'b1;
-      end
+      fifo_count_q   <= fifo_count_q + {1'b0, read_pending_q} - {1'b0, take};
+      fifo_write_q   <= fifo_write_q ^ read_pending_q;
+      fifo_read_q    <= fifo_read_q ^ take;
+      take_q         <= take;
+      result_count   <= result_count + {31'd0, take_q};
     end
   end
 
   always_ff @(posedge ring_clk) begin
-    if (!out_valid_q || take) begin
-      if (skid_valid_q) begin
-        m_axis_tdata <= skid_data_q;
-      end
-      else if (read_pending_q) begin
-        m_axis_tdata <= ram_rdata;
-      end
-    end
-    if (read_pending_q && (skid_valid_q || (out_valid_q && !take))) begin
-      skid_data_q <= ram_rdata;
+    if (read_pending_q) begin
+      fifo_data_q[fifo_write_q] <= ram_rdata;
     end
   end
 
