@@ -5,6 +5,6 @@
 package mle_pkg;
 
   // Multiplier operand width, set within 14 to 18 after trial synthesis
-  parameter int MUL_WIDTH = 16;
+  parameter int MUL_WIDTH = 18;
 
 endpackage

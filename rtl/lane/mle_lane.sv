@@ -339,14 +339,16 @@ module mle_lane
   logic signed [13:0] base_a;
   logic signed [13:0] base_b;
   logic [W-1:0]       rho_w;
-  logic [3*DIGITS-1:0] m1_digits;
-  logic [3*DIGITS-1:0] m2_digits;
+  logic [1:0][3*DIGITS-1:0] m1_digits;
+  logic [1:0][3*DIGITS-1:0] m2_digits;
   logic               m1_newton;
   logic               m2_newton;
-  logic               m4_newton;
-  logic               recip_newton;
-  logic [W-1:0]       norm_a_mantissa;
-  logic [W-1:0]       norm_b_mantissa;
+  logic               m1_select;
+  logic               m2_select;
+  logic               m4_select;
+  logic               recip_select;
+  logic [W-1:0]       norm_a_next;
+  logic [W-1:0]       norm_b_next;
   logic [2*W-1:0]     m1_product;
   logic [2*W-1:0]     m2_product;
   logic [2*W-1:0]     m4_product;
@@ -384,10 +386,12 @@ module mle_lane
     .m2_digits       (m2_digits),
     .m1_newton       (m1_newton),
     .m2_newton       (m2_newton),
-    .m4_newton       (m4_newton),
-    .recip_newton    (recip_newton),
-    .norm_a_mantissa (norm_a_mantissa),
-    .norm_b_mantissa (norm_b_mantissa),
+    .m1_select       (m1_select),
+    .m2_select       (m2_select),
+    .m4_select       (m4_select),
+    .recip_select    (recip_select),
+    .norm_a_next     (norm_a_next),
+    .norm_b_next     (norm_b_next),
     .m1_product      (m1_product),
     .m2_product      (m2_product),
     .m4_product      (m4_product),
@@ -429,10 +433,12 @@ module mle_lane
     .m2_digits       (m2_digits),
     .m1_newton       (m1_newton),
     .m2_newton       (m2_newton),
-    .m4_newton       (m4_newton),
-    .recip_newton    (recip_newton),
-    .norm_a_mantissa (norm_a_mantissa),
-    .norm_b_mantissa (norm_b_mantissa),
+    .m1_select       (m1_select),
+    .m2_select       (m2_select),
+    .m4_select       (m4_select),
+    .recip_select    (recip_select),
+    .norm_a_next     (norm_a_next),
+    .norm_b_next     (norm_b_next),
     .m1_product      (m1_product),
     .m2_product      (m2_product),
     .m4_product      (m4_product),
@@ -530,5 +536,51 @@ module mle_lane
   end
 
   assign gate_hold = (|occupied) | stat_busy | res_valid | release_valid;
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // No SRAM is enabled on a cycle without a write or a read whose data is
+  // used. A photon buffer read lies within the pixel's words of a filled
+  // buffer and loads the photon word register in the next cycle. A table read
+  // follows a valid photon (the photon pipeline checks its address range),
+  // and never meets a table write. BIST accesses are the March C- reads and
+  // writes of the engines, which compare every word that they read.
+  logic [7:0] last_word;
+
+  assign last_word = 8'((photon_count - 10'd1) >> 2);
+
+  a_buffer0_read: assert property (
+    @(posedge lane_clk) disable iff (!rst_n)
+    read_ce[0] && !mbist_q && !test_scan_en
+    |-> !write_ce[0] && filled[0] && !read_buffer && (photon_count != '0) && ({1'b0, read_addr} <= last_word)
+  );
+
+  a_buffer0_used: assert property (
+    @(posedge lane_clk) disable iff (!rst_n)
+    read_ce[0] && !mbist_q && !test_scan_en |=> word_load
+  );
+
+  a_buffer1_read: assert property (
+    @(posedge lane_clk) disable iff (!rst_n)
+    read_ce[1] && !mbist_q && !test_scan_en
+    |-> !write_ce[1] && filled[1] && read_buffer && (photon_count != '0) && ({1'b0, read_addr} <= last_word)
+  );
+
+  a_buffer1_used: assert property (
+    @(posedge lane_clk) disable iff (!rst_n)
+    read_ce[1] && !mbist_q && !test_scan_en |=> word_load
+  );
+
+  a_table_a_read: assert property (
+    @(posedge lane_clk) disable iff (!rst_n)
+    table_a_ce && !mbist_q && !test_scan_en |-> !table_write && $past(photon_valid)
+  );
+
+  a_table_b_read: assert property (
+    @(posedge lane_clk) disable iff (!rst_n)
+    table_b_ce && !mbist_q && !test_scan_en |-> !table_write && $past(photon_valid)
+  );
 
 endmodule

@@ -250,4 +250,26 @@ module mle_lane_control (
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // Every buffer read of a pass that another pass follows is followed by a
+  // read within 40 cycles, which bounds each turnaround from the last read of
+  // a pass to the first read of the next. The window is spelled out as past
+  // values because the simulators in use take no ranged delay.
+  a_turnaround: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    $past(read0 && (pass_number != 2'd2), 40)
+    |-> (
+          read0 || $past(read0, 1) || $past(read0, 2) || $past(read0, 3) || $past(read0, 4)
+       || $past(read0, 5) || $past(read0, 6) || $past(read0, 7) || $past(read0, 8) || $past(read0, 9)
+       || $past(read0, 10) || $past(read0, 11) || $past(read0, 12) || $past(read0, 13) || $past(read0, 14)
+       || $past(read0, 15) || $past(read0, 16) || $past(read0, 17) || $past(read0, 18) || $past(read0, 19)
+       || $past(read0, 20) || $past(read0, 21) || $past(read0, 22) || $past(read0, 23) || $past(read0, 24)
+       || $past(read0, 25) || $past(read0, 26) || $past(read0, 27) || $past(read0, 28) || $past(read0, 29)
+       || $past(read0, 30) || $past(read0, 31) || $past(read0, 32) || $past(read0, 33) || $past(read0, 34)
+       || $past(read0, 35) || $past(read0, 36) || $past(read0, 37) || $past(read0, 38) || $past(read0, 39))
+  );
+
 endmodule

@@ -28,13 +28,14 @@ module mle_lane_setup
 
   localparam int RHO_DIVIDEND = W + 5;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     SETUP_IDLE,
     SETUP_PREPARE,
     SETUP_SUM,
     SETUP_START,
     SETUP_DIVIDE,
     SETUP_FINISH,
+    SETUP_RANGE,
     SETUP_READY
   } setup_state_t;
 
@@ -55,34 +56,37 @@ module mle_lane_setup
   logic [9:0]          n_left;
   logic [9:0]          n_right;
   logic [15:0]         shot_count;
+  logic [15:0]         shots;
   logic [11:0]         bg_q;
 
-  assign peak       = header0[5:0];
-  assign n_peak     = header0[15:6];
-  assign n_left     = header0[25:16];
-  assign n_right    = header0[35:26];
-  assign shot_count = header0[61:46];
-  assign bg_q       = header1[19:8];
+  assign shots = (shot_count == '0) ? 16'd1 : shot_count;
 
-  logic [5:0]          peak_q;
+  // The fields are taken from the selected header while idle, so that the
+  // buffer select does not reach the adders of the first step.
+  always_ff @(posedge clk) begin
+    if (state == SETUP_IDLE) begin
+      peak       <= header0[5:0];
+      n_peak     <= header0[15:6];
+      n_left     <= header0[25:16];
+      n_right    <= header0[35:26];
+      shot_count <= header0[61:46];
+      bg_q       <= header1[19:8];
+    end
+  end
+
   logic [11:0]         window_count;
   logic [13:0]         bg_window_q;
   logic signed [21:0]  signal_raw;
   logic signed [10:0]  offset_sign;
-  logic [15:0]         shots;
-  logic [11:0]         bg_held;
   logic [13:0]         bg_window;
 
   assign bg_window = ((peak == 6'd0) || (peak == 6'd63)) ? {1'b0, bg_q, 1'b0} : {1'b0, bg_q, 1'b0} + 14'(bg_q);
 
   always_ff @(posedge clk) begin
     if (state == SETUP_PREPARE) begin
-      peak_q       <= peak;
       window_count <= 12'(n_peak) + 12'(n_left) + 12'(n_right);
       bg_window_q  <= bg_window;
       offset_sign  <= $signed({1'b0, n_right}) - $signed({1'b0, n_left});
-      shots        <= (shot_count == '0) ? 16'd1 : shot_count;
-      bg_held      <= bg_q;
     end
     if (state == SETUP_SUM) begin
       signal_raw <= $signed({2'b00, window_count, 8'd0}) - $signed({8'd0, bg_window_q});
@@ -129,7 +133,7 @@ module mle_lane_setup
     .clk      (clk),
     .rst_n    (rst_n),
     .start    (divide_start),
-    .dividend ({bg_held, {(W-7){1'b0}}}),
+    .dividend ({bg_q, {(W-7){1'b0}}}),
     .divisor  (signal_clamped),
     .done     (rho_done),
     .quotient (rho_quotient)
@@ -155,9 +159,14 @@ module mle_lane_setup
   logic signed [25:0] tau_raw;
   logic               rho_high;
 
-  assign tau_raw  = $signed({6'd0, peak_q, 14'd0}) + 26'sd8192
-                  + (offset_sign[10] ? -$signed({2'b00, offset_quotient}) : $signed({2'b00, offset_quotient}));
   assign rho_high = rho_quotient > RHO_DIVIDEND'((1 << (W - 1)) - 1);
+
+  always_ff @(posedge clk) begin
+    if (state == SETUP_FINISH) begin
+      tau_raw <= $signed({6'd0, peak, 14'd0}) + 26'sd8192
+               + (offset_sign[10] ? -$signed({2'b00, offset_quotient}) : $signed({2'b00, offset_quotient}));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (state == SETUP_START) begin
@@ -169,6 +178,8 @@ module mle_lane_setup
       if (rho_high) begin
         low_signal <= 1'b1;
       end
+    end
+    if (state == SETUP_RANGE) begin
       if (tau_raw < 0) begin
         tau0 <= '0;
       end
@@ -212,6 +223,9 @@ module mle_lane_setup
           end
         end
         SETUP_FINISH: begin
+          state <= SETUP_RANGE;
+        end
+        SETUP_RANGE: begin
           state <= SETUP_READY;
         end
         default: begin

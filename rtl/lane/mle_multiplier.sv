@@ -5,20 +5,23 @@
 // The first stage selects the partial products by the registered Booth
 // digits of the multiplier and reduces them and the addend to a sum and a
 // carry row, which are registered. The carry-propagate add is the second
-// stage, and the caller registers its result.
+// stage, and the caller registers its result. The digits come in two equal
+// copies, one for the low and one for the high half of the multiplicand
+// bits, so that no digit register drives a whole row.
 module mle_multiplier #(
   parameter int WIDTH  = 16,
   parameter int DIGITS = (WIDTH + 1) / 2
 ) (
-  input  logic                      clk,
-  input  logic        [3*DIGITS-1:0] digits,
-  input  logic signed [WIDTH-1:0]   multiplicand,
-  input  logic        [2*WIDTH-1:0] addend,
-  output logic signed [2*WIDTH-1:0] product
+  input  logic                          clk,
+  input  logic        [1:0][3*DIGITS-1:0] digits,
+  input  logic signed [WIDTH-1:0]         multiplicand,
+  input  logic        [2*WIDTH-1:0]       addend,
+  output logic signed [2*WIDTH-1:0]       product
 );
 
   localparam int PW   = 2 * WIDTH;
   localparam int ROWS = 11;
+  localparam int HALF = (WIDTH + 1) / 2;
 
   // Sign-extension constant, minus the sum of 2^(WIDTH + 2j)
   function automatic logic [PW-1:0] sign_constant();
@@ -33,17 +36,18 @@ module mle_multiplier #(
   localparam logic [PW-1:0] SIGN_CONSTANT = sign_constant();
 
   logic [WIDTH:0]      cand_ext;
+  logic [WIDTH:0]      cand_double;
   logic [PW-1:0]       rows [ROWS];
   logic [PW-1:0]       neg_bits;
 
-  assign cand_ext = {multiplicand[WIDTH-1], multiplicand};
+  assign cand_ext    = {multiplicand[WIDTH-1], multiplicand};
+  assign cand_double = {multiplicand, 1'b0};
 
   // Radix-4 partial products
   always_comb begin
-    logic          one;
-    logic          two;
-    logic          neg;
-    logic [WIDTH:0] magnitude;
+    logic           one;
+    logic           two;
+    logic           neg;
     logic [WIDTH:0] partial;
 
     neg_bits = '0;
@@ -51,13 +55,14 @@ module mle_multiplier #(
       rows[r] = '0;
     end
     for (int j = 0; j < DIGITS; j++) begin
-      one       = digits[3*j];
-      two       = digits[3*j+1];
-      neg       = digits[3*j+2];
-      magnitude = ({(WIDTH+1){one}} & cand_ext) | ({(WIDTH+1){two}} & {multiplicand, 1'b0});
-      partial   = magnitude ^ {(WIDTH+1){neg}};
-      rows[j]   = PW'({~partial[WIDTH], partial[WIDTH-1:0]}) << (2 * j);
-      neg_bits  = neg_bits | (PW'(neg) << (2 * j));
+      for (int i = 0; i <= WIDTH; i++) begin
+        one        = digits[i >= HALF][3*j];
+        two        = digits[i >= HALF][3*j+1];
+        neg        = digits[i >= HALF][3*j+2];
+        partial[i] = ((one & cand_ext[i]) | (two & cand_double[i])) ^ neg;
+      end
+      rows[j]  = PW'({~partial[WIDTH], partial[WIDTH-1:0]}) << (2 * j);
+      neg_bits = neg_bits | (PW'(digits[0][3*j+2]) << (2 * j));
     end
     rows[DIGITS]     = SIGN_CONSTANT | neg_bits;
     rows[DIGITS + 1] = addend;

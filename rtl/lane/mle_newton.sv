@@ -33,14 +33,16 @@ module mle_newton
   input  logic [47:0]          sum_bc,
 
   // Shared multipliers and reciprocal
-  output logic [3*DIGITS-1:0]  m1_digits,
-  output logic [3*DIGITS-1:0]  m2_digits,
+  output logic [1:0][3*DIGITS-1:0] m1_digits,
+  output logic [1:0][3*DIGITS-1:0] m2_digits,
   output logic                 m1_newton,
   output logic                 m2_newton,
-  output logic                 m4_newton,
-  output logic                 recip_newton,
-  output logic [W-1:0]         norm_a_mantissa,
-  output logic [W-1:0]         norm_b_mantissa,
+  output logic                 m1_select,
+  output logic                 m2_select,
+  output logic                 m4_select,
+  output logic                 recip_select,
+  output logic [W-1:0]         norm_a_next,
+  output logic [W-1:0]         norm_b_next,
   input  logic [2*W-1:0]       m1_product,
   input  logic [2*W-1:0]       m2_product,
   input  logic [2*W-1:0]       m4_product,
@@ -88,6 +90,7 @@ module mle_newton
   logic [W-1:0] sm;
   logic [6:0]   ks;
   logic [1:0]   level_pending;
+  logic [9:0]   pixel_photons;
 
   // ---------------------------------------------------------------------------
   // Normalizers
@@ -98,6 +101,7 @@ module mle_newton
   logic        norm_b_justify;
   logic [63:0] norm_a_value;
   logic [63:0] norm_b_value;
+  logic [W-1:0] norm_a_mantissa;
   logic [6:0]  norm_a_scale;
   logic [6:0]  norm_b_scale;
   logic [49:0] t1;
@@ -105,60 +109,76 @@ module mle_newton
   logic [63:0] g_sum;
   logic [63:0] h_neg;
 
-  // Input selects, registered a cycle ahead
-  logic norm_boundary;
-  logic norm_terms;
-  logic norm_rate;
-  logic norm_step;
+  // Input selects, registered a cycle ahead, one set for each normalizer
+  // because each select drives 64 bits. The signal level is normalized a
+  // cycle after the pixel starts.
+  logic norm_a_boundary;
+  logic norm_a_terms;
+  logic norm_a_rate;
+  logic norm_a_step;
+  logic norm_a_level;
+  logic norm_b_boundary;
+  logic norm_b_terms;
+  logic norm_b_step;
 
   always_ff @(posedge clk) begin
-    norm_boundary <= (turn_count == K_NORM_B - 5'd1);
-    norm_terms    <= (turn_count == K_NORM_T - 5'd1);
-    norm_rate     <= (turn_count == K_NORM_R - 5'd1);
-    norm_step     <= (turn_count == K_NORM_GH - 5'd1);
+    norm_a_boundary <= (turn_count == K_NORM_B - 5'd1);
+    norm_a_terms    <= (turn_count == K_NORM_T - 5'd1);
+    norm_a_rate     <= (turn_count == K_NORM_R - 5'd1);
+    norm_a_step     <= (turn_count == K_NORM_GH - 5'd1);
+    norm_a_level    <= pixel_start;
+    norm_b_boundary <= (turn_count == K_NORM_B - 5'd1);
+    norm_b_terms    <= (turn_count == K_NORM_T - 5'd1);
+    norm_b_step     <= (turn_count == K_NORM_GH - 5'd1);
   end
 
-  assign norm_a_load    = norm_boundary | norm_terms | norm_rate | norm_step | pixel_start;
-  assign norm_b_load    = norm_boundary | norm_terms | norm_step;
-  assign norm_b_justify = norm_step;
+  assign norm_a_load    = norm_a_boundary | norm_a_terms | norm_a_rate | norm_a_step | norm_a_level;
+  assign norm_b_load    = norm_b_boundary | norm_b_terms | norm_b_step;
+  assign norm_b_justify = norm_b_step;
 
-  assign norm_a_value = ({64{norm_boundary}} & 64'(signed'(sum_bd)))
-                      | ({64{norm_terms}}    & 64'(signed'(t1)))
-                      | ({64{norm_rate}}     & 64'(signed'(sum_r)))
-                      | ({64{norm_step}}     & g_sum)
-                      | ({64{pixel_start}}   & 64'(signal_level));
-  assign norm_b_value = ({64{norm_boundary}} & 64'(signed'(sum_bc)))
-                      | ({64{norm_terms}}    & 64'(signed'(t2)))
-                      | ({64{norm_step}}     & h_neg);
+  assign norm_a_value = ({64{norm_a_boundary}} & 64'(signed'(sum_bd)))
+                      | ({64{norm_a_terms}}    & 64'(signed'(t1)))
+                      | ({64{norm_a_rate}}     & 64'(signed'(sum_r)))
+                      | ({64{norm_a_step}}     & g_sum)
+                      | ({64{norm_a_level}}    & 64'(signal_level));
+  assign norm_b_value = ({64{norm_b_boundary}} & 64'(signed'(sum_bc)))
+                      | ({64{norm_b_terms}}    & 64'(signed'(t2)))
+                      | ({64{norm_b_step}}     & h_neg);
 
   mle_normalizer #(
     .WIDTH (W)
   ) u_norm_a (
-    .clk      (clk),
-    .load     (norm_a_load),
-    .justify  (1'b0),
-    .value    (norm_a_value),
-    .mantissa (norm_a_mantissa),
-    .scale    (norm_a_scale)
+    .clk           (clk),
+    .load          (norm_a_load),
+    .justify       (1'b0),
+    .value         (norm_a_value),
+    .mantissa      (norm_a_mantissa),
+    .mantissa_next (norm_a_next),
+    .scale         (norm_a_scale)
   );
 
   mle_normalizer #(
-    .WIDTH (W)
+    .WIDTH (W),
+    .HOLD  (1'b0)
   ) u_norm_b (
-    .clk      (clk),
-    .load     (norm_b_load),
-    .justify  (norm_b_justify),
-    .value    (norm_b_value),
-    .mantissa (norm_b_mantissa),
-    .scale    (norm_b_scale)
+    .clk           (clk),
+    .load          (norm_b_load),
+    .justify       (norm_b_justify),
+    .value         (norm_b_value),
+    .mantissa      (),
+    .mantissa_next (norm_b_next),
+    .scale         (norm_b_scale)
   );
 
-  // Signal level norm, ready two cycles after the pixel starts
+  // Signal level norm, ready three cycles after the pixel starts
   always_ff @(posedge clk) begin
-    level_pending <= {level_pending[0], pixel_start};
+    level_pending <= {level_pending[0], norm_a_level};
     if (level_pending[1]) begin
       sm <= norm_a_mantissa;
       ks <= norm_a_scale;
+    end
+    if (pixel_start) begin
+      pixel_photons <= photon_count;
     end
   end
 
@@ -203,13 +223,17 @@ module mle_newton
     .digits     (m2_next_digits)
   );
 
+  // The operand selects lead the multiplier flags by one cycle, because the
+  // operand registers in the photon pipeline load the next mantissa.
   always_ff @(posedge clk) begin
-    m1_newton    <= (turn_count == K_OWN_F) | (turn_count == K_NORM_R) | (turn_count == K_PROD_S);
-    m2_newton    <= (turn_count == K_OWN_F) | (turn_count == K_NORM_R);
-    recip_newton <= (turn_count == K_OWN_RECIP);
-    m4_newton    <= (turn_count == K_OWN_M4);
-    m1_digits    <= m1_next_digits;
-    m2_digits    <= m2_next_digits;
+    m1_select    <= (turn_count == K_OWN_F - 5'd1) | (turn_count == K_NORM_R - 5'd1) | (turn_count == K_PROD_S - 5'd1);
+    m2_select    <= (turn_count == K_OWN_F - 5'd1) | (turn_count == K_NORM_R - 5'd1);
+    recip_select <= (turn_count == K_OWN_RECIP - 5'd1);
+    m4_select    <= (turn_count == K_OWN_M4 - 5'd1);
+    m1_newton    <= m1_select;
+    m2_newton    <= m2_select;
+    m1_digits    <= {2{m1_next_digits}};
+    m2_digits    <= {2{m2_next_digits}};
   end
 
   // ---------------------------------------------------------------------------
@@ -243,19 +267,20 @@ module mle_newton
     end
   end
 
-  always_comb begin
+  // Shift amounts, registered a cycle ahead of the shift
+  always_ff @(posedge clk) begin
     case (turn_count)
-      K_POST_F: begin
-        post_amount_a = norm_a_scale + 7'd18;
-        post_amount_b = norm_b_scale + 7'd18;
+      K_POST_F - 5'd1: begin
+        post_amount_a <= norm_a_scale + 7'd18;
+        post_amount_b <= norm_b_scale + 7'd18;
       end
-      K_POST_S: begin
-        post_amount_a = amount_a;
-        post_amount_b = amount_b;
+      K_POST_S - 5'd1: begin
+        post_amount_a <= amount_a;
+        post_amount_b <= amount_b;
       end
       default: begin
-        post_amount_a = norm_a_scale;
-        post_amount_b = amount_b;
+        post_amount_a <= norm_a_scale;
+        post_amount_b <= amount_b;
       end
     endcase
   end
@@ -312,7 +337,7 @@ module mle_newton
 
   logic signed [63:0] signal_wide;
 
-  assign signal_wide = $signed(64'(photon_count) << 6) - 64'(signed'(post_a));
+  assign signal_wide = $signed(64'(pixel_photons) << 6) - 64'(signed'(post_a));
 
   always_ff @(posedge clk) begin
     if (turn_count == K_NORM_GH) begin

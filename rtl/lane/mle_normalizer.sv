@@ -5,15 +5,20 @@
 // norm: scale = max(0, nbits - WIDTH) and mantissa = value >>> scale.
 // justify (value > 0): scale = bitlen and the mantissa holds the top WIDTH
 // bits with the leading one in its MSB. Both are the top WIDTH bits of the
-// value shifted left, so one shifter serves both.
+// value shifted left, so one shifter serves both. mantissa_next is the
+// mantissa of the next cycle, for operand registers that load it together
+// with the mantissa register. HOLD = 0 leaves out the mantissa register for
+// a caller whose own registers take every new mantissa as it appears.
 module mle_normalizer #(
-  parameter int WIDTH = 16
+  parameter int WIDTH = 16,
+  parameter bit HOLD  = 1'b1
 ) (
   input  logic             clk,
   input  logic             load,
   input  logic             justify,
   input  logic [63:0]      value,
   output logic [WIDTH-1:0] mantissa,
+  output logic [WIDTH-1:0] mantissa_next,
   output logic [6:0]       scale
 );
 
@@ -65,9 +70,20 @@ module mle_normalizer #(
   assign aligned   = value_q << left_shift_q;
   assign sign_bits = length_q + 7'd1;
 
+  if (HOLD) begin : g_hold
+    assign mantissa_next = load_q ? aligned[63:64-WIDTH] : mantissa;
+
+    always_ff @(posedge clk) begin
+      mantissa <= mantissa_next;
+    end
+  end
+  else begin : g_pass
+    assign mantissa_next = aligned[63:64-WIDTH];
+    assign mantissa      = mantissa_next;
+  end
+
   always_ff @(posedge clk) begin
     if (load_q) begin
-      mantissa <= aligned[63:64-WIDTH];
       if (justify_q) begin
         scale <= length_q;
       end

@@ -30,14 +30,16 @@ module mle_photon_pipe
   input  logic [63:0]          table_b_data,
 
   // Multiplier operands of the Newton step
-  input  logic [3*DIGITS-1:0]  m1_digits,
-  input  logic [3*DIGITS-1:0]  m2_digits,
+  input  logic [1:0][3*DIGITS-1:0] m1_digits,
+  input  logic [1:0][3*DIGITS-1:0] m2_digits,
   input  logic                 m1_newton,
   input  logic                 m2_newton,
-  input  logic                 m4_newton,
-  input  logic                 recip_newton,
-  input  logic [W-1:0]         norm_a_mantissa,
-  input  logic [W-1:0]         norm_b_mantissa,
+  input  logic                 m1_select,
+  input  logic                 m2_select,
+  input  logic                 m4_select,
+  input  logic                 recip_select,
+  input  logic [W-1:0]         norm_a_next,
+  input  logic [W-1:0]         norm_b_next,
   output logic [2*W-1:0]       m1_product,
   output logic [2*W-1:0]       m2_product,
   output logic [2*W-1:0]       m4_product,
@@ -119,6 +121,27 @@ module mle_photon_pipe
     valid5  <= valid4;
   end
 
+  // M1 and M2 take their multiplicands from registers of their own, loaded
+  // with a Newton operand in place of h' or h'', so that no select lies
+  // between a register and the partial products.
+  logic [W-1:0] m1_multiplicand;
+  logic [W-1:0] m2_multiplicand;
+
+  always_ff @(posedge clk) begin
+    if (m1_select) begin
+      m1_multiplicand <= norm_a_next;
+    end
+    else begin
+      m1_multiplicand <= read_a4 ? table_a_data[41:42-W] : '0;
+    end
+    if (m2_select) begin
+      m2_multiplicand <= norm_b_next;
+    end
+    else begin
+      m2_multiplicand <= read_a4 ? table_a_data[62:63-W] : '0;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // S5: first-order correction (M1, M2 first stage), boundary differences
   // ---------------------------------------------------------------------------
@@ -126,8 +149,6 @@ module mle_photon_pipe
   logic signed [W-1:0]  a0;
   logic signed [W-1:0]  a1;
   logic signed [W-1:0]  a2;
-  logic [W-1:0]         m1_multiplicand;
-  logic [W-1:0]         m2_multiplicand;
   logic [PW-1:0]        m1_addend;
   logic [PW-1:0]        m2_addend;
 
@@ -135,8 +156,6 @@ module mle_photon_pipe
   assign a1 = entry_a[41:42-W];
   assign a2 = entry_a[62:63-W];
 
-  assign m1_multiplicand = m1_newton ? norm_a_mantissa : a1;
-  assign m2_multiplicand = m2_newton ? norm_b_mantissa : a2;
   assign m1_addend       = m1_newton ? '0 : PW'(signed'(a0)) << (W - 1);
   assign m2_addend       = m2_newton ? '0 : PW'(signed'(a1)) << (W - 1);
 
@@ -230,9 +249,10 @@ module mle_photon_pipe
     else begin
       hpc_sat_d[8] <= hpc[W-1:0];
     end
-    for (int s = 9; s <= 12; s++) begin
+    for (int s = 9; s <= 11; s++) begin
       hpc_sat_d[s] <= hpc_sat_d[s-1];
     end
+    hpc_sat_d[12] <= m4_select ? norm_a_next : hpc_sat_d[11];
   end
 
   // ---------------------------------------------------------------------------
@@ -255,8 +275,9 @@ module mle_photon_pipe
   assign justify_shift = 4'(W + 1 - int'(rate_length));
   assign rate_aligned  = rate << justify_shift;
 
+  // The reciprocal input register takes -H in the turnaround
   always_ff @(posedge clk) begin
-    rate_mantissa <= rate_aligned[W:1];
+    rate_mantissa <= recip_select ? norm_b_next : rate_aligned[W:1];
   end
 
   always_ff @(posedge clk) begin
@@ -270,17 +291,14 @@ module mle_photon_pipe
   // S9 to S11: reciprocal rm (M3)
   // ---------------------------------------------------------------------------
 
-  logic [W-1:0]        recip_in;
-  logic [W-1:0]        rm;
-  logic [3*DIGITS-1:0] rm_digits;
-
-  assign recip_in = recip_newton ? norm_b_mantissa : rate_mantissa;
+  logic [W-1:0]             rm;
+  logic [3:0][3*DIGITS-1:0] rm_digits;
 
   mle_reciprocal #(
     .WIDTH (W)
   ) u_reciprocal (
     .clk        (clk),
-    .mantissa   (recip_in),
+    .mantissa   (rate_mantissa),
     .reciprocal        (rm),
     .reciprocal_digits (rm_digits)
   );
@@ -289,17 +307,14 @@ module mle_photon_pipe
   // S12: gradient and curvature products (M4, M5 first stage), R term
   // ---------------------------------------------------------------------------
 
-  logic [W-1:0]  m4_multiplicand;
   logic [PW-1:0] m5_product;
-
-  assign m4_multiplicand = m4_newton ? norm_a_mantissa : hpc_sat_d[12];
 
   mle_multiplier #(
     .WIDTH (W)
   ) u_m4 (
     .clk          (clk),
-    .digits       (rm_digits),
-    .multiplicand (m4_multiplicand),
+    .digits       (rm_digits[1:0]),
+    .multiplicand (hpc_sat_d[12]),
     .addend       ('0),
     .product      (m4_product)
   );
@@ -308,7 +323,7 @@ module mle_photon_pipe
     .WIDTH (W)
   ) u_m5 (
     .clk          (clk),
-    .digits       (rm_digits),
+    .digits       (rm_digits[3:2]),
     .multiplicand (a2_d[12]),
     .addend       ('0),
     .product      (m5_product)
@@ -327,10 +342,10 @@ module mle_photon_pipe
   // S13: gw and cw (M4, M5 second stage)
   // ---------------------------------------------------------------------------
 
-  logic signed [W-1:0] gw;
-  logic signed [W-1:0] cw;
-  logic [3*DIGITS-1:0] gw_digits;
-  logic [3*DIGITS-1:0] gw_next_digits;
+  logic signed [W-1:0]      gw;
+  logic signed [W-1:0]      cw;
+  logic [1:0][3*DIGITS-1:0] gw_digits;
+  logic [3*DIGITS-1:0]      gw_next_digits;
 
   mle_booth_recoder #(
     .WIDTH (W)
@@ -341,7 +356,7 @@ module mle_photon_pipe
 
   always_ff @(posedge clk) begin
     gw        <= m4_product[PW-2:W-1];
-    gw_digits <= gw_next_digits;
+    gw_digits <= {2{gw_next_digits}};
     cw        <= m5_product[PW-2:W-1];
   end
 
@@ -406,5 +421,20 @@ module mle_photon_pipe
   always_ff @(posedge clk) begin
     term_sc <= valid_d[17] ? cw_term - gg_term : '0;
   end
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // A table is read only for a photon whose address lies in the table
+  a_table_a_range: assert property (
+    @(posedge clk)
+    !(photon_valid && (addr_a >= 14'sd0) && (addr_a <= 14'sd255)) |=> !table_a_ce
+  );
+
+  a_table_b_range: assert property (
+    @(posedge clk)
+    !(photon_valid && (addr_b >= 14'sd0) && (addr_b <= 14'sd255)) |=> !table_b_ce
+  );
 
 endmodule

@@ -6,10 +6,10 @@ module mle_reciprocal #(
   parameter int WIDTH  = 16,
   parameter int DIGITS = (WIDTH + 1) / 2
 ) (
-  input  logic                clk,
-  input  logic [WIDTH-1:0]    mantissa,
-  output logic [WIDTH-1:0]    reciprocal,
-  output logic [3*DIGITS-1:0] reciprocal_digits
+  input  logic                     clk,
+  input  logic [WIDTH-1:0]         mantissa,
+  output logic [WIDTH-1:0]         reciprocal,
+  output logic [3:0][3*DIGITS-1:0] reciprocal_digits
 );
 
   localparam int FRAC = WIDTH - 7;
@@ -42,7 +42,7 @@ module mle_reciprocal #(
   logic [3*DIGITS-1:0] frac_digits;
   logic [17:0]         seed_q;
   logic [11:0]         slope_q;
-  logic [3*DIGITS-1:0] frac_digits_q;
+  logic [1:0][3*DIGITS-1:0] frac_digits_q;
 
   // Table stage
   assign index = mantissa[WIDTH-2:WIDTH-7];
@@ -57,7 +57,7 @@ module mle_reciprocal #(
   always_ff @(posedge clk) begin
     seed_q        <= SEED[index];
     slope_q       <= SLOPE[index];
-    frac_digits_q <= frac_digits;
+    frac_digits_q <= {2{frac_digits}};
   end
 
   // Linear step: seed - floor(slope * frac / 2^FRAC), as
@@ -83,6 +83,7 @@ module mle_reciprocal #(
   assign r17 = step_sum[FRAC+17:FRAC];
 
   // Result, limited to the largest positive WIDTH-bit value, and its digits
+  // in four copies, two for each of the multipliers that it feeds
   logic [WIDTH-1:0]    reciprocal_next;
   logic [3*DIGITS-1:0] reciprocal_next_digits;
 
@@ -97,7 +98,7 @@ module mle_reciprocal #(
 
   always_ff @(posedge clk) begin
     reciprocal        <= reciprocal_next;
-    reciprocal_digits <= reciprocal_next_digits;
+    reciprocal_digits <= {4{reciprocal_next_digits}};
   end
 
 endmodule
