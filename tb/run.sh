@@ -35,6 +35,9 @@ if [ "${1:-}" = "--rtl" ]; then
 fi
 if [ -n "$RTL_LIST" ]; then
   mapfile -t RTL < "$RTL_LIST"
+elif [ -f design.json ]; then
+  mapfile -t RTL < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'; \
+                     ls macros/*.sv)
 else
   mapfile -t RTL < <(ls rtl/common/*_pkg.sv 2>/dev/null; \
                      ls rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv macros/*.sv 2>/dev/null | grep -v '_pkg\.sv$')
