@@ -55,7 +55,7 @@ read_sdc -read_dir /opt/signoff [dict get $words sdc]
 # ------------------------------------------------------------------------------
 
 file mkdir $out
-synthesize -stages $out/stages
+synthesize -stages $out/stages -removed $out/removed.txt
 
 # ------------------------------------------------------------------------------
 # Reports and netlist
