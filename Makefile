@@ -105,8 +105,10 @@ early-top: $(SYNTH_NETLIST_mle_top)
 # CI and housekeeping
 # ------------------------------------------------------------------------------
 
+# The lane is placed and held to its floorplan, its placed netlist is proved
+# against the RTL, and both levels get the early sign-off run.
 .PHONY: check clean
-check: synth-top equiv-lane early-lane early-top
+check: synth-top check-floorplan-mle_lane equiv-lane early-lane early-top
 
 clean::
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EARLY_DIR)
