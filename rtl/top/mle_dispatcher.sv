@@ -26,6 +26,7 @@ module mle_dispatcher (
   input  logic             table_start,
   input  logic [7:0]       table_addr,
   input  logic [62:0]      table_data,
+  output logic             table_issue,
 
   // Lane ports
   input  logic [3:0]       stat_buf_release,
@@ -203,9 +204,11 @@ module mle_dispatcher (
         table_phase_q <= table_phase_q + 2'd1;
       end
       tbl_wake  <= {4{table_start | (table_phase_q == 2'd1) | (table_phase_q == 2'd2)}};
-      tbl_valid <= {4{table_phase_q == 2'd2}};
+      tbl_valid <= {4{table_issue}};
     end
   end
+
+  assign table_issue = (table_phase_q == 2'd2);
 
   // ---------------------------------------------------------------------------
   // Lane data registers

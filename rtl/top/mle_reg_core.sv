@@ -27,6 +27,7 @@ module mle_reg_core (
   output logic        tbl_ack,
   output logic        tbl_accept,
   output logic        table_start,
+  input  logic        table_issue,
 
   // Core state for the table decision and the status
   input  logic        ingest_idle,
@@ -93,6 +94,7 @@ module mle_reg_core (
 
   logic cfg_seen_q;
   logic tbl_seen_q;
+  logic tbl_pending_q;
   logic stat_req_q;
   logic cfg_arrival;
   logic tbl_arrival;
@@ -100,7 +102,7 @@ module mle_reg_core (
   logic accept;
 
   assign cfg_arrival = (cfg_req_sync != cfg_seen_q) & ~fabric_in_reset;
-  assign tbl_arrival = (tbl_req_sync != tbl_seen_q) & ~fabric_in_reset & rst_n;
+  assign tbl_arrival = (tbl_req_sync != tbl_seen_q) & ~fabric_in_reset & rst_n & ~tbl_pending_q;
   assign stat_load   = (stat_ack_sync == stat_req_q) & ~fabric_in_reset;
 
   // Table entries are accepted only with ingest stopped, no pixel held and
@@ -129,16 +131,32 @@ module mle_reg_core (
     end
   end
 
-  // The table handshake and its answer survive a core reset, so an entry
-  // written just before the reset is still acknowledged with its answer. A
-  // request that arrives during the reset is withdrawn by the fabric before
-  // the core leaves reset.
+  // The table acknowledge survives a core reset. A rejected entry is
+  // acknowledged on arrival, an accepted one on the edge that presents
+  // tbl_valid to the lanes, whose reset follows two cycles later. A core reset
+  // before that edge cancels both the write and the acknowledge, and the
+  // fabric then withdraws the request.
   always_ff @(posedge core_clk) begin
     if (fabric_in_reset) begin
       tbl_seen_q <= 1'b0;
     end
-    else if (tbl_arrival) begin
+    else if (tbl_arrival && !accept) begin
       tbl_seen_q <= tbl_req_sync;
+    end
+    else if (rst_n && tbl_pending_q && table_issue) begin
+      tbl_seen_q <= ~tbl_seen_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || fabric_in_reset) begin
+      tbl_pending_q <= 1'b0;
+    end
+    else if (table_start) begin
+      tbl_pending_q <= 1'b1;
+    end
+    else if (table_issue) begin
+      tbl_pending_q <= 1'b0;
     end
   end
 

@@ -110,6 +110,7 @@ module mle_top (
   logic [7:0]  cfg_dead_time;
   logic [11:0] cfg_step_limit;
   logic        table_start;
+  logic        table_issue;
 
   logic        ingest_idle;
   logic        dispatcher_idle;
@@ -164,6 +165,7 @@ module mle_top (
     .tbl_ack         (tbl_ack),
     .tbl_accept      (tbl_accept),
     .table_start     (table_start),
+    .table_issue     (table_issue),
     .ingest_idle     (ingest_idle),
     .dispatcher_idle (dispatcher_idle),
     .lanes_free      (lanes_free),
@@ -371,6 +373,7 @@ module mle_top (
     .table_start      (table_start),
     .table_addr       (tbl_req_addr),
     .table_data       (tbl_req_data),
+    .table_issue      (table_issue),
     .stat_buf_release (stat_buf_release),
     .disp_wake        (disp_wake),
     .disp_valid       (disp_valid),
