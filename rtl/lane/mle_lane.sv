@@ -120,6 +120,9 @@ module mle_lane
   logic [63:0] header1_buf0;
   logic [63:0] header0_buf1;
   logic [63:0] header1_buf1;
+  logic [1:0]  window_valid;
+  logic [20:0] window_sum_buf0;
+  logic [20:0] window_sum_buf1;
   logic [1:0]  write_ce;
   logic [6:0]  write_addr;
   logic [63:0] write_data;
@@ -127,24 +130,27 @@ module mle_lane
   logic        release_buffer;
 
   mle_lane_intake u_intake (
-    .clk            (lane_clk),
-    .rst_n          (rst_n),
-    .disp_valid     (dispatch_beat),
-    .disp_sop       (disp_sop_q),
-    .disp_last      (disp_last_q),
-    .disp_data      (disp_data_q),
-    .release_valid  (release_valid),
-    .release_buffer (release_buffer),
-    .occupied       (occupied),
-    .header_valid   (header_valid),
-    .filled         (filled),
-    .header0_buf0   (header0_buf0),
-    .header1_buf0   (header1_buf0),
-    .header0_buf1   (header0_buf1),
-    .header1_buf1   (header1_buf1),
-    .write_ce       (write_ce),
-    .write_addr     (write_addr),
-    .write_data     (write_data)
+    .clk             (lane_clk),
+    .rst_n           (rst_n),
+    .disp_valid      (dispatch_beat),
+    .disp_sop        (disp_sop_q),
+    .disp_last       (disp_last_q),
+    .disp_data       (disp_data_q),
+    .release_valid   (release_valid),
+    .release_buffer  (release_buffer),
+    .occupied        (occupied),
+    .header_valid    (header_valid),
+    .filled          (filled),
+    .header0_buf0    (header0_buf0),
+    .header1_buf0    (header1_buf0),
+    .header0_buf1    (header0_buf1),
+    .header1_buf1    (header1_buf1),
+    .window_valid    (window_valid),
+    .window_sum_buf0 (window_sum_buf0),
+    .window_sum_buf1 (window_sum_buf1),
+    .write_ce        (write_ce),
+    .write_addr      (write_addr),
+    .write_data      (write_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -161,19 +167,22 @@ module mle_lane
   mle_lane_setup #(
     .W (W)
   ) u_setup (
-    .clk          (lane_clk),
-    .rst_n        (rst_n),
-    .header_valid (header_valid),
-    .header0_buf0 (header0_buf0),
-    .header1_buf0 (header1_buf0),
-    .header0_buf1 (header0_buf1),
-    .header1_buf1 (header1_buf1),
-    .take         (setup_take),
-    .ready        (setup_ready),
-    .tau0         (setup_tau0),
-    .signal_level (setup_signal_level),
-    .rho          (setup_rho),
-    .low_signal   (setup_low_signal)
+    .clk             (lane_clk),
+    .rst_n           (rst_n),
+    .header_valid    (header_valid),
+    .header0_buf0    (header0_buf0),
+    .header1_buf0    (header1_buf0),
+    .header0_buf1    (header0_buf1),
+    .header1_buf1    (header1_buf1),
+    .window_valid    (window_valid),
+    .window_sum_buf0 (window_sum_buf0),
+    .window_sum_buf1 (window_sum_buf1),
+    .take            (setup_take),
+    .ready           (setup_ready),
+    .tau0            (setup_tau0),
+    .signal_level    (setup_signal_level),
+    .rho             (setup_rho),
+    .low_signal      (setup_low_signal)
   );
 
   // ---------------------------------------------------------------------------

@@ -25,6 +25,11 @@ module mle_lane_intake (
   output logic [63:0] header0_buf1,
   output logic [63:0] header1_buf1,
 
+  // Time-bin sum of the peak window's photons
+  output logic [1:0]  window_valid,
+  output logic [20:0] window_sum_buf0,
+  output logic [20:0] window_sum_buf1,
+
   // Photon buffer write port
   output logic [1:0]  write_ce,
   output logic [6:0]  write_addr,
@@ -89,6 +94,86 @@ module mle_lane_intake (
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Window sum: time bins of the kept photons in coarse bins P - 1 to P + 1
+  // ---------------------------------------------------------------------------
+
+  logic [5:0]  window_first;
+  logic [5:0]  window_last;
+  logic [1:0]  last_records;
+
+  always_ff @(posedge clk) begin
+    if (disp_valid && disp_sop) begin
+      window_first <= (disp_data[5:0] == 6'd0) ? 6'd0 : disp_data[5:0] - 6'd1;
+      window_last  <= (disp_data[5:0] == 6'd63) ? 6'd63 : disp_data[5:0] + 6'd1;
+      last_records <= disp_data[37:36];
+    end
+  end
+
+  // The records of the last word beyond the photon count are padding
+  logic [3:0]       record_kept;
+  logic [3:0][11:0] window_bin;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      record_kept[i] = ~disp_last | (last_records == 2'd0) | (2'(i) < last_records);
+      if (photon_beat && record_kept[i]
+          && (disp_data[16*i+6 +: 6] >= window_first) && (disp_data[16*i+6 +: 6] <= window_last)) begin
+        window_bin[i] = disp_data[16*i +: 12];
+      end
+      else begin
+        window_bin[i] = '0;
+      end
+    end
+  end
+
+  // Three stages: selected bins, their sum, the accumulation
+  logic [3:0][11:0] bin_q;
+  logic [13:0]      word_sum;
+  logic             photon_q;
+  logic             photon_qq;
+  logic             end_q;
+  logic             end_qq;
+  logic             buffer_q;
+  logic             buffer_qq;
+
+  always_ff @(posedge clk) begin
+    bin_q     <= window_bin;
+    word_sum  <= 14'(bin_q[0]) + 14'(bin_q[1]) + 14'(bin_q[2]) + 14'(bin_q[3]);
+    buffer_q  <= fill_buffer;
+    buffer_qq <= buffer_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      photon_q  <= 1'b0;
+      photon_qq <= 1'b0;
+      end_q     <= 1'b0;
+      end_qq    <= 1'b0;
+    end
+    else begin
+      photon_q  <= photon_beat;
+      photon_qq <= photon_q;
+      end_q     <= disp_valid & disp_last;
+      end_qq    <= end_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (disp_valid && disp_sop && !fill_buffer) begin
+      window_sum_buf0 <= '0;
+    end
+    else if (photon_qq && !buffer_qq) begin
+      window_sum_buf0 <= window_sum_buf0 + 21'(word_sum);
+    end
+    if (disp_valid && disp_sop && fill_buffer) begin
+      window_sum_buf1 <= '0;
+    end
+    else if (photon_qq && buffer_qq) begin
+      window_sum_buf1 <= window_sum_buf1 + 21'(word_sum);
+    end
+  end
+
   // Buffer state flags
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     logic this_fill;
@@ -102,16 +187,20 @@ module mle_lane_intake (
         occupied[b]     <= 1'b0;
         header_valid[b] <= 1'b0;
         filled[b]       <= 1'b0;
+        window_valid[b] <= 1'b0;
       end
-      else if (this_fill) begin
-        if (disp_sop) begin
+      else begin
+        if (this_fill && disp_sop) begin
           occupied[b] <= 1'b1;
         end
-        if (!disp_sop && header1_next) begin
+        if (this_fill && !disp_sop && header1_next) begin
           header_valid[b] <= 1'b1;
         end
-        if (disp_last) begin
+        if (this_fill && disp_last) begin
           filled[b] <= 1'b1;
+        end
+        if (end_qq && (buffer_qq == b[0])) begin
+          window_valid[b] <= 1'b1;
         end
       end
     end

@@ -55,6 +55,15 @@ module mle_photon_pipe
 
   localparam int PW = 2 * W;
 
+  // Half an LSB of a product shifted down by W - 1
+  localparam logic [PW-1:0] PRODUCT_HALF = PW'(1) << (W - 2);
+
+  // A table field rounded half up to W bits: the kept bits plus the
+  // highest dropped bit
+  function automatic logic [W-1:0] rounded(logic [20:0] field);
+    return field[20:21-W] + W'(field[20-W]);
+  endfunction
+
   // ---------------------------------------------------------------------------
   // S1: buffer word
   // ---------------------------------------------------------------------------
@@ -132,13 +141,13 @@ module mle_photon_pipe
       m1_multiplicand <= norm_a_next;
     end
     else begin
-      m1_multiplicand <= read_a4 ? table_a_data[41:42-W] : '0;
+      m1_multiplicand <= read_a4 ? rounded(table_a_data[41:21]) : '0;
     end
     if (m2_select) begin
       m2_multiplicand <= norm_b_next;
     end
     else begin
-      m2_multiplicand <= read_a4 ? table_a_data[62:63-W] : '0;
+      m2_multiplicand <= read_a4 ? rounded(table_a_data[62:42]) : '0;
     end
   end
 
@@ -152,12 +161,13 @@ module mle_photon_pipe
   logic [PW-1:0]        m1_addend;
   logic [PW-1:0]        m2_addend;
 
-  assign a0 = entry_a[20:21-W];
-  assign a1 = entry_a[41:42-W];
-  assign a2 = entry_a[62:63-W];
+  assign a0 = rounded(entry_a[20:0]);
+  assign a1 = rounded(entry_a[41:21]);
+  assign a2 = rounded(entry_a[62:42]);
 
-  assign m1_addend       = m1_newton ? '0 : PW'(signed'(a0)) << (W - 1);
-  assign m2_addend       = m2_newton ? '0 : PW'(signed'(a1)) << (W - 1);
+  // hc = a0 + sra(f a1 + 2^(W-2), W - 1), and hpc likewise
+  assign m1_addend = m1_newton ? '0 : (PW'(signed'(a0)) << (W - 1)) | PRODUCT_HALF;
+  assign m2_addend = m2_newton ? '0 : (PW'(signed'(a1)) << (W - 1)) | PRODUCT_HALF;
 
   mle_multiplier #(
     .WIDTH (W)
@@ -234,6 +244,7 @@ module mle_photon_pipe
   logic                rate_low;
   logic [W:0]          rate;
   logic [W-1:0]        hpc_sat_d [8:12];
+  logic                gradient_round;
 
   assign rate_sum = hc + $signed({2'b00, rho_w});
   assign rate_low = rate_sum[W+1] | (rate_sum[W:W-11] == '0);
@@ -253,6 +264,7 @@ module mle_photon_pipe
       hpc_sat_d[s] <= hpc_sat_d[s-1];
     end
     hpc_sat_d[12] <= m4_select ? norm_a_next : hpc_sat_d[11];
+    gradient_round <= ~m4_select;
   end
 
   // ---------------------------------------------------------------------------
@@ -307,7 +319,11 @@ module mle_photon_pipe
   // S12: gradient and curvature products (M4, M5 first stage), R term
   // ---------------------------------------------------------------------------
 
+  // gw and cw round half up, and the Newton quotient on M4 does not
+  logic [PW-1:0] m4_addend;
   logic [PW-1:0] m5_product;
+
+  assign m4_addend = gradient_round ? PRODUCT_HALF : '0;
 
   mle_multiplier #(
     .WIDTH (W)
@@ -315,7 +331,7 @@ module mle_photon_pipe
     .clk          (clk),
     .digits       (rm_digits[1:0]),
     .multiplicand (hpc_sat_d[12]),
-    .addend       ('0),
+    .addend       (m4_addend),
     .product      (m4_product)
   );
 
@@ -325,7 +341,7 @@ module mle_photon_pipe
     .clk          (clk),
     .digits       (rm_digits[3:2]),
     .multiplicand (a2_d[12]),
-    .addend       ('0),
+    .addend       (PRODUCT_HALF),
     .product      (m5_product)
   );
 
