@@ -246,8 +246,12 @@ module mle_newton
   logic [6:0]            amount_b;
   logic [6:0]            post_amount_a;
   logic [6:0]            post_amount_b;
+  logic [6:0]            post_amount_low_a;
+  logic [6:0]            post_amount_low_b;
   logic [POST_FIELD-1:0] post_field_a;
   logic [POST_FIELD-1:0] post_field_b;
+  logic [POST_FIELD-1:0] post_field_low_a;
+  logic [POST_FIELD-1:0] post_field_low_b;
   logic [62:0]           post_a;
   logic [62:0]           post_b;
 
@@ -271,29 +275,39 @@ module mle_newton
   always_ff @(posedge clk) begin
     case (turn_count)
       K_POST_F - 5'd1: begin
-        post_amount_a <= norm_a_scale + 7'd18;
-        post_amount_b <= norm_b_scale + 7'd18;
+        post_amount_a     <= norm_a_scale + 7'd18;
+        post_amount_b     <= norm_b_scale + 7'd18;
+        post_amount_low_a <= norm_a_scale + 7'd18;
+        post_amount_low_b <= norm_b_scale + 7'd18;
       end
       K_POST_S - 5'd1: begin
-        post_amount_a <= amount_a;
-        post_amount_b <= amount_b;
+        post_amount_a     <= amount_a;
+        post_amount_b     <= amount_b;
+        post_amount_low_a <= amount_a;
+        post_amount_low_b <= amount_b;
       end
       default: begin
-        post_amount_a <= norm_a_scale;
-        post_amount_b <= amount_b;
+        post_amount_a     <= norm_a_scale;
+        post_amount_b     <= amount_b;
+        post_amount_low_a <= norm_a_scale;
+        post_amount_low_b <= amount_b;
       end
     endcase
   end
 
-  assign post_field_a = POST_FIELD'(signed'(product_a)) << post_amount_a;
-  assign post_field_b = POST_FIELD'(signed'(product_b)) << post_amount_b;
+  // Each shift amount has a second register for the low 32 result bits,
+  // because one register would drive every select of its shifter.
+  assign post_field_a     = POST_FIELD'(signed'(product_a)) << post_amount_a;
+  assign post_field_b     = POST_FIELD'(signed'(product_b)) << post_amount_b;
+  assign post_field_low_a = POST_FIELD'(signed'(product_a)) << post_amount_low_a;
+  assign post_field_low_b = POST_FIELD'(signed'(product_b)) << post_amount_low_b;
 
   always_ff @(posedge clk) begin
     if ((turn_count == K_POST_F) || (turn_count == K_POST_S) || (turn_count == K_GH)) begin
-      post_a <= post_field_a[POST_FIELD-1:POST_BASE];
+      post_a <= {post_field_a[POST_FIELD-1:POST_BASE+32], post_field_low_a[POST_BASE+31:POST_BASE]};
     end
     if ((turn_count == K_POST_F) || (turn_count == K_POST_S)) begin
-      post_b <= post_field_b[POST_FIELD-1:POST_BASE];
+      post_b <= {post_field_b[POST_FIELD-1:POST_BASE+32], post_field_low_b[POST_BASE+31:POST_BASE]};
     end
   end
 

@@ -26,13 +26,16 @@ module mle_normalizer #(
   logic [6:0]  length;
   logic [6:0]  left_shift;
 
-  logic        load_q;
-  logic        justify_q;
-  logic [63:0] value_q;
-  logic [6:0]  length_q;
-  logic [5:0]  left_shift_q;
-  logic [6:0]  sign_bits;
-  logic [63:0] aligned;
+  logic             load_q;
+  logic             justify_q;
+  logic [63:0]      value_q;
+  logic [6:0]       length_q;
+  logic [5:0]       left_shift_q;
+  logic [5:0]       left_shift_low_q;
+  logic [6:0]       sign_bits;
+  logic [63:0]      aligned;
+  logic [63:0]      aligned_low;
+  logic [WIDTH-1:0] shifted;
 
   // Stage 1: bit length of the magnitude and the aligning shift
   assign magnitude = value ^ {64{value[63]}};
@@ -59,26 +62,31 @@ module mle_normalizer #(
   always_ff @(posedge clk) begin
     load_q <= load;
     if (load) begin
-      value_q      <= value;
-      length_q     <= length;
-      justify_q    <= justify;
-      left_shift_q <= left_shift[5:0];
+      value_q          <= value;
+      length_q         <= length;
+      justify_q        <= justify;
+      left_shift_q     <= left_shift[5:0];
+      left_shift_low_q <= left_shift[5:0];
     end
   end
 
-  // Stage 2: shift and scale
-  assign aligned   = value_q << left_shift_q;
-  assign sign_bits = length_q + 7'd1;
+  // Stage 2: shift and scale. The shift amount has a second register for
+  // the low half of the mantissa, because one register would drive every
+  // select of the shifter.
+  assign aligned     = value_q << left_shift_q;
+  assign aligned_low = value_q << left_shift_low_q;
+  assign shifted     = {aligned[63:64-WIDTH/2], aligned_low[63-WIDTH/2:64-WIDTH]};
+  assign sign_bits   = length_q + 7'd1;
 
   if (HOLD) begin : g_hold
-    assign mantissa_next = load_q ? aligned[63:64-WIDTH] : mantissa;
+    assign mantissa_next = load_q ? shifted : mantissa;
 
     always_ff @(posedge clk) begin
       mantissa <= mantissa_next;
     end
   end
   else begin : g_pass
-    assign mantissa_next = aligned[63:64-WIDTH];
+    assign mantissa_next = shifted;
     assign mantissa      = mantissa_next;
   end
 
