@@ -4,7 +4,6 @@
 
 module mle_bg_level (
   input  logic        clk,
-  input  logic        load,
   input  logic [9:0]  bgsum,
   input  logic        edge_peak,
   output logic [11:0] bg_q
@@ -20,28 +19,29 @@ module mle_bg_level (
   logic [26:0] plus_edge;
   logic [26:0] plus_inner;
   logic [26:0] minus_inner;
-  logic [26:0] plus_q;
+  logic [26:0] plus_edge_q;
+  logic [26:0] plus_inner_q;
   logic [26:0] other_q;
-  logic        subtract_q;
+  logic        edge_q;
   logic [26:0] product;
 
   assign x = {17'd0, bgsum};
 
-  // Stage one: two partial sums
+  // Stage one: partial sums, both kept so that the edge flag selects after
+  // the adders
   assign plus_edge   = {bgsum, bgsum, 7'd0} + {5'd0, bgsum, bgsum, 2'd0};
   assign plus_inner  = {bgsum, 1'b0, bgsum, 6'd0} + (x << 13) + (x << 8);
   assign minus_inner = {6'd0, bgsum, 1'b0, bgsum} + (x << 4);
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      plus_q     <= edge_peak ? plus_edge : plus_inner;
-      other_q    <= edge_peak ? x : ~minus_inner;
-      subtract_q <= ~edge_peak;
-    end
+    plus_edge_q  <= plus_edge;
+    plus_inner_q <= plus_inner;
+    other_q      <= edge_peak ? x : ~minus_inner;
+    edge_q       <= edge_peak;
   end
 
   // Stage two: final sum, the inverted operand taking its carry-in
-  assign product = plus_q + other_q + {26'd0, subtract_q};
+  assign product = (edge_q ? plus_edge_q : plus_inner_q) + other_q + {26'd0, ~edge_q};
   assign bg_q    = product[26:15];
 
 endmodule

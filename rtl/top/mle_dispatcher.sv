@@ -214,18 +214,7 @@ module mle_dispatcher (
   // Lane data registers
   // ---------------------------------------------------------------------------
 
-  logic       dispatch_enable;
-  logic       dispatch_clk;
   logic [63:0] beat_data;
-
-  assign dispatch_enable = (state_q != STATE_IDLE) | return_q | table_start;
-
-  mle_clock_gate u_dispatch_gate (
-    .CLK  (core_clk),
-    .ENA  (dispatch_enable),
-    .SE   (test_scan_en),
-    .GCLK (dispatch_clk)
-  );
 
   always_comb begin
     if (state_q == STATE_HEADER0) begin
@@ -239,20 +228,41 @@ module mle_dispatcher (
     end
   end
 
-  // The table entry shares the lane data registers, because a table write
-  // is accepted only while no pixel is being dispatched.
-  always_ff @(posedge dispatch_clk) begin
-    for (int l = 0; l < 4; l++) begin
+  // Each lane's registers have their own gate, open only for a beat to that
+  // lane or an accepted table entry. The entry shares the lane data
+  // registers, because a table write is accepted only while no pixel is
+  // being dispatched.
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    logic lane_clk;
+
+    mle_clock_gate u_lane_gate (
+      .CLK  (core_clk),
+      .ENA  (table_start | (beat & (lane_q == 2'(l)))),
+      .SE   (test_scan_en),
+      .GCLK (lane_clk)
+    );
+
+    logic [63:0] data_q;
+    logic [7:0]  addr_q;
+    logic        sop_q;
+    logic        last_q;
+
+    always_ff @(posedge lane_clk) begin
       if (table_start) begin
-        lane_data[l] <= {1'b0, table_data};
-        tbl_addr[l]  <= table_addr;
+        data_q <= {1'b0, table_data};
+        addr_q <= table_addr;
       end
-      else if (beat && lane_q == 2'(l)) begin
-        lane_data[l] <= beat_data;
-        disp_sop[l]  <= (state_q == STATE_HEADER0);
-        disp_last[l] <= beat_last;
+      else begin
+        data_q <= beat_data;
+        sop_q  <= (state_q == STATE_HEADER0);
+        last_q <= beat_last;
       end
     end
+
+    assign lane_data[l] = data_q;
+    assign tbl_addr[l]  = addr_q;
+    assign disp_sop[l]  = sop_q;
+    assign disp_last[l] = last_q;
   end
 
   // ---------------------------------------------------------------------------

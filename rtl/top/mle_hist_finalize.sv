@@ -29,12 +29,14 @@ module mle_hist_finalize (
   // pixel totals hold until the header is written.
 
   // ---------------------------------------------------------------------------
-  // Stage valid bits and clock gate
+  // Stage valid bits and clock gates
   // ---------------------------------------------------------------------------
 
+  // Each stage register has its own gate, opened by the valid bit of the
+  // stage that loads it, so no stage register needs a load enable.
   logic [7:1] stage_valid_q;
-  logic       finalize_enable;
-  logic       finalize_clk;
+  logic [6:0] stage_load;
+  logic [6:0] stage_clk;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -45,15 +47,17 @@ module mle_hist_finalize (
     end
   end
 
-  assign finalize_enable = start | (|stage_valid_q[6:1]);
-  assign header_valid    = stage_valid_q[7];
+  assign stage_load   = {stage_valid_q[6:1], start};
+  assign header_valid = stage_valid_q[7];
 
-  mle_clock_gate u_finalize_gate (
-    .CLK  (core_clk),
-    .ENA  (finalize_enable),
-    .SE   (test_scan_en),
-    .GCLK (finalize_clk)
-  );
+  for (genvar k = 0; k < 7; k++) begin : g_stage
+    mle_clock_gate u_stage_gate (
+      .CLK  (core_clk),
+      .ENA  (stage_load[k]),
+      .SE   (test_scan_en),
+      .GCLK (stage_clk[k])
+    );
+  end
 
   // ---------------------------------------------------------------------------
   // Four-way maximum, lowest index on ties
@@ -105,12 +109,10 @@ module mle_hist_finalize (
     end
   end
 
-  always_ff @(posedge finalize_clk) begin
-    if (start) begin
-      for (int g = 0; g < 16; g++) begin
-        group_value_q[g] <= select_of_four(snapshot[4*g +: 4], group_pick[g]);
-        group_index_q[g] <= index_of_four(group_pick[g][3:1]);
-      end
+  always_ff @(posedge stage_clk[0]) begin
+    for (int g = 0; g < 16; g++) begin
+      group_value_q[g] <= select_of_four(snapshot[4*g +: 4], group_pick[g]);
+      group_index_q[g] <= index_of_four(group_pick[g][3:1]);
     end
   end
 
@@ -128,16 +130,14 @@ module mle_hist_finalize (
     end
   end
 
-  always_ff @(posedge finalize_clk) begin
-    if (stage_valid_q[1]) begin
-      for (int k = 0; k < 4; k++) begin
-        quarter_value_q[k] <= select_of_four(group_value_q[4*k +: 4], quarter_pick[k]);
-        quarter_index_q[k] <= {index_of_four(quarter_pick[k][3:1]),
-                               group_index_q[4*k + 0] & {2{quarter_pick[k][0]}}
-                             | group_index_q[4*k + 1] & {2{quarter_pick[k][1]}}
-                             | group_index_q[4*k + 2] & {2{quarter_pick[k][2]}}
-                             | group_index_q[4*k + 3] & {2{quarter_pick[k][3]}}};
-      end
+  always_ff @(posedge stage_clk[1]) begin
+    for (int k = 0; k < 4; k++) begin
+      quarter_value_q[k] <= select_of_four(group_value_q[4*k +: 4], quarter_pick[k]);
+      quarter_index_q[k] <= {index_of_four(quarter_pick[k][3:1]),
+                             group_index_q[4*k + 0] & {2{quarter_pick[k][0]}}
+                           | group_index_q[4*k + 1] & {2{quarter_pick[k][1]}}
+                           | group_index_q[4*k + 2] & {2{quarter_pick[k][2]}}
+                           | group_index_q[4*k + 3] & {2{quarter_pick[k][3]}}};
     end
   end
 
@@ -151,15 +151,13 @@ module mle_hist_finalize (
 
   assign final_pick = pick_of_four(quarter_value_q);
 
-  always_ff @(posedge finalize_clk) begin
-    if (stage_valid_q[2]) begin
-      peak_count_q <= select_of_four(quarter_value_q, final_pick);
-      peak_q       <= {index_of_four(final_pick[3:1]),
-                       quarter_index_q[0] & {4{final_pick[0]}}
-                     | quarter_index_q[1] & {4{final_pick[1]}}
-                     | quarter_index_q[2] & {4{final_pick[2]}}
-                     | quarter_index_q[3] & {4{final_pick[3]}}};
-    end
+  always_ff @(posedge stage_clk[2]) begin
+    peak_count_q <= select_of_four(quarter_value_q, final_pick);
+    peak_q       <= {index_of_four(final_pick[3:1]),
+                     quarter_index_q[0] & {4{final_pick[0]}}
+                   | quarter_index_q[1] & {4{final_pick[1]}}
+                   | quarter_index_q[2] & {4{final_pick[2]}}
+                   | quarter_index_q[3] & {4{final_pick[3]}}};
   end
 
   // ---------------------------------------------------------------------------
@@ -176,14 +174,13 @@ module mle_hist_finalize (
   assign neighbour_count = snapshot[neighbour_index];
 
   // Bins outside 0 to 63 count as zero
-  always_ff @(posedge finalize_clk) begin
-    if (stage_valid_q[3]) begin
-      left_count_q <= (peak_q == 6'd0) ? 10'd0 : neighbour_count;
-      edge_peak_q  <= (peak_q == 6'd0) | (peak_q == 6'd63);
-    end
-    if (stage_valid_q[4]) begin
-      right_count_q <= (peak_q == 6'd63) ? 10'd0 : neighbour_count;
-    end
+  always_ff @(posedge stage_clk[3]) begin
+    left_count_q <= (peak_q == 6'd0) ? 10'd0 : neighbour_count;
+    edge_peak_q  <= (peak_q == 6'd0) | (peak_q == 6'd63);
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
+    right_count_q <= (peak_q == 6'd63) ? 10'd0 : neighbour_count;
   end
 
   // ---------------------------------------------------------------------------
@@ -196,10 +193,8 @@ module mle_hist_finalize (
   // The three window bins are kept photons, so the difference is never negative
   assign bgsum = pixel_count - peak_count_q - left_count_q - right_count_q;
 
-  always_ff @(posedge finalize_clk) begin
-    if (stage_valid_q[5]) begin
-      bgsum_q <= bgsum;
-    end
+  always_ff @(posedge stage_clk[5]) begin
+    bgsum_q <= bgsum;
   end
 
   // ---------------------------------------------------------------------------
@@ -209,8 +204,7 @@ module mle_hist_finalize (
   logic [11:0] bg_level;
 
   mle_bg_level u_bg_level (
-    .clk       (finalize_clk),
-    .load      (stage_valid_q[6]),
+    .clk       (stage_clk[6]),
     .bgsum     (bgsum_q),
     .edge_peak (edge_peak_q),
     .bg_q      (bg_level)

@@ -109,15 +109,25 @@ module mle_ingest (
   end
 
   // ---------------------------------------------------------------------------
-  // Ingest clock gate
+  // Clock gates
   // ---------------------------------------------------------------------------
 
+  // The beat register has a gate of its own on the accept, so the late
+  // stream inputs drive one gate enable instead of 70 load enables.
   logic beat_valid_q;
   logic flush_q;
+  logic beat_clk;
   logic ingest_enable;
   logic ingest_clk;
 
-  assign ingest_enable = accept | beat_valid_q | flush_q | ~rst_n;
+  assign ingest_enable = beat_valid_q | flush_q | ~rst_n;
+
+  mle_clock_gate u_beat_gate (
+    .CLK  (core_clk),
+    .ENA  (accept),
+    .SE   (test_scan_en),
+    .GCLK (beat_clk)
+  );
 
   mle_clock_gate u_ingest_gate (
     .CLK  (core_clk),
@@ -145,13 +155,11 @@ module mle_ingest (
     end
   end
 
-  always_ff @(posedge ingest_clk) begin
-    if (accept) begin
-      beat_data_q    <= s_axis_tdata;
-      beat_present_q <= {s_axis_tkeep[6], s_axis_tkeep[4], s_axis_tkeep[2], s_axis_tkeep[0]};
-      beat_last_q    <= s_axis_tlast;
-    end
-    if (accept && !mid_pixel_q) begin
+  always_ff @(posedge beat_clk) begin
+    beat_data_q    <= s_axis_tdata;
+    beat_present_q <= {s_axis_tkeep[6], s_axis_tkeep[4], s_axis_tkeep[2], s_axis_tkeep[0]};
+    beat_last_q    <= s_axis_tlast;
+    if (!mid_pixel_q) begin
       first_dead_time_q  <= cfg_dead_time;
       first_step_limit_q <= cfg_step_limit;
     end

@@ -24,7 +24,6 @@ module mle_pixel_queue (
   logic [1:0] write_index_q;
   logic [1:0] read_index_q;
   logic [2:0] count_q;
-  logic       entry_clk;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -39,19 +38,30 @@ module mle_pixel_queue (
     end
   end
 
-  mle_clock_gate u_entry_gate (
-    .CLK  (core_clk),
-    .ENA  (push),
-    .SE   (test_scan_en),
-    .GCLK (entry_clk)
-  );
-
   logic [DEPTH-1:0][62:0] word0_q;
   logic [DEPTH-1:0][39:0] word1_q;
 
-  always_ff @(posedge entry_clk) begin
-    word0_q[write_index_q] <= push_word0;
-    word1_q[write_index_q] <= push_word1;
+  // One gate for each entry, so an entry needs no load enable
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_clk;
+
+    mle_clock_gate u_entry_gate (
+      .CLK  (core_clk),
+      .ENA  (push & (write_index_q == 2'(k))),
+      .SE   (test_scan_en),
+      .GCLK (entry_clk)
+    );
+
+    logic [62:0] entry_word0_q;
+    logic [39:0] entry_word1_q;
+
+    always_ff @(posedge entry_clk) begin
+      entry_word0_q <= push_word0;
+      entry_word1_q <= push_word1;
+    end
+
+    assign word0_q[k] = entry_word0_q;
+    assign word1_q[k] = entry_word1_q;
   end
 
   assign head_valid = (count_q != 3'd0);
