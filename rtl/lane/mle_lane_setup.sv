@@ -225,7 +225,8 @@ module mle_lane_setup
   mle_divider #(
     .DIVIDEND_WIDTH (40),
     .DIVISOR_WIDTH  (20),
-    .QUOTIENT_WIDTH (20)
+    .QUOTIENT_WIDTH (20),
+    .STEP           (2)
   ) u_window_divider (
     .clk      (clk),
     .rst_n    (rst_n),
