@@ -27,9 +27,9 @@ The operators are:
   m = x * 2^(W - L) when L <= W, else floor(x / 2^(L - W)). m lies in
   [2^(W-1), 2^W).
 
-Every product is of two W-bit signed operands (one of the six multipliers or
-the reciprocal's slope multiplier). "Acc scale" means an integer whose unit
-is 2^-24.
+Every product is of two W-bit signed operands and is formed in one of the
+six multipliers M1 to M6. The reciprocal's slope product c * d (section 2)
+is formed in M3. "Acc scale" means an integer whose unit is 2^-24.
 
 2. Reciprocal unit
 ==================
@@ -41,7 +41,7 @@ W signed bits:
 * r0[j] = round(2^23 / (64 + j)) for j = 0 to 64, so r0[0] = 131072 and
   r0[64] = 65536 (round half up).
 * c = r0[i] - r0[i + 1].
-* r17 = r0[i] - sra(c * d, W - 7).
+* r17 = r0[i] - sra(c * d, W - 7).  (M3)
 * rm = min(sra(r17, 18 - W), 2^(W-1) - 1).
 
 3. Pixel setup
@@ -75,7 +75,8 @@ bins lies inside one 64-bin coarse bin and the centroid then stays near the
 bin centre, up to about 27 bins from the pulse and beyond the reach of the
 pulse table's derivatives.
 
-A pixel with count = 0 gives tau 0, signal 0 and EMPTY at once, with no pass.
+A pixel with count = 0 gives tau 0, signal 0 and EMPTY at once, with no pass
+(flags as in the interface specification, section 3.5).
 
 4. Pass
 =======
@@ -122,6 +123,11 @@ Bc   shl(h''A - h''B, 4)
 1/q is rm * 2^(1-L), g = h'/q is gw * 2^(1-L) and g^2 is gg * 2^(2-2L),
 which the shifts bring to acc scale.
 
+The sums wrap at 48 bits in the model and the RTL alike, so the two agree
+even where a sum leaves its range. The bound of 0.25 on the table fields
+does not keep Sc in range. Where q sits at its floor, hpc can reach 0.5 and
+the term of g^2 then reaches 2^42 at acc scale for one photon.
+
 4.2 Newton step
 ---------------
 
@@ -133,10 +139,11 @@ exactly:
 * (sm, ks) = norm(s_q), (T1m, k1) = norm(T1), (T2m, k2) = norm(T2).
 * G = Sg + shl(sm * T1m, ks + k1 - 24), H = Sc + shl(sm * T2m, ks + k2 - 24).  (M1, M2)
 * If H >= 0, CURVATURE is set and the step is +limit for G > 0, -limit for
-  G < 0 and 0 for G = 0, where limit is the header's step limit.
+  G < 0 and 0 for G = 0, where limit is the header's step limit. CLAMP is
+  not set by this step.
 * Otherwise (mH, LH) = just(-H), rH = recip(mH), (Gm, kg) = norm(G), and
   step = shl(Gm * rH, kg + 10 - W - LH).  (M3, M4)
-* If step > limit it becomes limit, and if step < -limit it becomes -limit.
+  If step > limit it becomes limit, and if step < -limit it becomes -limit.
   Either sets CLAMP.
 * tau becomes tau + step, limited to [0, 2^20 - 1].
 

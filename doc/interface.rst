@@ -36,7 +36,7 @@ s_axis_tlast       in    1      core_clk     last beat of a pixel
 s_axis_tvalid      in    1      core_clk     beat valid
 s_axis_tready      out   1      core_clk     beat accepted
 m_axis_tdata       out   64     core_clk     result word
-m_axis_tlast       out   1      core_clk     high on every result beat
+m_axis_tlast       out   1      core_clk     tied high, one beat per result
 m_axis_tvalid      out   1      core_clk     result valid
 m_axis_tready      in    1      core_clk     result accepted
 ahb_hsel           in    1      fabric_clk   slave select
@@ -86,7 +86,9 @@ Every record with SOS set counts one shot, whether or not ND is set. A
 record with ND set is dropped after the shot is counted. Every other record
 is a photon. The first 512 photons of a pixel are kept. Later photons are
 dropped and the pixel is flagged OVERFLOW. A beat with ``s_axis_tlast`` set
-ends the pixel, and it may hold zero to four records.
+ends the pixel, and it may hold zero to four records. After that beat
+``s_axis_tready`` stays low for a fixed number of cycles while the pixel's
+histogram is finalized (specification, section 4).
 
 3.2 Coarse histogram
 --------------------
@@ -153,8 +155,10 @@ Bits    Field
 63      0
 ======= ====================================================================
 
-The magnitudes of h, h' and h'' must stay below 0.25 so that the 48-bit
-sums of a 512-photon pixel cannot overflow.
+The magnitudes of h, h' and h'' must stay below 0.25. The lane's 48-bit
+sums wrap (lane arithmetic, section 4.1), and this bound alone does not keep
+them in range. An ordinary pulse table, of unit area and with a sigma of a
+few bins, keeps the sums of a 512-photon pixel far inside it.
 
 3.5 Result word
 ---------------
@@ -169,7 +173,8 @@ Bits      Field
 43:28     signal photons N - rho R, unsigned with 6 fractional bits, saturating
 44        EMPTY: the pixel had no photon
 45        OVERFLOW: photons beyond the 512th were dropped
-46        CLAMP: some Newton step was limited to the step limit
+46        CLAMP: some Newton step at negative curvature was limited to the
+          step limit
 47        CURVATURE: some pass ended with a curvature H that is not negative
 48        LOW_SIGNAL: the signal level or rho was limited to its bound
 51:49     0
@@ -178,15 +183,17 @@ Bits      Field
 ========= ====================================================================
 
 Results leave in sequence order, one beat per pixel, with ``m_axis_tlast``
-high on every beat. An EMPTY pixel has tau 0 and signal 0.
+high on every beat. An EMPTY pixel has tau 0 and signal 0, copies OVERFLOW
+from its header, and has CLAMP, CURVATURE and LOW_SIGNAL clear.
 
 4. Registers
 ============
 
 The registers sit on ``fabric_clk`` and are the master copy of the
-configuration. Only 32-bit accesses (``ahb_hsize`` 3'b010) are supported,
-and another size is answered with ERROR. An address that is not listed reads
-0 and ignores writes, with OKAY. The registers are listed below.
+configuration. Only 32-bit accesses (``ahb_hsize`` 3'b010) are supported.
+An access of another size is answered with ERROR, and a write of another size
+changes nothing. An address that is not listed reads 0 and ignores writes,
+with OKAY. The registers are listed below.
 
 ======= =============== ==== ========== =====================================================
 Offset  Name            Type Reset      Function
@@ -196,7 +203,7 @@ Offset  Name            Type Reset      Function
 0x008   DEAD_TIME       RW   40         bits 7:0 dead time D in bins
 0x00C   STEP_LIMIT      RW   2048       bits 11:0 Newton step limit in 1/256 bin
 0x010   STATUS          RO   see below  core status snapshot
-0x014   RESULT_COUNT    RO   0          results sent on m_axis, wrapping
+0x014   RESULT_COUNT    RO   0          m_axis handshakes, wrapping
 0x018   TABLE_ADDR      RW   0          bits 7:0 next pulse-table address
 0x01C   TABLE_DATA_LO   RW   0          bits 31:0 of the next table entry
 0x020   TABLE_DATA_HI   RW   0          bits 30:0 are entry bits 62:32; a write sends the entry
@@ -205,10 +212,11 @@ Offset  Name            Type Reset      Function
 
 STATUS holds bit 0 CORE_RESET (the core is in reset), bit 1 CFG_PENDING (a
 configuration update has not yet been acknowledged by the core), bit 2 IDLE
-(RUN is clear in the core, no pixel is held anywhere and every lane is
-idle), bit 3 MBIST_DONE, bit 4 MBIST_FAIL and bits 8:5 the lanes' busy flags.
-Status and RESULT_COUNT are snapshots that the core sends continuously. A
-snapshot is at most about 40 fabric cycles old.
+(RUN is clear in the core, no pixel is held anywhere, every lane is idle and
+the result ring is empty), bit 3 MBIST_DONE, bit 4 MBIST_FAIL and bits 8:5
+the lanes' busy flags. Status and RESULT_COUNT are snapshots that the core
+sends continuously. A snapshot is at most about 40 fabric cycles old.
+RESULT_COUNT is counted in the core and restarts from 0 on a core reset.
 
 MBIST_FAIL bit 0 is u_burst_bank0, bit 1 u_burst_bank1, bit 2
 u_result_queue, and bits 3+4l to 6+4l are lane l's u_photon_buf0,
@@ -235,16 +243,26 @@ is accepted to its last beat, and no further beat is taken.
 
 Software writes TABLE_ADDR once, then TABLE_DATA_LO and TABLE_DATA_HI for
 each entry. The write to TABLE_DATA_HI sends the entry to the core, and its
-data phase waits (``ahb_hreadyout`` low) until the core answers. The core
-decides when the request arrives. It accepts the entry only if RUN is clear
-in the core copy, ingest is between pixels, no pixel is held in the burst
-buffer or the dispatcher, every lane is idle and ``test_mbist_en`` is low.
-An accepted entry is written into both table copies of all four lanes,
-TABLE_ADDR advances by one (wrapping at 256) and the access ends with OKAY.
-A rejected entry writes nothing, TABLE_ADDR keeps its value and the access
-ends with ERROR. While the core is in reset, a write to TABLE_DATA_HI ends
-with ERROR at once. After memory BIST the tables hold test patterns and must
-be loaded again.
+data phase waits (``ahb_hreadyout`` low) until the core answers. The request
+is sent only when no configuration update is pending (STATUS.CFG_PENDING
+clear), so a configuration write just before it reaches the core first.
+
+The core decides when the request arrives. It accepts the entry only if RUN
+is clear in the core copy, ingest is between pixels, no pixel is held in the
+burst buffer or the dispatcher, every lane is idle and ``test_mbist_en`` is
+low. An accepted entry is acknowledged on the edge that presents it to the
+lanes, and the acknowledge survives a core reset that follows. The entry is
+written into both table copies of all four lanes, TABLE_ADDR advances by one
+(wrapping at 256) and the access ends with OKAY. A rejected entry writes
+nothing, TABLE_ADDR keeps its value and the access ends with ERROR.
+TABLE_DATA_HI holds the written value in either case.
+
+While the core is in reset, a write to TABLE_DATA_HI ends with ERROR at once.
+If the fabric side sees a core reset while it waits for an answer, it waits
+4 fabric cycles for the answer, then withdraws the request and ends the
+access with ERROR. OKAY therefore always means that the entry was written
+into all eight table copies, and ERROR that it was not. After memory BIST the
+tables hold test patterns and must be loaded again.
 
 5. Resets
 =========
@@ -262,10 +280,11 @@ Reset                     Effect
 core_rst_n alone          Ingest, histogram, burst buffer, dispatcher, result ring and lanes
                           are cleared. Pixels in flight and results not yet sent are lost.
                           s_axis_tready and m_axis_tvalid fall as soon as the reset is
-                          asserted. Pulse tables keep their contents. The register block
-                          keeps its values, reads STATUS.CORE_RESET = 1, answers a table
-                          write with ERROR, and sends the configuration again when the core
-                          leaves reset.
+                          asserted. Pulse tables keep their contents. RESULT_COUNT restarts
+                          from 0. The register block keeps its values, reads
+                          STATUS.CORE_RESET = 1, answers a table write with ERROR (section
+                          4.2), and sends the configuration again when the core leaves
+                          reset.
 fabric_rst_n alone        The registers return to their reset values, and the configuration
                           (now RUN = 0) is sent to the core when the register block leaves
                           reset. The core finishes the pixel in progress and then stops. A
@@ -274,11 +293,15 @@ fabric_rst_n alone        The registers return to their reset values, and the co
 both                      As both rows above.
 ========================= =====================================================================
 
-While ``fabric_rst_n`` is low the AHB slave treats every transfer as idle
-and drives ``ahb_hreadyout`` high. A transfer whose address phase falls in
-the cycles after ``fabric_rst_n`` rises but before the register block has
-left reset is captured, its data phase is held with ``ahb_hreadyout`` low
-until the register block leaves reset, and it is then performed normally.
+The AHB slave takes the ``fabric_rst_n`` pin itself, not its synchronized
+copy, into its bus logic. While the pin is low every transfer is treated as
+idle, and ``ahb_hreadyout`` is driven high and ``ahb_hresp`` low directly
+from the pin, without a register. From the first edge at which the pin is
+high, an address phase is taken. A transfer whose address phase falls in the cycles after
+``fabric_rst_n`` rises but before the register block has left reset is
+therefore captured and not lost. Its data phase is held with
+``ahb_hreadyout`` low until the register block leaves reset, and it is then
+performed normally.
 
 No stream handshake completes while the logic behind it is in reset or
 while ``test_mbist_en`` is high.
@@ -296,8 +319,12 @@ table write against running lanes  ERROR, nothing written (section 4.2)
 table write during memory BIST     ERROR, nothing written
 table write against a pixel start  decided in the core on arrival, and a pixel accepted
                                    by ingest before the decision makes it ERROR
-burst-buffer bank conflict         ingest wins, the dispatcher waits one cycle, and the
-                                   two then alternate banks
+table write against a core reset   OKAY if the entry reached the lanes before the reset,
+                                   else ERROR after 4 fabric cycles (section 4.2)
+table write after a configuration  the table request waits until the configuration
+write                              update is no longer pending
+burst-buffer bank conflict         ingest wins and the dispatcher reads the word in a
+                                   later cycle. No word is lost (specification, section 4).
 lanes finishing together           each result is held in its lane slot and written to the
                                    ring one per cycle, lowest lane first. None is lost.
 ring write against drain read      the write wins, the drain reads in the next free cycle
@@ -331,7 +358,8 @@ tbl_addr             in   8      table address
 tbl_data             in   64     table entry, written to both copies
 res_valid            out  1      one-cycle result
 res_data             out  64     result word
-stat_buf_release     out  1      one-cycle pulse when a photon buffer becomes free
+stat_buf_release     out  1      one-cycle pulse when a photon buffer becomes free, in the
+                                 cycle of the pixel's res_valid
 stat_busy            out  1      a pixel is held or in process, or a result is not yet sent
 stat_mbist_done      out  1      the lane's BIST has finished
 stat_mbist_fail      out  4      buf0, buf1, table a, table b found faulty
