@@ -10,18 +10,20 @@ Kungsbacka-MLE design review
 ===========
 
 The plan was reviewed from the requirements and the plan alone, first before
-design work and then a second time. Each finding below
-was shown with a concrete failing case. Findings R1 to R12 come from the
-first review and R13 to R16 from the second. Bench runs are runs of the
-top-level testbench, named by their run. The status column reads "planned"
-until the covering test or run has passed, and it is updated as they land.
+design work and then a second time. Each finding below was shown with a
+concrete failing case. Findings R1 to R12 come from the first review and R13
+to R16 from the second. R17 was found by the model accuracy run. Bench runs
+are runs of the top-level testbench, named by their run. The status column
+reads "planned" until the covering test or run has passed, and it is updated
+as they land.
 
-The model accuracy run has been made. From a start range within reach of
-three passes, the G and H of the R3 fix converge on every pile-up pixel of
-the study. The accuracy target of R12 was met only with two changes to the
-lane arithmetic that the run proposed, which the lane arithmetic now holds
-(specification, section 5.5). R12 stays open until the run is repeated on
-the model that follows them.
+The model accuracy run (``python3 model/accuracy.py`` at commit 568c5de) was
+made on the reference model that follows the lane arithmetic as it now
+stands. From the window start, the G and H of the R3 fix converge on every
+pile-up pixel of the study, and the range-accuracy target of R12 holds at
+MUL_WIDTH 14 (largest error 0.042 bin, RMS at most 0.015 bin) and at every
+width up to 18 (largest error 0.050 bin), as the specification, section 5.5,
+gives. The RTL was not part of that run.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +69,7 @@ the model that follows them.
        h'', and G and H are stated in full (lane arithmetic, section 4.2).
      - Model accuracy run on the pile-up cases against a double-precision
        solution, and bench run pileup (RTL equal to the model).
-     - model run made, bench planned
+     - model run passed, bench planned
    * - R4
      - Serious
      - A core reset that asserts 0.3 ns into a cycle leaves
@@ -157,7 +159,7 @@ the model that follows them.
        name, and every width widens the real datapath. Kept: the range
        accuracy target must hold at 14 bits.
      - Model accuracy run at MUL_WIDTH 14, 16 and 18.
-     - rerun planned
+     - passed
    * - R13
      - Serious
      - A pixel without a target (flat background) gives a signal level of
@@ -196,3 +198,15 @@ the model that follows them.
        simulation cannot show the race itself, so the structural and timing
        argument (specification, section 3.2) carries it.
      - planned
+   * - R17
+     - Serious
+     - The start range at the coarse centroid of the three histogram bins
+       lay up to 27 bins from the pulse, beyond the reach of the pulse
+       table's derivatives. Three passes with an 8-bin step limit then
+       missed the maximum-likelihood range by up to 46 bins.
+     - The start range is the background-corrected centroid of the window's
+       photons, formed as the photon buffer fills, and the per-photon terms
+       are rounded (lane arithmetic, sections 3 and 4.1).
+     - Model accuracy run, and the exact comparison of RTL and model in
+       every bench run.
+     - model run passed, bench planned
