@@ -107,8 +107,13 @@ early-top: $(SYNTH_NETLIST_mle_top)
 
 # The lane is placed and held to its floorplan, its placed netlist is proved
 # against the RTL, and both levels get the early sign-off run.
-.PHONY: check clean
+.PHONY: check clean ci
 check: synth-top check-floorplan-mle_lane equiv-lane early-lane early-top
+
+# The test command of the README: model, bench, lane flow and early sign-off,
+# each reported on its own line
+ci:
+	scripts/ci.sh
 
 clean::
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EARLY_DIR)
