@@ -42,12 +42,25 @@ if {[file size $results/check_setup.rpt] > 0} {
 # -----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-buffer_ports
+buffer_ports -buffer_cell $::env(PORT_BUFFER_CELL)
 repair_design
 foreach tie_pin $::env(TIE_CELL_PINS) {
   repair_tie_fanout -separation 1.0 $tie_pin
 }
 
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Timing repair at SS
+# -----------------------------------------------------------------------------
+
+# RVT is the default threshold, so repair moves a cell to LVT or SLVT only
+# where slack needs it. The margin is kept for the clock tree and the routes.
+# Logic and pin order stay as synthesis left them, so that the placed
+# netlist is proved against the RTL as quickly as the synthesized one.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -max_passes $::env(PLACE_REPAIR_PASSES) \
+  -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -68,7 +81,25 @@ tee -file $report -append {report_checks -path_delay max -group_path_count 5 -fi
 tee -file $report -append {report_checks -path_delay min -group_path_count 2}
 tee -file $report -append {report_wns}
 tee -file $report -append {report_tns}
+tee -file $report -append {report_worst_slack -max}
+tee -file $report -append {report_worst_slack -min}
 tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -file $report -append {report_design_area}
+
+# Cells by threshold and power at SS
+set flavours {R 0 L 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+set total [tcl::mathop::+ {*}[dict values $flavours]]
+set file [open $results/4_place_power.rpt w]
+dict for {flavour count} $flavours {
+  puts $file [format "threshold %-3s %7d cells %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+}
+close $file
+tee -file $results/4_place_power.rpt -append {report_power}
+
 save_checkpoint 4_place
 write_verilog $results/4_place.v

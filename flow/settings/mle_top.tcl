@@ -74,6 +74,9 @@ setting MAX_ROUTING_LAYER     M7
 setting LAYER_RC              {M8 8.4e-3 M9 8.9e-3}
 setting PLACE_DENSITY         0.60
 setting GPL_TIMING_DRIVEN     1
+setting PLACE_SETUP_MARGIN    20
+setting PLACE_REPAIR_PASSES   10
 setting POST_GLOBAL_PLACE_TCL [file dirname [info script]]/../scan_stitch.tcl
+setting PORT_BUFFER_CELL      BUFx2_ASAP7_75t_R
 setting TIE_CELL_PINS         {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H}
 setting DONT_USE_CELLS        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
