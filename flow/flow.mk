@@ -51,6 +51,10 @@ $(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def $(BUILD)/%/4_place.v: $(BUILD)/%/3
 $(LANE_VIEWS) &: $(BUILD)/mle_lane/4_place.odb flow/abstract.tcl $(SDC_FILES_mle_lane)
 	$(call run_stage,mle_lane,abstract,5_abstract)
 
+# The bump feed points go to the top's sign-off as a committed file.
+signoff/mle_top_power.toml: $(BUILD)/mle_top/2_pdn.odb
+	cp $(BUILD)/mle_top/power_sources.toml $@
+
 # ------------------------------------------------------------------------------
 # Pictures and floorplan checks
 # ------------------------------------------------------------------------------
@@ -77,7 +81,8 @@ check-floorplan-test: $(BUILD)/mle_lane/4_place.def
 # ------------------------------------------------------------------------------
 
 .PHONY: floorplan-lane pdn-lane scan-lane place-lane abstract-lane picture-lane
-.PHONY: floorplan-top pdn-top scan-top place-top picture-top check-floorplan check-floorplan-test
+.PHONY: floorplan-top pdn-top scan-top place-top picture-top power-sources-top
+.PHONY: check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-test
 floorplan-lane: $(BUILD)/mle_lane/1_floorplan.odb
 pdn-lane:       $(BUILD)/mle_lane/2_pdn.odb
 scan-lane:      $(BUILD)/mle_lane/3_scan.odb
@@ -89,6 +94,9 @@ pdn-top:        $(BUILD)/mle_top/2_pdn.odb
 scan-top:       $(BUILD)/mle_top/3_scan.odb
 place-top:      $(BUILD)/mle_top/4_place.odb
 picture-top:    $(BUILD)/mle_top/4_place.png
+power-sources-top: signoff/mle_top_power.toml
+check-floorplan-lane: check-floorplan-mle_lane
+check-floorplan-top:  check-floorplan-mle_top
 check-floorplan: check-floorplan-mle_lane check-floorplan-mle_top
 
 PLACED_DEF_mle_lane     := $(BUILD)/mle_lane/4_place.def
