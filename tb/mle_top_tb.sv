@@ -1506,8 +1506,8 @@ module mle_top_tb;
     end
     expect_read(REG_TABLE_ADDR, 32'hFF, 32'(probe_entry), "TABLE_ADDR after a rejected write");
 
-    // Write while a lane is busy and RUN is clear
-    t = new_ticket(short_case, 0);
+    // Write while a lane is busy and RUN is clear, which is not IDLE either
+    t = new_ticket(known, 0);
     job_queue.push_back(t);
     wait_ticket_beats(t, 1);
     write_run(0);
@@ -1515,13 +1515,18 @@ module mle_top_tb;
     if (resp != RESP_ERROR) begin
       fail($sformatf("table write with a pixel in process answered %s", resp_name(resp)));
     end
+    check_status(32'h1E4, 32'h000, "STATUS with RUN clear and the pixel in ingest");
+    wait_ticket_beats(t, ticket_beat_count(t));
+    core_cycles(200);
+    check_status(32'h1E4, 32'h020, "STATUS with RUN clear and lane 0 busy");
     wait_results(5000.0, "pixel during a rejected table write");
+    check_status(32'h1E4, 32'h004, "STATUS with RUN clear after the pixel");
 
     // Table write racing a pixel start
     calibrate_probe(short_case);
     okay_count  = 0;
     error_count = 0;
-    for (int offset = -4; offset < 36; offset += 2) begin
+    for (int offset = -28; offset < 36; offset++) begin
       write_run(1);
       ahb_lock();
       ahb_add(REG_TABLE_ADDR, 1'b1, 32'(probe_entry), 3'b010);
