@@ -120,11 +120,21 @@ set_output_delay {*}$fabric -min 0                  $test_fabric_out
 
 set resets [get_ports {core_rst_n fabric_rst_n}]
 
-# Both resets are asserted asynchronously and released through a two-stage
-# synchronizer in their own domain. Each is bounded by one core period, and
-# has no hold check because no clock of the block launches it.
+# Both resets are asserted asynchronously and reach only the two-stage
+# synchronizer of their own domain, apart from the AHB outputs below. Each is
+# bounded by one core period, and has no hold check because no clock of the
+# block launches it.
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
+
+# fabric_rst_n also forces ahb_hreadyout high and ahb_hresp low through gates
+# alone, because an AHB-Lite slave must be ready while its reset is low and
+# no fabric_clk edge may be awaited. The path is bounded by one fabric period,
+# which in func and mbist leaves 1300 ps after the 1200 ps output delay, and
+# has no hold check because no clock of the block launches the pin.
+set reset_outputs [get_ports {ahb_hreadyout ahb_hresp}]
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fabric_rst_n] -to $reset_outputs
+set_false_path -hold -from [get_ports fabric_rst_n] -to $reset_outputs
 
 # ------------------------------------------------------------------------------
 # Crossings between core_clk and fabric_clk

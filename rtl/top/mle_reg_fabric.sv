@@ -120,12 +120,14 @@ module mle_reg_fabric (
   logic       data_size_ok_q;
   logic [3:0] data_index_q;
   phase_t     phase_q;
-  logic       data_done;
 
-  // The port itself qualifies the address phase, so a transfer that follows
-  // the release of fabric_rst_n is captured while the block is still in
-  // reset, and performed once it leaves.
-  assign address_phase = ahb_hsel & ahb_hready & ahb_htrans[1] & fabric_rst_n;
+  // The address phase flops have no reset and follow the bus on every edge
+  // with ahb_hready high, which holds in reset because ahb_hreadyout is then
+  // forced high and masters drive IDLE. A transfer whose address phase falls
+  // in the synchronizer's release is therefore captured, and its data phase
+  // waits below until the register block leaves reset. The fabric_rst_n pin
+  // reaches no flop here, because it is asynchronous to fabric_clk.
+  assign address_phase = ahb_hsel & ahb_hready & ahb_htrans[1];
 
   always_comb begin
     if (ahb_haddr[11:6] == 6'd0 && ahb_haddr[5:2] <= INDEX_MBIST_FAIL) begin
@@ -137,14 +139,8 @@ module mle_reg_fabric (
   end
 
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n) begin
-      data_valid_q <= 1'b0;
-    end
-    else if (address_phase) begin
-      data_valid_q <= 1'b1;
-    end
-    else if (data_done) begin
-      data_valid_q <= 1'b0;
+    if (ahb_hready) begin
+      data_valid_q <= address_phase;
     end
   end
 
@@ -203,6 +199,7 @@ module mle_reg_fabric (
     if (data_valid_q) begin
       case (phase_q)
         PHASE_ACCESS: begin
+          // Held until the register block leaves reset
           if (!rst_n) begin
             ready = 1'b0;
           end
@@ -229,22 +226,23 @@ module mle_reg_fabric (
     end
   end
 
-  // While fabric_rst_n is low every transfer is idle and the slave is ready
+  // The pin forces the bus outputs while it is low, without a register, so
+  // the slave is ready from the assertion of fabric_rst_n on. Its path to the
+  // ports has an exception of its own in the constraints.
   assign ahb_hreadyout = ready | ~fabric_rst_n;
   assign ahb_hresp     = response & fabric_rst_n;
-  assign data_done     = ready;
 
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_rst_n) begin
+    if (!rst_n) begin
       phase_q <= PHASE_ACCESS;
     end
     else if (data_valid_q) begin
       case (phase_q)
         PHASE_ACCESS: begin
-          if (rst_n && fail_now) begin
+          if (fail_now) begin
             phase_q <= PHASE_ERROR;
           end
-          else if (rst_n && table_write) begin
+          else if (table_write) begin
             phase_q <= PHASE_TABLE_SEND;
           end
         end
