@@ -1,5 +1,5 @@
 // =============================================================================
-// lint.vlt  Lint waivers of the lane RTL
+// lint.vlt  Lint waivers of the RTL
 // =============================================================================
 
 `verilator_config
@@ -56,3 +56,20 @@ lint_off -rule PINCONNECTEMPTY -file "*/mle_newton.sv" -match "*mantissa*"
 
 // The turnaround assertion looks back up to 40 cycles
 lint_off -rule TICKCOUNT -file "*/mle_lane_control.sv"
+
+// -----------------------------------------------------------------------------
+// Top ports and fields that a unit does not use
+// -----------------------------------------------------------------------------
+
+// The top's own chains 32 to 39 are stitched in the layout
+lint_off -rule UNUSEDSIGNAL -file "*/mle_top.sv" -match "*test_scan_in*"
+
+// TKEEP is used in record pairs, so only its even bits are read
+lint_off -rule UNUSEDSIGNAL -file "*/mle_ingest.sv" -match "*s_axis_tkeep*"
+
+// Only word accesses are supported, and NONSEQ and SEQ are served alike
+lint_off -rule UNUSEDSIGNAL -file "*/mle_reg_fabric.sv" -match "*ahb_haddr*"
+lint_off -rule UNUSEDSIGNAL -file "*/mle_reg_fabric.sv" -match "*ahb_htrans*"
+
+// The background level keeps the integer bits of its fixed-point product
+lint_off -rule UNUSEDSIGNAL -file "*/mle_bg_level.sv" -match "*product*"

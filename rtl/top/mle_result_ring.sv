@@ -201,4 +201,27 @@ module mle_result_ring (
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // The result queue is enabled only for a ring write of a held result or
+  // for a drain read whose word is loaded into the output buffer in the next
+  // cycle, never for both.
+  a_queue_access: assert property (
+    @(posedge core_clk) disable iff (!rst_n)
+    ram_ce && !test_mbist_en && !test_scan_en
+    |-> (ram_we ? (write && (grant != 4'd0)) : read) && !(write && read)
+  );
+
+  a_queue_read: assert property (
+    @(posedge core_clk) disable iff (!rst_n)
+    ram_ce && !ram_we && !test_mbist_en && !test_scan_en |-> present_q[head_q] && (occupancy < 2'd2)
+  );
+
+  a_queue_read_used: assert property (
+    @(posedge core_clk) disable iff (!rst_n)
+    ram_ce && !ram_we && !test_mbist_en && !test_scan_en |=> read_pending_q
+  );
+
 endmodule

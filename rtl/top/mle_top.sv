@@ -564,6 +564,33 @@ module mle_top (
   );
 
   // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+
+  // No burst bank is enabled on a cycle without an access. A bank serves
+  // either an ingest write or a granted dispatcher read, never both, and a
+  // read word reaches a lane as a dispatch beat two cycles later. BIST
+  // accesses are the engine's March C- reads and writes.
+  for (genvar b = 0; b < 2; b++) begin : g_burst_check
+    logic ingest_write;
+    logic dispatch_read;
+
+    assign ingest_write  = burst_write_valid & (burst_write_addr[0] == 1'(b));
+    assign dispatch_read = burst_read_grant & (burst_read_ptr[0] == 1'(b));
+
+    a_bank_access: assert property (
+      @(posedge core_clk) disable iff (!core_rst_sync_n)
+      burst_ce[b] && !test_mbist_en && !test_scan_en
+      |-> (burst_we[b] ? ingest_write : dispatch_read) && !(ingest_write && dispatch_read)
+    );
+
+    a_bank_read_used: assert property (
+      @(posedge core_clk) disable iff (!core_rst_sync_n)
+      $past(burst_ce[b] && !burst_we[b] && !test_mbist_en && !test_scan_en, 2) |-> (disp_valid != 4'd0)
+    );
+  end
+
+  // ---------------------------------------------------------------------------
   // Scan outputs
   // ---------------------------------------------------------------------------
 
