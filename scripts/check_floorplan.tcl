@@ -127,6 +127,23 @@ foreach inst $macros {
     [$inst getPlacementStatus]
 }
 
+# Every macro inside the core, on the site grid and clear of the others
+foreach inst $macros {
+  lassign [box_of $inst] x0 y0 x1 y1
+  set inside [expr {$x0 >= $core_x0 - 0.001 && $y0 >= $core_y0 - 0.001 &&
+                    $x1 <= $core_x1 + 0.001 && $y1 <= $core_y1 + 0.001}]
+  set on_grid [expr {abs($x0 / 0.054 - round($x0 / 0.054)) < 0.01}]
+  set overlaps {}
+  foreach other $macros {
+    lassign [box_of $other] u0 v0 u1 v1
+    if {$other ne $inst && $x0 < $u1 - 0.001 && $u0 < $x1 - 0.001 && $y0 < $v1 - 0.001 && $v0 < $y1 - 0.001} {
+      lappend overlaps [$other getName]
+    }
+  }
+  judge [expr {$inside && $on_grid && [llength $overlaps] == 0}] legal/[$inst getName] \
+    [format "at %.3f %.3f, inside core %d, on site grid %d, overlaps {%s}" $x0 $y0 $inside $on_grid $overlaps]
+}
+
 set intruders 0
 foreach inst $cells {
   lassign [box_of $inst] x0 y0 x1 y1
@@ -344,6 +361,32 @@ foreach net [$block getNets] {
 judge [expr {$highest == $supply_level}] supply_layers "grid up to routing level $highest, target $supply_top"
 
 # =============================================================================
+# Supply connections
+# =============================================================================
+
+# Every supply pin of a cell or macro is on VDD or VSS, and each net's grid
+# reaches every one of them from the net's own pins.
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $want} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+judge [expr {[llength $loose] == 0}] supply_pins "[llength $loose] supply pins off VDD and VSS [lrange $loose 0 2]"
+foreach net {VDD VSS} {
+  set connected [expr {![catch {check_power_grid -net $net -error_file $results/check_grid_$net.rpt} message]}]
+  judge $connected supply_grid/$net [expr {$connected ? "connected from its pins" : [lindex [split $message \n] 0]}]
+}
+
+# =============================================================================
 # Scan
 # =============================================================================
 
@@ -397,6 +440,21 @@ judge [expr {[llength $plain] == 0 && $scan > 0}] scan_flops \
   "$scan scan flops, $synchronizers reset synchronizer flops, [llength $plain] plain [lrange $plain 0 2]"
 judge [expr {[llength $stray_enable] == 0}] scan_enable \
   "[llength $stray_enable] scan flops not enabled by test_scan_en [lrange $stray_enable 0 2]"
+
+# =============================================================================
+# Constraints
+# =============================================================================
+
+# The flow's constraints, read on the placed design with its chains, must
+# match every object they name and leave no endpoint unconstrained.
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $::env(SDC_FILE)}]
+set matched [expr {![catch {read_constraints $sdc} message]}]
+judge $matched constraints_match [expr {$matched ? [file tail $sdc] : [lindex [split $message \n] 1]}]
+if {$matched} {
+  tee -variable gaps {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+  set lines [regexp -all -inline -line {^.*\S.*$} $gaps]
+  judge [expr {[llength $lines] == 0}] constraint_coverage "[llength $lines] report lines [lrange $lines 0 2]"
+}
 
 puts "$misses misses"
 exit [expr {$misses > 0}]
