@@ -76,8 +76,8 @@ gives. The RTL was not part of that run.
        ``s_axis_tready`` high at the next edge. The front end counts the beat
        as sent while ingest resets, and the beat is lost.
      - The stream handshake outputs are gated by the asynchronously asserted
-       reset synchronizer output. The AHB slave treats transfers as idle in
-       fabric reset.
+       reset synchronizer output. In fabric reset the pin forces
+       ``ahb_hreadyout`` high and ``ahb_hresp`` low through gates alone.
      - Bench runs core_reset and fabric_reset, with resets at several phases
        in traffic and an access in the first cycle after release.
      - planned

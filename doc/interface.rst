@@ -293,15 +293,15 @@ fabric_rst_n alone        The registers return to their reset values, and the co
 both                      As both rows above.
 ========================= =====================================================================
 
-The AHB slave takes the ``fabric_rst_n`` pin itself, not its synchronized
-copy, into its bus logic. While the pin is low every transfer is treated as
-idle, and ``ahb_hreadyout`` is driven high and ``ahb_hresp`` low directly
-from the pin, without a register. From the first edge at which the pin is
-high, an address phase is taken. A transfer whose address phase falls in the cycles after
-``fabric_rst_n`` rises but before the register block has left reset is
-therefore captured and not lost. Its data phase is held with
-``ahb_hreadyout`` low until the register block leaves reset, and it is then
-performed normally.
+The ``fabric_rst_n`` pin reaches only its reset synchronizer and the two
+gates that drive ``ahb_hreadyout`` high and ``ahb_hresp`` low while it is
+low. Masters drive IDLE while it is low, as AHB-Lite requires, so the slave
+sees no transfer then. The address-phase registers have no reset and load
+at every edge with ``ahb_hready`` high. An address phase sampled at any edge
+after the pin rises is therefore captured, also before the register block
+has left reset. Its data phase is held with ``ahb_hreadyout`` low until the
+register block leaves reset (two or three fabric edges after the pin
+rises), and the transfer is then performed normally.
 
 No stream handshake completes while the logic behind it is in reset or
 while ``test_mbist_en`` is high.
