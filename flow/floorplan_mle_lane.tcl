@@ -35,8 +35,8 @@ set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($d
 set tap_total 0.0
 for {set pass 0} {$pass < 2} {incr pass} {
   set core_area [expr {($cell_area * (1 + $::env(AREA_GROWTH)) + $tap_total) / $utilization + $macro_footprint}]
-  set core_width  [expr {ceil(sqrt($core_area / $aspect) / 0.432) * 0.432}]
-  set core_height [expr {ceil($core_width * $aspect / 0.54) * 0.54}]
+  set core_height [expr {round(sqrt($core_area * $aspect) / 0.54) * 0.54}]
+  set core_width  [expr {ceil($core_area / $core_height / 0.432) * 0.432}]
   set rows [expr {round($core_height / 0.27)}]
   set tap_total [expr {$rows * (ceil($core_width / $::env(TAPCELL_DISTANCE)) + 2) * $tap_area}]
 }

@@ -407,7 +407,7 @@ proc enable_source {net} {
       break
     }
     set master [[[$driver getInst] getMaster] getName]
-    if {[string match INV* $master]} {
+    if {[string match INV* $master] || [string match CKINV* $master]} {
       incr inversions
     } elseif {![string match BUF* $master]} {
       break

@@ -11,11 +11,11 @@ setting ADDITIONAL_LIBS  [list $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The routed lane must sit at 56%. Scan, repair, the clock tree and hold
-# buffers are expected to add 10% to the synthesized cell area, so the core
-# is sized for the grown area, and placement lands near 51%.
+# The routed lane must sit at 56%. Repair, the clock tree, hold buffers and
+# routing repair are expected to add 7% to the cell area with scan flops, so
+# the core is sized for the grown area, and placement lands near 53%.
 setting CORE_UTILIZATION    56
-setting AREA_GROWTH         0.10
+setting AREA_GROWTH         0.07
 setting CORE_ASPECT_RATIO   0.6
 setting CORE_MARGIN         {0.432 0.540}
 setting DIE_AREA            {}
