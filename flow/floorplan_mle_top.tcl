@@ -105,6 +105,32 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Register block
+# -----------------------------------------------------------------------------
+
+# The AHB slave stands at the spine's north edge under the channel that
+# brings the AHB pins down. The region holds its cells and lets others in.
+lassign $::env(REGISTER_REGION) region_width region_height
+set region_x0 [expr {round((($die_x0 + $die_x1 - $region_width) / 2.0) / $site) * $site}]
+set region_y1 [expr {$spine_y1 - $halo_y}]
+set region [odb::dbRegion_create $block register_block]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+  [expr {round($region_x0 * $dbu)}] [expr {round(($region_y1 - $region_height) * $dbu)}] \
+  [expr {round(($region_x0 + $region_width) * $dbu)}] [expr {round($region_y1 * $dbu)}]
+set members 0
+foreach inst [$block getInsts] {
+  foreach pattern $::env(REGISTER_BLOCK) {
+    if {[string match $pattern [$inst getName]]} {
+      $region addInst $inst
+      incr members
+      break
+    }
+  }
+}
+utl::info FLW 43 [format "register block: %d cells in %.2f x %.2f um at x %.3f" $members $region_width $region_height $region_x0]
+
+# -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
 

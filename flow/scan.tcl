@@ -33,12 +33,16 @@ foreach inst [$block getInsts] {
     utl::error FLW 20 "[$master getName] has no scan twin"
   }
   set name [$inst getName]
+  set region [$inst getRegion]
   set nets {}
   foreach pin {CLK D QN} {
     lappend nets $pin [[$inst findITerm $pin] getNet]
   }
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block $twin $name]
+  if {$region ne "NULL"} {
+    $region addInst $inst
+  }
   foreach {pin net} $nets {
     [$inst findITerm $pin] connect $net
   }

@@ -28,6 +28,10 @@ setting INGEST_WIDTH        17.28
 setting BANK_GAP            20.088
 setting EGRESS_WIDTH        17.28
 
+# Register block region at the spine's north edge, width and height in um
+setting REGISTER_BLOCK      {u_reg_fabric.* u_fabric_reset_sync.*}
+setting REGISTER_REGION     {24.192 10.8}
+
 # Pins by side
 setting IO_PLACER_H         {M4 M6}
 setting IO_PLACER_V         {M5 M7}
