@@ -834,6 +834,16 @@ module mle_top_tb;
     end
   endtask
 
+  // Reads STATUS back to back until the pixel's result is out
+  task automatic watch_status(int t, real limit_ns);
+    logic [31:0] status;
+    real         start;
+    start = $realtime;
+    while (ticket_state[t] != TICKET_DONE && ticket_state[t] != TICKET_LOST && $realtime - start < limit_ns) begin
+      read_register(REG_STATUS, status);
+    end
+  endtask
+
   task automatic wait_ticket_result(int t, real limit_ns);
     real start;
     start = $realtime;
@@ -962,6 +972,7 @@ module mle_top_tb;
     ahb_unlock();
   endtask
 
+  // STATUS is one snapshot, so IDLE with a busy lane is never consistent
   task automatic ahb_read(logic [11:0] addr, output logic [31:0] data, output int resp);
     ahb_lock();
     ahb_add(addr, 1'b0, '0, 3'b010);
@@ -969,6 +980,9 @@ module mle_top_tb;
     data = ahb_list_rdata[0];
     resp = ahb_list_resp[0];
     ahb_unlock();
+    if (addr == REG_STATUS && resp == RESP_OKAY && data[STATUS_IDLE] && data[8:5] != 4'd0) begin
+      fail($sformatf("STATUS %08h shows IDLE with lanes busy", data));
+    end
   endtask
 
   function automatic string resp_name(int resp);
@@ -1519,6 +1533,7 @@ module mle_top_tb;
     wait_ticket_beats(t, ticket_beat_count(t));
     core_cycles(200);
     check_status(32'h1E4, 32'h020, "STATUS with RUN clear and lane 0 busy");
+    watch_status(t, 5000.0);
     wait_results(5000.0, "pixel during a rejected table write");
     check_status(32'h1E4, 32'h004, "STATUS with RUN clear after the pixel");
 
