@@ -1,24 +1,29 @@
 .. ============================================================================
-.. mle_lane_place.rst  First lane floorplan and placement at SS
+.. mle_lane_place.rst  Lane floorplan and placement at SS
 .. ============================================================================
 
 ==========================================
-Lane placement, first netlist
+Lane placement
 ==========================================
 
-1. Run
-======
+1. Runs
+=======
 
-This run placed the first complete lane netlist (18,859 cells, 3,493
-registers, 4,708 um2 with the four SRAMs) on a floorplan sized from it. It
-was made on 8 threads in about 10 seconds a stage:
+The lane was placed three times. The first run placed the first complete
+netlist (18,859 cells, 3,493 registers). The second placed the netlist of the
+amended lane arithmetic with MUL_WIDTH 18 and its added pipelining (22,539
+cells, 4,264 registers, worst slack -30 ps in synthesis) with the flow as it
+then stood. The third placed the same netlist after the changes of section 3.
+Each was made on 8 threads, the third in about 15 seconds from the
+synthesized netlist:
 
 .. code-block:: sh
 
-   make place-lane abstract-lane picture-lane check-floorplan-mle_lane
+   make place-lane abstract-lane picture-lane check-floorplan-lane
 
-The timing below is at SS (0.63 V, 100 C) with the flow SDC
-(constraints/mle_lane_flow.sdc), ideal clocks, 5% derates and wires estimated
+Timing is at SS (0.63 V, 100 C) with the flow SDC
+(constraints/mle_lane_flow.sdc): 5% derates, 30 ps of setup uncertainty,
+port budgets from the mean clock arrival, ideal clocks and wires estimated
 from placement. The SRAM views are typical-only, so every path through an
 SRAM is an estimate.
 
@@ -26,77 +31,138 @@ SRAM is an estimate.
 ============
 
 The outline follows from the synthesized area. With each flop counted as its
-scan twin the cells take 2,899.1 um2 and the taps 53.9 um2. The core is sized
-so that these cells, grown by 10% for repair, the clock tree and hold
-buffers, fill 56% of the core less the SRAMs and their halos, at the plan's
-aspect of 0.6.
+scan twin, the third run's cells take 3,545.0 um2 and the taps 65.3 um2. The
+core is sized so that these cells, grown by the allowance of section 3.2,
+fill 56% of the core less the SRAMs and their halos, at the aspect of 0.6.
+Only the width is rounded up to the site grid, and the height is the nearest
+whole number of row pairs.
 
-The table below gives the outline and the SRAM columns.
+The table below gives the outline and the SRAM columns of the third run.
 
 ================= ================================= =========== =========
 Item              Box (um)                          Orientation Pins face
 ================= ================================= =========== =========
-Die               0 0 119.232 72.360
-Core              0.432 0.540 118.800 71.820
-u_photon_buf0     0.432 50.208 17.152 71.808        MY          east
+Die               0 0 126.144 76.680
+Core              0.432 0.540 125.712 76.140
+u_photon_buf0     0.432 54.528 17.152 76.128        MY          east
 u_pulse_table_a   0.432 0.576 17.152 42.576         MY          east
-u_photon_buf1     102.060 50.208 118.780 71.808     R0          west
-u_pulse_table_b   102.060 0.576 118.780 42.576      R0          west
+u_photon_buf1     108.972 54.528 125.692 76.128     R0          west
+u_pulse_table_b   108.972 0.576 125.692 42.576      R0          west
 ================= ================================= =========== =========
 
-Every SRAM has a keep-out of 3.0 um on its pin side and 1.08 um above and
-below. The rows between the two SRAMs of a column run the full width of the
-core, so each row piece is longer than 14 um and holds taps (412 taps and
-528 end caps). The 235 signal pins stand on the north edge on M5 between the
-columns, dispatch and table writes west of core_clk (at the middle of the
-edge), results and status east of it, and reset, configuration and test pins
-beside the clock.
+The keep-outs, the tap rows and the pin order on the north edge are as in
+the first run.
 
-3. Results
-==========
+3. Cause and fix
+================
 
-The table below gives the figures of the placed lane.
+3.1 Timing
+----------
 
-============================== ===================================
-Figure                         Value
-============================== ===================================
-Utilization, plan's definition 51.4% (3,001.3 over 5,840.5 um2)
-Scan flops, chains             3,493 SDFH, 8 chains of 434 to 437
-Worst setup slack at SS        +11.4 ps (TNS 0)
-Worst hold slack at SS         +6.4 ps (ideal clocks)
-Cells by Vt (R, L, SL)         15,397, 3,954, 1,317 (6.4% SLVT)
-Port buffers                   155 input, 80 output
-Global route overflow          none (M2 to M6, 25% layer reserve)
-============================== ===================================
-
-The closest paths are the one-cycle accumulator loops, which synthesis built
-as carry chains of full adders:
+The second run missed setup by 26 ps. Its worst path ran from a photon
+pipeline register through the dead-time accumulator's adder, whose upper
+bits synthesis built as a ripple of full adders, and the first register
+drove a long wire to the accumulator from a single-drive scan flop:
 
 .. code-block:: text
 
-   u_acc_bh.sum[22]  -> u_acc_bh.sum[47]         11.35 ps (MET)
-   u_photon_pipe.entry_a[42] -> diff_hpp[20]     23.42 ps (MET)
-   u_acc_bh.sum[22]  -> u_acc_bh.sum[46]         30.55 ps (MET)
-   u_acc_bd.sum[8]   -> u_acc_bd.sum[47]         41.25 ps (MET)
+   u_photon_pipe.diff_hp[8] -> u_acc_bd.sum[47]    -25.98 ps (VIOLATED)
+   QN  SDFHx1_ASAP7_75t_L  fanout 4  16.45 fF  slew 161.75  127.73 ps
+   13 FAx1 carry stages                                        about 500 ps
 
-The floorplan check passed with no miss, and its test failed each of five
-damaged inputs (west SRAM unmirrored, M7 as the top layer, a utilization
-target of 60%, keep-outs removed, one scan enable cut off):
+Placement repaired design rules only. The third run adds setup repair at SS
+after legalization, with a margin of 20 ps for the clock tree and the routes
+(PLACE_SETUP_MARGIN). Repair keeps the logic and pin order that synthesis
+made, so the placed netlist is proved against the RTL as quickly as the
+synthesized one. It moves a cell from RVT to LVT or SLVT only where slack
+needs it. Port buffers are RVT (BUFx2_ASAP7_75t_R), because every port path
+has over 170 ps to spare. The second run had put 234 SLVT buffers there.
 
-.. code-block:: sh
+The scan enable was already buffered by timing-driven placement into 164
+branches of at most 32 flops. After repair no signal net but the gated
+clock has more than 64 loads, each such net on a buffer of x5 or more.
 
-   make check-floorplan-test
+3.2 Growth allowance
+--------------------
 
-The early sign-off run on the placed DEF passed the tap rule for all 19,728
-cells. It failed its sdc check because the lane's configuration gives no
-port budgets yet, which the placement does not decide.
+The second run sized the core for 10% growth and placed at 51.3%, so the
+routed lane would have come out near 53.5%, below the 56% of the
+specification, section 7.1. On that outline, placement with the repair of
+section 3.1 added 2.0% to the cell area with scan flops and taps (3,611.3 to
+3,684.9 um2). A trial clock tree with hold repair at SS and FF, run on that
+placed lane outside the flow (clock_tree_synthesis with BUFx4 to BUFx12,
+repair_timing -setup, then repair_timing -hold at both corners), took another
+1.8% (163 tree buffers, 142 setup buffers, 253 hold buffers at SS and 189 at
+FF), and met setup and hold with 10 ps each. The allowance is therefore 7%:
+3.9% measured and 3 points kept for routing repair, so the routed lane is
+expected at 55 to 56%. In the third run placement added 1.6%.
 
-4. Open
+The floorplan check still holds placement between 50% and 56%.
+
+4. Results
+==========
+
+The table below gives the figures of the three runs.
+
+=============================== ================ ================= =================
+Figure                          First run        Second run        Third run
+=============================== ================ ================= =================
+Cells, registers (synthesis)    18,859, 3,493    22,539, 4,264     22,539, 4,264
+Growth allowance                10%              10%               7%
+Outline (um)                    119.232 x 72.360 127.872 x 77.760  126.144 x 76.680
+Utilization (specification)     51.4%            51.3%             53.3%
+                                                 (3,666.5 over     (3,667.4 over
+                                                 7,141.2 um2)      6,874.4 um2)
+Worst setup slack at SS         +11.4 ps         -26.0 ps          +47.9 ps
+TNS at SS                       0                -51.1 ps          0
+Worst hold slack at SS (ideal)  +6.4 ps          +6.4 ps           +17.2 ps
+Cells by Vt (R, L, SL)          15,397, 3,954,   19,360, 3,975,    20,090, 3,333,
+                                1,317            1,300             1,214
+SLVT share of cells             6.4%             5.3%              4.9%
+Standard-cell leakage at SS     not measured     138.2 uW          122.5 uW
+Global route overflow           none             not run           none
+=============================== ================ ================= =================
+
+The leakage is the sequential and combinational leakage of report_power at
+SS, 100 C, in build/mle_lane/4_place_power.rpt. The four SRAMs add 516 uW by
+their typical-only views, an estimate. A global route of the third run (M2
+to M6, 25% of each layer held back) had no overflow, and setup slack on its
+wires was +49.2 ps.
+
+The closest paths of the third run are listed below.
+
+.. code-block:: text
+
+   u_acc_bd.sum[18] -> u_acc_bd.sum[47]                        47.86 ps (MET)
+   u_photon_pipe.diff_h[0] -> u_acc_bh.sum[46]                 49.67 ps (MET)
+   u_newton.norm_a_rate -> u_newton.u_norm_a.left_shift_q[0]   60.26 ps (MET)
+   u_photon_pipe.entry_b[22] -> u_photon_pipe.diff_hp[20]      61.45 ps (MET)
+   res_data[30] (output)                                      171.02 ps (MET)
+   disp_* (input) -> gate_enable                              207.62 ps (MET)
+
+The accumulator loops are still the closest paths. Each adds its term into a
+48-bit sum through a carry-lookahead front and a ripple of 13 full adders on
+the upper bits, where the specification (section 5.1) asks for one prefix
+adder. The normalizer path is its operand select (norm_a_rate) fanned out
+over the leading-zero count. Both are matters of the RTL. For the
+accumulators the specification's fallback is a sum split into two 24-bit
+halves with a registered carry.
+
+The floorplan check passed with no miss. Its test failed each of nine damaged
+inputs on the item that each damages (west SRAM unmirrored, M7 as the top
+layer, a utilization target of 60%, keep-outs removed, one scan enable cut
+off, a pulse table moved onto its photon buffer, the cells left off VDD, a
+constraint on a missing port, output delays removed). The placed netlist was
+proved equal to the RTL (make equiv-lane, verdict EQUIVALENT), and the early
+sign-off run on the placed DEF passed its lock, placement, exceptions,
+constrained and sdc checks.
+
+5. Open
 =======
 
-The accumulator loops have 11 to 41 ps left before the clock tree. A
-placement of an earlier netlist of the same RTL missed u_acc_bd.sum[46] by
-31 ps, so these loops are the first place to watch at the tree and after
-routing. Placement has no timing repair. The view in build/mle_lane was
-written with an ideal clock, so the top's timing through it is an estimate
-until the lane has its tree.
+The clock tree, hold repair and routing are not part of the flow yet, so the
+slacks above are at ideal clocks. The trial tree of section 3.2 put 180 ps of
+skew between the SRAM clock pins and the deepest flops and left the root
+clock gate's test enable (u_clock_gate.u_icg/SE) at +10 ps. The view in
+build/mle_lane was written with an ideal clock, so the top's timing through
+it is an estimate until the lane has its tree.
