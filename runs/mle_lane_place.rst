@@ -148,14 +148,15 @@ over the leading-zero count. Both are matters of the RTL. For the
 accumulators the specification's fallback is a sum split into two 24-bit
 halves with a registered carry.
 
-The floorplan check passed with no miss. Its test failed each of nine damaged
+The floorplan check passed with no miss. Its test failed each of ten damaged
 inputs on the item that each damages (west SRAM unmirrored, M7 as the top
-layer, a utilization target of 60%, keep-outs removed, one scan enable cut
-off, a pulse table moved onto its photon buffer, the cells left off VDD, a
-constraint on a missing port, output delays removed). The placed netlist was
-proved equal to the RTL (make equiv-lane, verdict EQUIVALENT), and the early
-sign-off run on the placed DEF passed its lock, placement, exceptions,
-constrained and sdc checks.
+layer, a utilization target of 60%, keep-outs removed, one scan flop and the
+root clock gate cut off from the scan enable, a pulse table moved onto its
+photon buffer, the cells left off VDD, a constraint on a missing port, output
+delays removed). The placed netlist was proved equal to the RTL
+(make equiv-lane, verdict EQUIVALENT), and the early sign-off run on the
+placed DEF passed its lock, placement, exceptions, constrained and sdc
+checks.
 
 5. Open
 =======

@@ -421,9 +421,16 @@ set scan 0
 set plain {}
 set synchronizers 0
 set stray_enable {}
+set gates 0
+set stray_gates {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[regexp {^SDF[HL]x} $master]} {
+  if {[string match ICG* $master]} {
+    incr gates
+    if {[enable_source [[$inst findITerm SE] getNet]] ne [list $enable_net 0]} {
+      lappend stray_gates [$inst getName]
+    }
+  } elseif {[regexp {^SDF[HL]x} $master]} {
     incr scan
     if {[enable_source [[$inst findITerm SE] getNet]] ne [list $enable_net 0]} {
       lappend stray_enable [$inst getName]
@@ -440,6 +447,8 @@ judge [expr {[llength $plain] == 0 && $scan > 0}] scan_flops \
   "$scan scan flops, $synchronizers reset synchronizer flops, [llength $plain] plain [lrange $plain 0 2]"
 judge [expr {[llength $stray_enable] == 0}] scan_enable \
   "[llength $stray_enable] scan flops not enabled by test_scan_en [lrange $stray_enable 0 2]"
+judge [expr {[llength $stray_gates] == 0}] gate_test_enable \
+  "$gates clock gates, [llength $stray_gates] without test_scan_en as test enable [lrange $stray_gates 0 2]"
 
 # =============================================================================
 # Constraints

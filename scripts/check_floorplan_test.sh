@@ -61,8 +61,12 @@ sed '/^BLOCKAGES/,/^END BLOCKAGES/d' $def > $work/no_keepouts.def
 expect fail keepouts keepout/ CHECK_DEF=$work/no_keepouts.def
 
 # One scan flop cut off from the scan enable
-sed '0,/( [^ ]* SE )/s/( [^ ]* SE )//' $def > $work/loose_enable.def
+sed '0,/( [^ ]*DFF[^ ]* SE )/s/( [^ ]*DFF[^ ]* SE )//' $def > $work/loose_enable.def
 expect fail scan_enable scan_enable CHECK_DEF=$work/loose_enable.def
+
+# Root clock gate cut off from the scan enable
+sed '0,/( u_clock_gate[^ ]* SE )/s/( u_clock_gate[^ ]* SE )//' $def > $work/loose_gate.def
+expect fail gate_test_enable gate_test_enable CHECK_DEF=$work/loose_gate.def
 
 # Pulse table moved up into the photon buffer above it and out of the core
 sed 's/^\( *- u_pulse_table_b[^ ]* fakeram_256x64 + [A-Z]* ( [0-9]*\) [0-9]* )/\1 30000 )/' $def > $work/illegal_macro.def
