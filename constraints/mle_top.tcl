@@ -161,3 +161,10 @@ if {$scan_enable eq "free"} {
   set_max_delay 1000 -ignore_clock_latency -from $test_modes -to $fabric_registers
   set_false_path -hold -from $test_modes -to $fabric_registers
 }
+
+# In the flow the memory BIST enable is free too, and its path to the stream
+# outputs crosses the die between two port budgets. Every mode holds the pin
+# constant, so that port-to-port path is left to the modes' own timing.
+if {$mbist_enable eq "free"} {
+  set_false_path -from [get_ports test_mbist_en] -to [all_outputs]
+}

@@ -2,7 +2,7 @@
 # mle_top.toml  Top sign-off configuration
 # ==============================================================================
 
-include = "signoff/mle_top.limits.toml"
+include = ["signoff/mle_top.limits.toml", "signoff/mle_top_power.toml"]
 design  = "design.json"
 
 [files]
