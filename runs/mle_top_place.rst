@@ -141,3 +141,13 @@ yet, and the lanes count with no insertion delay, so the balance between the
 spine's registers and the lanes' registers is unchecked. The test_scan_en
 paths to the east lanes have 15 ps and are static in every mode but shift,
 where the period is 10 ns.
+
+6. Third run
+============
+
+The flow SDC now leaves the memory BIST enable's paths to the outputs to the
+modes, which hold the pin by case analysis (constraints/mle_top.tcl, commit
+9f36c9e). The same netlist and lane view were placed again with
+``make place-top``. Every path of the flow SDC now meets at SS with ideal
+clocks: worst setup slack +76.05 ps, TNS 0, worst hold slack +16.66 ps
+(build/mle_top/4_place.log, wns and worst slack lines).

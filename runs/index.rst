@@ -1,0 +1,51 @@
+.. ============================================================================
+.. index.rst  Table of the layout and model runs
+.. ============================================================================
+
+==========================================
+Kungsbacka-MLE runs
+==========================================
+
+1. Layout runs
+==============
+
+Every run that decided something is listed below, failed ones too. Slacks
+are at SS (0.63 V, 100 C) with 5% derates, 30 ps setup and 10 ps hold
+uncertainty on core_clk, ideal clocks and wires estimated from placement.
+Area is the standard-cell area with scan flops and taps over the free core
+area, as the specification defines utilization. No run has reached detailed
+routing yet, so no DRC count exists.
+
+=========== ============ ============ ========== ========= ========= ========== ===== ======================= ====================
+Level       Run          Stage        WNS (ps)   TNS (ps)  Hold (ps) Overflow   DRC   Area                    Record
+=========== ============ ============ ========== ========= ========= ========== ===== ======================= ====================
+mle_lane    first        placement    +11.4      0         +6.4      none       --    3,001 um2, 51.4%        mle_lane_place.rst
+mle_lane    second       placement    -26.0      -51.1     +6.4      not run    --    3,667 um2, 51.3%        mle_lane_place.rst
+mle_lane    third        global route +47.9      0         +17.2     none       --    3,667 um2, 53.3%        mle_lane_place.rst
+mle_top     first        placement    -409.1     -1,621    +31.0     1 track    --    spine 34.2%             mle_top_place.rst
+mle_top     second       global route -179.4     -179.4    +17.4     none       --    spine 29.8%             mle_top_place.rst
+mle_top     third        placement    +76.1      0         +16.7     not run    --    spine 29.8%             mle_top_place.rst
+=========== ============ ============ ========== ========= ========= ========== ===== ======================= ====================
+
+The first lane run placed the first RTL at MUL_WIDTH 16. The second placed
+the current RTL (MUL_WIDTH 18, window start) on the old flow and missed in
+the accumulator loops. The third added setup repair after legalization and
+RVT port buffers. The first top run failed on the fabric reset's bound to
+the AHB outputs, which the top RTL then removed. The second failed only on
+the memory BIST enable's port-to-port path in the flow SDC, and the third
+left that path to the modes.
+
+2. Other runs
+=============
+
+The runs below decided the design outside the layout.
+
+=================================== ===========================================
+Record                              Decided
+=================================== ===========================================
+model_accuracy.rst                  the window start and rounded per-photon
+                                    terms of the lane arithmetic, and the
+                                    range-accuracy target
+synthesis.rst                       MUL_WIDTH 18, and the cell counts of both
+                                    levels against the plan
+=================================== ===========================================
