@@ -58,6 +58,14 @@ lint_off -rule PINCONNECTEMPTY -file "*/mle_newton.sv" -match "*mantissa*"
 lint_off -rule TICKCOUNT -file "*/mle_lane_control.sv"
 
 // -----------------------------------------------------------------------------
+// Resets
+// -----------------------------------------------------------------------------
+
+// The synchronized core reset is the spine's synchronous reset and also
+// asserts the lane reset pipeline asynchronously
+lint_off -rule SYNCASYNCNET -file "*/mle_reset_sync.sv" -match "*u_core_reset_sync.sync_q*"
+
+// -----------------------------------------------------------------------------
 // Top ports and fields that a unit does not use
 // -----------------------------------------------------------------------------
 

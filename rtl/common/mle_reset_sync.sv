@@ -11,8 +11,8 @@ module mle_reset_sync (
   logic meta_q;
   logic sync_q;
 
-  // These two flops are the only asynchronously reset flops of the design,
-  // and they stay off the scan chains.
+  // These flops and the top's lane reset pipeline are the only asynchronously
+  // reset flops of the design, and they stay off the scan chains.
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       meta_q <= 1'b0;

@@ -209,6 +209,7 @@ module mle_lane
 
   mle_lane_control u_control (
     .clk               (lane_clk),
+    .core_rst_n        (core_rst_n),
     .rst_n             (rst_n),
     .lane_index        (lane_index_q),
     .filled            (filled),
@@ -378,6 +379,8 @@ module mle_lane
     .W (W)
   ) u_photon_pipe (
     .clk             (lane_clk),
+    .core_rst_n      (core_rst_n),
+    .rst_n           (rst_n),
     .word_load       (word_load),
     .word_data       (buf_rd_data),
     .photon_valid    (photon_valid),
@@ -556,40 +559,44 @@ module mle_lane
   // follows a valid photon (the photon pipeline checks its address range),
   // and never meets a table write. BIST accesses are the March C- reads and
   // writes of the engines, which compare every word that they read.
+  //
+  // Every assertion is disabled by the reset pin as well as by its register,
+  // because the register is random until the first edge after power-up, and
+  // a look-back counts only when the lane was out of reset over its window.
   logic [7:0] last_word;
 
   assign last_word = 8'((photon_count - 10'd1) >> 2);
 
   a_buffer0_read: assert property (
-    @(posedge lane_clk) disable iff (!rst_n)
+    @(posedge lane_clk) disable iff (!core_rst_n || !rst_n)
     read_ce[0] && !mbist_q && !test_scan_en
     |-> !write_ce[0] && filled[0] && !read_buffer && (photon_count != '0) && ({1'b0, read_addr} <= last_word)
   );
 
   a_buffer0_used: assert property (
-    @(posedge lane_clk) disable iff (!rst_n)
+    @(posedge lane_clk) disable iff (!core_rst_n || !rst_n)
     read_ce[0] && !mbist_q && !test_scan_en |=> word_load
   );
 
   a_buffer1_read: assert property (
-    @(posedge lane_clk) disable iff (!rst_n)
+    @(posedge lane_clk) disable iff (!core_rst_n || !rst_n)
     read_ce[1] && !mbist_q && !test_scan_en
     |-> !write_ce[1] && filled[1] && read_buffer && (photon_count != '0) && ({1'b0, read_addr} <= last_word)
   );
 
   a_buffer1_used: assert property (
-    @(posedge lane_clk) disable iff (!rst_n)
+    @(posedge lane_clk) disable iff (!core_rst_n || !rst_n)
     read_ce[1] && !mbist_q && !test_scan_en |=> word_load
   );
 
   a_table_a_read: assert property (
-    @(posedge lane_clk) disable iff (!rst_n)
-    table_a_ce && !mbist_q && !test_scan_en |-> !table_write && $past(photon_valid)
+    @(posedge lane_clk) disable iff (!core_rst_n || !rst_n)
+    table_a_ce && !mbist_q && !test_scan_en && $past(rst_n) |-> !table_write && $past(photon_valid)
   );
 
   a_table_b_read: assert property (
-    @(posedge lane_clk) disable iff (!rst_n)
-    table_b_ce && !mbist_q && !test_scan_en |-> !table_write && $past(photon_valid)
+    @(posedge lane_clk) disable iff (!core_rst_n || !rst_n)
+    table_b_ce && !mbist_q && !test_scan_en && $past(rst_n) |-> !table_write && $past(photon_valid)
   );
 
 endmodule

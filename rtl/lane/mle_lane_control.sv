@@ -4,6 +4,7 @@
 
 module mle_lane_control (
   input  logic        clk,
+  input  logic        core_rst_n,
   input  logic        rst_n,
   input  logic [1:0]  lane_index,
 
@@ -256,11 +257,23 @@ module mle_lane_control (
 
   // Every buffer read of a pass that another pass follows is followed by a
   // read within 40 cycles, which bounds each turnaround from the last read of
-  // a pass to the first read of the next. The window is spelled out as past
-  // values because the simulators in use take no ranged delay.
+  // a pass to the first read of the next. It counts only when the lane was
+  // out of reset over the whole window, so that neither a reset inside the
+  // window nor the history before a reset can fire it. The window is spelled
+  // out as past values because the simulators in use take no ranged delay.
+  // The reset pin disables it as well, because the reset register is random
+  // until the first edge after power-up.
   a_turnaround: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!core_rst_n || !rst_n)
     $past(read0 && (pass_number != 2'd2), 40)
+    && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
+    && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8) && $past(rst_n, 9) && $past(rst_n, 10)
+    && $past(rst_n, 11) && $past(rst_n, 12) && $past(rst_n, 13) && $past(rst_n, 14) && $past(rst_n, 15)
+    && $past(rst_n, 16) && $past(rst_n, 17) && $past(rst_n, 18) && $past(rst_n, 19) && $past(rst_n, 20)
+    && $past(rst_n, 21) && $past(rst_n, 22) && $past(rst_n, 23) && $past(rst_n, 24) && $past(rst_n, 25)
+    && $past(rst_n, 26) && $past(rst_n, 27) && $past(rst_n, 28) && $past(rst_n, 29) && $past(rst_n, 30)
+    && $past(rst_n, 31) && $past(rst_n, 32) && $past(rst_n, 33) && $past(rst_n, 34) && $past(rst_n, 35)
+    && $past(rst_n, 36) && $past(rst_n, 37) && $past(rst_n, 38) && $past(rst_n, 39) && $past(rst_n, 40)
     |-> (
           read0 || $past(read0, 1) || $past(read0, 2) || $past(read0, 3) || $past(read0, 4)
        || $past(read0, 5) || $past(read0, 6) || $past(read0, 7) || $past(read0, 8) || $past(read0, 9)

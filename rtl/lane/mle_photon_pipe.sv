@@ -9,6 +9,8 @@ module mle_photon_pipe
   parameter int DIGITS = (W + 1) / 2
 ) (
   input  logic                 clk,
+  input  logic                 core_rst_n,
+  input  logic                 rst_n,
 
   // Buffer word and photon slots
   input  logic                 word_load,
@@ -442,14 +444,15 @@ module mle_photon_pipe
   // Assertions
   // ---------------------------------------------------------------------------
 
-  // A table is read only for a photon whose address lies in the table
+  // A table is read only for a photon whose address lies in the table. The
+  // resets serve these assertions alone.
   a_table_a_range: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!core_rst_n || !rst_n)
     !(photon_valid && (addr_a >= 14'sd0) && (addr_a <= 14'sd255)) |=> !table_a_ce
   );
 
   a_table_b_range: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!core_rst_n || !rst_n)
     !(photon_valid && (addr_b >= 14'sd0) && (addr_b <= 14'sd255)) |=> !table_b_ce
   );
 

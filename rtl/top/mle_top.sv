@@ -63,10 +63,19 @@ module mle_top (
     .rst_n_out (fabric_rst_sync_n)
   );
 
-  // Lanes leave reset two cycles after the spine
-  always_ff @(posedge core_clk) begin
-    lane_reset_stage_q <= core_rst_sync_n;
-    lane_rst_n_q       <= {4{lane_reset_stage_q}};
+  // Lanes leave reset two cycles after the spine. The pipeline flops are
+  // asserted asynchronously with the spine's reset, so a lane's reset pin
+  // falls at once and is never random after power-up. Like the synchronizers,
+  // they have no scan twin and stay off the chains.
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      lane_reset_stage_q <= 1'b0;
+      lane_rst_n_q       <= '0;
+    end
+    else begin
+      lane_reset_stage_q <= 1'b1;
+      lane_rst_n_q       <= {4{lane_reset_stage_q}};
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -586,7 +595,9 @@ module mle_top (
 
     a_bank_read_used: assert property (
       @(posedge core_clk) disable iff (!core_rst_sync_n)
-      $past(burst_ce[b] && !burst_we[b] && !test_mbist_en && !test_scan_en, 2) |-> (disp_valid != 4'd0)
+      $past(burst_ce[b] && !burst_we[b] && !test_mbist_en && !test_scan_en, 2)
+      && $past(core_rst_sync_n, 1) && $past(core_rst_sync_n, 2)
+      |-> (disp_valid != 4'd0)
     );
   end
 
