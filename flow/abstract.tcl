@@ -1,21 +1,36 @@
 # =============================================================================
-# abstract.tcl  Lane LEF abstract and SS timing view
+# abstract.tcl  Lane LEF abstract and timing view of one corner
 # =============================================================================
 
+# One corner a session: with several loaded, every view would take the slow
+# corner's clock-to-output and hide hold misses at the top.
+set corners [list $::env(VIEW_CORNER)]
 source [file dirname [info script]]/load.tcl
 
-read_db $results/4_place.odb
+set stage $::env(VIEW_STAGE)
+set routed [expr {$stage ne "4_place"}]
+read_db $results/$stage.odb
 
 # The view is written without the port drivers of the SDC: the top times its
 # own drivers, and a driver here would be counted into every arc again.
 rename set_driving_cell set_driving_cell_of_sdc
 proc set_driving_cell {args} {}
+set ::clock_tree_built $routed
 read_constraints $::env(SDC_FILE)
 rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
 
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
-write_abstract_lef -bloat_occupied_layers $results/$design.lef
-write_timing_model -library_name ${design}_ss $results/${design}_ss.lib
+set view_dir $::env(VIEW_DIR)
+file mkdir $view_dir
+if {$::env(VIEW_LEF)} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+}
+set corner [string tolower $::env(VIEW_CORNER)]
+write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib

@@ -6,10 +6,22 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD     ?= openroad
 FLOW_SCRIPTS := flow/load.tcl flow/settings/$$*.tcl
 
-# The lane's placed abstract stands for every lane instance at the top.
+# The lane's placed abstract stands for every lane instance at the top. The
+# routed lane's views, with one Liberty file for each corner, are the hand-off.
 LANE_VIEWS := $(BUILD)/mle_lane/mle_lane.lef $(BUILD)/mle_lane/mle_lane_ss.lib
 VIEWS_mle_lane :=
 VIEWS_mle_top  := $(LANE_VIEWS)
+
+FINAL_STAGE       := 7_eco
+ROUTED_VIEW_DIR   := $(BUILD)/mle_lane/views
+ROUTED_LANE_LEF   := $(ROUTED_VIEW_DIR)/mle_lane.lef
+ROUTED_LANE_LIBS  := $(foreach corner,ss tt ff,$(ROUTED_VIEW_DIR)/mle_lane_$(corner).lib)
+CORNER_NAME_ss := SS
+CORNER_NAME_tt := TT
+CORNER_NAME_ff := FF
+
+# Sign-off's parasitics of the routed lane, read by the ECO where present
+SIGNOFF_FULL_DIR := $(BUILD)/signoff-full
 
 # Cells are drawn only where a row is at least a pixel high.
 PICTURE_WIDTH_mle_lane := 800
@@ -19,10 +31,10 @@ stage_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_D
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_$(1)) SDC_FILE=$(FLOW_SDC_$(1)) \
   LANE_LEF=$(BUILD)/mle_lane/mle_lane.lef LANE_LIB=$(BUILD)/mle_lane/mle_lane_ss.lib
 
-# $(call run_stage,level,script,log)
+# $(call run_stage,level,script,log[,variables])
 define run_stage
 	mkdir -p $(BUILD)/$(1)
-	$(call stage_env,$(1)) $(PNR) -exit flow/$(2).tcl > $(BUILD)/$(1)/$(3).log 2>&1 \
+	$(call stage_env,$(1)) $(4) $(PNR) -exit flow/$(2).tcl > $(BUILD)/$(1)/$(3).log 2>&1 \
 	  || (tail -30 $(BUILD)/$(1)/$(3).log; exit 1)
 endef
 
@@ -32,7 +44,9 @@ endef
 
 # Every checkpoint stays, so that a later stage can start from it.
 .NOTINTERMEDIATE: $(BUILD)/%/1_floorplan.odb $(BUILD)/%/2_pdn.odb $(BUILD)/%/3_scan.odb \
-  $(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def $(BUILD)/%/4_place.v
+  $(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def $(BUILD)/%/4_place.v $(BUILD)/%/5_cts.odb \
+  $(BUILD)/%/6_route.odb $(BUILD)/%/6_route.def $(BUILD)/%/6_route.v \
+  $(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v
 
 $(BUILD)/%/1_floorplan.odb: $$(SYNTH_NETLIST_$$*) $$(SDC_FILES_$$*) $$(VIEWS_$$*) \
     flow/floorplan.tcl flow/floorplan_$$*.tcl $(FLOW_SCRIPTS)
@@ -48,8 +62,56 @@ $(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def $(BUILD)/%/4_place.v: $(BUILD)/%/3
     flow/place.tcl $(FLOW_SCRIPTS)
 	$(call run_stage,$*,place,4_place)
 
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb flow/cts.tcl $(FLOW_SCRIPTS)
+	$(call run_stage,$*,cts,5_cts)
+
+$(BUILD)/%/6_route.odb $(BUILD)/%/6_route.def $(BUILD)/%/6_route.v &: $(BUILD)/%/5_cts.odb \
+    flow/route.tcl $(FLOW_SCRIPTS)
+	$(call run_stage,$*,route,6_route)
+
+# The ECO reads the parasitics of a sign-off run on the routed lane if one is
+# newer than the route, and extracts its own otherwise.
+$(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v &: $(BUILD)/%/6_route.odb \
+    flow/eco.tcl $(FLOW_SCRIPTS)
+	$(call run_stage,$*,eco,7_eco,ECO_PARASITICS=$(SIGNOFF_FULL_DIR)/$*/parasitics)
+
 $(LANE_VIEWS) &: $(BUILD)/mle_lane/4_place.odb flow/abstract.tcl $(SDC_FILES_mle_lane)
-	$(call run_stage,mle_lane,abstract,5_abstract)
+	$(call run_stage,mle_lane,abstract,5_abstract,VIEW_STAGE=4_place VIEW_CORNER=SS \
+	  VIEW_DIR=$(BUILD)/mle_lane VIEW_LEF=1)
+
+# One session for each corner, the LEF with the slow one
+$(ROUTED_VIEW_DIR)/mle_lane_%.lib: $(BUILD)/mle_lane/$(FINAL_STAGE).odb flow/abstract.tcl \
+    $(SDC_FILES_mle_lane)
+	$(call run_stage,mle_lane,abstract,views_$*,VIEW_STAGE=$(FINAL_STAGE) \
+	  VIEW_CORNER=$(CORNER_NAME_$*) VIEW_DIR=$(ROUTED_VIEW_DIR) VIEW_LEF=$(if $(filter ss,$*),1,0))
+
+$(ROUTED_LANE_LEF): $(ROUTED_VIEW_DIR)/mle_lane_ss.lib
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+KLAYOUT := klayout
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The SRAMs have no layout in the platform and stay black boxes.
+# $(call stream,level,def,gds)
+define stream
+	$(KLAYOUT) -zz -r flow/stream.py -rd design=$(1) -rd def_file=$(2) \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(STREAM_LEFS)" \
+	  -rd gds_files="$(STREAM_GDS)" -rd allow_empty='fakeram.*' -rd out_file=$(3) \
+	  > $(3:.gds=_stream.log) 2>&1 || (tail -20 $(3:.gds=_stream.log); exit 1)
+endef
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_route.def flow/stream.py
+	$(call stream,$*,$<,$@)
+
+# The hand-off layout, after the ECO
+$(BUILD)/%/final.gds: $(BUILD)/%/$(FINAL_STAGE).def flow/stream.py
+	$(call stream,$*,$<,$@)
 
 # The bump feed points go to the top's sign-off as a committed file.
 signoff/mle_top_power.toml: $(BUILD)/mle_top/2_pdn.odb
@@ -59,13 +121,24 @@ signoff/mle_top_power.toml: $(BUILD)/mle_top/2_pdn.odb
 # Pictures and floorplan checks
 # ------------------------------------------------------------------------------
 
+# $(call picture,level,stage,file)
+define picture
+	$(call stage_env,$(1)) PICTURE_STAGE=$(2) PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) PICTURE_FILE=$(3) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/picture.log; exit 1)
+endef
+
 $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.def flow/picture.tcl
-	$(call stage_env,$*) PICTURE_STAGE=4_place PICTURE_WIDTH=$(PICTURE_WIDTH_$*) PICTURE_FILE=$@ \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
-	  || (tail -20 $(BUILD)/$*/picture.log; exit 1)
+	$(call picture,$*,4_place,$@)
+
+$(BUILD)/%/$(FINAL_STAGE).png: $(BUILD)/%/$(FINAL_STAGE).def flow/picture.tcl
+	$(call picture,$*,$(FINAL_STAGE),$@)
 
 # The pictures kept in runs/, cut to a small palette
 runs/%_place.png: $(BUILD)/%/4_place.png
+	convert $< -resize 800x -colors 64 $@
+
+runs/%_route.png: $(BUILD)/%/$(FINAL_STAGE).png
 	convert $< -resize 800x -colors 64 $@
 
 check-floorplan-%: $(BUILD)/%/4_place.def
@@ -81,6 +154,7 @@ check-floorplan-test: $(BUILD)/mle_lane/4_place.def
 # ------------------------------------------------------------------------------
 
 .PHONY: floorplan-lane pdn-lane scan-lane place-lane abstract-lane picture-lane
+.PHONY: cts-lane route-lane eco-lane gds-lane views-lane final-lane
 .PHONY: floorplan-top pdn-top scan-top place-top picture-top power-sources-top
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-test
 floorplan-lane: $(BUILD)/mle_lane/1_floorplan.odb
@@ -89,6 +163,12 @@ scan-lane:      $(BUILD)/mle_lane/3_scan.odb
 place-lane:     $(BUILD)/mle_lane/4_place.odb
 abstract-lane:  $(LANE_VIEWS)
 picture-lane:   $(BUILD)/mle_lane/4_place.png
+cts-lane:       $(BUILD)/mle_lane/5_cts.odb
+route-lane:     $(BUILD)/mle_lane/6_route.odb $(BUILD)/mle_lane/6_final.gds
+eco-lane:       $(BUILD)/mle_lane/7_eco.odb
+gds-lane:       $(BUILD)/mle_lane/final.gds
+views-lane:     $(ROUTED_LANE_LEF) $(ROUTED_LANE_LIBS)
+final-lane:     gds-lane views-lane runs/mle_lane_route.png
 floorplan-top:  $(BUILD)/mle_top/1_floorplan.odb
 pdn-top:        $(BUILD)/mle_top/2_pdn.odb
 scan-top:       $(BUILD)/mle_top/3_scan.odb

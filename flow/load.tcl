@@ -29,14 +29,25 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
 
-# Slow corner only: placement is timed and repaired at SS, 0.63 V, 100 C.
-foreach vt {RVT LVT SLVT} {
-  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] {
-    read_liberty $lib
-  }
+# Placement is timed and repaired at SS (0.63 V, 100 C) alone. A stage that
+# names more corners before it sources this file gets one scene for each, and
+# the SRAMs' typical-only views stand in every corner.
+if {![info exists corners]} {
+  set corners SS
 }
-foreach lib $::env(ADDITIONAL_LIBS) {
-  read_liberty $lib
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
+}
+foreach corner $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner [string tolower $corner]] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
+      read_liberty {*}$scene $lib
+    }
+  }
+  foreach lib $::env(ADDITIONAL_LIBS) {
+    read_liberty {*}$scene $lib
+  }
 }
 
 # -----------------------------------------------------------------------------
@@ -62,4 +73,79 @@ proc check_supplies {} {
   foreach net {VDD VSS} {
     check_power_grid -net $net -error_file $::results/grid_$net.rpt
   }
+}
+
+# The scan enable must reach every scan flop and clock gate through a tree of
+# buffers and inverters, with no net of the tree over the fanout limit.
+proc check_scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm $::env(SCAN_ENABLE)] getNet]]
+  set nets 0
+  set levels 0
+  set widest 0
+  set reached 0
+  while {[llength $queue] > 0} {
+    set next {}
+    foreach net $queue {
+      incr nets
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        incr loads
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {[regexp {^(SDF|ICG)} $master] && [[$iterm getMTerm] getName] eq "SE"} {
+          incr reached
+        }
+      }
+      set widest [expr {max($widest, $loads)}]
+    }
+    set queue $next
+    incr levels
+  }
+  set expected 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} {
+      incr expected
+    }
+  }
+  utl::info FLW 70 "scan enable tree: $nets nets, $levels levels, largest fanout $widest, $reached of $expected scan flops and clock gates"
+  if {$reached != $expected} {
+    utl::error FLW 71 "[expr {$expected - $reached}] scan flops or clock gates are not reached through the scan enable's buffer tree"
+  }
+  if {$widest > $::env(SCAN_ENABLE_MAX_FANOUT)} {
+    utl::error FLW 72 "a net of the scan enable tree has $widest loads, over $::env(SCAN_ENABLE_MAX_FANOUT)"
+  }
+  if {$levels < 2} {
+    utl::error FLW 73 "the scan enable has no buffer tree"
+  }
+}
+
+# Paths, slack, clock tree and area of a stage, for each loaded corner
+proc report_stage {stage} {
+  set report $::results/${stage}_timing.rpt
+  file delete $report
+  foreach corner [string tolower $::corners] {
+    set scene [sta::find_scene $corner]
+    tee -file $report -append [list report_checks -corner $corner -path_delay max -group_path_count 3 -fields {slew cap fanout}]
+    tee -file $report -append [list report_checks -corner $corner -path_delay min -group_path_count 3]
+    tee -file $report -append [list report_clock_skew -corner $corner]
+    tee -file $report -append [list report_clock_skew -hold -corner $corner]
+    tee -file $report -append [list report_clock_latency -scenes $corner]
+    set summary [format "%s %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps" $stage $corner \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+    tee -file $report -append [list puts $summary]
+  }
+  tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  tee -file $report -append {report_design_area}
 }

@@ -100,20 +100,32 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
       set previous [[$inst findITerm QN] getNet]
     }
 
-    # The scan output was tied low in the RTL; its tie cell goes.
+    # The scan output was tied low in the RTL. The tie and any buffer that
+    # synthesis put behind it go with the port's old net, because a dead net
+    # that keeps the port's name reads as a second driver in a netlist.
     set scan_out [$block findBTerm "test_scan_out\[$index\]"]
-    set tied [$scan_out getNet]
-    if {$tied ne "NULL"} {
-      foreach iterm [$tied getITerms] {
+    set dead [list [$scan_out getNet]]
+    $scan_out disconnect
+    while {[llength $dead] > 0} {
+      set net [lindex $dead 0]
+      set dead [lrange $dead 1 end]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+      if {[llength $loads] > 0} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} {
-          odb::dbInst_destroy $inst
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend dead [$input getNet]
+          }
         }
+        odb::dbInst_destroy $inst
       }
-      $scan_out disconnect
-      if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-        odb::dbNet_destroy $tied
-      }
+      odb::dbNet_destroy $net
     }
     $scan_out connect $previous
     utl::info FLW 52 "chain $index on $clock: [llength $members] flops"

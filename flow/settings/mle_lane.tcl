@@ -68,3 +68,37 @@ setting POST_GLOBAL_PLACE_TCL [file dirname [info script]]/../scan_stitch.tcl
 setting PORT_BUFFER_CELL      BUFx2_ASAP7_75t_R
 setting TIE_CELL_PINS         {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H}
 setting DONT_USE_CELLS        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Clock wires are estimated on M5, where the tree is routed, instead of the
+# platform's mean clock wire, which has nearly three times M5's resistance.
+setting CTS_WIRE_LAYER        M5
+setting CTS_ROOT_BUFFER       BUFx12_ASAP7_75t_L
+setting CTS_BUFFERS           {BUFx12_ASAP7_75t_L}
+setting CTS_MAX_SKEW          30
+setting CTS_SETUP_MARGIN      10
+setting HOLD_MARGIN           15
+setting CLOCK_GATE_MASTER     ICG*
+setting SCAN_ENABLE_MAX_FANOUT 64
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+setting GRT_LAYER_ADJUSTMENT  0.25
+setting ROUTE_SETUP_MARGIN    5
+setting ANTENNA_DIODE_CELL    {}
+# Fillers of every threshold, so that each gap takes its neighbours' implant
+setting FILL_CELLS            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+                               FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+setting PHYSICAL_CELLS        {TAPCELL_* FILLER*}
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+setting ECO_SETUP_MARGIN      5
+setting ECO_HOLD_MARGIN       5

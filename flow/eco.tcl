@@ -1,0 +1,123 @@
+# =============================================================================
+# eco.tcl  Timing ECO on the routed lane from sign-off parasitics
+# =============================================================================
+
+set corners {SS FF}
+source [file dirname [info script]]/load.tcl
+
+read_db $results/6_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(GRT_LAYER_ADJUSTMENT)
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+# The sign-off run's parasitics of each corner, where it left them for this
+# layout, else the router's own extraction
+set spef_dir $::env(ECO_PARASITICS)
+set spefs [lmap corner $corners {expr {[file exists $spef_dir/$corner.spef] ? "$spef_dir/$corner.spef" : [continue]}}]
+if {[llength $spefs] == [llength $corners] && [file mtime [lindex $spefs 0]] > [file mtime $results/6_route.def]} {
+  foreach corner $corners spef $spefs {
+    read_spef -corner [string tolower $corner] $spef
+  }
+  utl::info FLW 90 "sign-off parasitics read from $spef_dir"
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  utl::info FLW 91 "no sign-off parasitics of this layout in $spef_dir, extracted again"
+}
+report_stage 7_eco_before
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Nets whose pins change or move lose their wires further on.
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+remove_fillers
+set before [net_pins $block]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_cell_moves \
+  -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
+
+# Only new and resized cells move in legalization.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+set after [net_pins $block]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+utl::info FLW 92 "[expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $touched nets rerouted"
+global_route -end_incremental
+
+# -----------------------------------------------------------------------------
+# Detailed route, fill and supplies
+# -----------------------------------------------------------------------------
+
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $results/7_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies
+check_scan_enable_tree
+
+save_checkpoint 7_eco
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) $results/7_eco.v
+
+# -----------------------------------------------------------------------------
+# Reports on extracted wires
+# -----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage 7_eco
