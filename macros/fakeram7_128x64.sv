@@ -14,12 +14,15 @@ module fakeram7_128x64 (
   logic [63:0] mem [128];
 
   // Fault injection for the memory BIST test
-  // With +sram_fault_128x64 every instance of this macro has bit 17 of
-  // word 5 stuck at 1, which March C- must report. The plusarg is tested at
+  // With +sram_fault_128x64 every instance of this macro has a decoder
+  // fault: a write to word 100 also writes its bit 17 into bit 17 of word
+  // 5. March C- reads a wrong value only in its descending elements, so the
+  // fault also checks that they run down to word 0. The plusarg is tested at
   // each write, not held in a variable, so that a random start state of the
   // model's variables cannot turn the fault on.
-  localparam int FAULT_ADDR = 5;
-  localparam int FAULT_BIT  = 17;
+  localparam int VICTIM_ADDR    = 5;
+  localparam int AGGRESSOR_ADDR = 100;
+  localparam int FAULT_BIT      = 17;
 
   // Write replaces the word, read is registered with the old word
   always_ff @(posedge clk) begin
@@ -27,8 +30,8 @@ module fakeram7_128x64 (
       rd_out <= mem[addr_in];
       if (we_in) begin
         mem[addr_in] <= wd_in;
-        if ((addr_in == 7'(FAULT_ADDR)) && $test$plusargs("sram_fault_128x64")) begin
-          mem[addr_in][FAULT_BIT] <= 1'b1;
+        if ((addr_in == 7'(AGGRESSOR_ADDR)) && $test$plusargs("sram_fault_128x64")) begin
+          mem[VICTIM_ADDR][FAULT_BIT] <= wd_in[FAULT_BIT];
         end
       end
     end
