@@ -35,6 +35,21 @@ define synthesize
 endef
 
 # ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+SIM_THREADS := 2
+
+# Four-state from an unknown start, cell timing off. The bench's INFO, MISS,
+# PASS and FAIL lines are shown, and a run passes only on exit 0 with PASS.
+# $(call simulate,file list,bench top,include folder,log)
+define simulate
+	$(SIM) sim -f $(1) $(addprefix -I ,$(3)) --top $(2) -nospecify --threads $(SIM_THREADS) \
+	  > $(4) 2>&1; status=$$?; grep -E '^(INFO|MISS|PASS|FAIL) ' $(4); \
+	  [ $$status -eq 0 ] && grep -q '^PASS ' $(4) || { tail -3 $(4); exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
 
