@@ -157,10 +157,62 @@ def edge_pixels():
 
 
 # ------------------------------------------------------------------------------
+# Histogram extremes
+# ------------------------------------------------------------------------------
+
+def one_bin_pixel(source, coarse, total):
+    """total photons of a pulse centred in one coarse bin, none outside it,
+    each photon a shot of its own."""
+    records = []
+    for _ in range(total):
+        while True:
+            t = int(round(64 * coarse + 31.5 + photons.SIGMA * source.normal()))
+            if t >> 6 == coarse:
+                break
+        records.append(SOS | t)
+    return photons.pack_beats(records)
+
+
+# Short pixels, each with a gradient product (M4) within 4 of its rounding
+# boundary in some pass at MUL_WIDTH 18, so that the last bits of the product
+# decide the range. They were found by a search over the model and are given
+# as their shot count and photon time bins.
+ROUNDING_PIXELS = (
+    (137, (2020, 2026, 2038, 2038, 2039, 2039, 2041, 2042, 2042, 2042, 2042, 2042, 2043, 2043, 2043,
+           2044, 2044, 2044, 2045, 2045, 2045, 2045, 2046, 2047, 2047, 2047, 2047, 2048, 2048, 2050,
+           2050, 2051, 2054, 2057, 2059, 2062, 2063)),
+    (2005, (2743, 2746, 2757, 2758, 2760)),
+    (111, (3560, 3561, 3562, 3566, 3570, 3570, 3571, 3571, 3576, 3579, 3585)),
+    (14, (2690, 2696, 2699, 2699, 2699, 2700, 2700, 2702, 2707)),
+)
+
+
+def listed_pixel(shots, times):
+    records = [SOS | t for t in times] + [SOS | ND] * (shots - len(times))
+    return photons.pack_beats(records)
+
+
+def extreme_pixels():
+    source = Source(2201)
+
+    # every coarse bin holding all 512 photons, the largest count a bin takes
+    pixels = [one_bin_pixel(source, coarse, 512) for coarse in range(64)]
+
+    # a window that starts at coarse bin 0, with a count that is not a
+    # multiple of 4, so that the last photon word is padded
+    shots = photons.pixel_shots(source, 70.4, 0.5, 0.3, DEAD_TIME, 203)
+    pixels.append(photons.pack_beats(photons.shot_records(shots)))
+
+    pixels += [listed_pixel(shots, times) for shots, times in ROUNDING_PIXELS]
+    return pixels
+
+
+# ------------------------------------------------------------------------------
 # Case list
 # ------------------------------------------------------------------------------
 
-CASE_NAMES = ("workload", "edge", "pileup5", "pileup10", "sky", "known", "deadtime20", "short")
+CASE_NAMES = ("workload", "edge", "pileup5", "pileup10", "sky", "known", "deadtime20", "short",
+              "extreme")
 
 
 def build_cases():
@@ -177,6 +229,7 @@ def build_cases():
         "deadtime20": (20, STEP_LIMIT, workload[:8]),
         "short": (DEAD_TIME, STEP_LIMIT,
                   ordinary_pixels(2101, 16, (0.3, 0.7), (0.2, 0.6), photon_range=(16, 64))),
+        "extreme": (DEAD_TIME, STEP_LIMIT, extreme_pixels()),
     }
 
 
