@@ -1621,7 +1621,7 @@ module mle_top_tb;
   // ---------------------------------------------------------------------------
 
   // The macro models take +sram_fault_256x64 and +sram_fault_128x64, each
-  // a stuck bit in every instance of that macro.
+  // a decoder fault in every instance of that macro.
   function automatic logic [31:0] fault_mask();
     logic [31:0] mask;
     mask = '0;
@@ -2059,17 +2059,20 @@ module mle_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Run: pile-up and open sky
+  // Run: pile-up, open sky and histogram extremes
   // ---------------------------------------------------------------------------
 
   task automatic run_pileup();
     int pileup5;
     int pileup10;
     int sky;
+    int extreme;
     int first;
+    int last;
     pileup5  = load_case("pileup5");
     pileup10 = load_case("pileup10");
     sky      = load_case("sky");
+    extreme  = load_case("extreme");
     start_design();
     load_table();
     write_run(1);
@@ -2078,8 +2081,10 @@ module mle_top_tb;
     send_case(pileup10, 0, case_pixels[pileup10]);
     first = ticket_count;
     send_case(sky, 0, case_pixels[sky]);
-    wait_results(40000.0, "pileup and sky");
-    for (int t = first; t < ticket_count; t++) begin
+    last = ticket_count;
+    send_case(extreme, 0, case_pixels[extreme]);
+    wait_results(80000.0, "pileup, sky and extreme");
+    for (int t = first; t < last; t++) begin
       if (ticket_state[t] == TICKET_DONE && !ticket_result[t][48]) begin
         fail($sformatf("sky pixel %0d ended without LOW_SIGNAL: %s", ticket_index[t],
                        result_fields(ticket_result[t])));
