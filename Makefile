@@ -102,6 +102,56 @@ early-top: $(SYNTH_NETLIST_mle_top)
 	$(SIGNOFF) run signoff/mle_top.toml -j $(SIGNOFF_JOBS) --early $< --out $(EARLY_DIR)/mle_top
 
 # ------------------------------------------------------------------------------
+# Scan shift and four-state reset checks
+# ------------------------------------------------------------------------------
+
+# The chains of a placed netlist are traced and then shifted in the simulator
+# from an unknown start. The top runs with the placed lane netlist in each of
+# its four lane instances, so chains 0 to 31 are shifted through the lanes.
+SCAN_DIR          := $(BUILD)/scan_shift
+SCAN_LANE_NETLIST := $(BUILD)/mle_lane/4_place.v
+SCAN_TOP_NETLIST  := $(BUILD)/mle_top/4_place.v
+SCAN_SOURCES      := scripts/scan_chains.py tests/scan_shift/scan_shift_check.sv
+
+# $(call scan_shift,level,bench top,netlist,lane netlist)
+define scan_shift
+	python3 scripts/scan_chains.py $(3) --top $(1) $(addprefix --block mle_lane=,$(4)) \
+	  --kit $(PLATFORM_DIR)/verilog/stdcell --out $(SCAN_DIR)/$(1) \
+	  --bench tests/scan_shift/scan_shift_check.sv tests/scan_shift/$(2).sv
+	$(call simulate,$(SCAN_DIR)/$(1)/files.f,$(2),$(SCAN_DIR)/$(1),$(SCAN_DIR)/$(1)/shift.log)
+endef
+
+# The RTL of the top with the macro models, both resets held for their
+# minimum length from an unknown start
+RESET_X_DIR := $(BUILD)/reset_x
+RESET_X_RTL := $(FILES_mle_top)
+
+.PHONY: scan-shift-lane scan-shift-top reset-x
+scan-shift-lane: $(SCAN_LANE_NETLIST) $(SCAN_SOURCES) tests/scan_shift/scan_shift_lane_tb.sv
+	$(call scan_shift,mle_lane,scan_shift_lane_tb,$(SCAN_LANE_NETLIST),)
+
+scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) $(SCAN_SOURCES) tests/scan_shift/scan_shift_top_tb.sv
+	$(call scan_shift,mle_top,scan_shift_top_tb,$(SCAN_TOP_NETLIST),$(SCAN_LANE_NETLIST))
+
+reset-x: $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv
+	mkdir -p $(RESET_X_DIR)
+	printf '%s\n' $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RESET_X_RTL) \
+	  $(wildcard macros/*.sv) tests/reset_x/reset_x_tb.sv > $(RESET_X_DIR)/files.f
+	$(call simulate,$(RESET_X_DIR)/files.f,reset_x_tb,,$(RESET_X_DIR)/reset.log)
+
+# Each check must fail on damaged copies of its input.
+.PHONY: scan-shift-lane-test scan-shift-top-test reset-x-test
+scan-shift-lane-test: $(SCAN_LANE_NETLIST) $(SCAN_SOURCES) tests/scan_shift/scan_shift_lane_tb.sv
+	MAKE="$(MAKE)" scripts/scan_shift_test.sh lane $(SCAN_LANE_NETLIST) $(SCAN_DIR)/test/lane
+
+scan-shift-top-test: $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) $(SCAN_SOURCES) tests/scan_shift/scan_shift_top_tb.sv
+	MAKE="$(MAKE)" scripts/scan_shift_test.sh top $(SCAN_TOP_NETLIST) $(SCAN_DIR)/test/top \
+	  $(SCAN_LANE_NETLIST)
+
+reset-x-test: $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv
+	MAKE="$(MAKE)" scripts/reset_x_test.sh $(RESET_X_DIR)/test
+
+# ------------------------------------------------------------------------------
 # CI and housekeeping
 # ------------------------------------------------------------------------------
 

@@ -1,0 +1,60 @@
+#!/bin/sh
+# =============================================================================
+# scan_shift_test.sh  Scan shift check against damaged netlists
+# =============================================================================
+
+# scan_shift_test.sh lane|top NETLIST FOLDER [LANE_NETLIST]
+# Each damaged copy must make the check fail with the expected miss; the
+# netlist as placed must pass.
+
+level=$1
+netlist=$2
+work=$3
+lane_netlist=${4:-$netlist}
+make=${MAKE:-make}
+misses=0
+mkdir -p $work
+
+[ -f $netlist ] || { echo "wrong no placed netlist at $netlist"; exit 1; }
+
+# expect pass|fail NAME MISS NETLIST: a failing case must print MISS
+expect() {
+  want=$1
+  name=$2
+  item=$3
+  copy=$4
+  $make --no-print-directory -o $netlist -o $lane_netlist scan-shift-$level \
+    SCAN_DIR=$work/$name SCAN_$(echo $level | tr a-z A-Z)_NETLIST=$copy > $work/$name.log 2>&1
+  status=$?
+  result=crash
+  grep -q '^PASS ' $work/$name.log && result=pass
+  grep -q '^MISS ' $work/$name.log && result=fail
+  [ $status -eq 0 ] || [ "$result" != pass ] || result=crash
+  [ $status -ne 0 ] || [ "$result" != fail ] || result=crash
+  [ "$result" != fail ] || grep -q "^MISS .*$item" $work/$name.log || result="fail elsewhere"
+  if [ "$result" = $want ]; then
+    echo "ok    $name (exit $status)"
+  else
+    echo "wrong $name (exit $status, expected $want, got $result)"
+    grep -E '^(MISS|FAIL)' $work/$name.log | head -5
+    misses=$((misses + 1))
+  fi
+}
+
+# Netlist as placed
+expect pass placed - $netlist
+
+# Chain cut: the first scan flop's scan input tied low
+sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $netlist > $work/chain_cut.v
+expect fail chain_cut "tied to constant 0" $work/chain_cut.v
+
+# The first scan flop cut off from the scan enable, so it captures in shift
+sed "0,/\.SE([^)]*)/s//.SE(1'b0)/" $netlist > $work/scan_enable.v
+expect fail scan_enable "chain [0-9]*: output" $work/scan_enable.v
+
+# The first SRAM enabled by the scan enable itself
+sed "0,/\.ce_in([^)]*)/s//.ce_in(test_scan_en)/" $netlist > $work/sram_enable.v
+expect fail sram_enable "SRAM enables" $work/sram_enable.v
+
+echo "$misses wrong"
+[ $misses -eq 0 ]
