@@ -60,6 +60,17 @@ run floorplan_check_test make check-floorplan-test
 run lane_equivalence     make equiv-lane
 
 # ------------------------------------------------------------------------------
+# Scan shift through every chain and the four-state reset check
+# ------------------------------------------------------------------------------
+
+run scan_shift_lane      make scan-shift-lane
+run scan_shift_lane_test make scan-shift-lane-test
+run scan_shift_top       make scan-shift-top
+run scan_shift_top_test  make scan-shift-top-test
+run reset_x              make reset-x
+run reset_x_test         make reset-x-test
+
+# ------------------------------------------------------------------------------
 # Early sign-off of every level
 # ------------------------------------------------------------------------------
 
