@@ -46,7 +46,7 @@ gives. The RTL was not part of that run.
        announced two cycles ahead. The enable flop resets to open.
      - Bench runs tables, mbist (RTL and netlists) and reset_random, and the
        four-state reset check.
-     - planned
+     - passed: bench runs tables and mbist (commit 463265f), gate-level runs of the lane and of the top's synthesized netlist (commit cf7fef1), four-state reset check (commit 6411ced)
    * - R2
      - Serious
      - Empty shots sent as records use buffer space and cycles. 512 photons
@@ -57,7 +57,7 @@ gives. The RTL was not part of that run.
        record, the header carries the shot count, a pixel keeps at most 512
        photons (OVERFLOW), and a pixel without photons gives an EMPTY result.
      - Bench run edge.
-     - planned
+     - passed: bench run edge (commit 463265f)
    * - R3
      - Serious
      - The boundary sums as first defined leave out the dead-time term s
@@ -69,7 +69,7 @@ gives. The RTL was not part of that run.
        h'', and G and H are stated in full (lane arithmetic, section 4.2).
      - Model accuracy run on the pile-up cases against a double-precision
        solution, and bench run pileup (RTL equal to the model).
-     - model run passed, bench planned
+     - passed: model run and bench run pileup (commit 463265f)
    * - R4
      - Serious
      - A core reset that asserts 0.3 ns into a cycle leaves
@@ -80,7 +80,7 @@ gives. The RTL was not part of that run.
        ``ahb_hreadyout`` high and ``ahb_hresp`` low through gates alone.
      - Bench runs core_reset and fabric_reset, with resets at several phases
        in traffic and an access in the first cycle after release.
-     - planned
+     - passed: bench runs core_reset and fabric_reset (commit 463265f)
    * - R5
      - Serious
      - With LVT as default and 35% SLVT, leakage is 3.4 to 4.4 mW against
@@ -92,7 +92,7 @@ gives. The RTL was not part of that run.
      - Power-ratio script on the final netlists (bench runs idle, quarter and
        workload), and the SLVT share and leakage from the first placed
        netlist on.
-     - planned
+     - open: power-ratio script not yet run on final netlists; SLVT 4.9% and leakage 122.5 uW of the placed lane
    * - R6
      - Moderate
      - Table-write acceptance was judged on an idle snapshot taken before a
@@ -104,7 +104,7 @@ gives. The RTL was not part of that run.
        and while ``test_mbist_en`` is high.
      - Bench run tables (race at every offset) and bench run mbist (write
        during BIST).
-     - planned
+     - passed: bench runs tables and mbist (commit 463265f)
    * - R7
      - Moderate
      - SRAM enables come from scan flops, and the clock gates are open in
@@ -113,7 +113,7 @@ gives. The RTL was not part of that run.
      - Every SRAM wrapper holds its enable low while ``test_scan_en`` is
        high.
      - Scan shift simulation, which also checks that no SRAM enable rises.
-     - planned
+     - passed on the placed netlists: scan shift check of both levels (commit 6411ced); final netlists open
    * - R8
      - Moderate
      - A core reset alone returns the core's copy of RUN and D to the
@@ -122,7 +122,7 @@ gives. The RTL was not part of that run.
      - The register block sends every configuration register again when the
        core leaves a reset of its own, before ingest is enabled.
      - Bench run core_reset (the following pixels use the configured D).
-     - planned
+     - passed: bench run core_reset (commit 463265f)
    * - R9
      - Moderate
      - At a quarter of the peak input a pixel arrives every 1,818 cycles and
@@ -130,7 +130,7 @@ gives. The RTL was not part of that run.
        turn and the one-lane power case never occurs.
      - The dispatcher picks the lowest-numbered lane with a free buffer.
      - Bench run quarter (one lane works, activity for the 40% ratio).
-     - planned
+     - passed: bench run quarter (lane 0 only); power ratio open
    * - R10
      - Moderate
      - The turnaround count left out the three cycles from the last word read
@@ -140,7 +140,7 @@ gives. The RTL was not part of that run.
        section 5.2).
      - Turnaround assertion in every bench run, and lane_pixel_cycles from
        bench run workload.
-     - planned
+     - passed: turnaround assertion in every bench run, 32 cycles (commit 463265f)
    * - R11
      - Not taken
      - Spine clock latency of 390 to 545 ps was said to consume the 500 ps
@@ -168,7 +168,7 @@ gives. The RTL was not part of that run.
      - Floors on S_q, rho and q in the arithmetic (lane arithmetic, sections
        3 and 4.1), and the LOW_SIGNAL flag.
      - Case sky in bench run pileup, and the model's assertions.
-     - planned
+     - passed: bench run pileup, case sky (commit 463265f)
    * - R14
      - Moderate
      - After a fabric reset alone the registers read their reset values while
@@ -176,7 +176,7 @@ gives. The RTL was not part of that run.
      - The configuration is sent after a fabric reset too, and every pixel
        carries its configuration in its header.
      - Bench run fabric_reset.
-     - planned
+     - passed: bench run fabric_reset (commit 463265f)
    * - R15
      - Serious
      - An AHB write in the first cycle after a fabric reset falls into the
@@ -184,7 +184,7 @@ gives. The RTL was not part of that run.
      - The address phase is captured during the release, and the data phase
        is held low until the register block leaves reset.
      - Bench run fabric_reset.
-     - planned
+     - passed: bench run fabric_reset (commit 463265f)
    * - R16
      - Serious
      - A core reset returns the core's acknowledge toggle to its reset value.
@@ -197,7 +197,7 @@ gives. The RTL was not part of that run.
      - Bench run reset_random and the crossing constraints. Zero-delay
        simulation cannot show the race itself, so the structural and timing
        argument (specification, section 3.2) carries it.
-     - planned
+     - passed in zero-delay simulation: bench run reset_random (commit 463265f); the race itself rests on the synchronizer depths and the reset bound
    * - R17
      - Serious
      - The start range at the coarse centroid of the three histogram bins
@@ -209,4 +209,4 @@ gives. The RTL was not part of that run.
        are rounded (lane arithmetic, sections 3 and 4.1).
      - Model accuracy run, and the exact comparison of RTL and model in
        every bench run.
-     - model run passed, bench planned
+     - passed: model run and every bench run's exact comparison (commit 463265f)
