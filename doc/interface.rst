@@ -343,7 +343,8 @@ ports are listed below.
 Port                 Dir  Width  Function
 ==================== ==== ====== ===========================================================
 core_clk             in   1      core clock
-core_rst_n           in   1      synchronous reset, active low, from the top's reset pipeline
+core_rst_n           in   1      reset, active low, from the top's reset pipeline (asserted
+                                 asynchronously, released synchronously), registered in the lane
 cfg_lane_index       in   2      the lane's index, tied at the top, reported in results
 disp_wake            in   1      a pixel is coming: high at least 2 cycles before its first
                                  beat and until its last
