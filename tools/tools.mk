@@ -49,6 +49,25 @@ define simulate
 	  [ $$status -eq 0 ] && grep -q '^PASS ' $(4) || { tail -3 $(4); exit 1; }
 endef
 
+# The bench on gate netlists with cell timing off. A run passes only on exit 0
+# with its BENCH PASS line, and its FIGURE lines are shown.
+# $(call simulate_bench,file list,bench top,plusargs,log)
+define simulate_bench
+	$(SIM) sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) $(3) > $(4) 2>&1; status=$$?; \
+	  grep -E '^(FIGURE|BENCH) ' $(4); \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(4) && ! grep -q '^BENCH FAIL' $(4) || { tail -3 $(4); exit 1; }
+endef
+
+# Net activity of one window as SAIF, the window in ns. The run is cut at the
+# window's end, so its exit status is not the bench's, and it passes if the
+# file was written and the bench reported no error before the cut.
+# $(call simulate_activity,file list,bench top,plusargs,start,end,saif,log)
+define simulate_activity
+	$(SIM) sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) $(3) --activity $(6) \
+	  --activity-from $$(( $(4) * 1000 )) -timeout $$(( $(5) * 1000 )) > $(7) 2>&1; \
+	  grep -q '^(DURATION' $(6) && ! grep -qE '^(ERROR|BENCH FAIL)' $(7) || { tail -3 $(7); exit 1; }
+endef
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
