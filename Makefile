@@ -152,6 +152,131 @@ reset-x-test: $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv
 	MAKE="$(MAKE)" scripts/reset_x_test.sh $(RESET_X_DIR)/test
 
 # ------------------------------------------------------------------------------
+# Power ratios, threshold mix and flat timing
+# ------------------------------------------------------------------------------
+
+# Each level is taken at its final stage once that database exists, else at
+# placement. Placed levels are built by their targets, final ones are taken
+# as they stand, so that a check never starts a route. A placed level's
+# parasitics are estimated from placement and a routed one's extracted;
+# PT_SPEF_<level> can name another SPEF, such as sign-off's.
+PT_DIR     := $(BUILD)/power_timing
+PT_THREADS := 4
+PT_LANES   := u_lane0 u_lane1 u_lane2 u_lane3
+PT_SDC_DIR := constraints
+PT_BENCH   := $(filter %_pkg.sv,$(FILES_mle_top)) tb/mle_ahb_checker.sv tb/mle_stream_checker.sv tb/mle_top_tb.sv
+
+$(foreach level,$(LEVELS),$(eval PT_STAGE_$(level) ?= $(if $(wildcard $(BUILD)/$(level)/$(FINAL_STAGE).odb),$(FINAL_STAGE),4_place)))
+$(foreach level,$(LEVELS),$(eval PT_NETLIST_$(level) ?= $(BUILD)/$(level)/$(PT_STAGE_$(level)).v))
+$(foreach level,$(LEVELS),$(eval PT_DB_$(level) ?= $(BUILD)/$(level)/$(PT_STAGE_$(level)).odb))
+$(foreach level,$(LEVELS),$(eval PT_SPEF_$(level) ?= $(PT_DIR)/$(level)/$(PT_STAGE_$(level)).spef))
+
+pt_inputs = $(if $(filter 4_place,$(PT_STAGE_$(1))),$(PT_NETLIST_$(1)) $(PT_DB_$(1)))
+PT_INPUTS := $(call pt_inputs,mle_lane) $(call pt_inputs,mle_top) $(PT_SPEF_mle_lane) $(PT_SPEF_mle_top)
+PT_PLACED := $(filter 4_place,$(PT_STAGE_mle_lane) $(PT_STAGE_mle_top))
+PT_BASIS  := lane $(notdir $(PT_NETLIST_mle_lane)) and $(notdir $(PT_SPEF_mle_lane)), top \
+  $(notdir $(PT_NETLIST_mle_top)) and $(notdir $(PT_SPEF_mle_top)), \
+  $(if $(PT_PLACED),ideal clocks: an estimate from placement,propagated clocks)
+
+# $(call pt_flat,corner,mode)
+pt_flat = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$(1) FLAT_SDC=$(PT_SDC_DIR)/mle_top_$(2).sdc \
+  FLAT_LANES='$(PT_LANES)' FLAT_LANE_NETLIST=$(PT_NETLIST_mle_lane) FLAT_TOP_NETLIST=$(PT_NETLIST_mle_top) \
+  FLAT_LANE_SPEF=$(PT_SPEF_mle_lane) FLAT_TOP_SPEF=$(PT_SPEF_mle_top) FLAT_CLOCK_TREE=$(if $(PT_PLACED),0,1)
+
+.PHONY: pt-always
+pt-always:
+
+# A placed level's SPEF follows its database. A final one is extracted again
+# only when its database is newer.
+$(PT_DIR)/%.spef: $$(if $$(filter %/4_place,$$*),$(BUILD)/$$*.odb,pt-always) scripts/level_parasitics.tcl
+	mkdir -p $(@D)
+	[ -f $@ ] && [ $@ -nt $(BUILD)/$*.odb ] && [ $@ -nt scripts/level_parasitics.tcl ] || \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DB=$(BUILD)/$*.odb LEVEL_SPEF=$@ \
+	  $(PNR) -threads $(PT_THREADS) -exit scripts/level_parasitics.tcl > $(@:.spef=_spef.log) 2>&1 \
+	  || (tail -20 $(@:.spef=_spef.log); exit 1)
+
+# ------------------------------------------------------------------------------
+# Power ratios
+# ------------------------------------------------------------------------------
+
+# Every run of the bench goes through on the netlists first, which prints its
+# power window. A second run records the nets' activity over that window
+# alone, and each cell pin then takes its net's activity.
+PT_SIM_DIR := $(PT_DIR)/sim
+pt_figure   = $$(awk '/^FIGURE $(2) / {print $$3}' $(PT_SIM_DIR)/$(1).log)
+
+$(PT_SIM_DIR)/files.f: $(PT_INPUTS) scripts/gate_files.py $(PT_BENCH) $(wildcard macros/*.sv) pt-always
+	python3 scripts/gate_files.py $(PT_NETLIST_mle_top) $(PT_NETLIST_mle_lane) \
+	  --kit $(PLATFORM_DIR)/verilog/stdcell --macros $(wildcard macros/*.sv) --bench $(PT_BENCH) \
+	  --out $(PT_SIM_DIR)
+
+$(PT_DIR)/power/%.json: $(PT_SIM_DIR)/files.f scripts/pin_activity.py scripts/flat_design.tcl \
+    scripts/flat_power.tcl
+	mkdir -p $(@D)
+	$(call simulate_bench,$<,mle_top_tb,+test=$*,$(PT_SIM_DIR)/$*.log)
+	$(call simulate_activity,$<,mle_top_tb,+test=$*,$(call pt_figure,$*,power_start_ns),$(call \
+	  pt_figure,$*,power_end_ns),$(PT_SIM_DIR)/$*_nets.saif,$(PT_SIM_DIR)/$*_window.log)
+	python3 scripts/pin_activity.py $(PT_SIM_DIR)/$*_nets.saif --scope mle_top_tb/dut --top mle_top \
+	  --netlist $(PT_NETLIST_mle_top) --netlist $(PT_NETLIST_mle_lane) --out $(PT_SIM_DIR)/$*.saif \
+	  --window-ns $$(( $(call pt_figure,$*,power_end_ns) - $(call pt_figure,$*,power_start_ns) ))
+	$(call pt_flat,SS,func) POWER_SAIF=$(PT_SIM_DIR)/$*.saif POWER_SCOPE=mle_top_tb/dut POWER_REPORT=$@ \
+	  $(PNR) -threads $(PT_THREADS) -exit scripts/flat_power.tcl > $(@:.json=.log) 2>&1 \
+	  || (tail -20 $(@:.json=.log); exit 1)
+
+PT_POWER_RUNS := workload idle quarter
+
+.PHONY: power-ratios
+power-ratios: $(foreach run,$(PT_POWER_RUNS),$(PT_DIR)/power/$(run).json) scripts/power_ratios.py
+	python3 scripts/power_ratios.py --full $(PT_DIR)/power/workload.json --idle $(PT_DIR)/power/idle.json \
+	  --quarter $(PT_DIR)/power/quarter.json --idle-limit 0.15 --quarter-limit 0.40 \
+	  --basis '$(PT_BASIS)' --out $(PT_DIR)/power/summary.json
+
+# ------------------------------------------------------------------------------
+# SLVT share and leakage
+# ------------------------------------------------------------------------------
+
+# The leakage of the top's own cells and of four lanes against the full-load
+# standard-cell power of the power-ratio run
+$(PT_DIR)/vt/%.json: $$(call pt_inputs,$$*) scripts/vt_leakage.tcl pt-always
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DB=$(PT_DB_$*) LEVEL_REPORT=$@ \
+	  $(PNR) -threads $(PT_THREADS) -exit scripts/vt_leakage.tcl > $(@:.json=.log) 2>&1 \
+	  || (tail -20 $(@:.json=.log); exit 1)
+
+.PHONY: vt-leakage
+vt-leakage: $(PT_DIR)/vt/mle_lane.json $(PT_DIR)/vt/mle_top.json $(PT_DIR)/power/workload.json \
+    scripts/vt_leakage.py
+	python3 scripts/vt_leakage.py --level mle_lane=$(PT_DIR)/vt/mle_lane.json:$(words $(PT_LANES)) \
+	  --level mle_top=$(PT_DIR)/vt/mle_top.json:1 --full $(PT_DIR)/power/workload.json \
+	  --slvt-limit 0.35 --leakage-limit 0.06 --out $(PT_DIR)/vt/summary.json
+
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+
+# One session for each mode and corner: setup and hold at SS, hold at FF
+PT_MODES    := func mbist shift
+PT_SESSIONS := $(foreach mode,$(PT_MODES),$(mode)_SS $(mode)_FF)
+pt_checks    = $(if $(filter SS,$(1)),setup hold,hold)
+
+$(PT_DIR)/timing/%.log: $(PT_INPUTS) scripts/flat_design.tcl scripts/flat_timing.tcl pt-always
+	mkdir -p $(@D)
+	$(call pt_flat,$(lastword $(subst _, ,$*)),$(firstword $(subst _, ,$*))) \
+	  FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CHECKS='$(call pt_checks,$(lastword $(subst _, ,$*)))' \
+	  FLAT_REPORT=$(@:.log=.rpt) $(PNR) -threads $(PT_THREADS) -exit scripts/flat_timing.tcl > $@ 2>&1 \
+	  || (tail -20 $@; exit 1)
+
+.PHONY: flat-timing
+flat-timing: $(foreach session,$(PT_SESSIONS),$(PT_DIR)/timing/$(session).log) scripts/flat_timing.py
+	python3 scripts/flat_timing.py $(filter %.log,$^) --modes $(PT_MODES) --basis '$(PT_BASIS)'
+
+# Each check must fail on damaged copies of its input.
+.PHONY: power-ratios-test vt-leakage-test flat-timing-test
+power-ratios-test vt-leakage-test flat-timing-test: %-test: $(PT_INPUTS)
+	MAKE="$(MAKE)" PLATFORM_DIR=$(PLATFORM_DIR) PNR="$(PNR)" scripts/power_timing_test.sh $* \
+	  $(PT_DIR)/test/$* $(PT_NETLIST_mle_lane) $(PT_DB_mle_lane) $(PT_SPEF_mle_lane)
+
+# ------------------------------------------------------------------------------
 # CI and housekeeping
 # ------------------------------------------------------------------------------
 
