@@ -22,18 +22,22 @@ set block [ord::get_db_block]
 # Parasitics
 # -----------------------------------------------------------------------------
 
-# The sign-off run's parasitics of each corner, where it left them for this
-# layout, else the router's own extraction
+# The parasitics of the last sign-off run, which must have been made on this
+# layout: a net that the layout lacks stops the stage. Without a run, the
+# wires are extracted here.
 set spef_dir $::env(ECO_PARASITICS)
-set spefs [lmap corner $corners {expr {[file exists $spef_dir/$corner.spef] ? "$spef_dir/$corner.spef" : [continue]}}]
-if {[llength $spefs] == [llength $corners] && [file mtime [lindex $spefs 0]] > [file mtime $results/6_route.def]} {
-  foreach corner $corners spef $spefs {
-    read_spef -corner [string tolower $corner] $spef
+if {[file exists $spef_dir/[lindex $corners 0].spef]} {
+  foreach corner $corners {
+    tee -variable log [list read_spef -corner [string tolower $corner] $spef_dir/$corner.spef]
+    set misses [regexp -all -inline -line {^\[WARNING .*(?:not found|no such|unknown).*$} $log]
+    if {[llength $misses] > 0} {
+      utl::error FLW 93 "$spef_dir/$corner.spef is not of this layout:\n[join [lrange $misses 0 9] \n]"
+    }
   }
   utl::info FLW 90 "sign-off parasitics read from $spef_dir"
 } else {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  utl::info FLW 91 "no sign-off parasitics of this layout in $spef_dir, extracted again"
+  utl::info FLW 91 "no sign-off parasitics in $spef_dir, wires extracted here"
 }
 report_stage 7_eco_before
 

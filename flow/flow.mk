@@ -69,8 +69,8 @@ $(BUILD)/%/6_route.odb $(BUILD)/%/6_route.def $(BUILD)/%/6_route.v &: $(BUILD)/%
     flow/route.tcl $(FLOW_SCRIPTS)
 	$(call run_stage,$*,route,6_route)
 
-# The ECO reads the parasitics of a sign-off run on the routed lane if one is
-# newer than the route, and extracts its own otherwise.
+# The ECO reads the parasitics of the last sign-off run on the routed lane,
+# which must be of the same layout, and extracts its own where none was made.
 $(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v &: $(BUILD)/%/6_route.odb \
     flow/eco.tcl $(FLOW_SCRIPTS)
 	$(call run_stage,$*,eco,7_eco,ECO_PARASITICS=$(SIGNOFF_FULL_DIR)/$*/parasitics)

@@ -100,5 +100,7 @@ setting PHYSICAL_CELLS        {TAPCELL_* FILLER*}
 # ECO
 # -----------------------------------------------------------------------------
 
-setting ECO_SETUP_MARGIN      5
-setting ECO_HOLD_MARGIN       5
+# The ECO mends only the ends that miss on sign-off's parasitics. A hold
+# margin just under zero keeps repair from padding ends that already meet.
+setting ECO_SETUP_MARGIN      0
+setting ECO_HOLD_MARGIN       -0.1
