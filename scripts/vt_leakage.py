@@ -15,7 +15,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check the SLVT share of each level and the leakage of the block")
     parser.add_argument("--level", action="append", required=True, metavar="NAME=REPORT:COUNT",
                         help="a level's report and how many instances the block holds")
-    parser.add_argument("--full", required=True, help="summary of the power ratios, for full load")
+    parser.add_argument("--full", required=True, help="power report of the full-load run")
     parser.add_argument("--slvt-limit", type=float, required=True)
     parser.add_argument("--leakage-limit", type=float, required=True)
     parser.add_argument("--out", required=True)
@@ -48,7 +48,8 @@ def main():
                 misses.append(line)
             summary[name] = {"cells": cells, "slvt_pct": 100 * share, "leakage_mw": 1e3 * leakage,
                              "instances": int(count), "database": report["database"]}
-        full = json.loads(Path(args.full).read_text())["full"]["total"] * 1e-3
+        groups = json.loads(Path(args.full).read_text())["groups"]
+        full = sum(groups[group]["total"] for group in CELL_GROUPS)
     except (OSError, ValueError, KeyError) as error:
         print(f"MISS  report: {error}")
         return 1
