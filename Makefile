@@ -188,10 +188,12 @@ pt-always:
 
 # A placed level's SPEF follows its database. A final one is extracted again
 # only when its database is newer.
-$(PT_DIR)/%.spef: $$(if $$(filter %/4_place,$$*),$(BUILD)/$$*.odb,pt-always) scripts/level_parasitics.tcl
+pt_level = $(patsubst %/,%,$(dir $(1)))
+$(PT_DIR)/%.spef: $$(if $$(filter %/4_place,$$*),$$(PT_DB_$$(call pt_level,$$*)),pt-always) \
+    scripts/level_parasitics.tcl
 	mkdir -p $(@D)
-	[ -f $@ ] && [ $@ -nt $(BUILD)/$*.odb ] && [ $@ -nt scripts/level_parasitics.tcl ] || \
-	  PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DB=$(BUILD)/$*.odb LEVEL_SPEF=$@ \
+	[ -f $@ ] && [ $@ -nt $(PT_DB_$(call pt_level,$*)) ] && [ $@ -nt scripts/level_parasitics.tcl ] || \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LEVEL_DB=$(PT_DB_$(call pt_level,$*)) LEVEL_SPEF=$@ \
 	  $(PNR) -threads $(PT_THREADS) -exit scripts/level_parasitics.tcl > $(@:.spef=_spef.log) 2>&1 \
 	  || (tail -20 $(@:.spef=_spef.log); exit 1)
 
