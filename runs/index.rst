@@ -13,8 +13,10 @@ Every run that decided something is listed below, failed ones too. Slacks
 are at SS (0.63 V, 100 C) with 5% derates, 30 ps setup and 10 ps hold
 uncertainty on core_clk, ideal clocks and wires estimated from placement.
 Area is the standard-cell area with scan flops and taps over the free core
-area, as the specification defines utilization. No run has reached detailed
-routing yet, so no DRC count exists.
+area, as the specification defines utilization. Rows at sign-off are the
+whole sign-off run's figures, with the tree built and wires extracted, and
+their hold is the worse of SS and FF. DRC is the count of the router's
+violations.
 
 =========== ============ ============ ========== ========= ========= ========== ===== ======================= ====================
 Level       Run          Stage        WNS (ps)   TNS (ps)  Hold (ps) Overflow   DRC   Area                    Record
@@ -22,6 +24,8 @@ Level       Run          Stage        WNS (ps)   TNS (ps)  Hold (ps) Overflow   
 mle_lane    first        placement    +11.4      0         +6.4      none       --    3,001 um2, 51.4%        mle_lane_place.rst
 mle_lane    second       placement    -26.0      -51.1     +6.4      not run    --    3,667 um2, 51.3%        mle_lane_place.rst
 mle_lane    third        global route +47.9      0         +17.2     none       --    3,667 um2, 53.3%        mle_lane_place.rst
+mle_lane    first route  sign-off     +53.2      0         +9.2      none       0     3,746 um2 without taps  mle_lane_route.rst
+mle_lane    final route  sign-off     +46.0      0         +12.9     none       0     3,775 um2, 54.9%        mle_lane_route.rst
 mle_top     first        placement    -409.1     -1,621    +31.0     1 track    --    spine 34.2%             mle_top_place.rst
 mle_top     second       global route -179.4     -179.4    +17.4     none       --    spine 29.8%             mle_top_place.rst
 mle_top     third        placement    +76.1      0         +16.7     not run    --    spine 29.8%             mle_top_place.rst
@@ -33,7 +37,11 @@ the accumulator loops. The third added setup repair after legalization and
 RVT port buffers. The first top run failed on the fabric reset's bound to
 the AHB outputs, which the top RTL then removed. The second failed only on
 the memory BIST enable's port-to-port path in the flow SDC, and the third
-left that path to the modes.
+left that path to the modes. The first lane route failed sign-off's
+structure check on a dead buffer left behind each tied scan output, which the
+scan stitch now removes. The final route passed every layout, timing and
+deck check, and its verdict failed only on the mutant score and the missing
+record row.
 
 2. Other runs
 =============
