@@ -44,11 +44,11 @@ run model_tests python3 -m unittest discover -s model
 run model_cases python3 model/gen_cases.py --check
 
 # ------------------------------------------------------------------------------
-# Function: lock, design, bench and mutants at both levels
+# Function: lock, design, bench, coverage and mutants at both levels
 # ------------------------------------------------------------------------------
 
-run function_lane signoff_only signoff/mle_lane.toml lock,design,bench,mutants build/ci/function_lane
-run function_top  signoff_only signoff/mle_top.toml  lock,design,bench,mutants build/ci/function_top
+run function_lane signoff_only signoff/mle_lane.toml lock,design,bench,coverage,mutants build/ci/function_lane
+run function_top  signoff_only signoff/mle_top.toml  lock,design,bench,coverage,mutants build/ci/function_top
 
 # ------------------------------------------------------------------------------
 # Lane flow through placement, equivalence and the floorplan check
