@@ -7,7 +7,7 @@ design  = "designs/mle_lane.json"
 
 [files]
 synth = "build/synth/mle_lane/mle_lane.v"
-def   = "build/mle_lane/4_place.def"
+def   = "build/mle_lane/7_eco.def"
 gds   = "build/mle_lane/final.gds"
 
 # ------------------------------------------------------------------------------
