@@ -1,0 +1,204 @@
+.. ============================================================================
+.. power_timing.rst  Power ratios, SLVT share, leakage and flat timing
+.. ============================================================================
+
+==========================================
+Power ratios, leakage and flat timing
+==========================================
+
+1. Runs
+=======
+
+The three checks were run in a fresh clone of the repository at commit
+2230242, with an empty build folder, so that synthesis and the flow through
+placement of both levels were built by the existing make targets. The
+commands below were given in that order, pinned to four cores.
+
+.. code-block:: sh
+
+   make power-ratios vt-leakage flat-timing
+   make power-ratios-test vt-leakage-test flat-timing-test
+
+The first command took about 3 minutes from the empty build folder, of which
+``power-ratios`` took 1 minute 37 seconds with synthesis and placement, and
+both commands together 4 minutes 20 seconds. A
+second run took the routed lane (``build/mle_lane/7_eco``, copied from the
+working build at 00:35) with the placed top, at commit 881cd27, by the
+variables below, in 1 minute 31 seconds.
+
+.. code-block:: sh
+
+   make power-ratios vt-leakage flat-timing PT_STAGE_mle_lane=7_eco \
+     PT_NETLIST_mle_lane=COPY/7_eco.v PT_DB_mle_lane=COPY/7_eco.odb
+
+The top has not been routed and has no clock tree, so every figure below is
+an estimate from placement. Clocks are ideal in both runs.
+
+2. Method
+=========
+
+2.1 Activity
+------------
+
+The testbench runs on the netlists, the top's netlist with the lane's own
+netlist in its four lane instances, from an unknown start with cell timing
+off. Each of the runs workload, idle and quarter first runs in full and must
+pass. It prints its power window (``power_start_ns``, ``power_end_ns``). A
+second run of the same test records the activity of every net from the
+window's start and is cut at its end, and the check refuses a file whose
+length differs from the window. A zero-delay run of a netlist takes about
+3 seconds, so the netlists were simulated rather than the RTL. Names of the
+RTL would cover only the registers, and the activity of the combinational
+nets would then be propagated by the timer instead of simulated.
+
+The simulator's SAIF file lists the nets of each module and treats the kit's
+cells as leaves, while the power report reads activity only at cell pins.
+``scripts/pin_activity.py`` therefore gives each cell pin the activity of
+its net, and 99.5% of the 476,069 pins of the flat top carry activity. The
+rest are the SRAMs' data and address buses, whose power is not counted.
+No name in either netlist holds a '/'.
+
+2.2 Parasitics and power
+------------------------
+
+Each level's parasitics are written as SPEF from its own database, estimated
+from placement with the platform's layer values for a placed level and
+extracted for a routed one. The flat session reads the top's SPEF and the
+lane's SPEF once for each lane instance (``read_spef -path``). Power is
+reported at SS (0.63 V, 100 C) with the functional constraints. The
+standard-cell power is the sum of the sequential, combinational and clock
+groups of the report, and the SRAMs are left out. The clock network's share
+is the clock group, which holds the clock gates and clock buffers with the
+switching of the nets they drive.
+
+2.3 Flat timing
+---------------
+
+One session is made for each mode (func, mbist, shift) and corner, with the
+top's mode SDC, setup and hold at SS and hold at FF. Each session reports the
+worst paths of every group and the worst path through a lane pin. Clocks are
+propagated, and the port budgets counted from the mean arrival, only when
+neither level is placed.
+
+3. Results
+==========
+
+3.1 Power
+---------
+
+The table below gives the standard-cell power of the three runs. The
+workload window holds results 8 to 24 of the sustained workload (11,987 to
+18,487 ns), the idle window 3,000 cycles running without photons (527 to
+3,527 ns) and the quarter window five pixels at one every 1,816 cycles (7,240
+to 16,320 ns).
+
+=========================== ============ ============ ============ ============
+Figure (SS)                 Placed       Of full load Routed lane  Of full load
+=========================== ============ ============ ============ ============
+Full load                   28.248 mW    100%         30.186 mW    100%
+Idle                        1.128 mW     4.0%         1.452 mW     4.8%
+One lane at a quarter       8.126 mW     28.8%        8.886 mW     29.4%
+Clock network, full load    3.958 mW     14.0%        5.973 mW     19.8%
+Leakage, full load states   0.866 mW     3.1%         0.913 mW     3.0%
+SRAMs, full load (apart)    49.617 mW                 49.617 mW
+=========================== ============ ============ ============ ============
+
+Both ratios pass their limits (15% and 40%) in both runs. The specification's
+first estimates were 30 mW at full load, 8% idle and 31% for one lane at a
+quarter of the input.
+
+3.2 Threshold mix and leakage
+-----------------------------
+
+The SLVT share and the leakage of each level's database are given below. Taps
+are not counted as cells. The leakage is taken with the timer's default state
+probabilities, and the block's leakage counts the lane four times.
+
+=========================== ================== ================== ==============
+Level                       Cells (R, L, SL)   SLVT share         Leakage at SS
+=========================== ================== ================== ==============
+mle_lane, placed            19,077, 3,315,     5.0%               0.120 mW
+                            1,171
+mle_lane, routed            20,500, 2,899,     4.8%               0.123 mW
+                            1,185
+mle_top, placed             17,460, 1,474, 953 4.8%               0.136 mW
+Block, placed               114,139 cells      4.9%               0.617 mW, 2.2%
+Block, routed lane          118,223 cells      4.8%               0.627 mW, 2.1%
+=========================== ================== ================== ==============
+
+The share is far under the 35% limit and the leakage under the 6% of full
+load that the specification derives. Under the workload's own states the
+timer gives about 40% more leakage (table of section 3.1), still about 3%.
+
+3.3 Flat timing
+---------------
+
+The worst slacks of both runs are listed below, in ps.
+
+========= ======== ======== ======== ===========================================
+Mode      SS setup SS hold  FF hold  Worst path (placed run)
+========= ======== ======== ======== ===========================================
+func      +44.10   +17.24   +1.39    setup u_ingest.hist_inc_bin[9] to
+                                     u_coarse_hist.live_q[339], hold at FF
+                                     s_axis_tkeep[0] to u_ingest
+mbist     +44.10   +17.24   +1.39    as func
+shift     +437.26  +17.24   +1.39    as func for hold
+========= ======== ======== ======== ===========================================
+
+With the routed lane, setup at SS is +39.57 ps in func and mbist, on the
+lane's accumulator (u_lane1/u_acc_bc.sum[17] to sum[47]), and the hold
+figures are unchanged. The worst paths through a lane pin are listed below,
+in ps. No session has a negative slack.
+
+=============== ======== ======== ======== ======================================
+Run             SS setup SS hold  FF hold  Path
+=============== ======== ======== ======== ======================================
+Placed          +62.29   +91.58   +42.35   setup u_lane2 to test_scan_out[17],
+                                           hold test_scan_in into u_lane0
+Routed lane     +140.24  +124.97  +55.36   setup test_scan_in into u_lane3,
+                                           hold u_lane1 result data to the
+                                           result ring
+=============== ======== ======== ======== ======================================
+
+4. Failing inputs
+=================
+
+Each check was run by its test target on damaged copies under
+``build/power_timing/test``. Every copy failed on the item it damages, as
+listed below.
+
+================= ========================================== ==============================
+Target            Damaged copy                               Result
+================= ========================================== ==============================
+power-ratios-test lane netlist with every clock gate's       idle 65.6%, quarter 74.2%,
+                  enable tied high                           both MISS
+vt-leakage-test   lane database with every second RVT cell   lane SLVT 45.4%, block 38.4%,
+                  swapped to SLVT                            leakage 11.0%, all MISS
+flat-timing-test  lane SPEF read with ten times the          func and mbist setup
+                  capacitance unit                           -2,090.9 ps, MISS
+flat-timing-test  top SDC with 150 ps of hold uncertainty    hold -122.8 ps at SS and
+                                                             -138.6 ps at FF, MISS
+================= ========================================== ==============================
+
+5. Open
+=======
+
+Every figure is an estimate from placement until the top is routed and both
+levels have clock trees. The items below are not yet covered.
+
+* With ideal clocks the nets driven straight from the clock ports carry no
+  power, so the top's clock tree is missing from every run, and idle most of
+  all. The routed lane adds 2.0 mW of clock network at full load.
+* Glitches are not counted, because the netlists run with zero delay.
+* The flat timing has not yet run with propagated clocks, so the balance of
+  the top's tree against the lanes' insertion delay and the port budgets from
+  the mean arrival (design review, R11) are not checked. The FF hold slack of
+  +1.39 ps at ``s_axis_tkeep[0]`` is at an ideal clock.
+* Once the top is routed, its final netlist and SPEF are named by
+  ``PT_STAGE_mle_top`` or taken from ``build/mle_top/7_eco`` when present,
+  and sign-off's SPEF can be given by ``PT_SPEF_<level>``.
+* The estimated SPEF gives some names to both a net and a cell, and the timer
+  sums those entries (64 nets a lane). 331 nets have no parasitics, which are
+  tie cell outputs and unloaded adder carries.
+* The SRAMs' power is left out of the ratios by the specification's
+  definition, and their timing views are typical only.
