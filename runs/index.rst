@@ -56,4 +56,10 @@ model_accuracy.rst                  the window start and rounded per-photon
                                     range-accuracy target
 synthesis.rst                       MUL_WIDTH 18, and the cell counts of both
                                     levels against the plan
+own_checks.rst                      scan shift through every chain with no
+                                    SRAM enabled (R7), and no unknown control
+                                    output after reset (R1)
+power_timing.rst                    power ratios, SLVT share and leakage, and
+                                    flat timing across both levels, as
+                                    estimates until the top is routed
 =================================== ===========================================
