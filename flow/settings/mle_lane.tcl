@@ -12,10 +12,10 @@ setting ADDITIONAL_LIBS  [list $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 # -----------------------------------------------------------------------------
 
 # The routed lane must sit at 56%. Repair, the clock tree, hold buffers and
-# routing repair are expected to add 7% to the cell area with scan flops, so
-# the core is sized for the grown area, and placement lands near 53%.
+# routing repair add about 4.6% to the cell area with scan flops, so the core
+# is sized for 4.5% of growth. The next narrower outline (4.0%) routed at 56.1%.
 setting CORE_UTILIZATION    56
-setting AREA_GROWTH         0.07
+setting AREA_GROWTH         0.045
 setting CORE_ASPECT_RATIO   0.6
 setting CORE_MARGIN         {0.432 0.540}
 setting DIE_AREA            {}
