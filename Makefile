@@ -282,6 +282,12 @@ power-ratios-test vt-leakage-test flat-timing-test: %-test: $(PT_INPUTS)
 # CI and housekeeping
 # ------------------------------------------------------------------------------
 
+# Every level from the sources to GDS, sign-off at the lane and the top, and
+# the project's own checks on the final netlists. Outside CI.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
 # The lane is placed and held to its floorplan, its placed netlist is proved
 # against the RTL, and both levels get the early sign-off run.
 .PHONY: check clean ci
