@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl  Timing ECO on the routed lane from sign-off parasitics
+# eco.tcl  Timing ECO on a routed level from sign-off parasitics
 # =============================================================================
 
 set corners {SS FF}
@@ -22,22 +22,28 @@ set block [ord::get_db_block]
 # Parasitics
 # -----------------------------------------------------------------------------
 
-# The parasitics of the last sign-off run, which must have been made on this
-# layout: a net that the layout lacks stops the stage. Without a run, the
-# wires are extracted here.
+# The parasitics of the last sign-off run serve only if that run read this
+# very layout, which its report names by hash. The timer passes over nets of
+# a SPEF that the design lacks, so a run on another layout would go unnoticed.
+# Without such a run, the wires are extracted here.
 set spef_dir $::env(ECO_PARASITICS)
-if {[file exists $spef_dir/[lindex $corners 0].spef]} {
+set report [file join [file dirname $spef_dir] report.json]
+set same_layout 0
+if {[file exists $report] && [file exists $spef_dir/[lindex $corners 0].spef]} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set hash [lindex [exec sha256sum $results/6_route.def] 0]
+  set same_layout [expr {[string first "\"$hash\"" $text] >= 0}]
+}
+if {$same_layout} {
   foreach corner $corners {
-    tee -variable log [list read_spef -corner [string tolower $corner] $spef_dir/$corner.spef]
-    set misses [regexp -all -inline -line {^\[WARNING .*(?:not found|no such|unknown).*$} $log]
-    if {[llength $misses] > 0} {
-      utl::error FLW 93 "$spef_dir/$corner.spef is not of this layout:\n[join [lrange $misses 0 9] \n]"
-    }
+    read_spef -corner [string tolower $corner] $spef_dir/$corner.spef
   }
-  utl::info FLW 90 "sign-off parasitics read from $spef_dir"
+  utl::info FLW 90 "sign-off parasitics of this layout read from $spef_dir"
 } else {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  utl::info FLW 91 "no sign-off parasitics in $spef_dir, wires extracted here"
+  utl::info FLW 91 "no sign-off run on this layout in [file dirname $spef_dir], wires extracted here"
 }
 report_stage 7_eco_before
 
@@ -69,9 +75,11 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Without -few_cells, setup repair before detailed routing sizes every cell
+# for area as well, which reroutes most nets of a routed level.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_cell_moves \
-  -skip_buffer_removal
+  -skip_buffer_removal -few_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
 
 # Only new and resized cells move in legalization.

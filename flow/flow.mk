@@ -6,16 +6,14 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD     ?= openroad
 FLOW_SCRIPTS := flow/load.tcl flow/settings/$$*.tcl
 
-# The lane's placed abstract stands for every lane instance at the top. The
-# routed lane's views, with one Liberty file for each corner, are the hand-off.
-LANE_VIEWS := $(BUILD)/mle_lane/mle_lane.lef $(BUILD)/mle_lane/mle_lane_ss.lib
-VIEWS_mle_lane :=
-VIEWS_mle_top  := $(LANE_VIEWS)
-
+# The routed lane's views, its LEF and one Liberty file for each corner, stand
+# for every lane instance at the top, and are the lane's hand-off.
 FINAL_STAGE       := 7_eco
 ROUTED_VIEW_DIR   := $(BUILD)/mle_lane/views
 ROUTED_LANE_LEF   := $(ROUTED_VIEW_DIR)/mle_lane.lef
 ROUTED_LANE_LIBS  := $(foreach corner,ss tt ff,$(ROUTED_VIEW_DIR)/mle_lane_$(corner).lib)
+VIEWS_mle_lane :=
+VIEWS_mle_top  := $(ROUTED_LANE_LEF) $(ROUTED_LANE_LIBS)
 CORNER_NAME_ss := SS
 CORNER_NAME_tt := TT
 CORNER_NAME_ff := FF
@@ -29,7 +27,7 @@ PICTURE_WIDTH_mle_top  := 1600
 
 stage_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_$(1)) SDC_FILE=$(FLOW_SDC_$(1)) \
-  LANE_LEF=$(BUILD)/mle_lane/mle_lane.lef LANE_LIB=$(BUILD)/mle_lane/mle_lane_ss.lib
+  LANE_LEF=$(ROUTED_LANE_LEF) LANE_VIEW_DIR=$(ROUTED_VIEW_DIR)
 
 # $(call run_stage,level,script,log[,variables])
 define run_stage
@@ -69,15 +67,11 @@ $(BUILD)/%/6_route.odb $(BUILD)/%/6_route.def $(BUILD)/%/6_route.v &: $(BUILD)/%
     flow/route.tcl $(FLOW_SCRIPTS)
 	$(call run_stage,$*,route,6_route)
 
-# The ECO reads the parasitics of the last sign-off run on the routed lane,
-# which must be of the same layout, and extracts its own where none was made.
+# The ECO reads the parasitics of the last sign-off run where that run read
+# the same routed layout, and extracts its own otherwise.
 $(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v &: $(BUILD)/%/6_route.odb \
     flow/eco.tcl $(FLOW_SCRIPTS)
 	$(call run_stage,$*,eco,7_eco,ECO_PARASITICS=$(SIGNOFF_FULL_DIR)/$*/parasitics)
-
-$(LANE_VIEWS) &: $(BUILD)/mle_lane/4_place.odb flow/abstract.tcl $(SDC_FILES_mle_lane)
-	$(call run_stage,mle_lane,abstract,5_abstract,VIEW_STAGE=4_place VIEW_CORNER=SS \
-	  VIEW_DIR=$(BUILD)/mle_lane VIEW_LEF=1)
 
 # One session for each corner, the LEF with the slow one
 $(ROUTED_VIEW_DIR)/mle_lane_%.lib: $(BUILD)/mle_lane/$(FINAL_STAGE).odb flow/abstract.tcl \
@@ -97,20 +91,25 @@ STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 STREAM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# The top takes each lane's final layout in place of its abstract.
+STREAM_BLOCK_LEFS_mle_top := $(abspath $(ROUTED_LANE_LEF))
+STREAM_BLOCK_GDS_mle_top  := $(BUILD)/mle_lane/final.gds
+
 # The SRAMs have no layout in the platform and stay black boxes.
 # $(call stream,level,def,gds)
 define stream
 	$(KLAYOUT) -zz -r flow/stream.py -rd design=$(1) -rd def_file=$(2) \
-	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(STREAM_LEFS)" \
-	  -rd gds_files="$(STREAM_GDS)" -rd allow_empty='fakeram.*' -rd out_file=$(3) \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(STREAM_LEFS) $(STREAM_BLOCK_LEFS_$(1))" \
+	  -rd gds_files="$(STREAM_GDS)" -rd block_files="$(STREAM_BLOCK_GDS_$(1))" \
+	  -rd allow_empty='fakeram.*' -rd out_file=$(3) \
 	  > $(3:.gds=_stream.log) 2>&1 || (tail -20 $(3:.gds=_stream.log); exit 1)
 endef
 
-$(BUILD)/%/6_final.gds: $(BUILD)/%/6_route.def flow/stream.py
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_route.def flow/stream.py $$(STREAM_BLOCK_GDS_$$*)
 	$(call stream,$*,$<,$@)
 
 # The hand-off layout, after the ECO
-$(BUILD)/%/final.gds: $(BUILD)/%/$(FINAL_STAGE).def flow/stream.py
+$(BUILD)/%/final.gds: $(BUILD)/%/$(FINAL_STAGE).def flow/stream.py $$(STREAM_BLOCK_GDS_$$*)
 	$(call stream,$*,$<,$@)
 
 # The bump feed points go to the top's sign-off as a committed file.
@@ -153,15 +152,15 @@ check-floorplan-test: $(BUILD)/mle_lane/4_place.def
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: floorplan-lane pdn-lane scan-lane place-lane abstract-lane picture-lane
+.PHONY: floorplan-lane pdn-lane scan-lane place-lane picture-lane
 .PHONY: cts-lane route-lane eco-lane gds-lane views-lane final-lane
 .PHONY: floorplan-top pdn-top scan-top place-top picture-top power-sources-top
+.PHONY: cts-top route-top eco-top gds-top final-top
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-test
 floorplan-lane: $(BUILD)/mle_lane/1_floorplan.odb
 pdn-lane:       $(BUILD)/mle_lane/2_pdn.odb
 scan-lane:      $(BUILD)/mle_lane/3_scan.odb
 place-lane:     $(BUILD)/mle_lane/4_place.odb
-abstract-lane:  $(LANE_VIEWS)
 picture-lane:   $(BUILD)/mle_lane/4_place.png
 cts-lane:       $(BUILD)/mle_lane/5_cts.odb
 route-lane:     $(BUILD)/mle_lane/6_route.odb $(BUILD)/mle_lane/6_final.gds
@@ -175,6 +174,11 @@ scan-top:       $(BUILD)/mle_top/3_scan.odb
 place-top:      $(BUILD)/mle_top/4_place.odb
 picture-top:    $(BUILD)/mle_top/4_place.png
 power-sources-top: signoff/mle_top_power.toml
+cts-top:        $(BUILD)/mle_top/5_cts.odb
+route-top:      $(BUILD)/mle_top/6_route.odb $(BUILD)/mle_top/6_final.gds
+eco-top:        $(BUILD)/mle_top/7_eco.odb
+gds-top:        $(BUILD)/mle_top/final.gds
+final-top:      gds-top power-sources-top runs/mle_top_route.png
 check-floorplan-lane: check-floorplan-mle_lane
 check-floorplan-top:  check-floorplan-mle_top
 check-floorplan: check-floorplan-mle_lane check-floorplan-mle_top

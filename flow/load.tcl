@@ -31,7 +31,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 
 # Placement is timed and repaired at SS (0.63 V, 100 C) alone. A stage that
 # names more corners before it sources this file gets one scene for each, and
-# the SRAMs' typical-only views stand in every corner.
+# the SRAMs' typical-only views stand in every corner. A view with %CORNER% in
+# its name has one file for each corner (ss, tt, ff).
 if {![info exists corners]} {
   set corners SS
 }
@@ -46,7 +47,7 @@ foreach corner $corners {
     }
   }
   foreach lib $::env(ADDITIONAL_LIBS) {
-    read_liberty {*}$scene $lib
+    read_liberty {*}$scene [string map [list %CORNER% [string tolower $corner]] $lib]
   }
 }
 

@@ -3,8 +3,10 @@
 # =============================================================================
 
 # Run by KLayout in batch mode, with these variables given by -rd:
-#   design, def_file, tech_file, lef_files, gds_files, allow_empty, out_file
+#   design, def_file, tech_file, lef_files, gds_files, block_files,
+#   allow_empty, out_file
 
+import os
 import re
 import sys
 
@@ -42,6 +44,37 @@ for cell in layout.each_cell():
 for gds in gds_files.split():
     layout.read(gds)
 
+# -----------------------------------------------------------------------------
+# Hardened blocks
+# -----------------------------------------------------------------------------
+
+# A block's own GDS fills its cell. Its via cells take the block's name as a
+# prefix, because the top's DEF makes via cells of the same names whose
+# shapes may differ, and reading would add both into one cell. Its library
+# cells are emptied first, since the top already holds their layouts.
+library_cells = {cell.name for cell in layout.each_cell()
+                 if not cell.is_empty() and not cell.name.startswith("VIA")}
+empty_allowed = re.compile(allow_empty) if allow_empty else None
+for gds in block_files.split():
+    block = pya.Layout()
+    block.read(gds)
+    block_top = block.top_cell()
+    if layout.cell(block_top.name) is None:
+        print(f"[ERROR] {gds} holds {block_top.name}, which {design} does not place")
+        sys.exit(1)
+    for cell in block.each_cell():
+        if cell.cell_index() == block_top.cell_index():
+            continue
+        if cell.name in library_cells or (empty_allowed and empty_allowed.fullmatch(cell.name)):
+            cell.clear()
+        else:
+            block.rename_cell(cell.cell_index(), f"{block_top.name}_{cell.name}")
+    merged = os.path.join(os.path.dirname(out_file), f"{block_top.name}_merge.gds")
+    block.write(merged)
+    layout.read(merged)
+    os.remove(merged)
+    print(f"[INFO] {block_top.name} taken from {gds}")
+
 # Only the design's own tree is written, without the unused library cells.
 final = pya.Layout()
 final.dbu = layout.dbu
@@ -54,7 +87,6 @@ final_top.copy_tree(top)
 
 # A cell without a layout is an error, except the black-box macros.
 errors = 0
-empty_allowed = re.compile(allow_empty) if allow_empty else None
 for cell in final.each_cell():
     if cell.cell_index() == final_top.cell_index() or not cell.is_empty():
         continue
@@ -70,5 +102,8 @@ for cell in final.each_cell():
 if errors:
     sys.exit(1)
 
-final.write(out_file)
+# Without time stamps, the same database always streams to the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(out_file, save_options)
 print(f"[INFO] wrote {out_file}, {sum(1 for _ in final.each_cell())} cells")

@@ -73,12 +73,15 @@ setting DONT_USE_CELLS        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 # Clock tree
 # -----------------------------------------------------------------------------
 
+# The tree starts at the root clock gate, which moves to the clock pin.
 # Clock wires are estimated on M5, where the tree is routed, instead of the
 # platform's mean clock wire, which has nearly three times M5's resistance.
+setting CLOCK_ROOT            gate
 setting CTS_WIRE_LAYER        M5
 setting CTS_ROOT_BUFFER       BUFx12_ASAP7_75t_L
 setting CTS_BUFFERS           {BUFx12_ASAP7_75t_L}
 setting CTS_MAX_SKEW          30
+setting SRAM_CLOCK_BUFFER     0
 setting CTS_SETUP_MARGIN      10
 setting HOLD_MARGIN           15
 setting CLOCK_GATE_MASTER     ICG*

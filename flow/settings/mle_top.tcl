@@ -2,8 +2,10 @@
 # mle_top.tcl  Top settings by stage
 # =============================================================================
 
+# The routed lane's LEF and its timing view of each corner
 setting ADDITIONAL_LEFS  [list $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef $::env(LANE_LEF)]
-setting ADDITIONAL_LIBS  [list $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $::env(LANE_LIB)]
+setting ADDITIONAL_LIBS  [list $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                               $::env(LANE_VIEW_DIR)/mle_lane_%CORNER%.lib]
 
 # -----------------------------------------------------------------------------
 # Floorplan
@@ -84,3 +86,44 @@ setting POST_GLOBAL_PLACE_TCL [file dirname [info script]]/../scan_stitch.tcl
 setting PORT_BUFFER_CELL      BUFx2_ASAP7_75t_R
 setting TIE_CELL_PINS         {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H}
 setting DONT_USE_CELLS        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The core_clk tree starts from a root buffer at the spine's centre, which is
+# the die's centre. The lanes are sinks with the insertion delay of their
+# timing views, so the tree reaches each lane's clock pin that much earlier
+# than the spine's registers. The SRAMs join the register tree afterwards.
+setting PIN_CLOCK             core_clk
+setting CLOCK_ROOT            centre
+setting CTS_WIRE_LAYER        M5
+setting CTS_ROOT_BUFFER       BUFx12_ASAP7_75t_L
+setting CTS_BUFFERS           {BUFx12_ASAP7_75t_L}
+setting CTS_MAX_SKEW          30
+setting SRAM_CLOCK_BUFFER     1
+setting CTS_SETUP_MARGIN      10
+setting HOLD_MARGIN           15
+setting CLOCK_GATE_MASTER     ICG*
+setting LANE_BALANCE_LIMIT    12
+setting LANE_CLOCK_BUFFER     BUFx12_ASAP7_75t_L
+setting SCAN_ENABLE_MAX_FANOUT 64
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Signals and clocks route to M7, and M8 and M9 carry only the supply mesh.
+setting GRT_LAYER_ADJUSTMENT  0.25
+setting ROUTE_SETUP_MARGIN    5
+setting ANTENNA_DIODE_CELL    {}
+setting FILL_CELLS            {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+                               FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+setting PHYSICAL_CELLS        {TAPCELL_* FILLER*}
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+setting ECO_SETUP_MARGIN      0
+setting ECO_HOLD_MARGIN       -0.1
