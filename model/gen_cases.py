@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import math
 import os
 import sys
 
@@ -208,11 +209,162 @@ def extreme_pixels():
 
 
 # ------------------------------------------------------------------------------
+# Narrow pulse
+# ------------------------------------------------------------------------------
+
+# A triangular pulse of unit area with a steep leading edge: a rise of 2 bins
+# from the foot at offset -2.6 and a fall of 6.4 bins. A Gaussian narrow
+# enough for the same slopes would exceed 0.25 in h, and its tails flatten
+# too gently to bring the curvature of a 512-photon pixel past about 2^41.
+NARROW_FOOT = -2.6
+NARROW_RISE = 2.0
+NARROW_FALL = 6.4
+NARROW_PEAK = 2.0 / (NARROW_RISE + NARROW_FALL)
+NARROW_KINKS = (NARROW_FOOT, NARROW_FOOT + NARROW_RISE, NARROW_FOOT + NARROW_RISE + NARROW_FALL)
+
+
+def narrow_shape(x):
+    foot, top, end = NARROW_KINKS
+    if x <= foot or x >= end:
+        return 0.0
+    if x <= top:
+        return NARROW_PEAK * (x - foot) / NARROW_RISE
+    return NARROW_PEAK * (end - x) / NARROW_FALL
+
+
+def narrow_slope(x):
+    foot, top, end = NARROW_KINKS
+    if x <= foot or x >= end:
+        return 0.0
+    return NARROW_PEAK / NARROW_RISE if x < top else -NARROW_PEAK / NARROW_FALL
+
+
+def narrow_bin(x):
+    """Integral of the shape over the time bin centred on x, exact for a
+    piecewise linear shape."""
+    points = [x - 0.5] + [k for k in NARROW_KINKS if x - 0.5 < k < x + 0.5] + [x + 0.5]
+    return sum((b - a) * (narrow_shape(a) + narrow_shape(b)) / 2 for a, b in zip(points, points[1:]))
+
+
+def field_code(value):
+    code = int(math.floor(value * (1 << pulse.FIELD_FRACTION) + 0.5))
+    assert abs(code) < 1 << (pulse.FIELD_BITS - 3), "pulse-table value %g is not below 0.25" % value
+    return code
+
+
+def narrow_table_words():
+    # The kinks lie off the bin edges, so the slopes at the edges are defined.
+    words = []
+    for k in range(pulse.TABLE_SIZE):
+        u = k - pulse.TABLE_CENTRE
+        h = narrow_bin(u)
+        h1 = narrow_shape(u - 0.5) - narrow_shape(u + 0.5)
+        h2 = narrow_slope(u + 0.5) - narrow_slope(u - 0.5)
+        words.append(pulse.pack_entry(field_code(h), field_code(h1), field_code(h2)))
+    return words
+
+
+def narrow_arrival(source):
+    """Offset of a pulse photon from the range, drawn from the triangle."""
+    u = source.uniform()
+    rise_area = NARROW_RISE * NARROW_PEAK / 2
+    if u < rise_area:
+        return NARROW_FOOT + NARROW_RISE * math.sqrt(u / rise_area)
+    return NARROW_KINKS[2] - NARROW_FALL * math.sqrt((1.0 - u) / (1.0 - rise_area))
+
+
+def listed_records(source, times, shots):
+    """Records of the photon time bins in the given number of shots.
+
+    With as many shots as photons each photon opens a shot of its own and
+    the remaining shots are empty. With fewer, the first shots hold one
+    photon each and the last shot holds the rest, which raises the signal
+    level per shot.
+    """
+    times = list(times)
+    for i in range(len(times) - 1, 0, -1):
+        j = source.integer(0, i)
+        times[i], times[j] = times[j], times[i]
+    if shots >= len(times):
+        return [SOS | t for t in times] + [SOS | ND] * (shots - len(times))
+    return [SOS | t for t in times[:shots]] + times[shots:]
+
+
+def narrow_ordinary(source, tau, pulse_photons, background_photons, shots):
+    times = [int(math.floor(tau + narrow_arrival(source) + 0.5)) for _ in range(pulse_photons)]
+    times += [source.integer(0, photons.TIME_BINS - 1) for _ in range(background_photons)]
+    return photons.pack_beats(listed_records(source, times, shots))
+
+
+def tail_pixel(source, pulse_photons, tail_photons, tail_offset, shots, low_fraction):
+    """Pulse photons around a range tau with no background, and a group of
+    photons in one bin of the pulse's leading tail, tail_offset bins from
+    floor(tau).
+
+    The tail bin is placed tail_offset bins from the integer part of the
+    start range (the centroid of all photons), and the draw repeats until
+    the start range has a fraction of at least low_fraction / 256. The tail
+    photons then meet a rate at its floor and a large slope in the first
+    pass.
+    """
+    while True:
+        tau = source.uniform(300.0, 3700.0)
+        times = [int(math.floor(tau + narrow_arrival(source) + 0.5)) for _ in range(pulse_photons)]
+        total = pulse_photons + tail_photons
+        for tail in range(int(tau) - 64, int(tau) + 16):
+            centroid = 256 * (sum(times) + tail_photons * tail) // total
+            if (centroid >> 8) + tail_offset == tail and centroid & 0xFF >= low_fraction:
+                records = listed_records(source, times + [tail] * tail_photons, shots)
+                return photons.pack_beats(records)
+
+
+# Tail pixels, three bins ahead, in which g squared (M6) of the tail photons,
+# whose gw exceeds 2^13 at MUL_WIDTH 18, changes the result word when it is
+# 2^20 lower. They were found by a search over the model and are given as the
+# seed of their draw, pulse photons, tail photons, shots and least fraction.
+GRADIENT_PIXELS = (
+    (59413, 480, 32, 1, 0),
+    (99420, 480, 2, 482, 160),
+    (48613, 400, 8, 4, 160),
+    (23040, 64, 16, 64, 0),
+    (16087, 200, 32, 232, 160),
+    (12716, 300, 8, 308, 160),
+    (5692, 200, 4, 8, 160),
+    (63731, 64, 32, 96, 128),
+)
+
+
+def narrow_pixels():
+    source = Source(2301)
+    pixels = []
+
+    # ordinary pixels, with and without background
+    for tau, pulse_photons, background_photons in ((812.4, 480, 32), (2051.9, 500, 12),
+                                                   (3333.1, 512, 0), (1404.6, 256, 0)):
+        pixels.append(narrow_ordinary(source, tau, pulse_photons, background_photons, 2 * pulse_photons))
+
+    # many tail photons, for a curvature |H| of 2^42 to 2^47
+    for pulse_photons, tail_photons, tail_offset, shots in ((256, 128, -3, 384), (128, 128, -4, 256),
+                                                            (256, 192, -3, 448), (128, 256, -3, 1),
+                                                            (256, 96, -2, 368), (64, 48, -3, 1),
+                                                            (192, 320, -3, 512), (128, 192, -2, 1),
+                                                            (96, 416, -2, 1)):
+        pixels.append(tail_pixel(source, pulse_photons, tail_photons, tail_offset, shots, 0))
+
+    pixels += [tail_pixel(Source(seed), pulse_photons, tail_photons, -3, shots, low_fraction)
+               for seed, pulse_photons, tail_photons, shots, low_fraction in GRADIENT_PIXELS]
+    return pixels
+
+
+# ------------------------------------------------------------------------------
 # Case list
 # ------------------------------------------------------------------------------
 
 CASE_NAMES = ("workload", "edge", "pileup5", "pileup10", "sky", "known", "deadtime20", "short",
-              "extreme")
+              "extreme", "narrow")
+
+# Cases run with a pulse table other than pulse_table.hex
+CASE_TABLES = {"narrow": "pulse_table_narrow.hex"}
 
 
 def build_cases():
@@ -230,11 +382,16 @@ def build_cases():
         "short": (DEAD_TIME, STEP_LIMIT,
                   ordinary_pixels(2101, 16, (0.3, 0.7), (0.2, 0.6), photon_range=(16, 64))),
         "extreme": (DEAD_TIME, STEP_LIMIT, extreme_pixels()),
+        "narrow": (DEAD_TIME, STEP_LIMIT, narrow_pixels()),
     }
 
 
 def table_entries():
     return [pulse.unpack_entry(word) for word in pulse.table_words()]
+
+
+def narrow_table_entries():
+    return [pulse.unpack_entry(word) for word in narrow_table_words()]
 
 
 def write_lines(path, lines):
@@ -258,11 +415,14 @@ def check_files(root):
 
     Returns a list of mismatch descriptions, empty when every file agrees.
     """
-    table = [pulse.unpack_entry(word) for word in read_values(os.path.join(root, "pulse_table.hex"))]
+    tables = {}
+    for path in set(CASE_TABLES.values()) | {"pulse_table.hex"}:
+        tables[path] = [pulse.unpack_entry(word) for word in read_values(os.path.join(root, path))]
     problems = []
     for width in WIDTHS:
         folder = os.path.join(root, "w%d" % width)
         for name in CASE_NAMES:
+            table = tables[CASE_TABLES.get(name, "pulse_table.hex")]
             dead_time, step_limit, beat_count, pixel_count = read_values(os.path.join(folder, name + ".cfg"))
             beats = read_beats(os.path.join(folder, name + ".beats.hex"))
             expected = read_values(os.path.join(folder, name + ".results.hex"))
@@ -283,12 +443,54 @@ def check_case(name, width, pixels, results):
             assert low_signal, "open-sky pixel %d without LOW_SIGNAL at W=%d" % (pixel.sequence, width)
 
 
+def photon_gradient(t, tau, rho_w, dead_time, table, width):
+    """gw of one photon at range tau, from a pass over that photon alone.
+
+    Its Sg is gw * 2^(25 - L), and its R is rm * 2^(25 - L), where rm always
+    has W - 1 bits, so R gives the shift.
+    """
+    sums = estimator.run_pass([t], tau, rho_w, dead_time, table, width)
+    return estimator.sra(sums.sg, sums.r.bit_length() - (width - 1))
+
+
+def reach(beats, table, width, dead_time, step_limit):
+    """Largest |H| of any pass and largest |gw| of any photon in any pass."""
+    largest_h = 0
+    largest_gw = 0
+    for pixel in estimator.ingest(beats, dead_time, step_limit):
+        trace = estimator.LaneTrace()
+        estimator.lane(estimator.dispatch_words(pixel), table, width, trace=trace)
+        if trace.setup is None:
+            continue
+        largest_h = max([largest_h] + [abs(step.h) for step in trace.steps])
+        for tau in trace.taus[:3]:
+            for t in set(pixel.photons):
+                gw = photon_gradient(t, tau, trace.setup.rho_w, dead_time, table, width)
+                largest_gw = max(largest_gw, abs(gw))
+    return largest_h, largest_gw
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("--widths", type=int, nargs="*", default=list(WIDTHS))
     parser.add_argument("--check", action="store_true", help="compare existing files with the model")
+    parser.add_argument("--reach", nargs="*", metavar="CASE",
+                        help="print the largest |H| and |gw| of the given cases (default narrow)")
     arguments = parser.parse_args()
+
+    if arguments.reach is not None:
+        cases = build_cases()
+        for name in arguments.reach or ["narrow"]:
+            dead_time, step_limit, pixel_beats = cases[name]
+            table = narrow_table_entries() if name in CASE_TABLES else table_entries()
+            beats = [beat for pixel in pixel_beats for beat in pixel]
+            for width in arguments.widths:
+                largest_h, largest_gw = reach(beats, table, width, dead_time, step_limit)
+                print("W=%d %-10s largest |H| %d (2^%.2f)  largest |gw| %d (2^%.2f)"
+                      % (width, name, largest_h, math.log2(max(largest_h, 1)),
+                         largest_gw, math.log2(max(largest_gw, 1))))
+        return
 
     if arguments.check:
         problems = check_files(arguments.out)
@@ -300,7 +502,8 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     words = pulse.table_words()
     write_lines(os.path.join(arguments.out, "pulse_table.hex"), ["%016x" % w for w in words])
-    table = table_entries()
+    write_lines(os.path.join(arguments.out, CASE_TABLES["narrow"]), ["%016x" % w for w in narrow_table_words()])
+    tables = {"pulse_table.hex": table_entries(), CASE_TABLES["narrow"]: narrow_table_entries()}
 
     cases = build_cases()
     assert tuple(cases) == CASE_NAMES
@@ -308,6 +511,7 @@ def main():
         folder = os.path.join(arguments.out, "w%d" % width)
         os.makedirs(folder, exist_ok=True)
         for name, (dead_time, step_limit, pixel_beats) in cases.items():
+            table = tables[CASE_TABLES.get(name, "pulse_table.hex")]
             beats = [beat for pixel in pixel_beats for beat in pixel]
             pixels = estimator.ingest(beats, dead_time, step_limit)
             assert len(pixels) == len(pixel_beats)
