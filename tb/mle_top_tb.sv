@@ -417,9 +417,9 @@ module mle_top_tb;
     return id;
   endfunction
 
-  function automatic void load_pulse_table();
+  function automatic void load_pulse_table(string file = "pulse_table.hex");
     string path;
-    path = {case_root, "/pulse_table.hex"};
+    path = {case_root, "/", file};
     if (!file_exists(path)) begin
       fatal({path, " is missing"});
       return;
@@ -1503,8 +1503,10 @@ module mle_top_tb;
     bit          ok;
     int          okay_count;
     int          error_count;
+    int          narrow;
     known      = load_case("known");
     short_case = load_case("short");
+    narrow     = load_case("narrow");
     start_design();
 
     // Load with every lane idle, then the known pixel
@@ -1614,6 +1616,23 @@ module mle_top_tb;
     write_run(1);
     send_pixel(known, 0);
     wait_results(5000.0, "known pixel after the race");
+
+    // Narrow pulse table, whose tail photons reach the largest curvature
+    // and gradient products, then the ordinary table again
+    write_run(0);
+    check_status(32'h1E4, 32'h004, "STATUS before the narrow table load");
+    load_pulse_table("pulse_table_narrow.hex");
+    load_table();
+    write_run(1);
+    send_case(narrow, 0, case_pixels[narrow]);
+    wait_results(100000.0, "narrow case");
+    write_run(0);
+    check_status(32'h1E4, 32'h004, "STATUS before the table reload");
+    load_pulse_table();
+    load_table();
+    write_run(1);
+    send_pixel(known, 0);
+    wait_results(5000.0, "known pixel after the table reload");
   endtask
 
   // ---------------------------------------------------------------------------
