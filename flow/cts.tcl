@@ -171,7 +171,7 @@ foreach {iterm old_net} $sram_clocks {
   }
   set sram [[$iterm getInst] getName]
   if {$::env(SRAM_CLOCK_BUFFER)} {
-    set buffer [odb::dbInst_create $block [$best_driver getMaster] ${sram}_clock]
+    set buffer [odb::dbInst_create $block [$best_driver getMaster] ${sram}_clock_buffer]
     set net [odb::dbNet_create $block ${sram}_clock]
     $net setSigType CLOCK
     foreach pin [$best_driver getITerms] {
@@ -290,7 +290,7 @@ foreach inst $lanes {
     lassign [$pin getAvgXY] found pin_x pin_y
     insert_buffer -load_pins [get_pins [$inst getName]/$::env(PIN_CLOCK)] -buffer_cell $::env(LANE_CLOCK_BUFFER) \
       -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-      -buffer_name [$inst getName]_clock -net_name [$inst getName]_clock
+      -buffer_name [$inst getName]_clock_buffer -net_name [$inst getName]_clock
     detailed_placement
     estimate_parasitics -placement
   }
@@ -307,6 +307,7 @@ foreach inst $lanes {
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+buffer_bare_ports
 detailed_placement
 check_placement -verbose
 global_connect

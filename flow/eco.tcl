@@ -81,6 +81,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_cell_moves \
   -skip_buffer_removal -few_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
+buffer_bare_ports
 
 # Only new and resized cells move in legalization.
 set held {}

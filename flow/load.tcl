@@ -130,6 +130,32 @@ proc check_scan_enable_tree {} {
   }
 }
 
+# Setup repair removes port buffers where the logic sits next to the pin, as
+# at AHB inputs of the top, and sign-off wants a buffer at every port. Each
+# port that meets logic gets its buffer back after repair, held against later
+# repair. The scan enable gets its buffer tree from repair_design.
+proc buffer_bare_ports {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq $::env(SCAN_ENABLE)
+        || [sta::is_clock [sta::find_pin [$bterm getName]]]} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
+        -buffer_name port_buffer -net_name port_buffer]
+      set_dont_touch $buffer
+      utl::info FLW 31 "[$bterm getName] buffered again after repair"
+    }
+  }
+}
+
 # Paths, slack, clock tree and area of a stage, for each loaded corner
 proc report_stage {stage} {
   set report $::results/${stage}_timing.rpt

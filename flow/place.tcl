@@ -62,31 +62,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -max_passes $::env(PLACE_REPAIR_PASSES) \
   -skip_pin_swap
-
-# A port that meets logic gets its buffer back, held against later repair.
-# Setup repair removes port buffers where the logic sits next to the pin, as
-# at four AHB address inputs of the top. The scan enable gets its buffer tree
-# from the clock tree stage's repair.
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq $::env(SCAN_ENABLE)
-      || [sta::is_clock [sta::find_pin [$bterm getName]]]} {
-    continue
-  }
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {$bare} {
-    set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
-      -buffer_name port_buffer -net_name port_buffer]
-    set_dont_touch $buffer
-    utl::info FLW 31 "[$bterm getName] buffered again after repair"
-  }
-}
+buffer_bare_ports
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -30,6 +30,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+buffer_bare_ports
 detailed_placement
 global_route -end_incremental
 
