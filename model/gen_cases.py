@@ -215,7 +215,7 @@ def extreme_pixels():
 # A triangular pulse of unit area with a steep leading edge: a rise of 2 bins
 # from the foot at offset -2.6 and a fall of 6.4 bins. A Gaussian narrow
 # enough for the same slopes would exceed 0.25 in h, and its tails flatten
-# too gently to bring the curvature of a 512-photon pixel past about 2^41.
+# too gently to bring the curvature of a 512-photon pixel past about 2^42.
 NARROW_FOOT = -2.6
 NARROW_RISE = 2.0
 NARROW_FALL = 6.4
