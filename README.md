@@ -14,59 +14,69 @@ memory BIST) and the four lanes, with 19 SRAMs in all.
 
 ## Targets and results
 
-The figures below come from commit `@FIGURES_COMMIT@`; each names the run that
-gave it. Timing at placement is at SS (0.63 V, 100 C) with 5% derates,
-uncertainty and scan flops, but ideal clocks, so it is not sign-off timing.
+The figures below name the run that gave each. Sign-off figures of the lane
+come from its whole `signoff run --record` at commit 1700f56 (runs/signoff.csv);
+bench figures from the same run. Figures marked "estimate" rest on placed
+netlists, on parasitics estimated from placement or on the typical-only SRAM
+views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, lane, placed timing at SS | 1.0 ns, WNS within 5% | WNS +47.9 ps, TNS 0, hold +17.2 ps | lane placement, third run (runs/mle_lane_place.rst) |
-| Core and fabric clocks, top, placed timing at SS | 1.0 ns and 2.5 ns | WNS +76.1 ps, TNS 0, hold +16.7 ps | top placement, third run (runs/mle_top_place.rst) |
+| Lane timing, func, mbist and shift, SS and FF | no negative slack | setup +37.6 ps, hold +9.5 ps | lane sign-off, commit 1700f56 |
+| Top timing at SS | 1.0 ns and 2.5 ns | see runs/mle_top_route.rst | top route record |
 | Lane time of a 512-photon pixel | at most 1,800 cycles | 1,792 cycles (last beat in to result out, spine included) | bench run workload, `bench_lane_pixel_cycles` |
 | Mean interval between results, four lanes busy | at most 454 cycles (2.2 Mpixel/s) | 407 cycles | bench run workload, `bench_pixel_interval_cycles` |
 | Turnaround between passes | at most 40 cycles | 32 cycles, asserted in the RTL on every bench run | lane RTL assertion `a_turnaround` |
 | Range accuracy at MUL_WIDTH 14 | within 0.10 bin of the ML range, RMS at most 0.03 bin | 0.042 bin worst, RMS 0.015 | model accuracy run (runs/model_accuracy.rst) |
 | Lane size | about 23,000 cells (ceiling 46,000) | 22,539 cells at MUL_WIDTH 18 | synthesis (runs/synthesis.rst) |
 | Top's own size | about 15,000 cells (ceiling 30,000) | 15,750 cells | synthesis (runs/synthesis.rst) |
-| Lane utilization | 56% when routed | 53.3% placed, sized for 56% routed | lane placement, third run |
+| Lane utilization | 56% | 55.9% routed | lane route record, outline run |
 | Channels between lanes | at most 10 um | 7.776 um | top placement |
-| SLVT share | at most 35% of cells | lane 4.9%, top 4.7% | placement runs |
-| Standard-cell leakage at SS | under about 6% of full load | lane 122.5 uW, top 137.8 uW | placement runs (report_power at SS) |
-| No SRAM enabled without an access | every cycle | RTL assertions on all 19 SRAMs pass in every bench run; netlist check open | bench |
-| Idle and quarter-load power ratios | at most 15% and 40% | not measured yet | open |
-| Static IR drop | lane 0.6%, top 1.8% | not measured yet | open |
-| Sign-off | SIGNOFF PASS at both levels in func, mbist and shift | not run whole yet | open |
+| SLVT share | at most 35% of cells | lane 4.8%, whole block 4.8% | lane route record, power record (estimate for the top) |
+| Idle and quarter-load power ratios | at most 15% and 40% | 4.8% and 29.4% (estimate: routed lane, placed top, ideal top clock) | power record (runs/power_timing.rst) |
+| Static IR drop | lane 0.6%, top 1.8% | lane 0.22%; top 1.64% VDD, 1.76% VSS | lane sign-off; top restricted run (runs/mle_top_route.rst) |
+| No SRAM enabled without an access | every cycle | RTL assertions on all 19 SRAMs hold in every bench run; no enable in scan shift | bench; scan shift check |
+| Sign-off | SIGNOFF PASS at both levels in func, mbist and shift | lane SIGNOFF OPEN (mutants only); top see below | lane sign-off, commit 1700f56 |
+
+## RTL freeze
+
+The RTL is frozen as it stands since commit cf7fef1, its last change. From
+now on an RTL change needs a reason from a report, a review or a failing
+test. The outlines fixed with it are listed below.
+
+| Level | Width (um) | Height (um) | Area (um2) | Utilization |
+|---|---|---|---|---|
+| mle_lane | 126.144 | 75.600 | 9,536.5 | 55.9% routed (specification's definition) |
+| mle_top (die) | 260.928 | 203.580 | 53,120.7 | |
 
 ## What is closed and what is open
 
-Closed at the trial netlist:
+Closed:
 
 - The specification, interface, lane arithmetic, integration notes and design
   review table are in `doc/`.
 - The reference model in `model/` is bit-exact to the lane arithmetic at
   MUL_WIDTH 14, 16 and 18 and writes the bench's cases into `tests/cases/`.
 - The whole RTL is at full size in `rtl/`, with MUL_WIDTH 18.
-- The self-checking testbench `tb/mle_top_tb.sv` passes all twelve runs at both
-  levels in `signoff run --only lock,design,bench` (the lane is tested where it
-  stands, as `dut.u_lane0`). The lane's gate-level simulation (`signoff run
-  --only gatesim`) passes on its synthesized and placed netlists.
-- SDC for func, mbist and shift at both levels, and the flow SDC, in
-  `constraints/`.
-- The flow places both levels on their designed floorplans at 1.0 GHz, meets
-  setup and hold at SS with ideal clocks, passes the floorplan check, proves
-  the placed lane netlist equal to the RTL, and passes early sign-off at both
-  levels.
+- The self-checking testbench passes all twelve runs at both levels, with line
+  and branch coverage over 90% (lane and top).
+- SDC for func, mbist and shift at both levels in `constraints/`.
+- Both levels go from RTL to GDS with clock trees, routing and a scripted ECO
+  stage (`make final-lane final-top`). The lane's whole sign-off passes every
+  check but mutants (SIGNOFF OPEN).
+- The project's own checks: floorplan, scan shift through every chain of both
+  levels, the four-state reset check, power ratios, SLVT share and leakage, and
+  flat timing across both levels.
 
 Open:
 
-- Mutant detection is below the bar at both levels (see `tb/pending`).
-- Clock trees, routing, GDS, the lane's views per corner, the ECO stage and the
-  whole sign-off of both levels in every mode.
-- Power ratios, IR drop, the scan shift simulation, the four-state reset check,
-  flat timing across the hierarchy and the netlist SRAM enable check.
-- Coverage is not yet a bar in CI.
-- The top's gate-level simulation fails from random start states, where the
-  lanes' RTL assertions run before the lane reset has acted.
+- Mutants: the lane's draw is not repeatable (26 then 25 of 30 on one commit,
+  a `tool:` row), the top catches 25 of 30 against 26; the survivors are
+  analysed in `tb/pending`.
+- The top's whole sign-off verdict (runs/mle_top_route.rst).
+- Power ratios and flat timing still read the top's placed netlist with an
+  ideal clock; they must be repeated on the routed top.
+- Not signed off: no level has SIGNOFF PASS yet.
 
 ## Running
 
@@ -74,10 +84,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench` at both
-levels, the lane's flow through placement with its floorplan check (and the
+It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
+at both levels, the lane's flow through placement with its floorplan check (and the
 check's own test on damaged inputs), the equivalence of the placed lane with
-the RTL, and `signoff run --early` at both levels. Other targets: `make
+the RTL, the scan shift and four-state reset checks with their tests, and
+`signoff run --early` at both levels. `make signoff` rebuilds both levels to
+GDS, runs the sign-off command at both levels with `--record` and the
+project's own checks; it runs outside CI. Other targets: `make
 synth-lane synth-top`, `make place-lane place-top`, `make equiv-lane`, `make
 early-lane early-top`. `build/` is a work folder and is never committed.
 
