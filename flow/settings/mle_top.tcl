@@ -50,12 +50,13 @@ setting PIN_GROUPS_NORTH    {ahb_* fabric_clk fabric_rst_n}
 # checkerboard. Cut pitches keep pdngen's via arrays within the V6 and V8
 # spacing rules. With M7 at 0.544 um and M8 and M9 at 1.6 um on a 10 um
 # pitch, the static drop at the lanes' pins was 3.1% against the top's share
-# of 1.8%. M8 and M9 now take the layers' widest strap (2 um) on a 6 um pitch.
+# of 1.8%. M8 and M9 now take their widest strap (2 um) on a 6 um pitch, and
+# M7, whose straps may be at most 0.64 um wide (M7.W.2), halves its pitch.
 setting PDN_PIN_LAYER       M9
 setting PDN_M5_STRAP        {0.12 0.072 5.4 0.300}
 setting PDN_M6_STRAP        {0.288 0.096 5.4 0.513}
 setting PDN_MACRO_M5_STRAP  {0.12 0.072 2.16 0.600}
-setting PDN_M7_STRAP        {1.6 0.128 10.0 2.0}
+setting PDN_M7_STRAP        {0.544 0.128 5.0 2.0}
 setting PDN_M8_STRAP        {2.0 1.0 6.0 0.5}
 setting PDN_M9_STRAP        {2.0 1.0 6.0 0.5}
 setting PDN_CUT_PITCH       {M6 0.078 M8 0.114}
