@@ -34,7 +34,7 @@ views.
 | Channels between lanes | at most 10 um | 7.776 um | top placement |
 | SLVT share | at most 35% of cells | lane 4.8%, whole block 4.8% | lane route record, power record (estimate for the top) |
 | Idle and quarter-load power ratios | at most 15% and 40% | 4.8% and 29.4% (estimate: routed lane, placed top, ideal top clock) | power record (runs/power_timing.rst) |
-| Static IR drop | lane 0.6%, top 1.8% | lane 0.22%; top 1.64% VDD, 1.76% VSS | lane sign-off; top restricted run (runs/mle_top_route.rst) |
+| Static IR drop | lane 0.6%, top 1.8% | lane 0.22%; top 1.23% VDD, 1.34% VSS | lane route record; top restricted sign-off run on the grid of commit e76c301 |
 | No SRAM enabled without an access | every cycle | RTL assertions on all 19 SRAMs hold in every bench run; no enable in scan shift | bench; scan shift check |
 | Sign-off | SIGNOFF PASS at both levels in func, mbist and shift | lane SIGNOFF OPEN (mutants only); top see below | lane sign-off, commit 1700f56 |
 
