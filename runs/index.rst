@@ -29,6 +29,9 @@ mle_lane    final route  sign-off     +46.0      0         +12.9     none       
 mle_top     first        placement    -409.1     -1,621    +31.0     1 track    --    spine 34.2%             mle_top_place.rst
 mle_top     second       global route -179.4     -179.4    +17.4     none       --    spine 29.8%             mle_top_place.rst
 mle_top     third        placement    +76.1      0         +16.7     not run    --    spine 29.8%             mle_top_place.rst
+mle_lane    outline      sign-off     +56.5      0         +9.5      none       0     3,767 um2, 55.9%        mle_lane_route.rst
+mle_top     first route  sign-off     +80.2      0         +11.2     1 track    0     spine 33.7%             mle_top_route.rst
+mle_top     final route  sign-off     +63.1      0         +9.6      4 tracks   0     spine 33.7%             mle_top_route.rst
 =========== ============ ============ ========== ========= ========= ========== ===== ======================= ====================
 
 The first lane run placed the first RTL at MUL_WIDTH 16. The second placed
@@ -41,7 +44,12 @@ left that path to the modes. The first lane route failed sign-off's
 structure check on a dead buffer left behind each tied scan output, which the
 scan stitch now removes. The final route passed every layout, timing and
 deck check, and its verdict failed only on the mutant score and the missing
-record row.
+record row. The outline run sized the lane for 4.5% of growth (126.144 x
+75.600 um) and passed every check but the mutant score. The first top
+route, on the routed lane views, failed sign-off's static drop at 3.1%
+against 1.8%. The final route widened the top's M8 and M9 straps and halved
+the pitch of its M7 straps. The top's DRC column counts the router's
+violations.
 
 2. Other runs
 =============

@@ -152,22 +152,71 @@ record       ERROR: runs/signoff.csv has no row for mle_lane: a run      sign-of
              with --record on the final layout must be committed         configuration
 ============ =========================================================== ===============
 
-6. Open
+6. Outline at 56%
+=================
+
+The outline was then sized for 4.5% of growth from the scan netlist to the
+routed cells, in place of 7% (flow/settings/mle_lane.tcl, AREA_GROWTH). The
+core lost two rows, and the lane was built again from the synthesized
+netlist to its views with ``make place-lane cts-lane route-lane eco-lane
+final-lane``. The next narrower outline, at 4.0% of growth, was taken to the
+ECO stage outside the flow and routed at 56.1%, above the specification's
+56%. The outline fixed by this run is listed below.
+
+=============================== ===========================================
+Figure                          Value
+=============================== ===========================================
+Outline (die)                   126.144 x 75.600 um, 9,536.5 um2
+Core                            125.280 x 74.520 um, 9,335.9 um2
+Free core area                  6,738.1 um2 (core less SRAMs and halos)
+Cells with scan and taps        3,669.2 um2 placed, 3,767.3 um2 routed
+Utilization (specification)     54.5% placed, 55.9% routed
+=============================== ===========================================
+
+The ECO stage first read the parasitics of an earlier sign-off run whose
+nets differed from the routed layout by the earlier ECO's buffers. The timer
+passes over such nets without an error, so the stage left the hold misses
+that its own extraction shows. It now reads sign-off parasitics only of a
+run whose report names the routed DEF's hash, and extracts its own
+otherwise. Its setup repair now changes only cells of failing paths
+(``-few_cells``). On the outline above it added one hold buffer.
+
+The final layout of this outline (7_eco.def and final.gds) was signed off
+whole with a copy of signoff/mle_lane.toml:
+
+.. code-block:: sh
+
+   signoff run mle_lane.toml -j 8 --out build/signoff-full/mle_lane
+
+A restricted run (``--only slack,electrical,clocks``) on the first build
+of this outline, whose ECO had added four hold buffers, passed all three
+checks with setup at +37.6 ps and hold at +9.5 ps. The table below compares
+the final route of section 4 with the final layout of this outline, both
+from whole sign-off runs.
+
+=============================== ===================== =====================
+Figure                          126.144 x 76.680 um   126.144 x 75.600 um
+=============================== ===================== =====================
+Worst setup slack at SS         +46.0 ps              +56.5 ps
+Worst hold slack at SS          +36.4 ps              +35.3 ps
+Worst hold slack at FF          +12.9 ps              +9.5 ps
+Clock skew, latency at SS       20.4 ps, 194 ps       19.8 ps, 203 ps
+Clock slew at a register (TT)   56.6 ps               50.8 ps
+Static IR drop                  0.25%                 0.22%
+Router violations               0                     0
+DRC markers judged              0 (13,625 stock)      0 (13,299 stock)
+Utilization (specification)     54.9%                 55.9%
+Power on the workload           18.6 mW               18.7 mW
+Verdict                         FAIL (record)         OPEN (mutants)
+=============================== ===================== =====================
+
+Every check of the layout, timing and decks passed, 28 checks in all, and
+the verdict was SIGNOFF OPEN on the mutant score alone (build/signoff-full/
+mle_lane/report.json). The hold slacks include the 10 ps hold uncertainty.
+
+7. Open
 =======
 
-The routed lane sits at 54.9%, under the 56% of the specification, because
-layout grew the cells and taps by 4.6% over synthesis (3,610.3 to
-3,774.7 um2) where the outline allows 7%. A trial outside the flow with an
-allowance of 4.5% gave an outline of 126.144 x 75.600 um, routed at 55.9%
-with setup at +18.9 ps and hold met at both corners by the flow's own
-extraction. No sign-off was run on it. The change moves the top's die and
-its bump feed points, so it is left for a change of the outline together
-with the top.
-
-The clock slew at the registers is 56.6 ps at TT against the limit of 60 ps,
-where the first sign-off run measured 45.8 ps on nearly the same tree. A
-slew target for the tree builder would leave more room.
-
-The routed views in build/mle_lane/views (LEF, and Liberty at SS, TT and FF,
-each written with one corner loaded from the SDC without its port drivers)
-are not yet read by the top, which still takes the placed view.
+The clock slew at the registers is 50.8 ps at TT against the limit of
+60 ps. A slew target for the tree builder would leave more room. The mutant
+score stays open, as in section 5.
