@@ -23,7 +23,7 @@ views.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Lane timing, func, mbist and shift, SS and FF | no negative slack | setup +37.6 ps, hold +9.5 ps | lane sign-off, commit 1700f56 |
-| Top timing at SS | 1.0 ns and 2.5 ns | see runs/mle_top_route.rst | top route record |
+| Top timing, every mode, SS and FF | no negative slack | setup +63.1 ps, hold +9.6 ps | restricted top sign-off run on the final build (runs/mle_top_route.rst) |
 | Lane time of a 512-photon pixel | at most 1,800 cycles | 1,792 cycles (last beat in to result out, spine included) | bench run workload, `bench_lane_pixel_cycles` |
 | Mean interval between results, four lanes busy | at most 454 cycles (2.2 Mpixel/s) | 407 cycles | bench run workload, `bench_pixel_interval_cycles` |
 | Turnaround between passes | at most 40 cycles | 32 cycles, asserted in the RTL on every bench run | lane RTL assertion `a_turnaround` |
@@ -36,7 +36,7 @@ views.
 | Idle and quarter-load power ratios | at most 15% and 40% | 4.8% and 29.4% (estimate: routed lane, placed top, ideal top clock) | power record (runs/power_timing.rst) |
 | Static IR drop | lane 0.6%, top 1.8% | lane 0.22%; top 1.23% VDD, 1.34% VSS | lane route record; top restricted sign-off run on the grid of commit e76c301 |
 | No SRAM enabled without an access | every cycle | RTL assertions on all 19 SRAMs hold in every bench run; no enable in scan shift | bench; scan shift check |
-| Sign-off | SIGNOFF PASS at both levels in func, mbist and shift | lane SIGNOFF OPEN (mutants only); top see below | lane sign-off, commit 1700f56 |
+| Sign-off | SIGNOFF PASS at both levels in func, mbist and shift | lane SIGNOFF OPEN (mutants only); top SIGNOFF FAIL (structure, crossings, record; mutants and levels open) | lane sign-off, commit 1700f56; third whole top run |
 
 ## RTL freeze
 
@@ -73,7 +73,11 @@ Open:
 - Mutants: the lane's draw is not repeatable (26 then 25 of 30 on one commit,
   a `tool:` row), the top catches 25 of 30 against 26; the survivors are
   analysed in `tb/pending`.
-- The top's whole sign-off verdict (runs/mle_top_route.rst).
+- The top's whole sign-off fails structure (a tied output and seven unread
+  inputs need `[[allow]]` entries), crossings (the register block's
+  crossings need `[[crossing]]` entries) and record (no recorded top run);
+  the top configuration does not yet name the final layout and the lane's
+  routed views. Each stands in `tb/pending`.
 - Power ratios and flat timing still read the top's placed netlist with an
   ideal clock; they must be repeated on the routed top.
 - Not signed off: no level has SIGNOFF PASS yet.
