@@ -98,8 +98,10 @@ SIGNOFF_JOBS := 4
 early-lane: $(PLACED_DEF_mle_lane)
 	$(SIGNOFF) run signoff/mle_lane.toml -j $(SIGNOFF_JOBS) --early $< --out $(EARLY_DIR)/mle_lane
 
-early-top: $(SYNTH_NETLIST_mle_top)
-	$(SIGNOFF) run signoff/mle_top.toml -j $(SIGNOFF_JOBS) --early $< --out $(EARLY_DIR)/mle_top
+# The top is judged early with the placed lane's views in each lane instance.
+early-top: $(SYNTH_NETLIST_mle_top) $(PLACED_LANE_LEF) $(PLACED_LANE_LIBS)
+	$(SIGNOFF) run signoff/mle_top.toml -j $(SIGNOFF_JOBS) --early $< --out $(EARLY_DIR)/mle_top \
+	  -D lane_views=$(PLACED_VIEW_DIR)
 
 # ------------------------------------------------------------------------------
 # Scan shift and four-state reset checks
@@ -232,6 +234,51 @@ power-ratios: $(foreach run,$(PT_POWER_RUNS),$(PT_DIR)/power/$(run).json) script
 	python3 scripts/power_ratios.py --full $(PT_DIR)/power/workload.json --idle $(PT_DIR)/power/idle.json \
 	  --quarter $(PT_DIR)/power/quarter.json --idle-limit 0.15 --quarter-limit 0.40 \
 	  --basis '$(PT_BASIS)' --out $(PT_DIR)/power/summary.json
+
+# ------------------------------------------------------------------------------
+# SRAM enables and memory BIST on the final netlists
+# ------------------------------------------------------------------------------
+
+# Each bench run goes through the RTL and the netlists of the power ratios
+# (the final ones where they exist) with +sram_trace, and every SRAM model
+# prints its accesses with a signature of the edges it was enabled on. The
+# check compares them SRAM by SRAM. The memory BIST runs, with and without a
+# decoder fault, pass on the same netlists.
+SRAM_DIR     := $(BUILD)/sram_enables
+SRAM_RUNS    := workload idle quarter mbist
+SRAM_COUNT   := 19
+SRAM_KIT_SEQ := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SRAM_FILES   ?= $(PT_SIM_DIR)/files.f
+SRAM_ARGS_mbist_fault := +sram_fault_256x64
+# Traced from 10 ns, where the bench arms its own checks during the first reset
+SRAM_TRACE   := +sram_trace +sram_trace_from=10
+
+$(SRAM_DIR)/rtl.f: $(FILES_mle_top) $(PT_BENCH) $(wildcard macros/*.sv)
+	mkdir -p $(@D)
+	printf '%s\n' $(SRAM_KIT_SEQ) $(wildcard macros/*.sv) $(FILES_mle_top) \
+	  $(filter-out $(FILES_mle_top),$(PT_BENCH)) > $@
+
+$(SRAM_DIR)/rtl/%.log: $(SRAM_DIR)/rtl.f
+	mkdir -p $(@D)
+	$(call simulate_bench,$<,mle_top_tb,+test=$* $(SRAM_TRACE) $(SRAM_ARGS_$*),$@)
+
+$(SRAM_DIR)/netlist/%.log: $(SRAM_FILES) pt-always
+	mkdir -p $(@D)
+	$(call simulate_bench,$<,mle_top_tb,+test=$* $(SRAM_TRACE) $(SRAM_ARGS_$*),$@)
+
+.PHONY: sram-enables mbist-netlist
+sram-enables: $(foreach run,$(SRAM_RUNS),$(SRAM_DIR)/rtl/$(run).log $(SRAM_DIR)/netlist/$(run).log) \
+    scripts/sram_enables.py
+	python3 scripts/sram_enables.py --srams $(SRAM_COUNT) --out $(SRAM_DIR)/summary.json \
+	  $(foreach run,$(SRAM_RUNS),--run $(run) $(SRAM_DIR)/rtl/$(run).log $(SRAM_DIR)/netlist/$(run).log)
+
+mbist-netlist: $(SRAM_DIR)/netlist/mbist.log $(SRAM_DIR)/netlist/mbist_fault.log
+	@echo "PASS  memory BIST on the netlists of $(SRAM_FILES): runs mbist and mbist_fault pass"
+
+# Each check must fail on a damaged copy of its input.
+.PHONY: sram-enables-test mbist-netlist-test
+sram-enables-test mbist-netlist-test: %-test: $(SRAM_FILES) $(SRAM_DIR)/rtl/idle.log
+	MAKE="$(MAKE)" scripts/sram_enables_test.sh $* $(SRAM_FILES) $(SRAM_DIR)/test/$*
 
 # ------------------------------------------------------------------------------
 # SLVT share and leakage

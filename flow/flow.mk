@@ -81,6 +81,19 @@ $(ROUTED_VIEW_DIR)/mle_lane_%.lib: $(BUILD)/mle_lane/$(FINAL_STAGE).odb flow/abs
 
 $(ROUTED_LANE_LEF): $(ROUTED_VIEW_DIR)/mle_lane_ss.lib
 
+# The placed lane's views, for the top's early sign-off in CI, which places
+# the lane but does not route it
+PLACED_VIEW_DIR  := $(BUILD)/mle_lane/views_placed
+PLACED_LANE_LEF  := $(PLACED_VIEW_DIR)/mle_lane.lef
+PLACED_LANE_LIBS := $(foreach corner,ss tt ff,$(PLACED_VIEW_DIR)/mle_lane_$(corner).lib)
+
+$(PLACED_VIEW_DIR)/mle_lane_%.lib: $(BUILD)/mle_lane/4_place.odb flow/abstract.tcl \
+    $(SDC_FILES_mle_lane)
+	$(call run_stage,mle_lane,abstract,views_placed_$*,VIEW_STAGE=4_place \
+	  VIEW_CORNER=$(CORNER_NAME_$*) VIEW_DIR=$(PLACED_VIEW_DIR) VIEW_LEF=$(if $(filter ss,$*),1,0))
+
+$(PLACED_LANE_LEF): $(PLACED_VIEW_DIR)/mle_lane_ss.lib
+
 # ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
@@ -153,7 +166,7 @@ check-floorplan-test: $(BUILD)/mle_lane/4_place.def
 # ------------------------------------------------------------------------------
 
 .PHONY: floorplan-lane pdn-lane scan-lane place-lane picture-lane
-.PHONY: cts-lane route-lane eco-lane gds-lane views-lane final-lane
+.PHONY: cts-lane route-lane eco-lane gds-lane views-lane views-placed-lane final-lane
 .PHONY: floorplan-top pdn-top scan-top place-top picture-top power-sources-top
 .PHONY: cts-top route-top eco-top gds-top final-top
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-test
@@ -167,6 +180,7 @@ route-lane:     $(BUILD)/mle_lane/6_route.odb $(BUILD)/mle_lane/6_final.gds
 eco-lane:       $(BUILD)/mle_lane/7_eco.odb
 gds-lane:       $(BUILD)/mle_lane/final.gds
 views-lane:     $(ROUTED_LANE_LEF) $(ROUTED_LANE_LIBS)
+views-placed-lane: $(PLACED_LANE_LEF) $(PLACED_LANE_LIBS)
 final-lane:     gds-lane views-lane runs/mle_lane_route.png
 floorplan-top:  $(BUILD)/mle_top/1_floorplan.odb
 pdn-top:        $(BUILD)/mle_top/2_pdn.odb

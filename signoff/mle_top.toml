@@ -2,12 +2,19 @@
 # mle_top.toml  Top sign-off configuration
 # ==============================================================================
 
-include = ["signoff/mle_top.limits.toml", "signoff/mle_top_power.toml"]
-design  = "design.json"
+include  = ["signoff/mle_top.limits.toml", "signoff/mle_top_power.toml"]
+design   = "design.json"
+# The top's tools run on 106,000 cells with the four lanes' parasitics
+patience = 3
+
+# The lane's views: the routed lane's by default, the placed lane's for the
+# early run in CI (-D lane_views=...)
+[vars]
+lane_views = "build/mle_lane/views"
 
 [files]
 synth = "build/synth/mle_top/mle_top.v"
-def   = "build/mle_top/4_place.def"
+def   = "build/mle_top/7_eco.def"
 gds   = "build/mle_top/final.gds"
 
 # ------------------------------------------------------------------------------
@@ -25,6 +32,9 @@ model = ["macros/fakeram7_128x64.sv"]
 # The hardened lane, from its own level's build
 [[macro]]
 name = "mle_lane"
+lef  = "$lane_views/mle_lane.lef"
+lib  = { slow = "$lane_views/mle_lane_ss.lib", typical = "$lane_views/mle_lane_tt.lib", fast = "$lane_views/mle_lane_ff.lib" }
+gds  = "build/mle_lane/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -43,6 +53,21 @@ name = "shift"
 sdc  = ["constraints/mle_top_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tlast"]
+reason = "the interface specification ties it high: every result is one beat"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]",
+          "s_axis_tkeep[1]", "s_axis_tkeep[3]", "s_axis_tkeep[5]", "s_axis_tkeep[7]"]
+reason = "registers are 32-bit words, so the two low address bits select nothing; htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY); a record's presence is its even keep bit, as the interface specification defines"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
@@ -56,13 +81,6 @@ reason = "the RTL declares the scan ports and the layout stitches the chains"
 # Crossings
 # ------------------------------------------------------------------------------
 
-# This entry comes first, because the first matching entry takes a crossing.
-[[crossing]]
-scheme = "other"
-from   = ["fabric_rst_n"]
-to     = ["ahb_hreadyout", "ahb_hresp"]
-reason = "while low, the pin forces the AHB-Lite ready high and the response low through gates alone, as a slave in reset must; no flop samples it, and the path is bounded by one fabric period"
-
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "fabric_rst_n"]
@@ -72,3 +90,21 @@ reason = "asserted asynchronously and released through the two-stage synchronize
 scheme = "synchroniser"
 from   = ["u_core_reset_sync.sync_q", "u_fabric_reset_sync.sync_q"]
 reason = "each domain's synchronized reset enters the other domain through a two-stage synchronizer and clears that side's half of every handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_fabric.cfg_req_q", "u_reg_fabric.tbl_req_q", "u_reg_fabric.stat_seen_q",
+          "u_reg_core.cfg_seen_q", "u_reg_core.tbl_seen_q", "u_reg_core.stat_req_q"]
+stages = 4
+reason = "toggle handshakes of the register block: each request and acknowledge toggle enters the other domain through a four-stage synchronizer, two stages deeper than the reset synchronizers, so that a reset on one side is seen before any toggle it changed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_fabric.cfg_data", "u_reg_fabric.table_addr_q", "u_reg_fabric.table_hi_q",
+          "u_reg_fabric.table_lo_q"]
+reason = "the fabric holds the configuration word and the table entry from its request toggle until the acknowledge returns; the core captures them only on the cycle the synchronized toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_core.stat_data", "u_reg_core.tbl_accept"]
+reason = "the core holds the status snapshot and the table answer from its toggle until the acknowledge returns; the fabric captures them only on the cycle the synchronized toggle arrives"
