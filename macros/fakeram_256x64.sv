@@ -37,4 +37,55 @@ module fakeram_256x64 (
     end
   end
 
+  // Access trace for the SRAM enable check
+  // With +sram_trace each instance prints, at the end of the run, how many
+  // reads and writes it served, on how many clock edges its enable, write
+  // enable or address was unknown while it could be enabled, and a signature
+  // of every enabled edge: its time in quarter nanoseconds, the write enable
+  // and the address. Two runs whose enables agree edge by edge print the same
+  // line. Edges before +sram_trace_from=NS (0 by default) are left out, as the
+  // power-up state before the reset has reached every register. With
+  // +sram_trace_edges every traced edge is printed too. The trace changes
+  // nothing that the macro does.
+  int unsigned     trace_from_ns;
+  longint unsigned trace_reads     = 0;
+  longint unsigned trace_writes    = 0;
+  longint unsigned trace_unknown   = 0;
+  longint unsigned trace_signature = 64'hcbf29ce484222325;
+
+  initial begin
+    if (!$value$plusargs("sram_trace_from=%d", trace_from_ns)) begin
+      trace_from_ns = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if ($realtime < real'(trace_from_ns) * 1.0ns) begin
+      // power-up, not traced
+    end
+    else if ((ce_in !== 1'b0) && ((ce_in !== 1'b1) || $isunknown({we_in, addr_in}))) begin
+      trace_unknown++;
+    end
+    else if (ce_in === 1'b1) begin
+      if (we_in) begin
+        trace_writes++;
+      end
+      else begin
+        trace_reads++;
+      end
+      trace_signature = (trace_signature ^ {longint'($realtime / 0.25ns), we_in, addr_in})
+                      * 64'h00000100000001b3;
+      if ($test$plusargs("sram_trace_edges")) begin
+        $display("SRAM_EDGE %m %0t we %b addr %0d", $realtime, we_in, addr_in);
+      end
+    end
+  end
+
+  final begin
+    if ($test$plusargs("sram_trace")) begin
+      $display("SRAM %m reads %0d writes %0d unknown %0d signature %016h",
+               trace_reads, trace_writes, trace_unknown, trace_signature);
+    end
+  end
+
 endmodule

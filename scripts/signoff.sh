@@ -53,6 +53,22 @@ step reset_x      $MAKE reset-x
 step power_ratios $MAKE power-ratios
 step vt_leakage   $MAKE vt-leakage
 step flat_timing  $MAKE flat-timing
+step sram_enables $MAKE sram-enables
+step mbist_netlist $MAKE mbist-netlist
+
+# ------------------------------------------------------------------------------
+# Each own check against its damaged inputs
+# ------------------------------------------------------------------------------
+
+step floorplan_test    $MAKE check-floorplan-test
+step scan_shift_test   $MAKE scan-shift-lane-test scan-shift-top-test \
+  SCAN_LANE_NETLIST=build/mle_lane/7_eco.v SCAN_TOP_NETLIST=build/mle_top/7_eco.v
+step reset_x_test      $MAKE reset-x-test
+step power_ratios_test $MAKE power-ratios-test
+step vt_leakage_test   $MAKE vt-leakage-test
+step flat_timing_test  $MAKE flat-timing-test
+step sram_enables_test $MAKE sram-enables-test
+step mbist_netlist_test $MAKE mbist-netlist-test
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "not signed off: ${failed[*]}"

@@ -1,0 +1,69 @@
+#!/bin/sh
+# =============================================================================
+# sram_enables_test.sh  SRAM enable and netlist BIST checks against bad inputs
+# =============================================================================
+
+# sram_enables_test.sh sram-enables|mbist-netlist FILE_LIST FOLDER
+# The file list is the bench's on the final netlists. Each damaged case must
+# make the check fail with the expected miss; the netlists as they are must
+# pass.
+
+check=$1
+files=$2
+work=$3
+make=${MAKE:-make}
+misses=0
+mkdir -p $work
+
+[ -f $files ] || { echo "wrong no file list at $files"; exit 1; }
+
+# expect pass|fail NAME MISS MAKE_ARGUMENTS...: a failing case must print MISS
+expect() {
+  want=$1
+  name=$2
+  item=$3
+  shift 3
+  $make --no-print-directory -o $files $check SRAM_DIR=$work/$name "$@" > $work/$name.log 2>&1
+  status=$?
+  result=crash
+  grep -q '^PASS ' $work/$name.log && result=pass
+  grep -qE '^(MISS |BENCH FAIL)' $work/$name.log && result=fail
+  [ $status -eq 0 ] || [ "$result" != pass ] || result=crash
+  [ $status -ne 0 ] || [ "$result" != fail ] || result=crash
+  [ "$result" != fail ] || grep -qE "$item" $work/$name.log || result="fail elsewhere"
+  if [ "$result" = $want ]; then
+    echo "ok    $name (exit $status)"
+  else
+    echo "wrong $name (exit $status, expected $want, got $result)"
+    grep -E '^(MISS|FAIL|BENCH)' $work/$name.log | head -5
+    misses=$((misses + 1))
+  fi
+}
+
+case $check in
+  sram-enables)
+    # The top netlist of the list, with its first SRAM enabled on every edge
+    top=$(grep -m1 '/mle_top/[^/]*\.v$' $files)
+    [ -n "$top" ] || { echo "wrong no top netlist in $files"; exit 1; }
+    sed "0,/\.ce_in([^)]*)/s//.ce_in(1'b1)/" $top > $work/always_enabled.v
+    cmp -s $top $work/always_enabled.v && { echo "wrong no SRAM enable found in $top"; exit 1; }
+    sed "s|^$top\$|$work/always_enabled.v|" $files > $work/always_enabled.f
+    expect pass as_built - SRAM_RUNS=idle
+    expect fail always_enabled "^MISS  idle: .* differs" SRAM_RUNS=idle SRAM_FILES=$work/always_enabled.f
+    ;;
+  mbist-netlist)
+    # A decoder fault in every 128x64 SRAM, which the mbist run does not expect
+    expect pass as_built -
+    expect fail decoder_fault "^BENCH FAIL" SRAM_ARGS_mbist=+sram_fault_128x64
+    ;;
+  *)
+    echo "wrong unknown check $check"
+    exit 1
+    ;;
+esac
+
+if [ $misses -gt 0 ]; then
+  echo "FAIL  $check test: $misses cases wrong"
+  exit 1
+fi
+echo "PASS  $check test: every case as expected"
