@@ -2,6 +2,17 @@
 // fakeram_256x64.sv  Behavioural model of the 256x64 SRAM macro
 // =============================================================================
 
+// Accesses of every SRAM model instance, by instance path, for the bench's
+// checks of how the design uses its SRAMs. Both SRAM models carry this
+// package, and the first one read defines it.
+`ifndef MLE_SRAM_ACCESS_PKG
+`define MLE_SRAM_ACCESS_PKG
+package mle_sram_access_pkg;
+  longint unsigned reads[string];
+  longint unsigned writes[string];
+endpackage
+`endif
+
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -56,6 +67,24 @@ module fakeram_256x64 (
   initial begin
     if (!$value$plusargs("sram_trace_from=%d", trace_from_ns)) begin
       trace_from_ns = 0;
+    end
+  end
+
+  // Accesses counted for the bench, by this instance's path
+  string access_name;
+
+  initial begin
+    access_name = $sformatf("%m");
+    mle_sram_access_pkg::reads[access_name]  = 0;
+    mle_sram_access_pkg::writes[access_name] = 0;
+  end
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b1) begin
+      mle_sram_access_pkg::writes[access_name]++;
+    end
+    else if (ce_in === 1'b1 && we_in === 1'b0) begin
+      mle_sram_access_pkg::reads[access_name]++;
     end
   end
 

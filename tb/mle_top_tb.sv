@@ -227,8 +227,57 @@ module mle_top_tb;
     $display("NOTE %0.3f ns: %s", $realtime, message);
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // SRAM use, from the access counts of the SRAM models
+  // ---------------------------------------------------------------------------
+
+  // True if text holds part
+  function automatic bit holds(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The counts start when the bench arms its checks, after the power-up state
+  always @(posedge checks_armed) begin
+    foreach (mle_sram_access_pkg::reads[name]) begin
+      mle_sram_access_pkg::reads[name] = 0;
+    end
+    foreach (mle_sram_access_pkg::writes[name]) begin
+      mle_sram_access_pkg::writes[name] = 0;
+    end
+  end
+
+  // A burst-buffer bank is read only for a beat that ingest wrote to it
+  // (specification, sections 4 and 11: no SRAM enabled without an access), so
+  // no bank is read more often than it was written. All nineteen SRAMs must
+  // have reported, or the check cannot judge.
+  function automatic void check_sram_use();
+    int srams;
+    int banks;
+    srams = 0;
+    banks = 0;
+    foreach (mle_sram_access_pkg::reads[name]) begin
+      srams++;
+      if (holds(name, "burst_bank")) begin
+        banks++;
+        if (mle_sram_access_pkg::reads[name] > mle_sram_access_pkg::writes[name]) begin
+          fail($sformatf("burst bank %s read %0d times, more than the %0d words written to it",
+                         name, mle_sram_access_pkg::reads[name], mle_sram_access_pkg::writes[name]));
+        end
+      end
+    end
+    if (srams != 19 || banks != 2) begin
+      fail($sformatf("%0d SRAMs and %0d burst banks reported their accesses, not 19 and 2", srams, banks));
+    end
+  endfunction
+
   task automatic finish_run();
     core_cycles(4);
+    check_sram_use();
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1658,14 +1707,56 @@ module mle_top_tb;
     return mask;
   endfunction
 
+  // test_mbist_fail must rise on the cycle set by the read that meets the
+  // fault, counted back from the rise of test_mbist_done. Each model's
+  // decoder fault (a write to the aggressor word also writes bit 17 of word
+  // 5) is met first at word 5's read in March C-'s first descending element,
+  // operation 5N + 2(N - 6) of the 10N operations of an N-word engine, and an
+  // engine raises done or fail two cycles after its last or failing
+  // operation. Done follows the lanes' 256-word engines, the last to end. The
+  // lanes' engines start 4 cycles after the spine's (the lane reset passes
+  // the spine's two lane-reset stages and the lane's own, and the enable the
+  // lane's register), and a lane's flags reach the pins 2 cycles after the
+  // spine's (the lane's status register and the spine's lane register). A
+  // faulty spine engine therefore leads done by 10 * 256 - 1 - op + 6 cycles,
+  // a faulty lane engine by 10 * 256 - 1 - op, and the first to fail sets the
+  // lead. An engine that visits the words in another order meets the fault
+  // on another cycle.
+  function automatic int fault_op(int words);
+    return 5 * words + 2 * (words - 6);
+  endfunction
+
+  function automatic void check_fail_lead(int done_cycle, int fail_cycle);
+    int expected;
+    expected = -1;
+    if ($test$plusargs("sram_fault_256x64")) begin
+      // the spine's burst banks and result queue, and the lanes' tables
+      expected = 10 * 256 - 1 - fault_op(256) + 6;
+    end
+    if ($test$plusargs("sram_fault_128x64")) begin
+      // the lanes' photon buffers
+      if (10 * 256 - 1 - fault_op(128) > expected) begin
+        expected = 10 * 256 - 1 - fault_op(128);
+      end
+    end
+    if (fail_cycle < 0) begin
+      fail("test_mbist_fail never rose during BIST with a fault");
+    end else if (done_cycle - fail_cycle != expected) begin
+      fail($sformatf("test_mbist_fail rose %0d cycles before test_mbist_done, expected %0d from the March C- order",
+                     done_cycle - fail_cycle, expected));
+    end
+  endfunction
+
   task automatic run_mbist(bit faulty);
     logic [31:0] expected_mask;
     int          cycles;
+    int          fail_cycle;
     int          edge_case;
     int          resp;
     int          waits;
     edge_case     = load_case("edge");
     expected_mask = fault_mask();
+    fail_cycle    = -1;
     if (faulty && expected_mask == '0) begin
       fail("mbist_fault needs +sram_fault_256x64 or +sram_fault_128x64");
     end
@@ -1684,6 +1775,9 @@ module mle_top_tb;
         while (!test_mbist_done && cycles < 4000) begin
           @(posedge core_clk);
           cycles++;
+          if (test_mbist_fail === 1'b1 && fail_cycle < 0) begin
+            fail_cycle = cycles;
+          end
           if (!faulty && test_mbist_fail) begin
             fail("test_mbist_fail high in a BIST without a fault");
             break;
@@ -1699,11 +1793,15 @@ module mle_top_tb;
         expect_read(REG_TABLE_ADDR, 32'hFF, 32'h0, "TABLE_ADDR after a table write during BIST");
       end
     join
-    $display("NOTE memory BIST done after %0d cycles", cycles);
+    $display("NOTE memory BIST done after %0d cycles, test_mbist_fail first high at cycle %0d", cycles,
+             fail_cycle);
     if (!test_mbist_done) begin
       fail("test_mbist_done did not rise within 4000 cycles");
     end else if (cycles > 3000) begin
       fail($sformatf("memory BIST took %0d cycles, more than 3000", cycles));
+    end
+    if (faulty) begin
+      check_fail_lead(cycles, fail_cycle);
     end
     core_cycles(20);
     if (test_mbist_fail != faulty) begin
