@@ -3,15 +3,15 @@ mle_lane,bench_lane_pixel_cycles,1792
 mle_lane,bench_pixel_interval_cycles,407
 mle_lane,bench_power_end_ns,18487
 mle_lane,bench_power_start_ns,11987
-mle_lane,cell_area_um2,3735.45
+mle_lane,cell_area_um2,3738.01
 mle_lane,core_area_um2,9335.87
 mle_lane,die_area_um2,9536.49
 mle_lane,excepted_endpoints,0
 mle_lane,exceptions,2
-mle_lane,hold_slack_ns,0.009487
+mle_lane,hold_slack_ns,0.009501
 mle_lane,period_ns,1
-mle_lane,power_mw,18.6948
-mle_lane,setup_slack_ns,0.037599
+mle_lane,power_mw,18.701
+mle_lane,setup_slack_ns,0.056505
 mle_lane,synth_cells,22535
 mle_lane,timed_endpoints,26465
-mle_lane,wire_length_um,126457
+mle_lane,wire_length_um,126438
