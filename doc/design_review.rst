@@ -92,7 +92,7 @@ gives. The RTL was not part of that run.
      - Power-ratio script on the final netlists (bench runs idle, quarter and
        workload), and the SLVT share and leakage from the first placed
        netlist on.
-     - open: power-ratio script not yet run on final netlists; SLVT 4.9% and leakage 122.5 uW of the placed lane
+     - passed on the final netlists (commit 707982b, extracted parasitics, propagated clocks): idle 6.4%, quarter 30.7%, SLVT 4.9% of cells, leakage 2.2% of full load at SS (power and timing record, section 5)
    * - R6
      - Moderate
      - Table-write acceptance was judged on an idle snapshot taken before a
@@ -113,7 +113,7 @@ gives. The RTL was not part of that run.
      - Every SRAM wrapper holds its enable low while ``test_scan_en`` is
        high.
      - Scan shift simulation, which also checks that no SRAM enable rises.
-     - passed on the placed netlists: scan shift check of both levels (commit 6411ced); final netlists open
+     - passed on the final netlists: scan shift check of both levels, 40 chains with all 19 SRAM enables low (commit 1dbd929, final checks record)
    * - R8
      - Moderate
      - A core reset alone returns the core's copy of RUN and D to the
@@ -130,7 +130,7 @@ gives. The RTL was not part of that run.
        turn and the one-lane power case never occurs.
      - The dispatcher picks the lowest-numbered lane with a free buffer.
      - Bench run quarter (one lane works, activity for the 40% ratio).
-     - passed: bench run quarter (lane 0 only); power ratio open
+     - passed: bench run quarter (lane 0 only); quarter-load ratio 30.7% on the final netlists (commit 707982b)
    * - R10
      - Moderate
      - The turnaround count left out the three cycles from the last word read
@@ -150,7 +150,7 @@ gives. The RTL was not part of that run.
        lane's clock pin early by the lane's insertion delay, and the
        integration notes state the convention.
      - Sign-off timing and the flat timing script.
-     - planned
+     - passed: flat timing on the final netlists with propagated clocks, worst +25.93 ps setup at SS and +9.98 ps hold at FF in every mode (commit 707982b); port budgets in the lane's whole sign-off run
    * - R12
      - Not taken
      - Setting MUL_WIDTH by cell count was said to add logic only to reach a

@@ -180,25 +180,74 @@ flat-timing-test  top SDC with 150 ps of hold uncertainty    hold -122.8 ps at S
                                                              -138.6 ps at FF, MISS
 ================= ========================================== ==============================
 
-5. Open
+5. Final netlists
+=================
+
+The three checks were run again on the final databases of both levels
+(``build/mle_lane/7_eco`` and ``build/mle_top/7_eco``, the routed layouts
+with their ECO stage, as built from commit e76c301), at commit 707982b, with
+the commands below. Each level's SPEF is extracted from its routed database,
+the top's clock tree is propagated, and the lanes' parasitics are read once
+for each lane instance. ``power-ratios`` and ``vt-leakage`` took about one
+minute together at three jobs, ``flat-timing`` about three minutes.
+
+.. code-block:: sh
+
+   make -j3 power-ratios vt-leakage
+   make -j3 flat-timing
+
+============================== ============ ============
+Figure (SS, final netlists)    Power        Of full load
+============================== ============ ============
+Full load                      30.705 mW    100%
+Idle                           1.969 mW     6.4%
+One lane at a quarter          9.418 mW     30.7%
+Clock network, full load       6.885 mW     22.4%
+Leakage, full load states      0.967 mW     3.1%
+SRAMs, full load (apart)       49.617 mW
+============================== ============ ============
+
+Both ratios pass (limits 15% and 40%). Idle rose from 4.8% to 6.4% with the
+top's clock tree, whose own power (0.755 mW idle, 38% of the idle figure) the
+placed runs could not see. Activity reached 99.5% of 492,993 pins.
+
+============== ======================= =========== ======================
+Level          Cells (R, L, SL)        SLVT share  Leakage at SS
+============== ======================= =========== ======================
+mle_lane       20,298, 3,268, 1,070    4.3%        0.122 mW
+mle_top        19,853, 2,529, 1,675    7.0%        0.197 mW
+Block          122,601 cells           4.9%        0.685 mW, 2.2%
+============== ======================= =========== ======================
+
+The leakage in the second table takes the timer's default state
+probabilities; under the workload's states the flat power run gives 0.967 mW
+(3.1% of full load). Both are under the 6% that the specification derives.
+
+========= ======== ======== ======== ===========================================
+Mode      SS setup SS hold  FF hold  Worst path
+========= ======== ======== ======== ===========================================
+func      +25.93   +36.04   +9.98    setup u_lane2 table-B BIST element to
+                                     test_scan_out[20]; hold at FF inside
+                                     each lane, u_intake.window_sum_buf1[18]
+                                     to u_setup.count_shifted[14]
+mbist     +25.93   +36.04   +9.98    as func
+shift     +526.38  +36.04   +9.98    as func for hold
+========= ======== ======== ======== ===========================================
+
+No session has a negative slack. The FF hold slack inside the lanes is
++9.98 ps flat against +9.5 ps in the lane's own sign-off run, so the top's
+tree does not eat into the lanes' hold margin. The timer found 161 drivers
+without parasitics in each session (tie cells and unloaded outputs), which
+it times with no wire.
+
+6. Open
 =======
 
-Every figure is an estimate from placement until the top is routed and both
-levels have clock trees. The items below are not yet covered.
+Sections 3 and 4 are estimates from placement; section 5 is on the final
+netlists. The items below are not covered.
 
-* With ideal clocks the nets driven straight from the clock ports carry no
-  power, so the top's clock tree is missing from every run, and idle most of
-  all. The routed lane adds 2.0 mW of clock network at full load.
 * Glitches are not counted, because the netlists run with zero delay.
-* The flat timing has not yet run with propagated clocks, so the balance of
-  the top's tree against the lanes' insertion delay and the port budgets from
-  the mean arrival (design review, R11) are not checked. The FF hold slack of
-  +1.39 ps at ``s_axis_tkeep[0]`` is at an ideal clock.
-* Once the top is routed, its final netlist and SPEF are named by
-  ``PT_STAGE_mle_top`` or taken from ``build/mle_top/7_eco`` when present,
-  and sign-off's SPEF can be given by ``PT_SPEF_<level>``.
-* The estimated SPEF gives some names to both a net and a cell, and the timer
-  sums those entries (64 nets a lane). 331 nets have no parasitics, which are
-  tie cell outputs and unloaded adder carries.
 * The SRAMs' power is left out of the ratios by the specification's
   definition, and their timing views are typical only.
+* The damaged-input tests of section 4 were run on the placed databases; on
+  the final ones they run in ``make signoff``.
