@@ -83,9 +83,14 @@ mbist-netlist-test  run mbist with a decoder fault in every      BENCH FAIL
                     128x64 SRAM that it does not expect
 =================== ============================================ ===========================
 
-Both tests also pass the netlists as they are. The scan shift, reset and
-floorplan tests ran on the placed netlists (own checks record); in
-``make signoff`` every test runs on the final ones.
+Both tests also pass the netlists as they are. At commit 49a6a27 the scan
+shift tests ran on the final netlists, by
+``make scan-shift-lane-test scan-shift-top-test`` with the two netlist
+variables above: at both levels the final netlist passed and the three
+damaged copies (first scan input tied low, first scan enable tied low, first
+SRAM enable joined to the scan enable) failed, 0 wrong. ``make reset-x-test``
+(the RTL passes, the damaged copy fails) and ``make check-floorplan-test``
+(the placed lane passes, ten damaged copies fail) gave 0 wrong as well.
 
 5. Not checked
 ==============

@@ -240,6 +240,24 @@ tree does not eat into the lanes' hold margin. The timer found 161 drivers
 without parasitics in each session (tie cells and unloaded outputs), which
 it times with no wire.
 
+The damaged-input tests were run on the same final databases, at commit
+49a6a27 with two threads a session, by
+``make power-ratios-test vt-leakage-test flat-timing-test PT_THREADS=2``
+(4 minutes 28 seconds). Each damaged copy failed on its item.
+
+================= ========================================== ==============================
+Target            Damaged copy (final databases)             Result
+================= ========================================== ==============================
+power-ratios-test lane netlist with every clock gate's       idle 68.8%, quarter 76.6%,
+                  enable tied high                           both MISS
+vt-leakage-test   lane database with every second RVT cell   lane SLVT 45.5%, block 38.0%,
+                  swapped to SLVT                            leakage 10.6%, all MISS
+flat-timing-test  lane SPEF read with ten times the          setup -1,527.00 ps in func and
+                  capacitance unit                           mbist, hold -210.06 ps, MISS
+flat-timing-test  top SDC with 150 ps of hold uncertainty    hold -103.96 ps at SS and
+                                                             -130.02 ps at FF, MISS
+================= ========================================== ==============================
+
 6. Open
 =======
 
@@ -249,5 +267,3 @@ netlists. The items below are not covered.
 * Glitches are not counted, because the netlists run with zero delay.
 * The SRAMs' power is left out of the ratios by the specification's
   definition, and their timing views are typical only.
-* The damaged-input tests of section 4 were run on the placed databases; on
-  the final ones they run in ``make signoff``.
