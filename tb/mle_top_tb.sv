@@ -241,13 +241,21 @@ module mle_top_tb;
     return 1'b0;
   endfunction
 
-  // The counts start when the bench arms its checks, after the power-up state
-  always @(posedge checks_armed) begin
-    foreach (mle_sram_access_pkg::reads[name]) begin
-      mle_sram_access_pkg::reads[name] = 0;
-    end
-    foreach (mle_sram_access_pkg::writes[name]) begin
-      mle_sram_access_pkg::writes[name] = 0;
+  // The counts start at the first release of the core reset after the bench
+  // arms its checks. Before it, the design may run from its power-up state or
+  // from random input activity, and the edge after a reset's assertion may
+  // still read a word written before.
+  bit sram_counts_started = 1'b0;
+
+  always @(posedge core_rst_n) begin
+    if (checks_armed && !sram_counts_started) begin
+      sram_counts_started = 1'b1;
+      foreach (mle_sram_access_pkg::reads[name]) begin
+        mle_sram_access_pkg::reads[name] = 0;
+      end
+      foreach (mle_sram_access_pkg::writes[name]) begin
+        mle_sram_access_pkg::writes[name] = 0;
+      end
     end
   end
 
@@ -269,6 +277,9 @@ module mle_top_tb;
                          name, mle_sram_access_pkg::reads[name], mle_sram_access_pkg::writes[name]));
         end
       end
+    end
+    if (!sram_counts_started) begin
+      fail("the SRAM access counts never started: no core reset was released after the checks were armed");
     end
     if (srams != 19 || banks != 2) begin
       fail($sformatf("%0d SRAMs and %0d burst banks reported their accesses, not 19 and 2", srams, banks));
