@@ -228,6 +228,22 @@ module mle_top_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Design assertions
+  // ---------------------------------------------------------------------------
+
+  // The design's assertions judge it from its first reset on. A run that
+  // starts with random input activity and no reset (reset_random) would
+  // otherwise have them judge a random power-up state, which a start from
+  // random register values (netlist simulation) makes inconsistent.
+  initial begin
+    $assertoff(0, dut);
+    do begin
+      @(posedge core_clk);
+    end while (core_rst_n !== 1'b0);
+    $asserton(0, dut);
+  end
+
+  // ---------------------------------------------------------------------------
   // SRAM use, from the access counts of the SRAM models
   // ---------------------------------------------------------------------------
 
