@@ -77,13 +77,20 @@ the reset has reached every register, and is not traced.
 =================== ============================================ ===========================
 Target              Damaged input                                Result
 =================== ============================================ ===========================
-sram-enables-test   the first SRAM's ce_in in the top netlist    run idle: the SRAM differs
-                    tied to 1                                    from the RTL, MISS
+sram-enables-test   the result queue SRAM's ce_in in the top     run idle: u_result_queue.u_ram
+                    netlist tied to 1                            reads 3,780 times against 0 in
+                                                                 the RTL, MISS
 mbist-netlist-test  run mbist with a decoder fault in every      BENCH FAIL
                     128x64 SRAM that it does not expect
 =================== ============================================ ===========================
 
-Both tests also pass the netlists as they are. At commit 49a6a27 the scan
+Both tests also pass the netlists as they are. The first version of
+sram-enables-test tied the first SRAM of the netlist, burst bank 0, and
+passed at commit 1dbd929; once the bench gained its burst-bank rule (commit
+4a602f4) the damaged run failed in the bench before the check could judge
+it, and ``make signoff`` at commit fe8e60d reported the test wrong ("fail
+elsewhere"). The test now damages the result queue's SRAM, whose extra reads
+change no result, so that only the SRAM enable check sees them. At commit 49a6a27 the scan
 shift tests ran on the final netlists, by
 ``make scan-shift-lane-test scan-shift-top-test`` with the two netlist
 variables above: at both levels the final netlist passed and the three

@@ -68,6 +68,12 @@ own_checks.rst                      scan shift through every chain with no
                                     SRAM enabled (R7), and no unknown control
                                     output after reset (R1)
 power_timing.rst                    power ratios, SLVT share and leakage, and
-                                    flat timing across both levels, as
-                                    estimates until the top is routed
+                                    flat timing across both levels: estimates
+                                    from placement, then on the final netlists
+                                    (section 5)
+final_checks.rst                    scan shift, reset, floorplan, SRAM enable
+                                    and netlist BIST checks on the final
+                                    netlists, with their damaged-input tests
+signoff_runs.rst                    every whole sign-off run of both levels,
+                                    with the report's verdict lines
 =================================== ===========================================

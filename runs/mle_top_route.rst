@@ -221,6 +221,10 @@ netlist function. It was not repeated on purpose. The whole sign-off was not
 run again on the final build, so its gatesim, mutants and the function
 checks stand as the third run gave them.
 
+The fourth and fifth whole runs read the final build with the full
+configuration; the fifth, from ``make signoff`` in a clean clone of commit
+fe8e60d, gave SIGNOFF PASS with 29 checks passed (sign-off runs record).
+
 7. Open
 =======
 

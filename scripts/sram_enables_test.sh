@@ -42,14 +42,18 @@ expect() {
 
 case $check in
   sram-enables)
-    # The top netlist of the list, with its first SRAM enabled on every edge
+    # The top netlist of the list, with the result queue's SRAM enabled on
+    # every edge. Its extra reads change no result, so the bench passes and
+    # only this check sees them; an extra burst-bank read would fail the
+    # bench's own rule first.
     top=$(grep -m1 '/mle_top/[^/]*\.v$' $files)
     [ -n "$top" ] || { echo "wrong no top netlist in $files"; exit 1; }
-    sed "0,/\.ce_in([^)]*)/s//.ce_in(1'b1)/" $top > $work/always_enabled.v
+    sed "/u_result_queue\.u_ram /,/);/s/\.ce_in([^)]*)/.ce_in(1'b1)/" $top > $work/always_enabled.v
     cmp -s $top $work/always_enabled.v && { echo "wrong no SRAM enable found in $top"; exit 1; }
     sed "s|^$top\$|$work/always_enabled.v|" $files > $work/always_enabled.f
     expect pass as_built - SRAM_RUNS=idle
-    expect fail always_enabled "^MISS  idle: .* differs" SRAM_RUNS=idle SRAM_FILES=$work/always_enabled.f
+    expect fail always_enabled "^MISS  idle: u_result_queue\.u_ram differs" SRAM_RUNS=idle \
+      SRAM_FILES=$work/always_enabled.f
     ;;
   mbist-netlist)
     # A decoder fault in every 128x64 SRAM, which the mbist run does not expect

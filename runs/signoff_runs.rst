@@ -1,0 +1,153 @@
+.. ============================================================================
+.. signoff_runs.rst  Whole sign-off runs of both levels
+.. ============================================================================
+
+==========================================
+Sign-off runs
+==========================================
+
+1. Runs
+=======
+
+Every whole run of the sign-off command (signoff 1.6d from the lane's
+second run on) is listed below, failed ones too, with its verdict line.
+Restricted runs (``--only``) that decided a change follow in section 3. The
+lane's runs from the second on and the top's from the fourth on read the
+final build: the lane routed with its ECO stage and the top on the lane's
+routed views, which ``make signoff`` rebuilt bit for bit from a clean clone
+(section 4). The earlier runs read earlier layouts.
+
+===== ========== ============ =============================================== ===================================
+Level Run        Commit       Verdict                                         Open or failed
+===== ========== ============ =============================================== ===================================
+lane  first      1700f56      SIGNOFF OPEN, 27 passed                         mutants 25 of 30 (a tool row then)
+lane  second     707982b      SIGNOFF OPEN, 27 passed                         mutants 25 of 30, the same five
+                                                                              survivors as the first: the draw
+                                                                              repeats in 1.6d
+lane  third      4a602f4      SIGNOFF PASS, 28 passed                         none
+lane  fourth     fe8e60d      SIGNOFF PASS, 28 passed                         none (make signoff, clean clone)
+top   third      bcade6a      SIGNOFF FAIL, 24 passed                         drc (M7 straps of 1.6 um), structure,
+                                                                              crossings, record; mutants, levels
+top   fourth     49a6a27      SIGNOFF FAIL, 28 passed                         gatesim: the bench's new burst-bank
+                                                                              rule in reset_random from two random
+                                                                              starts
+top   fifth      fe8e60d      SIGNOFF PASS, 29 passed                         none (make signoff, clean clone)
+===== ========== ============ =============================================== ===================================
+
+The lane's second run (``signoff run signoff/mle_lane.toml -j 8 --record``)
+answered the request to try its tool row again: it drew the same 30 mutants
+as the first and left the same five survivors, so the row was no longer a
+tool row. The bench then gained two rules (bench README, section 4), and the
+third run caught 26 of 30:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   PASS  slack        54 of 54 items passed
+   figures: ... setup_slack_ns=0.056505 hold_slack_ns=0.009501 timed_endpoints=26465 exceptions=2
+   SIGNOFF PASS mle_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top's fourth run (``signoff run signoff/mle_top.toml -j 12 --record``)
+was the first on the final build with the full configuration (final DEF,
+the lane's routed views, ``[[allow]]`` and ``[[crossing]]`` entries,
+patience 3). Every check but gatesim passed:
+
+.. code-block:: text
+
+   PASS  crossings    9 of 9 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  ir           2 of 2 items passed      (1.2294 % VDD, 1.3448 % VSS, at most 1.8)
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed      (26 of 30, control 20 of 20)
+   PASS  levels       1 of 1 items passed      (build/signoff/mle_lane/report.json says PASS)
+   FAIL  gatesim      22 of 24 items passed
+     fail synth/test=reset_random,seed=7: fails from seed1, seed3: ... burst bank
+          mle_top_tb.dut.u_u_burst_bank1.u_ram read 470 times, more than the 469 words written to it
+   SIGNOFF FAIL mle_top (not signed off): 28 passed; failed: gatesim
+
+Run reset_random drives random inputs from a random start before its first
+reset, and the edge after the reset's assertion still read a word written
+before the counts were cleared. The counts now start at the first release of
+the core reset (commit 601a517); a restricted gatesim run then passed 24 of
+24.
+
+2. Checks that failed, and what changed
+=======================================
+
+================ =================================================== ==================
+Check            Figure and cause                                    Change
+================ =================================================== ==================
+drc (top third)  52 markers of M7.W.2 on 1.6 um M7 straps            grid, e76c301
+structure        m_axis_tlast tied high by the interface             [[allow]], 0a59bf0
+                 specification, 7 inputs unread
+crossings        370 func and 86 mbist register-block crossings      [[crossing]],
+                 without an entry                                    0a59bf0
+record           no top row in runs/signoff.csv                      --record
+mutants (lane)   25 of 30 against 85%                                bench, 4a602f4
+mutants (top)    25 of 30 against 85%                                bench, 4a602f4
+levels           the lane's run OPEN                                 lane PASS
+gatesim (top     the bench's burst-bank rule counted a read made     bench, 601a517
+fourth)          on the edge after a reset's assertion
+================ =================================================== ==================
+
+3. Restricted runs
+==================
+
+=========================================== ============ =====================================
+Run                                         Commit       Result
+=========================================== ============ =====================================
+top ``--only structure,crossings``          707982b      both pass but for the two pending
+                                            (new config) rows they made stale
+lane ``--only mutants``                     4a602f4      PASS, 26 of 30 (table-B BIST address
+                                            (new bench)  bit now caught)
+top ``--only mutants,macros``               4a602f4      mutants 26 of 30 (burst bank read with
+                                            (new bench)  the other bank caught); failed only
+                                                         on its stale pending row
+top ``--only gatesim,bench``                601a517      both pass, 24 of 24 gatesim items
+top ``--only gatesim``                      fe8e60d      24 of 24
+=========================================== ============ =====================================
+
+4. make signoff
+===============
+
+``make signoff SIGNOFF_JOBS=10`` ran in a fresh clone of commit fe8e60d with
+an empty build folder. It synthesized and laid out both levels to GDS with
+their ECO stages (60 s for the lane, 71 s for the top), and the final DEF and
+GDS files came out byte for byte equal to those of the working build. It
+then ran the sign-off command at the lane (464 s) and at the top (746 s),
+both with ``--record``, and every own check with its damaged-input test.
+runs/signoff.csv holds the figures of both levels from this run. Every own
+check passed on the final netlists; of the damaged-input tests all passed
+but sram-enables-test, whose damaged netlist the bench itself had come to
+reject (final checks record, section 4), so the run ended "not signed off:
+sram_enables_test". The test was mended and ``make signoff`` run again
+(section 5).
+
+.. code-block:: text
+
+   PASS  signoff_lane  (464 s)
+         SIGNOFF PASS mle_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  signoff_top  (746 s)
+         SIGNOFF PASS mle_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Lane: setup +56.5 ps, hold +9.5 ps, IR drop 0.224% VDD and 0.223% VSS
+(limit 0.6%), mutants 26 of 30 (control 18 of 20), lines 97.3% and branches
+95.8%, 22,525 cells buffers aside, 18.7 mW. Top: setup +63.1 ps at SS
+(u_hist_finalize.peak_count_q[0] to bgsum_q[9]), hold +9.6 ps at FF
+(s_axis_tlast to u_ingest.beat_last_q), IR drop 1.229% VDD and 1.345% VSS
+(limit 1.8%), mutants 26 of 30 (control 20 of 20), lines 98.5% and branches
+97.3%, crossings 0 unlisted in func and mbist (the register block's toggles
+and 364 qualified data crossings), drc over 258 rules and lvs clean, levels
+PASS on the lane's run, 91.1 mW on the workload with each lane at its own
+run's 18.7 mW.
+
+N/A in both: frozen (the configuration freezes nothing), antenna (the kit has
+no antenna rules), rebuilt (no rebuilt view), faults (no fault run listed),
+record (with ``--record`` the figures are written, not compared); levels at
+the lane, which holds no hardened block.
+
+5. make signoff again
+=====================
+
+Filled in from the second clean run.
+

@@ -14,29 +14,33 @@ memory BIST) and the four lanes, with 19 SRAMs in all.
 
 ## Targets and results
 
-The figures below name the run that gave each. Sign-off figures of the lane
-come from its whole `signoff run --record` at commit 1700f56 (runs/signoff.csv);
-bench figures from the same run. Figures marked "estimate" rest on placed
-netlists, on parasitics estimated from placement or on the typical-only SRAM
-views.
+Both levels are signed off: `make signoff`, run from a clean clone of commit
+fe8e60d, rebuilt both levels to GDS bit for bit and gave SIGNOFF PASS at the
+lane and at the top in func, mbist and shift (runs/signoff_runs.rst). The
+sign-off figures below come from that run's `--record` (runs/signoff.csv),
+and the bench figures from its bench runs. Figures of the project's own checks
+come from the runs named, on the same final databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane timing, func, mbist and shift, SS and FF | no negative slack | setup +37.6 ps, hold +9.5 ps | lane sign-off, commit 1700f56 |
-| Top timing, every mode, SS and FF | no negative slack | setup +63.1 ps, hold +9.6 ps | restricted top sign-off run on the final build (runs/mle_top_route.rst) |
+| Lane timing, func, mbist and shift, SS and FF | no negative slack | setup +56.5 ps, hold +9.5 ps | lane sign-off, make signoff at fe8e60d |
+| Top timing, every mode, SS and FF | no negative slack | setup +63.1 ps, hold +9.6 ps | top sign-off, make signoff at fe8e60d |
+| Flat timing across both levels, every mode | no negative slack | setup +25.9 ps at SS, hold +10.0 ps at FF | flat timing script on the final netlists (runs/power_timing.rst, section 5) |
 | Lane time of a 512-photon pixel | at most 1,800 cycles | 1,792 cycles (last beat in to result out, spine included) | bench run workload, `bench_lane_pixel_cycles` |
 | Mean interval between results, four lanes busy | at most 454 cycles (2.2 Mpixel/s) | 407 cycles | bench run workload, `bench_pixel_interval_cycles` |
 | Turnaround between passes | at most 40 cycles | 32 cycles, asserted in the RTL on every bench run | lane RTL assertion `a_turnaround` |
 | Range accuracy at MUL_WIDTH 14 | within 0.10 bin of the ML range, RMS at most 0.03 bin | 0.042 bin worst, RMS 0.015 | model accuracy run (runs/model_accuracy.rst) |
-| Lane size | about 23,000 cells (ceiling 46,000) | 22,539 cells at MUL_WIDTH 18 | synthesis (runs/synthesis.rst) |
-| Top's own size | about 15,000 cells (ceiling 30,000) | 15,750 cells | synthesis (runs/synthesis.rst) |
+| Lane size | about 23,000 cells (ceiling 46,000) | 22,535 cells at MUL_WIDTH 18 | lane sign-off, `synth_cells` |
+| Top's own size | about 15,000 cells (ceiling 30,000) | 15,728 cells | top sign-off, `synth_cells` |
 | Lane utilization | 56% | 55.9% routed | lane route record, outline run |
-| Channels between lanes | at most 10 um | 7.776 um | top placement |
-| SLVT share | at most 35% of cells | lane 4.8%, whole block 4.8% | lane route record, power record (estimate for the top) |
-| Idle and quarter-load power ratios | at most 15% and 40% | 4.8% and 29.4% (estimate: routed lane, placed top, ideal top clock) | power record (runs/power_timing.rst) |
-| Static IR drop | lane 0.6%, top 1.8% | lane 0.22%; top 1.23% VDD, 1.34% VSS | lane route record; top restricted sign-off run on the grid of commit e76c301 |
-| No SRAM enabled without an access | every cycle | RTL assertions on all 19 SRAMs hold in every bench run; no enable in scan shift | bench; scan shift check |
-| Sign-off | SIGNOFF PASS at both levels in func, mbist and shift | lane SIGNOFF OPEN (mutants only); top SIGNOFF FAIL (structure, crossings, record; mutants and levels open) | lane sign-off, commit 1700f56; third whole top run |
+| Channels between lanes | at most 10 um | 7.78 um | floorplan check on the final build (runs/final_checks.rst) |
+| SLVT share | at most 35% of cells | lane 4.3%, top 7.0%, whole block 4.9% | SLVT script on the final databases (runs/power_timing.rst, section 5) |
+| Leakage at SS | under 6% of full load | 0.685 mW, 2.2% (3.1% under the workload's states) | same run |
+| Idle and quarter-load power ratios | at most 15% and 40% | 6.4% and 30.7% | power-ratio script on the final netlists, extracted parasitics, propagated clocks (runs/power_timing.rst, section 5) |
+| Static IR drop | lane 0.6%, top 1.8% | lane 0.22%; top 1.23% VDD, 1.34% VSS | lane and top sign-off, make signoff at fe8e60d |
+| No SRAM enabled without an access | every cycle | 19 SRAMs enabled on the same edges as in the RTL in runs workload, idle, quarter and mbist; RTL assertions on all 19 in every bench run; none enabled in scan shift | SRAM enable check and scan shift check on the final netlists (runs/final_checks.rst) |
+| Memory BIST | passes in netlist simulation | runs mbist and mbist_fault pass on the final netlists | netlist BIST check (runs/final_checks.rst) |
+| Sign-off | SIGNOFF PASS at both levels in func, mbist and shift | lane SIGNOFF PASS (28 checks), top SIGNOFF PASS | make signoff at fe8e60d |
 
 ## RTL freeze
 
@@ -54,33 +58,43 @@ test. The outlines fixed with it are listed below.
 Closed:
 
 - The specification, interface, lane arithmetic, integration notes and design
-  review table are in `doc/`.
+  review table are in `doc/`; every review finding names the run that covers
+  it.
 - The reference model in `model/` is bit-exact to the lane arithmetic at
   MUL_WIDTH 14, 16 and 18 and writes the bench's cases into `tests/cases/`.
-- The whole RTL is at full size in `rtl/`, with MUL_WIDTH 18.
+- The whole RTL is at full size in `rtl/`, with MUL_WIDTH 18, and frozen.
 - The self-checking testbench passes all twelve runs at both levels, with line
-  and branch coverage over 90% (lane and top).
+  and branch coverage over 90%, and catches 26 of 30 mutants at each level.
 - SDC for func, mbist and shift at both levels in `constraints/`.
-- Both levels go from RTL to GDS with clock trees, routing and a scripted ECO
-  stage (`make final-lane final-top`). The lane's whole sign-off passes every
-  check but mutants (SIGNOFF OPEN).
-- The project's own checks: floorplan, scan shift through every chain of both
-  levels, the four-state reset check, power ratios, SLVT share and leakage, and
-  flat timing across both levels.
+- Both levels go from RTL to GDS with scan, clock trees, routing and a
+  scripted ECO stage (`make final-lane final-top`), and the rebuild from a
+  clean clone is bit for bit the same.
+- Whole sign-off: SIGNOFF PASS at the lane and at the top, in func, mbist and
+  shift, at SS and FF (runs/signoff_runs.rst). The pending list `tb/pending`
+  is empty.
+- The project's own checks on the final netlists, each seen to fail on a
+  damaged input: floorplan, scan shift through every chain of both levels,
+  four-state reset, power ratios, SLVT share and leakage, flat timing across
+  both levels, the SRAM enable check and memory BIST in netlist simulation.
+  `make signoff` runs them all.
 
 Open:
 
-- Mutants: the lane's draw is not repeatable (26 then 25 of 30 on one commit,
-  a `tool:` row), the top catches 25 of 30 against 26; the survivors are
-  analysed in `tb/pending`.
-- The top's whole sign-off fails structure (a tied output and seven unread
-  inputs need `[[allow]]` entries), crossings (the register block's
-  crossings need `[[crossing]]` entries) and record (no recorded top run);
-  the top configuration does not yet name the final layout and the lane's
-  routed views. Each stands in `tb/pending`.
-- Power ratios and flat timing still read the top's placed netlist with an
-  ideal clock; they must be repeated on the routed top.
-- Not signed off: no level has SIGNOFF PASS yet.
+- lane_pixel_cycles is 1,792 against 1,800 cycles, a margin of 8 cycles; the
+  figure includes the spine's latency.
+- Known weaknesses, all listed with their evidence: the BIST engines write
+  word 0 on every cycle of a reset held with `test_mbist_en` high; random
+  open-sky pixels whose noise peak gives a signal above one count are mostly
+  not flagged LOW_SIGNAL (a detection threshold is a system decision); the
+  burst-bank rule of the bench bounds reads by writes over a run, not beat by
+  beat (tb/README.rst, known weaknesses; design review R13).
+- Four mutants survive at each level; each changes nothing that a port sees
+  (the consistent permutations of an SRAM address bit, a reset term inside the
+  minimum reset, padding records that add zero). They are not yet caught.
+- The SRAMs' timing views are typical only, so paths through them are
+  estimates in every timing figure, held with a 10% cell derate on the
+  macros at both corners (constraints/); their power is the Liberty's alone.
+- No locked limit was found to misstate the requirements.
 
 ## Running
 
@@ -92,9 +106,13 @@ It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutant
 at both levels, the lane's flow through placement with its floorplan check (and the
 check's own test on damaged inputs), the equivalence of the placed lane with
 the RTL, the scan shift and four-state reset checks with their tests, and
-`signoff run --early` at both levels. `make signoff` rebuilds both levels to
-GDS, runs the sign-off command at both levels with `--record` and the
-project's own checks; it runs outside CI. Other targets: `make
+`signoff run --early` at both levels, the top with the placed lane's
+timing views. `make signoff` rebuilds both levels to GDS, runs the sign-off
+command at both levels with `--record`, and the project's own checks on the
+final netlists with each one's damaged-input test (`make check-floorplan
+scan-shift-lane scan-shift-top reset-x power-ratios vt-leakage flat-timing
+sram-enables mbist-netlist`, and the same names with `-test`); it runs
+outside CI and took about 40 minutes from a clean clone. Other targets: `make
 synth-lane synth-top`, `make place-lane place-top`, `make equiv-lane`, `make
 early-lane early-top`. `build/` is a work folder and is never committed.
 
