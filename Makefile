@@ -236,6 +236,31 @@ power-ratios: $(foreach run,$(PT_POWER_RUNS),$(PT_DIR)/power/$(run).json) script
 	  --basis '$(PT_BASIS)' --out $(PT_DIR)/power/summary.json
 
 # ------------------------------------------------------------------------------
+# Bench on the RTL
+# ------------------------------------------------------------------------------
+
+# The twelve runs of the bench plusargs in design.json, each on the RTL with
+# the SRAM models, with its verdict and figures
+BENCH_DIR  := $(BUILD)/bench
+BENCH_RUNS := workload idle quarter edge tables mbist mbist_fault core_reset fabric_reset \
+  reset_random pileup config
+BENCH_ARGS_mbist_fault  := +sram_fault_256x64
+BENCH_ARGS_reset_random := +seed=7
+
+$(BENCH_DIR)/rtl.f: $(FILES_mle_top) $(PT_BENCH) $(wildcard macros/*.sv)
+	mkdir -p $(@D)
+	printf '%s\n' $(SRAM_KIT_SEQ) $(wildcard macros/*.sv) $(FILES_mle_top) \
+	  $(filter-out $(FILES_mle_top),$(PT_BENCH)) > $@
+
+$(BENCH_DIR)/%.log: $(BENCH_DIR)/rtl.f pt-always
+	@echo "RUN   $*"
+	@$(call simulate_bench,$<,mle_top_tb,+test=$* $(BENCH_ARGS_$*),$@)
+
+.PHONY: bench
+bench: $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/$(run).log)
+	@echo "PASS  bench: $(words $(BENCH_RUNS)) runs on the RTL"
+
+# ------------------------------------------------------------------------------
 # SRAM enables and memory BIST on the final netlists
 # ------------------------------------------------------------------------------
 
