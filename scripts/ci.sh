@@ -49,6 +49,7 @@ run model_cases python3 model/gen_cases.py --check
 
 run function_lane signoff_only signoff/mle_lane.toml lock,design,bench,coverage,mutants build/ci/function_lane
 run function_top  signoff_only signoff/mle_top.toml  lock,design,bench,coverage,mutants build/ci/function_top
+run bench_rtl     make bench
 
 # ------------------------------------------------------------------------------
 # Lane flow through placement, equivalence and the floorplan check

@@ -103,7 +103,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the lane's flow through placement with its floorplan check (and the
+at both levels, the twelve bench runs on the RTL in the project's simulator
+(`make bench`), the lane's flow through placement with its floorplan check (and the
 check's own test on damaged inputs), the equivalence of the placed lane with
 the RTL, the scan shift and four-state reset checks with their tests, and
 `signoff run --early` at both levels, the top with the placed lane's
