@@ -10,7 +10,9 @@ AHB-Lite on a 400 MHz fabric clock. The top (`mle_top`) holds the spine (ingest,
 histogram, burst buffer, dispatcher, result reorder ring, register block,
 memory BIST) and the four lanes, with 19 SRAMs in all.
 
-![Placed top: two lanes above and two below the spine](runs/mle_top_place.png)
+![Routed top: two lanes above and two below the spine, each lane drawn as its abstract](runs/mle_top_route.png)
+
+![Routed lane: photon buffers and pulse tables in the corners, pins on the top edge](runs/mle_lane_route.png)
 
 ## Targets and results
 
