@@ -109,14 +109,18 @@ the chip's.
 ====================
 
 The views handed over for each level are listed below. All are built by the
-Makefile from a clean checkout.
+Makefile from a clean checkout: ``make final-lane final-top`` writes the GDS,
+the routed netlists and the LEF and Liberty views (under
+``build/mle_lane/views`` and ``build/mle_top/views``), and ``make signoff``
+the SPEF, power and IR reports of the sign-off runs.
 
 ================= ================= ====================================================
 View              Levels            Corners or modes
 ================= ================= ====================================================
 GDS               mle_lane, mle_top the top's GDS holds the lanes
 LEF abstract      mle_lane, mle_top
-Liberty           mle_lane, mle_top SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+Liberty           mle_lane, mle_top SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), each
+                                    written in a session with that corner alone
 Netlist           mle_lane, mle_top routed, with scan stitched
 SPEF              mle_lane, mle_top SS and FF
 SDC               mle_lane, mle_top func, mbist and shift
@@ -124,6 +128,12 @@ Power report      mle_lane, mle_top SS, from the testbench's full-load, idle and
                                     activity
 IR report         mle_lane, mle_top SS, at full load
 ================= ================= ====================================================
+
+The Liberty views are timing models of the routed level, written from its
+flow SDC without port driving cells, so that the top counts its own drivers
+once. The model writer leaves out path exceptions with ``-through`` or
+``-to``, so a view can be tighter than the level's own sign-off; the top's
+view times each lane by the lane's routed views.
 
 The SRAMs are the kit's abstract macros. Their power counts at fixed figures
 (2.0 mW per 256x64 and 1.2 mW per 128x64, each accessed every cycle), and

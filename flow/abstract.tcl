@@ -1,5 +1,5 @@
 # =============================================================================
-# abstract.tcl  Lane LEF abstract and timing view of one corner
+# abstract.tcl  A level's LEF abstract and timing view of one corner
 # =============================================================================
 
 # One corner a session: with several loaded, every view would take the slow

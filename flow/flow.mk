@@ -94,6 +94,19 @@ $(PLACED_VIEW_DIR)/mle_lane_%.lib: $(BUILD)/mle_lane/4_place.odb flow/abstract.t
 
 $(PLACED_LANE_LEF): $(PLACED_VIEW_DIR)/mle_lane_ss.lib
 
+# The top's own views for chip integration, one session for each corner, the
+# lanes timed inside them by their routed views
+TOP_VIEW_DIR  := $(BUILD)/mle_top/views
+TOP_VIEW_LEF  := $(TOP_VIEW_DIR)/mle_top.lef
+TOP_VIEW_LIBS := $(foreach corner,ss tt ff,$(TOP_VIEW_DIR)/mle_top_$(corner).lib)
+
+$(TOP_VIEW_DIR)/mle_top_%.lib: $(BUILD)/mle_top/$(FINAL_STAGE).odb flow/abstract.tcl \
+    $(SDC_FILES_mle_top) $(ROUTED_LANE_LEF) $(ROUTED_LANE_LIBS)
+	$(call run_stage,mle_top,abstract,views_$*,VIEW_STAGE=$(FINAL_STAGE) \
+	  VIEW_CORNER=$(CORNER_NAME_$*) VIEW_DIR=$(TOP_VIEW_DIR) VIEW_LEF=$(if $(filter ss,$*),1,0))
+
+$(TOP_VIEW_LEF): $(TOP_VIEW_DIR)/mle_top_ss.lib
+
 # ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
@@ -168,7 +181,7 @@ check-floorplan-test: $(BUILD)/mle_lane/4_place.def
 .PHONY: floorplan-lane pdn-lane scan-lane place-lane picture-lane
 .PHONY: cts-lane route-lane eco-lane gds-lane views-lane views-placed-lane final-lane
 .PHONY: floorplan-top pdn-top scan-top place-top picture-top power-sources-top
-.PHONY: cts-top route-top eco-top gds-top final-top
+.PHONY: cts-top route-top eco-top gds-top views-top final-top
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-test
 floorplan-lane: $(BUILD)/mle_lane/1_floorplan.odb
 pdn-lane:       $(BUILD)/mle_lane/2_pdn.odb
@@ -192,7 +205,8 @@ cts-top:        $(BUILD)/mle_top/5_cts.odb
 route-top:      $(BUILD)/mle_top/6_route.odb $(BUILD)/mle_top/6_final.gds
 eco-top:        $(BUILD)/mle_top/7_eco.odb
 gds-top:        $(BUILD)/mle_top/final.gds
-final-top:      gds-top power-sources-top runs/mle_top_route.png
+views-top:      $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS)
+final-top:      gds-top views-top power-sources-top runs/mle_top_route.png
 check-floorplan-lane: check-floorplan-mle_lane
 check-floorplan-top:  check-floorplan-mle_top
 check-floorplan: check-floorplan-mle_lane check-floorplan-mle_top
