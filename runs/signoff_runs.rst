@@ -149,5 +149,42 @@ the lane, which holds no hardened block.
 5. make signoff again
 =====================
 
-Filled in from the second clean run.
+``make signoff SIGNOFF_JOBS=10`` ran again in a fresh clone of commit
+29a3a66 (the mended test, ``make bench`` and the top's own views) with an
+empty build folder, from 06:00 to 06:40. Both layouts and GDS files came
+out byte for byte as before, both levels gave SIGNOFF PASS with the figures
+of section 4 unchanged (runs/signoff.csv equal), and every step passed:
+
+.. code-block:: text
+
+   PASS  layout_lane  (57 s)
+   PASS  layout_top  (91 s)
+   PASS  signoff_lane  (509 s)
+         SIGNOFF PASS mle_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  signoff_top  (808 s)
+         SIGNOFF PASS mle_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  floorplan  (77 s)
+   PASS  scan_shift  (5 s)
+   PASS  reset_x  (0 s)
+   PASS  power_ratios  (132 s)
+   PASS  vt_leakage  (68 s)
+   PASS  flat_timing  (21 s)
+   PASS  sram_enables  (9 s)
+   PASS  mbist_netlist  (3 s)
+   PASS  floorplan_test  (344 s)
+   PASS  scan_shift_test  (22 s)
+   PASS  reset_x_test  (1 s)
+   PASS  power_ratios_test  (115 s)
+   PASS  vt_leakage_test  (66 s)
+   PASS  flat_timing_test  (57 s)
+   PASS  sram_enables_test  (4 s)
+   PASS  mbist_netlist_test  (6 s)
+   every level signed off
+
+The own checks gave the figures of the power and timing record (section 5)
+and of the final checks record again: idle 6.4%, quarter 30.7%, SLVT 4.9%,
+leakage 2.2%, flat setup +25.93 ps and hold +9.98 ps in every mode, 19 SRAMs
+equal to the RTL in four runs, BIST passing on the netlists. CI's
+``.ci/run`` in a clean clone of the same commit with an empty HOME gave
+17 passed, 0 failed in 17 minutes.
 

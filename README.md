@@ -17,16 +17,18 @@ memory BIST) and the four lanes, with 19 SRAMs in all.
 ## Targets and results
 
 Both levels are signed off: `make signoff`, run from a clean clone of commit
-fe8e60d, rebuilt both levels to GDS bit for bit and gave SIGNOFF PASS at the
-lane and at the top in func, mbist and shift (runs/signoff_runs.rst). The
-sign-off figures below come from that run's `--record` (runs/signoff.csv),
-and the bench figures from its bench runs. Figures of the project's own checks
-come from the runs named, on the same final databases.
+29a3a66 with an empty build folder, rebuilt both levels to GDS byte for byte
+as before, gave SIGNOFF PASS at the lane and at the top in func, mbist and
+shift, and passed every own check and each check's damaged-input test, in
+40 minutes (runs/signoff_runs.rst). The sign-off figures below come from
+that run's `--record` (runs/signoff.csv), and the bench figures from its
+bench runs. The own checks' figures come from the runs named, on the same
+final databases, and that run repeated them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane timing, func, mbist and shift, SS and FF | no negative slack | setup +56.5 ps, hold +9.5 ps | lane sign-off, make signoff at fe8e60d |
-| Top timing, every mode, SS and FF | no negative slack | setup +63.1 ps, hold +9.6 ps | top sign-off, make signoff at fe8e60d |
+| Lane timing, func, mbist and shift, SS and FF | no negative slack | setup +56.5 ps, hold +9.5 ps | lane sign-off, make signoff at 29a3a66 |
+| Top timing, every mode, SS and FF | no negative slack | setup +63.1 ps, hold +9.6 ps | top sign-off, make signoff at 29a3a66 |
 | Flat timing across both levels, every mode | no negative slack | setup +25.9 ps at SS, hold +10.0 ps at FF | flat timing script on the final netlists (runs/power_timing.rst, section 5) |
 | Lane time of a 512-photon pixel | at most 1,800 cycles | 1,792 cycles (last beat in to result out, spine included) | bench run workload, `bench_lane_pixel_cycles` |
 | Mean interval between results, four lanes busy | at most 454 cycles (2.2 Mpixel/s) | 407 cycles | bench run workload, `bench_pixel_interval_cycles` |
@@ -39,10 +41,10 @@ come from the runs named, on the same final databases.
 | SLVT share | at most 35% of cells | lane 4.3%, top 7.0%, whole block 4.9% | SLVT script on the final databases (runs/power_timing.rst, section 5) |
 | Leakage at SS | under 6% of full load | 0.685 mW, 2.2% (3.1% under the workload's states) | same run |
 | Idle and quarter-load power ratios | at most 15% and 40% | 6.4% and 30.7% | power-ratio script on the final netlists, extracted parasitics, propagated clocks (runs/power_timing.rst, section 5) |
-| Static IR drop | lane 0.6%, top 1.8% | lane 0.22%; top 1.23% VDD, 1.34% VSS | lane and top sign-off, make signoff at fe8e60d |
+| Static IR drop | lane 0.6%, top 1.8% | lane 0.22%; top 1.23% VDD, 1.34% VSS | lane and top sign-off, make signoff at 29a3a66 |
 | No SRAM enabled without an access | every cycle | 19 SRAMs enabled on the same edges as in the RTL in runs workload, idle, quarter and mbist; RTL assertions on all 19 in every bench run; none enabled in scan shift | SRAM enable check and scan shift check on the final netlists (runs/final_checks.rst) |
 | Memory BIST | passes in netlist simulation | runs mbist and mbist_fault pass on the final netlists | netlist BIST check (runs/final_checks.rst) |
-| Sign-off | SIGNOFF PASS at both levels in func, mbist and shift | lane SIGNOFF PASS (28 checks), top SIGNOFF PASS | make signoff at fe8e60d |
+| Sign-off | SIGNOFF PASS at both levels in func, mbist and shift | lane SIGNOFF PASS (28 checks), top SIGNOFF PASS | make signoff at 29a3a66 |
 
 ## RTL freeze
 
