@@ -44,7 +44,7 @@ final databases, and that run repeated them.
 | Static IR drop | lane 0.6%, top 1.8% | lane 0.22%; top 1.23% VDD, 1.34% VSS | lane and top sign-off, make signoff at 29a3a66 |
 | No SRAM enabled without an access | every cycle | 19 SRAMs enabled on the same edges as in the RTL in runs workload, idle, quarter and mbist; RTL assertions on all 19 in every bench run; none enabled in scan shift | SRAM enable check and scan shift check on the final netlists (runs/final_checks.rst) |
 | Memory BIST | passes in netlist simulation | runs mbist and mbist_fault pass on the final netlists | netlist BIST check (runs/final_checks.rst) |
-| Sign-off | SIGNOFF PASS at both levels in func, mbist and shift | lane SIGNOFF PASS (28 checks), top SIGNOFF PASS | make signoff at 29a3a66 |
+| Sign-off | SIGNOFF PASS at both levels in func, mbist and shift | lane SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks) | make signoff at 29a3a66 |
 
 ## RTL freeze
 
@@ -68,7 +68,8 @@ Closed:
   MUL_WIDTH 14, 16 and 18 and writes the bench's cases into `tests/cases/`.
 - The whole RTL is at full size in `rtl/`, with MUL_WIDTH 18, and frozen.
 - The self-checking testbench passes all twelve runs at both levels, with line
-  and branch coverage over 90%, and catches 26 of 30 mutants at each level.
+  and branch coverage of 97.3% and 95.8% at the lane and 98.5% and 97.3% at
+  the top, and catches 26 of 30 mutants at each level.
 - SDC for func, mbist and shift at both levels in `constraints/`.
 - Both levels go from RTL to GDS with scan, clock trees, routing and a
   scripted ECO stage (`make final-lane final-top`), and the rebuild from a
@@ -123,8 +124,9 @@ early-lane early-top`. `build/` is a work folder and is never committed.
 
 ## Tools
 
-The sign-off is the installed `signoff` command, which the project needs and
-does not contain; only SIGNOFF PASS is signed off. Synthesis, layout,
+The sign-off is the installed `signoff` command (version 1.6d in every run
+recorded), which the project needs and does not contain; only SIGNOFF PASS
+is signed off. Synthesis, layout,
 simulation and equivalence run on installed tools named in `tools/`, whose
 `README.rst` gives their versions and which tool runs each step. Verilator,
 OpenROAD, Yosys and KLayout are the open tools used beside them.
