@@ -49,3 +49,14 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "bench_lane_pixel_cycles"
 max    = 1800
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 126.144 x 75.600 um, which puts the routed lane at the
+# specification's 56% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 9536.0
+max    = 9537.0

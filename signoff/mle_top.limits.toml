@@ -94,3 +94,14 @@ load_ff    = 10.0
 [[goal]]
 figure = "bench_pixel_interval_cycles"
 max    = 454
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Fixed at RTL freeze: 260.928 x 203.580 um, two lanes above and two below
+# the spine with channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+min    = 53119.0
+max    = 53120.5
