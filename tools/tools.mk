@@ -4,6 +4,9 @@
 
 SYNTH := gatesyn
 PNR   := laypnr
+
+# Options of the router's own repair commands, read by every layout stage
+PNR_OPTIONS := tools/repair_options.tcl
 SIM   := poppy
 EQUIV := eqcheck
 
