@@ -65,3 +65,14 @@ set_input_delay  {*}$core -max $port_delay $inputs
 set_input_delay  {*}$core -min 0           $inputs
 set_output_delay {*}$core -max $port_delay $outputs
 set_output_delay {*}$core -min 0           $outputs
+
+# ------------------------------------------------------------------------------
+# Test-mode pins in the flow
+# ------------------------------------------------------------------------------
+
+# The flow leaves both test-mode pins free so that repair sees the shift and
+# BIST paths. Every sign-off mode holds each of them constant by case
+# analysis, so no mode has a hold check from them, and the flow repairs none.
+if {$scan_enable eq "free" && $mbist_enable eq "free"} {
+  set_false_path -hold -from [get_ports {test_scan_en test_mbist_en}]
+}

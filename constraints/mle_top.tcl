@@ -168,3 +168,10 @@ if {$scan_enable eq "free"} {
 if {$mbist_enable eq "free"} {
   set_false_path -from [get_ports test_mbist_en] -to [all_outputs]
 }
+
+# The flow leaves both test-mode pins free so that repair sees the shift and
+# BIST paths. Every sign-off mode holds each of them constant by case
+# analysis, so no mode has a hold check from them, and the flow repairs none.
+if {$scan_enable eq "free" && $mbist_enable eq "free"} {
+  set_false_path -hold -from [get_ports {test_scan_en test_mbist_en}]
+}

@@ -306,7 +306,10 @@ foreach inst $lanes {
 # Logic and pin order stay as synthesis left them, as in placement.
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set hold_ends [report_hold_ends 5_cts $::env(HOLD_MARGIN)]
+set cells_before_hold [instance_names]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[repair_options hold]
+report_hold_buffers 5_cts $hold_ends $cells_before_hold
 buffer_bare_ports
 detailed_placement
 check_placement -verbose

@@ -1,13 +1,13 @@
 # =============================================================================
-# eco.tcl  Timing ECO on a routed level from sign-off parasitics
+# eco.tcl  Timing ECO on a routed level in every mode
 # =============================================================================
 
 set corners {SS FF}
+set modes [split $::env(ECO_MODES)]
 source [file dirname [info script]]/load.tcl
 
 read_db $results/6_route.odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -19,32 +19,14 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
-# Parasitics
+# Scenes
 # -----------------------------------------------------------------------------
 
-# The parasitics of the last sign-off run serve only if that run read this
-# very layout, which its report names by hash. The timer passes over nets of
-# a SPEF that the design lacks, so a run on another layout would go unnoticed.
-# Without such a run, the wires are extracted here.
-set spef_dir $::env(ECO_PARASITICS)
-set report [file join [file dirname $spef_dir] report.json]
-set same_layout 0
-if {[file exists $report] && [file exists $spef_dir/[lindex $corners 0].spef]} {
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set hash [lindex [exec sha256sum $results/6_route.def] 0]
-  set same_layout [expr {[string first "\"$hash\"" $text] >= 0}]
-}
-if {$same_layout} {
-  foreach corner $corners {
-    read_spef -corner [string tolower $corner] $spef_dir/$corner.spef
-  }
-  utl::info FLW 90 "sign-off parasitics of this layout read from $spef_dir"
-} else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  utl::info FLW 91 "no sign-off run on this layout in [file dirname $spef_dir], wires extracted here"
-}
+# Every mode at SS and FF, each with its plain constraints from the routed
+# layout and that layout's extracted parasitics, as sign-off times them. Nets
+# that repair changes are estimated from then on.
+read_spef -name routed $::env(ECO_SPEF)
+define_mode_scenes $::env(ECO_SDC_DIR) 6_route routed
 report_stage 7_eco_before
 
 # -----------------------------------------------------------------------------
@@ -75,12 +57,15 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Without -few_cells, setup repair before detailed routing sizes every cell
-# for area as well, which reroutes most nets of a routed level.
+# Setup repair on a routed level changes as few cells as the router allows,
+# because each changed net loses its wires.
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_cell_moves \
-  -skip_buffer_removal -few_cells
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal \
+  {*}[repair_options eco_setup]
+set hold_ends [report_hold_ends 7_eco $::env(ECO_HOLD_MARGIN)]
+set cells_before_hold [instance_names]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}[repair_options eco_hold]
+report_hold_buffers 7_eco $hold_ends $cells_before_hold
 buffer_bare_ports
 
 # Only new and resized cells move in legalization.
@@ -127,10 +112,3 @@ check_scan_enable_tree
 
 save_checkpoint 7_eco
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $results/7_eco.v
-
-# -----------------------------------------------------------------------------
-# Reports on extracted wires
-# -----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage 7_eco

@@ -4,7 +4,7 @@
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD     ?= openroad
-FLOW_SCRIPTS := flow/load.tcl flow/settings/$$*.tcl
+FLOW_SCRIPTS := flow/load.tcl flow/settings/$$*.tcl $(PNR_OPTIONS)
 
 # The routed lane's views, its LEF and one Liberty file for each corner, stand
 # for every lane instance at the top, and are the lane's hand-off.
@@ -18,16 +18,31 @@ CORNER_NAME_ss := SS
 CORNER_NAME_tt := TT
 CORNER_NAME_ff := FF
 
-# Sign-off's parasitics of the routed lane, read by the ECO where present
-SIGNOFF_FULL_DIR := $(BUILD)/signoff-full
-
 # Cells are drawn only where a row is at least a pixel high.
 PICTURE_WIDTH_mle_lane := 800
 PICTURE_WIDTH_mle_top  := 1600
 
 stage_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_$(1)) SDC_FILE=$(FLOW_SDC_$(1)) \
-  LANE_LEF=$(ROUTED_LANE_LEF) LANE_VIEW_DIR=$(ROUTED_VIEW_DIR)
+  LANE_LEF=$(ROUTED_LANE_LEF) LANE_VIEW_DIR=$(ROUTED_VIEW_DIR) SEQ_LIB_DIR=$(SEQ_LIB_DIR) \
+  REPAIR_OPTIONS=$(PNR_OPTIONS)
+
+# ------------------------------------------------------------------------------
+# Sequential libraries
+# ------------------------------------------------------------------------------
+
+# Run-time copies of the kit's sequential libraries without the clock gates'
+# arc conditions, read by every layout stage and timing session (see
+# flow/load.tcl). The kit's files stay as they are.
+SEQ_LIB_DIR := $(BUILD)/lib
+SEQ_LIBS    := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,\
+  $(SEQ_LIB_DIR)/$(notdir $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_2*.lib))))
+
+$(SEQ_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	sed 's/^\( *\)when : "(ENA) + (!ENA \* SE)";$$/\1/' $< > $@.tmp
+	[ $$(diff $< $@.tmp | grep -c '^<') -gt 0 ] || (echo "no clock gate condition in $<"; exit 1)
+	mv $@.tmp $@
 
 # $(call run_stage,level,script,log[,variables])
 define run_stage
@@ -47,7 +62,7 @@ endef
   $(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v
 
 $(BUILD)/%/1_floorplan.odb: $$(SYNTH_NETLIST_$$*) $$(SDC_FILES_$$*) $$(VIEWS_$$*) \
-    flow/floorplan.tcl flow/floorplan_$$*.tcl $(FLOW_SCRIPTS)
+    flow/floorplan.tcl flow/floorplan_$$*.tcl $(FLOW_SCRIPTS) $(SEQ_LIBS)
 	$(call run_stage,$*,floorplan,1_floorplan)
 
 $(BUILD)/%/2_pdn.odb: $(BUILD)/%/1_floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS)
@@ -67,11 +82,47 @@ $(BUILD)/%/6_route.odb $(BUILD)/%/6_route.def $(BUILD)/%/6_route.v &: $(BUILD)/%
     flow/route.tcl $(FLOW_SCRIPTS)
 	$(call run_stage,$*,route,6_route)
 
-# The ECO reads the parasitics of the last sign-off run where that run read
-# the same routed layout, and extracts its own otherwise.
+# ------------------------------------------------------------------------------
+# Parasitics and plain constraints of a routed stage
+# ------------------------------------------------------------------------------
+
+# Extraction and the port budgets' reference run in the open timer, as in
+# sign-off: the router's own extraction gave 10% more wire capacitance, and its
+# copy of the budget helper picked other reference registers (runs/eco.rst).
+TIMED_STAGES := 6_route 7_eco
+RESOLVE_MODES   := func mbist shift
+RESOLVE_CORNERS_6_route := SS FF
+RESOLVE_CORNERS_7_eco   := SS TT FF
+
+# $(call extract_rule,level,stage)
+define extract_rule
+$(BUILD)/$(1)/$(2).spef: $(BUILD)/$(1)/$(2).def flow/extract.tcl flow/load.tcl flow/settings/$(1).tcl
+	$$(call stage_env,$(1)) EXTRACT_DEF=$$< EXTRACT_SPEF=$$@ \
+	  $(OPENROAD) -exit flow/extract.tcl > $$(@:.spef=_spef.log) 2>&1 || (tail -20 $$(@:.spef=_spef.log); exit 1)
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(TIMED_STAGES),$(eval $(call extract_rule,$(level),$(stage)))))
+
+# $(call resolve_rule,level,stage,mode,corner)
+define resolve_rule
+$(BUILD)/$(1)/sdc/$(2)_$(3)_$(4).sdc: $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(2).spef $(SDC_FILES_$(1)) \
+    $(VIEWS_$(1)) flow/resolve_sdc.tcl flow/load.tcl flow/settings/$(1).tcl $(SEQ_LIBS)
+	mkdir -p $$(@D)
+	$$(call stage_env,$(1)) RESOLVE_CORNER=$(4) RESOLVE_DEF=$(BUILD)/$(1)/$(2).def \
+	  RESOLVE_SPEF=$(BUILD)/$(1)/$(2).spef RESOLVE_SDC=constraints/$(1)_$(3).sdc RESOLVE_OUT=$$@ \
+	  $(OPENROAD) -exit flow/resolve_sdc.tcl > $$(@:.sdc=.log) 2>&1 || (tail -20 $$(@:.sdc=.log); exit 1)
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(TIMED_STAGES),$(foreach mode,$(RESOLVE_MODES),\
+  $(foreach corner,$(RESOLVE_CORNERS_$(stage)),$(eval $(call resolve_rule,$(level),$(stage),$(mode),$(corner)))))))
+
+resolved_sdcs = $(foreach mode,$(RESOLVE_MODES),$(foreach corner,$(RESOLVE_CORNERS_$(2)),\
+  $(BUILD)/$(1)/sdc/$(2)_$(mode)_$(corner).sdc))
+
+# The ECO times and repairs every mode at SS and FF on the routed stage's
+# extracted parasitics and plain constraints, as sign-off reads them.
 $(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v &: $(BUILD)/%/6_route.odb \
-    flow/eco.tcl $(FLOW_SCRIPTS)
-	$(call run_stage,$*,eco,7_eco,ECO_PARASITICS=$(SIGNOFF_FULL_DIR)/$*/parasitics)
+    $(BUILD)/%/6_route.spef $$(call resolved_sdcs,$$*,6_route) flow/eco.tcl $(FLOW_SCRIPTS)
+	$(call run_stage,$*,eco,7_eco,ECO_SPEF=$(BUILD)/$*/6_route.spef ECO_SDC_DIR=$(BUILD)/$*/sdc \
+	  ECO_MODES='$(RESOLVE_MODES)')
 
 # One session for each corner, the LEF with the slow one
 $(ROUTED_VIEW_DIR)/mle_lane_%.lib: $(BUILD)/mle_lane/$(FINAL_STAGE).odb flow/abstract.tcl \
@@ -161,10 +212,19 @@ $(BUILD)/%/$(FINAL_STAGE).png: $(BUILD)/%/$(FINAL_STAGE).def flow/picture.tcl
 
 # The pictures kept in runs/, cut to a small palette
 runs/%_place.png: $(BUILD)/%/4_place.png
-	convert $< -resize 800x -colors 64 $@
+	convert $< -resize 800x -colors 64 -define png:exclude-chunks=date,time $@
 
 runs/%_route.png: $(BUILD)/%/$(FINAL_STAGE).png
-	convert $< -resize 800x -colors 64 $@
+	convert $< -resize 800x -colors 64 -define png:exclude-chunks=date,time $@
+
+# The top's congestion map: demand on each gcell edge after a global route of
+# the clock-tree database with the routing stage's layer adjustments
+$(BUILD)/%/6_congestion.txt: $(BUILD)/%/5_cts.odb flow/congestion.tcl $(FLOW_SCRIPTS)
+	$(call run_stage,$*,congestion,6_congestion,CONGESTION_FILE=$@)
+
+runs/%_congestion.png: $(BUILD)/%/6_congestion.txt scripts/congestion_map.py
+	python3 scripts/congestion_map.py $< --out $@ > $(BUILD)/$*/6_congestion_map.log
+	cat $(BUILD)/$*/6_congestion_map.log
 
 check-floorplan-%: $(BUILD)/%/4_place.def
 	$(call stage_env,$*) CHECK_DEF=$< $(OPENROAD) -exit scripts/check_floorplan.tcl \
@@ -206,7 +266,7 @@ route-top:      $(BUILD)/mle_top/6_route.odb $(BUILD)/mle_top/6_final.gds
 eco-top:        $(BUILD)/mle_top/7_eco.odb
 gds-top:        $(BUILD)/mle_top/final.gds
 views-top:      $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS)
-final-top:      gds-top views-top power-sources-top runs/mle_top_route.png
+final-top:      gds-top views-top power-sources-top runs/mle_top_route.png runs/mle_top_congestion.png
 check-floorplan-lane: check-floorplan-mle_lane
 check-floorplan-top:  check-floorplan-mle_top
 check-floorplan: check-floorplan-mle_lane check-floorplan-mle_top

@@ -17,6 +17,20 @@ proc setting {name value} {
 
 source [file dirname [info script]]/settings/$design.tcl
 
+# Options that the router adds to repair_timing for each use, where the tool
+# has its own (REPAIR_OPTIONS names that file)
+set ::repair_options {}
+if {[info exists ::env(REPAIR_OPTIONS)] && $::env(REPAIR_OPTIONS) ne ""} {
+  source $::env(REPAIR_OPTIONS)
+}
+
+proc repair_options {use} {
+  if {[dict exists $::repair_options $use]} {
+    return [dict get $::repair_options $use]
+  }
+  return {}
+}
+
 # -----------------------------------------------------------------------------
 # Technology and cells
 # -----------------------------------------------------------------------------
@@ -32,22 +46,54 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 # Placement is timed and repaired at SS (0.63 V, 100 C) alone. A stage that
 # names more corners before it sources this file gets one scene for each, and
 # the SRAMs' typical-only views stand in every corner. A view with %CORNER% in
-# its name has one file for each corner (ss, tt, ff).
+# its name has one file for each corner (ss, tt, ff). A stage that also names
+# modes reads every corner's libraries into one set and makes its scenes
+# itself (define_mode_scenes). SEQ_LIB_DIR names run-time copies of the
+# sequential libraries in which the clock gates' conditional clock arcs always
+# apply: with a gate's enable or test enable held at 1, the kit's condition
+# stops the clock there, and the registers behind it go untimed.
 if {![info exists corners]} {
   set corners SS
 }
-if {[llength $corners] > 1} {
+set by_corner [expr {[llength $corners] > 1 && ![info exists modes]}]
+if {$by_corner} {
   define_corners {*}[string tolower $corners]
 }
+set scenes [string tolower $corners]
+set read_libs {}
 foreach corner $corners {
-  set scene [expr {[llength $corners] > 1 ? [list -corner [string tolower $corner]] : {}}]
+  set scene [expr {$by_corner ? [list -corner [string tolower $corner]] : {}}]
+  set corner_libs($corner) {}
   foreach vt {RVT LVT SLVT} {
     foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
-      read_liberty {*}$scene $lib
+      if {[string match *_SEQ_* $lib] && [info exists ::env(SEQ_LIB_DIR)]} {
+        set lib $::env(SEQ_LIB_DIR)/[file tail $lib]
+      }
+      lappend corner_libs($corner) $lib
     }
   }
   foreach lib $::env(ADDITIONAL_LIBS) {
-    read_liberty {*}$scene [string map [list %CORNER% [string tolower $corner]] $lib]
+    lappend corner_libs($corner) [string map [list %CORNER% [string tolower $corner]] $lib]
+  }
+  foreach lib $corner_libs($corner) {
+    if {$by_corner || $lib ni $read_libs} {
+      read_liberty {*}$scene $lib
+      lappend read_libs $lib
+    }
+  }
+}
+
+# One scene for each mode and corner, named MODE_CORNER, with the mode's
+# constraints from SDC_DIR/PREFIX_MODE_CORNER.sdc and the named parasitics
+proc define_mode_scenes {sdc_dir prefix parasitics} {
+  set ::scenes {}
+  foreach mode $::modes {
+    foreach corner $::corners {
+      set scene ${mode}_$corner
+      read_constraints $sdc_dir/${prefix}_$scene.sdc $scene
+      define_scene $scene -mode $scene -liberty $::corner_libs($corner) -spef $parasitics
+      lappend ::scenes $scene
+    }
   }
 }
 
@@ -57,8 +103,8 @@ foreach corner $corners {
 
 # An unmatched object in the SDC is only a warning to the timer, so the
 # messages are captured and any such warning stops the stage.
-proc read_constraints {sdc} {
-  tee -variable log [list read_sdc $sdc]
+proc read_constraints {sdc {mode {}}} {
+  tee -variable log [list read_sdc {*}[expr {$mode eq "" ? {} : [list -mode $mode]}] $sdc]
   set misses [regexp -all -inline -line {^\[WARNING STA-\d+\].*(?:not found|does nothing|matches nothing|no match).*$} $log]
   if {[llength $misses] > 0} {
     utl::error FLW 1 "$sdc names objects that do not exist:\n[join $misses \n]"
@@ -156,11 +202,11 @@ proc buffer_bare_ports {} {
   }
 }
 
-# Paths, slack, clock tree and area of a stage, for each loaded corner
+# Paths, slack, clock tree and area of a stage, for each scene
 proc report_stage {stage} {
   set report $::results/${stage}_timing.rpt
   file delete $report
-  foreach corner [string tolower $::corners] {
+  foreach corner $::scenes {
     set scene [sta::find_scene $corner]
     tee -file $report -append [list report_checks -corner $corner -path_delay max -group_path_count 3 -fields {slew cap fanout}]
     tee -file $report -append [list report_checks -corner $corner -path_delay min -group_path_count 3]
@@ -175,4 +221,140 @@ proc report_stage {stage} {
   }
   tee -file $report -append {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   tee -file $report -append {report_design_area}
+}
+
+# -----------------------------------------------------------------------------
+# Hold ends by class
+# -----------------------------------------------------------------------------
+
+# Class of a hold path from its start and end pins, in the order of the list
+proc hold_class {start end} {
+  set block [ord::get_db_block]
+  foreach pin [list $start $end] side {start end} {
+    set name [get_full_name $pin]
+    set port($side) [expr {[string first / $name] < 0}]
+    set inst($side) [file dirname $name]
+    set term($side) [file tail $name]
+    set master($side) ""
+    if {!$port($side)} {
+      set master($side) [[[$block findInst $inst($side)] getMaster] getName]
+    }
+    set block_pin($side) [expr {!$port($side) && [[[$block findInst $inst($side)] getMaster] isBlock]}]
+  }
+  set lane_end [expr {$block_pin(end) && ![string match fakeram* $master(end)]}]
+  set lane_start [expr {$block_pin(start) && ![string match fakeram* $master(start)]}]
+  if {$term(end) eq "SI" || ($lane_end && [string match test_scan_in* $term(end)])
+      || ($port(end) && [string match test_scan_out* $term(end)])
+      || ($port(start) && [string match test_scan_in* $term(start)])} {
+    return scan
+  }
+  if {($port(start) && [string match *rst_n $term(start)]) || [string match *reset* $inst(start)]
+      || [string match *rst* $inst(start)] || $term(end) in {RESETN SETN}} {
+    return reset
+  }
+  if {$lane_end} {
+    return spine_to_lane
+  }
+  if {$lane_start} {
+    return lane_to_spine
+  }
+  if {[string match fakeram* $master(end)]} {
+    return sram_input
+  }
+  if {($port(start) && [string match test_* $term(start)]) || ($port(end) && [string match test_* $term(end)])} {
+    return test_pin
+  }
+  if {$port(start) || $port(end)} {
+    return port
+  }
+  return other
+}
+
+# Every end below the hold margin in each scene, by class, before repair.
+# Writes STAGE_hold_ends.tsv and returns a dict from end pin to class.
+proc report_hold_ends {stage margin} {
+  set file [open $::results/${stage}_hold_ends.tsv w]
+  puts $file "scene\tclass\tslack_ps\tend\tstart"
+  set classes {}
+  foreach scene $::scenes {
+    set counts {}
+    set worst {}
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 \
+                   -endpoint_path_count 1 -slack_max $margin] {
+      set start_pin [get_property $end startpoint]
+      set end_pin [get_property $end endpoint]
+      set slack [get_property $end slack]
+      set class [hold_class $start_pin $end_pin]
+      dict set classes [get_full_name $end_pin] $class
+      puts $file [format "%s\t%s\t%.2f\t%s\t%s" $scene $class $slack [get_full_name $end_pin] [get_full_name $start_pin]]
+      dict incr counts $class
+      if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
+        dict set worst $class $slack
+      }
+    }
+    dict for {class count} $counts {
+      utl::info FLW 110 [format "%s %s: %d ends under %.1f ps of hold slack as %s, worst %.2f ps" \
+        $stage $scene $count $margin $class [dict get $worst $class]]
+    }
+  }
+  close $file
+  return $classes
+}
+
+# Hold buffers that a repair added, by the class of the ends in their fanout
+# cone. A buffer whose cone reaches ends of several classes counts as shared.
+proc report_hold_buffers {stage classes before} {
+  set block [ord::get_db_block]
+  set counts {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match hold* [$inst getName]]} {
+      continue
+    }
+    set found {}
+    set seen {}
+    set queue [list $inst]
+    for {set depth 0} {$depth < 12 && [llength $queue] > 0} {incr depth} {
+      set next {}
+      foreach cell $queue {
+        foreach output [$cell getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [[$output getNet] getITerms] {
+            set other [$load getInst]
+            if {[$load isOutputSignal] || [dict exists $seen [$other getName]]} {
+              continue
+            }
+            set master [$other getMaster]
+            set name [string map {\\ {}} [$other getName]]/[[$load getMTerm] getName]
+            if {[dict exists $classes $name]} {
+              dict set found [dict get $classes $name] 1
+            } elseif {![$master isSequential] && ![$master isBlock]} {
+              dict set seen [$other getName] 1
+              lappend next $other
+            }
+          }
+          foreach port [[$output getNet] getBTerms] {
+            if {[dict exists $classes [$port getName]]} {
+              dict set found [dict get $classes [$port getName]] 1
+            }
+          }
+        }
+      }
+      set queue $next
+    }
+    set class [expr {[dict size $found] == 1 ? [lindex [dict keys $found] 0] : ([dict size $found] ? "shared" : "none")}]
+    dict incr counts $class
+  }
+  dict for {class count} $counts {
+    utl::info FLW 111 "$stage: $count hold buffers feed $class ends"
+  }
+}
+
+proc instance_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
 }

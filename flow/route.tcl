@@ -29,7 +29,10 @@ report_stage 6_global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set hold_ends [report_hold_ends 6_global_route $::env(HOLD_MARGIN)]
+set cells_before_hold [instance_names]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[repair_options hold]
+report_hold_buffers 6_global_route $hold_ends $cells_before_hold
 buffer_bare_ports
 detailed_placement
 global_route -end_incremental
@@ -68,14 +71,7 @@ check_placement -verbose
 check_supplies
 check_scan_enable_tree
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
+# Timing on extracted wires follows in the ECO stage, which extracts this
+# layout in the open timer as sign-off does.
 save_checkpoint 6_route
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $results/6_route.v
-
-# -----------------------------------------------------------------------------
-# Reports on extracted wires
-# -----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_stage 6_route

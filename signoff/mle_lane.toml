@@ -5,9 +5,14 @@
 include = "signoff/mle_lane.limits.toml"
 design  = "designs/mle_lane.json"
 
+# The final stage unless a run judges the routed layout ahead of the ECO
+# (-D stage=6_route)
+[vars]
+stage = "7_eco"
+
 [files]
 synth = "build/synth/mle_lane/mle_lane.v"
-def   = "build/mle_lane/7_eco.def"
+def   = "build/mle_lane/$stage.def"
 gds   = "build/mle_lane/final.gds"
 
 # ------------------------------------------------------------------------------

@@ -8,13 +8,15 @@ design   = "design.json"
 patience = 3
 
 # The lane's views: the routed lane's by default, the placed lane's for the
-# early run in CI (-D lane_views=...)
+# early run in CI (-D lane_views=...). The stage is the final one unless a run
+# judges the routed layout ahead of the ECO (-D stage=6_route).
 [vars]
 lane_views = "build/mle_lane/views"
+stage      = "7_eco"
 
 [files]
 synth = "build/synth/mle_top/mle_top.v"
-def   = "build/mle_top/7_eco.def"
+def   = "build/mle_top/$stage.def"
 gds   = "build/mle_top/final.gds"
 
 # ------------------------------------------------------------------------------

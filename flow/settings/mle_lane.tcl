@@ -83,7 +83,8 @@ setting CTS_BUFFERS           {BUFx12_ASAP7_75t_L}
 setting CTS_MAX_SKEW          30
 setting SRAM_CLOCK_BUFFER     0
 setting CTS_SETUP_MARGIN      10
-setting HOLD_MARGIN           15
+# Hold margin of the repairs ahead of the ECO, for the estimated wires
+setting HOLD_MARGIN           10
 setting CLOCK_GATE_MASTER     ICG*
 setting SCAN_ENABLE_MAX_FANOUT 64
 
@@ -103,7 +104,7 @@ setting PHYSICAL_CELLS        {TAPCELL_* FILLER*}
 # ECO
 # -----------------------------------------------------------------------------
 
-# The ECO mends only the ends that miss on sign-off's parasitics. A hold
-# margin just under zero keeps repair from padding ends that already meet.
+# The ECO times as sign-off does, so its hold margin only has to cover the
+# lane's hold paths timed flat at the top (runs/hold_repair.rst).
 setting ECO_SETUP_MARGIN      0
-setting ECO_HOLD_MARGIN       -0.1
+setting ECO_HOLD_MARGIN       5

@@ -106,7 +106,8 @@ setting CTS_BUFFERS           {BUFx12_ASAP7_75t_L}
 setting CTS_MAX_SKEW          30
 setting SRAM_CLOCK_BUFFER     1
 setting CTS_SETUP_MARGIN      10
-setting HOLD_MARGIN           15
+# Hold margin of the repairs ahead of the ECO, for the estimated wires
+setting HOLD_MARGIN           8
 setting CLOCK_GATE_MASTER     ICG*
 setting LANE_BALANCE_LIMIT    12
 setting LANE_CLOCK_BUFFER     BUFx12_ASAP7_75t_L
@@ -128,5 +129,6 @@ setting PHYSICAL_CELLS        {TAPCELL_* FILLER*}
 # ECO
 # -----------------------------------------------------------------------------
 
+# The ECO times as sign-off does (runs/hold_repair.rst).
 setting ECO_SETUP_MARGIN      0
-setting ECO_HOLD_MARGIN       -0.1
+setting ECO_HOLD_MARGIN       3
