@@ -350,6 +350,8 @@ power-ratios-test vt-leakage-test flat-timing-test: %-test: $(PT_INPUTS)
 	MAKE="$(MAKE)" PLATFORM_DIR=$(PLATFORM_DIR) PNR="$(PNR)" scripts/power_timing_test.sh $* \
 	  $(PT_DIR)/test/$* $(PT_NETLIST_mle_lane) $(PT_DB_mle_lane) $(PT_SPEF_mle_lane)
 
+include scripts/reports.mk
+
 # ------------------------------------------------------------------------------
 # CI and housekeeping
 # ------------------------------------------------------------------------------

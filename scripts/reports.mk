@@ -1,0 +1,29 @@
+# ==============================================================================
+# reports.mk  Power and IR reports for chip integration
+# ==============================================================================
+
+# The reports read the power-ratio runs as they stand and start none of
+# them, so make power-ratios comes first. Each report is written again on
+# every call, so that it always names the inputs and the commit of that call.
+REPORT_DIR         := $(BUILD)/reports
+REPORT_POWER_DIR   := $(PT_DIR)/power
+REPORT_LANE        := u_lane0
+
+REPORTS := $(foreach kind,power,$(foreach level,$(LEVELS),$(REPORT_DIR)/$(kind)_$(level).rpt))
+
+.PHONY: reports reports-always
+reports-always:
+
+reports: $(REPORTS)
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+$(REPORT_DIR)/power_%.rpt: scripts/power_report.py reports-always
+	mkdir -p $(@D)
+	python3 scripts/power_report.py --level $* --lanes '$(PT_LANES)' --lane $(REPORT_LANE) \
+	  $(foreach run,$(PT_POWER_RUNS),--$(run) $(REPORT_POWER_DIR)/$(run).json --$(run)-log $(PT_SIM_DIR)/$(run).log) \
+	  --summary $(REPORT_POWER_DIR)/summary.json --idle-limit 0.15 --quarter-limit 0.40 --srams $(SRAM_COUNT) \
+	  --input 'netlist, top=$(PT_NETLIST_mle_top)' --input 'netlist, lane=$(PT_NETLIST_mle_lane)' \
+	  --input 'SPEF, top=$(PT_SPEF_mle_top)' --input 'SPEF, lane=$(PT_SPEF_mle_lane)' --out $@
