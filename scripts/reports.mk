@@ -2,14 +2,18 @@
 # reports.mk  Power and IR reports for chip integration
 # ==============================================================================
 
-# The reports read the power-ratio runs as they stand and start none of
-# them, so make power-ratios comes first. Each report is written again on
-# every call, so that it always names the inputs and the commit of that call.
+# The reports read the power-ratio runs and both sign-off runs as they stand
+# and start none of them, so make power-ratios and both sign-off runs come
+# first. Each report is written again on every call, so that it always names
+# the inputs and the commit of that call.
 REPORT_DIR         := $(BUILD)/reports
+REPORT_SIGNOFF_DIR := $(BUILD)/signoff
 REPORT_POWER_DIR   := $(PT_DIR)/power
 REPORT_LANE        := u_lane0
+REPORT_IR_SCALE    := 1.25
+REPORT_IR_LIMIT    := 3.0
 
-REPORTS := $(foreach kind,power,$(foreach level,$(LEVELS),$(REPORT_DIR)/$(kind)_$(level).rpt))
+REPORTS := $(foreach kind,power ir,$(foreach level,$(LEVELS),$(REPORT_DIR)/$(kind)_$(level).rpt))
 
 .PHONY: reports reports-always
 reports-always:
@@ -27,3 +31,20 @@ $(REPORT_DIR)/power_%.rpt: scripts/power_report.py reports-always
 	  --summary $(REPORT_POWER_DIR)/summary.json --idle-limit 0.15 --quarter-limit 0.40 --srams $(SRAM_COUNT) \
 	  --input 'netlist, top=$(PT_NETLIST_mle_top)' --input 'netlist, lane=$(PT_NETLIST_mle_lane)' \
 	  --input 'SPEF, top=$(PT_SPEF_mle_top)' --input 'SPEF, lane=$(PT_SPEF_mle_lane)' --out $@
+
+# ------------------------------------------------------------------------------
+# Static IR drop
+# ------------------------------------------------------------------------------
+
+$(REPORT_DIR)/ir_mle_lane.rpt: scripts/ir_report.py signoff/mle_lane.limits.toml reports-always
+	mkdir -p $(@D)
+	python3 scripts/ir_report.py --level mle_lane --run $(REPORT_SIGNOFF_DIR)/mle_lane \
+	  --limits signoff/mle_lane.limits.toml --scale $(REPORT_IR_SCALE) --limit-pct $(REPORT_IR_LIMIT) --out $@
+
+$(REPORT_DIR)/ir_mle_top.rpt: scripts/ir_report.py signoff/mle_top.limits.toml signoff/mle_lane.limits.toml \
+    signoff/mle_top_power.toml reports-always
+	mkdir -p $(@D)
+	python3 scripts/ir_report.py --level mle_top --lanes '$(PT_LANES)' --run $(REPORT_SIGNOFF_DIR)/mle_top \
+	  --limits signoff/mle_top.limits.toml --lane-run $(REPORT_SIGNOFF_DIR)/mle_lane \
+	  --lane-limits signoff/mle_lane.limits.toml --bumps signoff/mle_top_power.toml \
+	  --scale $(REPORT_IR_SCALE) --limit-pct $(REPORT_IR_LIMIT) --out $@
