@@ -15,7 +15,7 @@ REPORT_IR_LIMIT    := 3.0
 
 REPORTS := $(foreach kind,power ir,$(foreach level,$(LEVELS),$(REPORT_DIR)/$(kind)_$(level).rpt))
 
-.PHONY: reports reports-always
+.PHONY: reports reports-always reports-test
 reports-always:
 
 reports: $(REPORTS)
@@ -48,3 +48,11 @@ $(REPORT_DIR)/ir_mle_top.rpt: scripts/ir_report.py signoff/mle_top.limits.toml s
 	  --limits signoff/mle_top.limits.toml --lane-run $(REPORT_SIGNOFF_DIR)/mle_lane \
 	  --lane-limits signoff/mle_lane.limits.toml --bumps signoff/mle_top_power.toml \
 	  --scale $(REPORT_IR_SCALE) --limit-pct $(REPORT_IR_LIMIT) --out $@
+
+# ------------------------------------------------------------------------------
+# Damaged inputs
+# ------------------------------------------------------------------------------
+
+# Each report must fail on a damaged copy of one of its inputs.
+reports-test: scripts/reports_test.sh
+	MAKE="$(MAKE)" scripts/reports_test.sh $(REPORT_DIR)/test $(REPORT_SIGNOFF_DIR) $(REPORT_POWER_DIR)
