@@ -57,6 +57,12 @@ step sram_enables $MAKE sram-enables
 step mbist_netlist $MAKE mbist-netlist
 
 # ------------------------------------------------------------------------------
+# Power and IR reports, from the power runs and both sign-off runs above
+# ------------------------------------------------------------------------------
+
+step reports      $MAKE reports
+
+# ------------------------------------------------------------------------------
 # Each own check against its damaged inputs
 # ------------------------------------------------------------------------------
 
@@ -69,6 +75,7 @@ step vt_leakage_test   $MAKE vt-leakage-test
 step flat_timing_test  $MAKE flat-timing-test
 step sram_enables_test $MAKE sram-enables-test
 step mbist_netlist_test $MAKE mbist-netlist-test
+step reports_test      $MAKE reports-test
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "not signed off: ${failed[*]}"
