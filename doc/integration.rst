@@ -112,7 +112,9 @@ The views handed over for each level are listed below. All are built by the
 Makefile from a clean checkout: ``make final-lane final-top`` writes the GDS,
 the routed netlists and the LEF and Liberty views (under
 ``build/mle_lane/views`` and ``build/mle_top/views``), and ``make signoff``
-the SPEF, power and IR reports of the sign-off runs.
+the SPEF of the sign-off runs. ``make reports``, which ``make signoff`` also
+runs, writes the power and IR reports of both levels under
+``build/reports`` from the power-ratio runs and the sign-off runs.
 
 ================= ================= ====================================================
 View              Levels            Corners or modes
@@ -126,7 +128,8 @@ SPEF              mle_lane, mle_top SS and FF
 SDC               mle_lane, mle_top func, mbist and shift
 Power report      mle_lane, mle_top SS, from the testbench's full-load, idle and quarter-load
                                     activity
-IR report         mle_lane, mle_top SS, at full load
+IR report         mle_lane, mle_top SS, at the workload's power and scaled to 1.25 times
+                                    full load, with the bump map
 ================= ================= ====================================================
 
 The Liberty views are timing models of the routed level, written from its

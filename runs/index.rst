@@ -70,7 +70,8 @@ own_checks.rst                      scan shift through every chain with no
 power_timing.rst                    power ratios, SLVT share and leakage, and
                                     flat timing across both levels: estimates
                                     from placement, then on the final netlists
-                                    (section 5)
+                                    (section 5), and the hand-off power and IR
+                                    reports (section 6)
 final_checks.rst                    scan shift, reset, floorplan, SRAM enable
                                     and netlist BIST checks on the final
                                     netlists, with their damaged-input tests

@@ -258,12 +258,142 @@ flat-timing-test  top SDC with 150 ps of hold uncertainty    hold -103.96 ps at 
                                                              -130.02 ps at FF, MISS
 ================= ========================================== ==============================
 
-6. Open
+6. Hand-off reports
+===================
+
+The power and IR reports of both levels were written by ``make reports`` in
+a clone at commit 3665946, on the final databases built there by ``make
+final-lane final-top`` (layouts byte for byte those of the sign-off record).
+The commands below were given in that order. Both sign-off runs ended in
+SIGNOFF FAIL on the lock check alone (and the top's levels check, which
+follows the lane's verdict), because the locked limits files now hold an
+outline goal that the repository's copies lack. Their IR checks passed, and
+the IR figures below are taken from them.
+
+.. code-block:: sh
+
+   make final-lane final-top
+   signoff run signoff/mle_lane.toml -j 4
+   signoff run signoff/mle_top.toml -j 4
+   make power-ratios
+   make reports
+   make reports-test
+
+6.1 Method
+----------
+
+Power is that of the power-ratio runs of section 5. The power session now
+also splits every group by partition, putting each leaf cell in the group
+that the power report gives it and in its lane instance or the top. In every
+run the partitions add up to the design's groups, and the report checks
+this. The lane report takes instance ``u_lane0`` in context, which is the
+busy lane of the quarter run. The lane alone was not run.
+
+The static drop is that of each level's sign-off run, read from its pin
+voltages and checked against its own worst drop. The figures at 1.25 times
+full load are scaled from the workload's power, because the static grid is
+linear. The grid was not analysed again with scaled powers. Both runs count
+each SRAM at its Liberty power plus 2.0 mW per 256x64 and 1.2 mW per 128x64,
+and every lane instance of the top at the lane run's 18.701 mW. All SRAM
+figures are estimates, and the reports mark them.
+
+6.2 Power
+---------
+
+The standard-cell power of each partition, in mW at SS, is listed below.
+SRAM power (typical-only Liberty, an estimate) is given apart.
+
+=========== ========= ========= ========= ================
+Partition   Workload  Idle      Quarter   SRAMs, workload
+=========== ========= ========= ========= ================
+u_lane0     6.644     0.214     7.332     9.359 (est.)
+u_lane1     6.511     0.214     0.214     9.929 (est.)
+u_lane2     7.520     0.214     0.214     10.573 (est.)
+u_lane3     8.157     0.214     0.214     11.292 (est.)
+top         1.874     1.114     1.445     8.463 (est.)
+mle_top     30.705    1.969     9.418     49.617 (est.)
+=========== ========= ========= ========= ================
+
+The split of the block's standard-cell power by group is given below, in
+mW. Clock, sequential and combinational are dynamic power, and leakage is
+that of all three.
+
+=============== ========= ========= =========
+Group           Workload  Idle      Quarter
+=============== ========= ========= =========
+Clock network   6.848     0.696     2.363
+Sequential      17.669    0.323     4.872
+Combinational   5.221     0.008     1.249
+Leakage         0.967     0.943     0.934
+=============== ========= ========= =========
+
+The ratios are 6.4% idle and 30.7% quarter, against 15% and 40%, equal to the
+power-ratio summary. The top's three SRAMs draw 2.82 mW each in every run,
+idle included, while an idle lane's SRAMs draw only their leakage
+(0.129 mW). Their power lies outside the ratios.
+
+6.3 Static IR drop
+------------------
+
+The worst drop of each rail at the workload's power is listed below. The
+lane run took 18.701 mW and the top run 91.148 mW, of which 89.283 mW in
+macros and lane instances.
+
+======== ====== ======== ======== ========================== =======
+Level    Rail   Drop     Drop     Place (um)                 Share
+======== ====== ======== ======== ========================== =======
+mle_lane VDD    1.414 mV 0.224%   u_photon_buf1 SRAM,        0.6%
+                                  (117.332, 64.224)
+mle_lane VSS    1.408 mV 0.223%   same SRAM, (117.332,       0.6%
+                                  63.840)
+mle_top  VDD    7.745 mV 1.229%   u_lane3 supply pin,        1.8%
+                                  (197.424, 37.077)
+mle_top  VSS    8.472 mV 1.345%   u_lane0 supply pin,        1.8%
+                                  (63.504, 166.887)
+======== ====== ======== ======== ========================== =======
+
+The drops of both levels add. Their sums are listed below against the limit
+of 3% per rail at 1.25 times full load.
+
+====== ====== ====== ====== ============ =====
+Rail   Lane   Top    Sum    Sum x 1.25   Limit
+====== ====== ====== ====== ============ =====
+VDD    0.224% 1.229% 1.454% 1.817%       3%
+VSS    0.223% 1.345% 1.568% 1.960%       3%
+====== ====== ====== ====== ============ =====
+
+The worst drop at a cell of the top's own is 0.771% (VDD) and 0.711% (VSS),
+both at the burst buffer's second SRAM. The 20 bumps stand on a 5 by 4 grid
+from (30.464, 26.790) um, with VDD where column and row add up to an even
+number. The top report lists each bump with its feed points.
+
+6.4 Failing inputs
+------------------
+
+``make reports-test`` gave all four reports from intact copies of the inputs
+and failed each damaged copy on its item, as listed below.
+
+=============================================== ======================================
+Damaged copy                                    Result
+=============================================== ======================================
+top VSS pin voltages cut in the middle of a     IR report fails, cut voltage at line
+line                                            113,484
+lane VDD pin voltages without the worst lines   IR report fails, worst drop 1.242 mV
+                                                against 1.410 mV in the run's log
+top sign-off figures without ``ir_drop_mv``     IR report fails on the missing figure
+workload run without u_lane2's clock group      power report fails on the group
+idle run missing                                power report fails on the file
+=============================================== ======================================
+
+7. Open
 =======
 
-Sections 3 and 4 are estimates from placement; section 5 is on the final
-netlists. The items below are not covered.
+Sections 3 and 4 are estimates from placement; sections 5 and 6 are on the
+final netlists. The items below are not covered.
 
 * Glitches are not counted, because the netlists run with zero delay.
 * The SRAMs' power is left out of the ratios by the specification's
   definition, and their timing views are typical only.
+* The IR figures at 1.25 times full load are scaled, not analysed. The
+  reports do not fail on a figure over its limit, which the sign-off runs
+  and the power-ratio check judge.
