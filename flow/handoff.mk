@@ -1,0 +1,152 @@
+# ==============================================================================
+# handoff.mk  Hand-off views of both levels
+# ==============================================================================
+
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_WORK    := $(BUILD)/handoff_work
+HANDOFF_THREADS := 4
+HANDOFF_MODES   := func mbist shift
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_SPEFS   := ss ff
+REPORT_DIR      ?= $(BUILD)/reports
+
+# The routed views that each level hands over, by level
+HANDOFF_VIEW_DIR_mle_lane := $(ROUTED_VIEW_DIR)
+HANDOFF_VIEW_DIR_mle_top  := $(TOP_VIEW_DIR)
+HANDOFF_VIEWS_TARGET_mle_lane := make views-lane
+HANDOFF_VIEWS_TARGET_mle_top  := make views-top
+
+# The kit's RC rules hold one process corner, so the typical SDC session
+# reads the slow corner's SPEF, which is the same file as the fast one.
+HANDOFF_SPEF_OF_ss := ss
+HANDOFF_SPEF_OF_tt := ss
+HANDOFF_SPEF_OF_ff := ff
+
+handoff_env = $(call stage_env,$(1)) HANDOFF_STAGE=$(FINAL_STAGE) HANDOFF_THREADS=$(HANDOFF_THREADS)
+
+.PHONY: handoff-always
+handoff-always:
+
+# ------------------------------------------------------------------------------
+# Copies of the final views
+# ------------------------------------------------------------------------------
+
+# $(call handoff_copy,source,copy)
+define handoff_copy
+$(2): $(1)
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,$(LEVELS),\
+  $(eval $(call handoff_copy,$(BUILD)/$(level)/final.gds,$(HANDOFF_DIR)/$(level)/$(level).gds))\
+  $(eval $(call handoff_copy,$(HANDOFF_VIEW_DIR_$(level))/$(level).lef,$(HANDOFF_DIR)/$(level)/$(level).lef))\
+  $(eval $(call handoff_copy,$(BUILD)/$(level)/$(FINAL_STAGE).v,$(HANDOFF_DIR)/$(level)/$(level).v))\
+  $(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_copy,$(HANDOFF_VIEW_DIR_$(level))/$(level)_$(corner).lib,$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib))))
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# Sign-off's extraction reads the layout as DEF in OpenROAD. The router's own
+# extractor gave about 16% more capacitance on the same lane, so the hand-off
+# SPEF is written by the same session as sign-off's, and equals it.
+# $(call handoff_spef,level,corner)
+define handoff_spef
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(BUILD)/$(1)/$(FINAL_STAGE).def flow/handoff_parasitics.tcl \
+    flow/load.tcl $(VIEWS_$(1))
+	mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
+	$(call handoff_env,$(1)) HANDOFF_CORNER=$(CORNER_NAME_$(2)) HANDOFF_SPEF=$$@ \
+	  $(OPENROAD) -no_splash -exit flow/handoff_parasitics.tcl > $(HANDOFF_WORK)/$(1)/spef_$(2).log 2>&1 \
+	  || (tail -20 $(HANDOFF_WORK)/$(1)/spef_$(2).log; exit 1)
+endef
+
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_SPEFS),$(eval $(call handoff_spef,$(level),$(corner)))))
+
+# ------------------------------------------------------------------------------
+# Stand-alone SDC
+# ------------------------------------------------------------------------------
+
+# One router session for each mode and corner writes the constraints as the
+# timer holds them. The merge keeps one file for a mode whose three corners
+# agree, and one for each corner otherwise.
+# $(call handoff_sdc,level,mode,corner)
+define handoff_sdc
+$(HANDOFF_WORK)/$(1)/sdc/$(2)_$(3).sdc: $(BUILD)/$(1)/$(FINAL_STAGE).odb \
+    $(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_SPEF_OF_$(3)).spef $(SDC_FILES_$(1)) flow/handoff_sdc.tcl flow/load.tcl \
+    $(VIEWS_$(1))
+	mkdir -p $$(@D)
+	$(call handoff_env,$(1)) HANDOFF_CORNER=$(CORNER_NAME_$(3)) HANDOFF_MODE_SDC=$(SDC_$(1)_$(2)) \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_SPEF_OF_$(3)).spef HANDOFF_SDC=$$@ \
+	  $(PNR) -exit flow/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 || (tail -20 $$(@:.sdc=.log); exit 1)
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+handoff_sdc_work = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_WORK)/$(1)/sdc/$(mode)_$(corner).sdc))
+
+$(HANDOFF_WORK)/%/sdc.txt: $$(call handoff_sdc_work,$$*) scripts/handoff_sdc.py
+	python3 scripts/handoff_sdc.py --level $* --out-dir $(HANDOFF_DIR)/$* --record $@ \
+	  --layout $(BUILD)/$*/$(FINAL_STAGE).odb \
+	  $(foreach mode,$(HANDOFF_MODES),--mode $(mode) $(SDC_$*_$(mode))) \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    --session $(mode) $(CORNER_NAME_$(corner)) $(HANDOFF_WORK)/$*/sdc/$(mode)_$(corner).sdc))
+
+# ------------------------------------------------------------------------------
+# Power and IR reports
+# ------------------------------------------------------------------------------
+
+# The reports are built by the rules of scripts/reports.mk. Until that file
+# is among the make files read, a report present in REPORT_DIR is copied as
+# it stands and a missing one stops the hand-off.
+handoff_report_rules = $(filter %scripts/reports.mk,$(MAKEFILE_LIST))
+
+# $(call handoff_report,level,kind)
+define handoff_report
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).rpt: $$$$(if $$$$(handoff_report_rules),$(REPORT_DIR)/$(2)_$(1).rpt,handoff-always)
+	@rm -f $$@
+	@[ -f $(REPORT_DIR)/$(2)_$(1).rpt ] || { echo "MISS  $(REPORT_DIR)/$(2)_$(1).rpt does not exist, and no make \
+	  file read provides its rule (scripts/reports.mk)"; exit 1; }
+	mkdir -p $$(@D)
+	cp $(REPORT_DIR)/$(2)_$(1).rpt $$@
+endef
+
+$(foreach level,$(LEVELS),$(foreach kind,power ir,$(eval $(call handoff_report,$(level),$(kind)))))
+
+# ------------------------------------------------------------------------------
+# Manifest
+# ------------------------------------------------------------------------------
+
+# $(call handoff_files,level): file, view, corner or mode, and the run that
+# made it, for every view but the SDC, which its merge record lists
+define handoff_files
+  --file $(1).gds GDS - "make gds-$(2): flow/stream.py"
+  --file $(1).lef LEF - "$(HANDOFF_VIEWS_TARGET_$(1)): flow/abstract.tcl"
+  $(foreach corner,$(HANDOFF_CORNERS),--file $(1)_$(corner).lib Liberty $(CORNER_NAME_$(corner)) \
+    "$(HANDOFF_VIEWS_TARGET_$(1)): flow/abstract.tcl")
+  --file $(1).v Netlist - "make eco-$(2): flow/eco.tcl"
+  $(foreach corner,$(HANDOFF_SPEFS),--file $(1)_$(corner).spef SPEF $(CORNER_NAME_$(corner)) \
+    "make handoff: flow/handoff_parasitics.tcl")
+  --file $(1)_power.rpt Power SS "power-report target of scripts/reports.mk"
+  --file $(1)_ir.rpt IR SS "ir-report target of scripts/reports.mk"
+endef
+
+HANDOFF_SHORT_mle_lane := lane
+HANDOFF_SHORT_mle_top  := top
+handoff_views = $(foreach file,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v \
+  $(foreach corner,$(HANDOFF_SPEFS),$(1)_$(corner).spef) $(1)_power.rpt $(1)_ir.rpt,$(HANDOFF_DIR)/$(1)/$(file))
+
+$(HANDOFF_DIR)/%/MANIFEST.txt: $$(call handoff_views,$$*) $(HANDOFF_WORK)/%/sdc.txt scripts/handoff_manifest.py
+	cd $(HANDOFF_DIR)/$* && python3 $(CURDIR)/scripts/handoff_manifest.py --level $* --out MANIFEST.txt \
+	  --repository $(CURDIR) --sdc-record $(abspath $(HANDOFF_WORK)/$*/sdc.txt) \
+	  $(strip $(call handoff_files,$*,$(HANDOFF_SHORT_$*)))
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST.txt)
+	@echo "PASS  handoff: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level))"
+
+clean::
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
