@@ -1,5 +1,5 @@
 # ==============================================================================
-# handoff.mk  Hand-off views of both levels
+# handoff.mk  Hand-off views of both levels and their timing check
 # ==============================================================================
 
 HANDOFF_DIR     := $(BUILD)/handoff
@@ -9,6 +9,8 @@ HANDOFF_MODES   := func mbist shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_SPEFS   := ss ff
 REPORT_DIR      ?= $(BUILD)/reports
+SIGNOFF_OUT     := $(BUILD)/signoff
+STA             ?= sta
 
 # The routed views that each level hands over, by level
 HANDOFF_VIEW_DIR_mle_lane := $(ROUTED_VIEW_DIR)
@@ -147,6 +149,58 @@ $(HANDOFF_DIR)/%/MANIFEST.txt: $$(call handoff_views,$$*) $(HANDOFF_WORK)/%/sdc.
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST.txt)
 	@echo "PASS  handoff: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(level))"
+
+# ------------------------------------------------------------------------------
+# Timing from the hand-off views
+# ------------------------------------------------------------------------------
+
+# A fresh timer session for each level, mode and corner reads the handed-over
+# netlist, SPEF, SDC and Liberty alone (the kit's cells and SRAM views, and
+# the lane's view at the top). Its worst setup and hold slack must be within
+# 2 ps of sign-off's figures of the same layout. A session that fails leaves
+# its log without a result, which the comparison counts as a miss.
+HANDOFF_TIMING_DIR  := $(HANDOFF_WORK)/timing
+HANDOFF_TIMING_RUNS ?= $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach \
+  corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner))))
+HANDOFF_SDC_DIR_mle_lane ?= $(HANDOFF_DIR)/mle_lane
+HANDOFF_SDC_DIR_mle_top  ?= $(HANDOFF_DIR)/mle_top
+HANDOFF_BLOCK_LIBS_mle_lane :=
+HANDOFF_BLOCK_LIBS_mle_top   = $(HANDOFF_DIR)/mle_lane/mle_lane_$(1).lib
+HANDOFF_TOLERANCE_PS := 2.0
+
+handoff_level  = $(word 1,$(subst _, ,$(1)))_$(word 2,$(subst _, ,$(1)))
+handoff_mode   = $(word 3,$(subst _, ,$(1)))
+handoff_corner = $(word 4,$(subst _, ,$(1)))
+
+# The mode's SDC of the corner where the merge kept one for each corner, else
+# the mode's only one
+handoff_timing_sdc = $(firstword $(wildcard $(HANDOFF_SDC_DIR_$(1))/$(1)_$(2)_$(3).sdc) \
+  $(HANDOFF_SDC_DIR_$(1))/$(1)_$(2).sdc)
+
+$(HANDOFF_TIMING_DIR)/%.log: $$(HANDOFF_WORK)/$$(call handoff_level,$$*)/sdc.txt \
+    $$(HANDOFF_DIR)/$$(call handoff_level,$$*)/$$(call handoff_level,$$*).v \
+    $$(HANDOFF_DIR)/$$(call handoff_level,$$*)/$$(call handoff_level,$$*)_$$(HANDOFF_SPEF_OF_$$(call handoff_corner,$$*)).spef \
+    $$(call HANDOFF_BLOCK_LIBS_$$(call handoff_level,$$*),$$(call handoff_corner,$$*)) \
+    scripts/handoff_timing.tcl handoff-always
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_LEVEL=$(call handoff_level,$*) HANDOFF_MODE=$(call handoff_mode,$*) \
+	  HANDOFF_CORNER=$(CORNER_NAME_$(call handoff_corner,$*)) \
+	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(call handoff_level,$*)/$(call handoff_level,$*).v \
+	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(call handoff_level,$*)/$(call handoff_level,$*)_$(HANDOFF_SPEF_OF_$(call \
+	    handoff_corner,$*)).spef \
+	  HANDOFF_SDC=$(call handoff_timing_sdc,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_corner,$*)) \
+	  HANDOFF_BLOCK_LIBS='$(call HANDOFF_BLOCK_LIBS_$(call handoff_level,$*),$(call handoff_corner,$*))' \
+	  $(STA) -no_splash -exit scripts/handoff_timing.tcl > $@ 2>&1 || echo "ERROR session exit status $$?" >> $@
+
+.PHONY: handoff-timing handoff-timing-test
+handoff-timing: $(foreach run,$(HANDOFF_TIMING_RUNS),$(HANDOFF_TIMING_DIR)/$(run).log) scripts/handoff_timing.py
+	python3 scripts/handoff_timing.py --tolerance-ps $(HANDOFF_TOLERANCE_PS) \
+	  $(foreach level,$(LEVELS),--signoff $(level) $(SIGNOFF_OUT)/$(level)/report.json $(BUILD)/$(level)/$(FINAL_STAGE).def) \
+	  $(foreach run,$(HANDOFF_TIMING_RUNS),--session $(HANDOFF_TIMING_DIR)/$(run).log)
+
+# The check must fail on damaged copies of the handed-over SDC.
+handoff-timing-test: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/sdc.txt)
+	MAKE="$(MAKE)" scripts/handoff_timing_test.sh $(HANDOFF_WORK)/test $(HANDOFF_DIR)/mle_lane
 
 clean::
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
