@@ -63,6 +63,13 @@ step mbist_netlist $MAKE mbist-netlist
 step reports      $MAKE reports
 
 # ------------------------------------------------------------------------------
+# Hand-off views of both levels, and a fresh timing session on them
+# ------------------------------------------------------------------------------
+
+step handoff        $MAKE handoff
+step handoff_timing $MAKE handoff-timing
+
+# ------------------------------------------------------------------------------
 # Each own check against its damaged inputs
 # ------------------------------------------------------------------------------
 
