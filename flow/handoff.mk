@@ -53,7 +53,8 @@ $(foreach level,$(LEVELS),\
 
 # Sign-off's extraction reads the layout as DEF in OpenROAD. The router's own
 # extractor gave about 16% more capacitance on the same lane, so the hand-off
-# SPEF is written by the same session as sign-off's, and equals it.
+# SPEF is written by the same session as sign-off's, and equals it. The date
+# in the header is cleared, so that a rebuild gives the same file.
 # $(call handoff_spef,level,corner)
 define handoff_spef
 $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(BUILD)/$(1)/$(FINAL_STAGE).def flow/handoff_parasitics.tcl \
@@ -62,6 +63,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(BUILD)/$(1)/$(FINAL_STAGE).def flow/handof
 	$(call handoff_env,$(1)) HANDOFF_CORNER=$(CORNER_NAME_$(2)) HANDOFF_SPEF=$$@ \
 	  $(OPENROAD) -no_splash -exit flow/handoff_parasitics.tcl > $(HANDOFF_WORK)/$(1)/spef_$(2).log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/$(1)/spef_$(2).log; exit 1)
+	sed -i '1,10s/^\*DATE .*/*DATE ""/' $$@
 endef
 
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_SPEFS),$(eval $(call handoff_spef,$(level),$(corner)))))
