@@ -28,6 +28,11 @@ does not consume a budget. A 0.400 ns input delay on ``s_axis_tdata`` means
 that the data reaches the pin 0.400 ns after the clock edge as it arrives at
 the ingest registers, not as it arrives at the ``core_clk`` pin.
 
+The constraints measure each clock's mean arrival at the level's registers
+once the tree is built, and count every budget from the clock pin of the
+register whose arrival lies nearest that mean, at each corner. The handed-over
+SDC names that pin (section 6).
+
 The clock tree that feeds a block must reach the block's clock pin early by
 the block's own insertion delay. Inside ``mle_top`` the top's tree reaches
 each lane's clock pin early by that lane's insertion delay. At the chip, the
@@ -108,41 +113,88 @@ the chip's.
 6. Views handed over
 ====================
 
-The views handed over for each level are listed below. All are built by the
-Makefile from a clean checkout: ``make final-lane final-top`` writes the GDS,
-the routed netlists and the LEF and Liberty views (under
-``build/mle_lane/views`` and ``build/mle_top/views``), and ``make signoff``
-the SPEF of the sign-off runs. ``make reports``, which ``make signoff`` also
-runs, writes the power and IR reports of both levels under
-``build/reports`` from the power-ratio runs and the sign-off runs.
+``make handoff`` builds the views of both levels from a clean checkout, the
+layouts of both levels included, into ``build/handoff/mle_lane`` and
+``build/handoff/mle_top``. Each folder holds the files below and a
+``MANIFEST.txt``, which is generated and lists every file with its view, its
+corner or mode, its SHA-256, the commit it was built from (``-dirty`` where
+the work tree differed from that commit) and the make target that made it.
 
-================= ================= ====================================================
-View              Levels            Corners or modes
-================= ================= ====================================================
-GDS               mle_lane, mle_top the top's GDS holds the lanes
-LEF abstract      mle_lane, mle_top
-Liberty           mle_lane, mle_top SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), each
-                                    written in a session with that corner alone
-Netlist           mle_lane, mle_top routed, with scan stitched
-SPEF              mle_lane, mle_top SS and FF
-SDC               mle_lane, mle_top func, mbist and shift
-Power report      mle_lane, mle_top SS, from the testbench's full-load, idle and quarter-load
-                                    activity
-IR report         mle_lane, mle_top SS, at the workload's power and scaled to 1.25 times
-                                    full load, with the bump map
-================= ================= ====================================================
+The files of one level (``LEVEL`` is ``mle_lane`` or ``mle_top``) are listed
+below.
+
+======================== ============= ====================================================
+File                     View          Corners or modes
+======================== ============= ====================================================
+LEVEL.gds                GDS           final layout, the top's with the four lanes merged
+LEVEL.lef                LEF abstract
+LEVEL_ss.lib, _tt, _ff   Liberty       SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), each
+                                       written in a session with that corner alone
+LEVEL.v                  Netlist       routed, scan stitched; the top's holds the four lanes
+                                       as instances of ``mle_lane``
+LEVEL_ss.spef, _ff       SPEF          SS and FF extraction of the final layout
+LEVEL_MODE_CORNER.sdc    SDC           func, mbist and shift, each at SS, TT and FF
+LEVEL_power.rpt          Power report  SS, from the power-report target
+LEVEL_ir.rpt             IR report     SS at full load, from the IR-report target
+======================== ============= ====================================================
+
+The power and IR reports are copied as ``make reports`` writes them under
+``build/reports``, from the power-ratio runs and the sign-off runs, and
+``make handoff`` stops when either is missing. The SRAM figures in both are
+estimates.
+
+6.1 What each view leaves out
+-----------------------------
+
+The SRAMs are the kit's abstract macros. They have no layout, so the GDS
+holds them as black boxes, and their timing views exist at the typical corner
+only. Every power, IR and timing figure that rests on these models is marked
+in the reports as an estimate. The netlists leave out tap and filler cells.
 
 The Liberty views are timing models of the routed level, written from its
 flow SDC without port driving cells, so that the top counts its own drivers
 once. The model writer leaves out path exceptions with ``-through`` or
-``-to``, so a view can be tighter than the level's own sign-off; the top's
+``-to``, so a view can be tighter than the level's own sign-off. The top's
 view times each lane by the lane's routed views.
 
-The SRAMs are the kit's abstract macros. Their power counts at fixed figures
-(2.0 mW per 256x64 and 1.2 mW per 128x64, each accessed every cycle), and
-their timing views exist at the typical corner only. Every power, IR and
-timing figure that rests on these models is marked in the reports as an
-estimate.
+The SPEF files carry one RC corner. The kit's extraction rules hold a single
+process corner, so the SS and FF files hold the same values. The cut layers
+take the platform's via resistances (17.2 ohm on V1 to V3, 11.8 on V4 and V5,
+8.2 on V6 and V7, 6.3 on V8 and V9), as sign-off sets them, and each file is
+equal to sign-off's extraction of the same layout apart from the date in its
+header, which is left empty.
+
+The SDC of a mode is written by the timer from the block's own mode
+constraints on the final layout and its parasitics, with the clocks
+propagated, so every value is a plain SDC command in ps and fF. The port
+budgets are referenced to the clock pin of one register of each clock
+(``-reference_pin``), the one nearest the mean clock arrival (section 2). That
+register differs between corners while every other line is the same, so each
+mode has one file for each corner. It is chosen by the layout flow's timer,
+which ranks the registers slightly differently from sign-off's, and its
+arrival lies within 0.8 ps of the register that sign-off chose. The budgets
+hold at the chip only if the chip's tree reaches the block's clock pins early
+by the block's insertion delay, which sign-off gives as the mean clock arrival
+at the registers. The table below lists it.
+
+========== ============ ========= ========= =========
+Level      Clock        SS        TT        FF
+========== ============ ========= ========= =========
+mle_lane   core_clk     203.3 ps  146.5 ps  115.1 ps
+mle_top    core_clk     300.6 ps  225.1 ps  182.2 ps
+mle_top    fabric_clk   140.6 ps  98.4 ps   75.0 ps
+========== ============ ========= ========= =========
+
+A timer reproduces sign-off's slack from these views when it reads the kit's
+cell libraries and SRAM views of the corner (and the lane's Liberty for the
+top), the netlist, the SPEF and the SDC, with recovery, removal and
+clock-gating checks enabled. In shift mode it must not read the kit's
+sequential libraries as they stand. Their clock-gate cells give the clock arc
+a ``when`` condition, and with ``test_scan_en`` held at 1 the timer then
+passes only the falling edge through every clock gate, so the registers
+behind the gates are timed against the wrong edge. Sign-off times with a copy
+of those libraries without that condition. The comparison with sign-off is
+recorded in the run record "Own checks on the final netlists", section 5.
 
 7. Test access
 ==============
