@@ -74,7 +74,9 @@ power_timing.rst                    power ratios, SLVT share and leakage, and
                                     reports (section 6)
 final_checks.rst                    scan shift, reset, floorplan, SRAM enable
                                     and netlist BIST checks on the final
-                                    netlists, with their damaged-input tests
+                                    netlists, with their damaged-input tests,
+                                    and the hand-off views timed against
+                                    sign-off (section 5)
 signoff_runs.rst                    every whole sign-off run of both levels,
                                     with the report's verdict lines
 =================================== ===========================================
