@@ -120,7 +120,11 @@ scan-shift-lane scan-shift-top reset-x power-ratios vt-leakage flat-timing
 sram-enables mbist-netlist`, and the same names with `-test`); it runs
 outside CI and took about 40 minutes from a clean clone. Other targets: `make
 synth-lane synth-top`, `make place-lane place-top`, `make equiv-lane`, `make
-early-lane early-top`. `build/` is a work folder and is never committed.
+early-lane early-top`. `make handoff` writes the hand-off views of both
+levels with their manifests into `build/handoff/` (integration notes,
+section 6), and `make signoff` builds them too. `make handoff-timing` times
+them in a fresh session against the sign-off figures. `build/` is a work
+folder and is never committed.
 
 ## Tools
 
