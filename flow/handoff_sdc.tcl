@@ -1,5 +1,5 @@
 # =============================================================================
-# handoff_sdc.tcl  Stand-alone SDC of a final layout, one mode and corner
+# handoff_sdc.tcl  Stand-alone SDC of one mode and corner
 # =============================================================================
 
 set corners [list $::env(HANDOFF_CORNER)]
