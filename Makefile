@@ -161,8 +161,9 @@ reset-x-test: $(RESET_X_RTL) tests/reset_x/reset_x_tb.sv
 # Each level is taken at its final stage once that database exists, else at
 # placement. Placed levels are built by their targets, final ones are taken
 # as they stand, so that a check never starts a route. A placed level's
-# parasitics are estimated from placement and a routed one's extracted;
-# PT_SPEF_<level> can name another SPEF, such as sign-off's.
+# parasitics are estimated from placement, and a routed one's are the flow's
+# extraction of the final stage, made as sign-off makes it; PT_SPEF_<level>
+# can name another SPEF.
 PT_DIR     := $(BUILD)/power_timing
 PT_THREADS := 4
 PT_LANES   := u_lane0 u_lane1 u_lane2 u_lane3
@@ -172,7 +173,7 @@ PT_BENCH   := $(filter %_pkg.sv,$(FILES_mle_top)) tb/mle_ahb_checker.sv tb/mle_s
 $(foreach level,$(LEVELS),$(eval PT_STAGE_$(level) ?= $(if $(wildcard $(BUILD)/$(level)/$(FINAL_STAGE).odb),$(FINAL_STAGE),4_place)))
 $(foreach level,$(LEVELS),$(eval PT_NETLIST_$(level) ?= $(BUILD)/$(level)/$(PT_STAGE_$(level)).v))
 $(foreach level,$(LEVELS),$(eval PT_DB_$(level) ?= $(BUILD)/$(level)/$(PT_STAGE_$(level)).odb))
-$(foreach level,$(LEVELS),$(eval PT_SPEF_$(level) ?= $(PT_DIR)/$(level)/$(PT_STAGE_$(level)).spef))
+$(foreach level,$(LEVELS),$(eval PT_SPEF_$(level) ?= $(if $(filter 4_place,$(PT_STAGE_$(level))),$(PT_DIR)/$(level)/4_place.spef,$(BUILD)/$(level)/$(PT_STAGE_$(level)).spef)))
 
 pt_inputs = $(if $(filter 4_place,$(PT_STAGE_$(1))),$(PT_NETLIST_$(1)) $(PT_DB_$(1)))
 PT_INPUTS := $(call pt_inputs,mle_lane) $(call pt_inputs,mle_top) $(PT_SPEF_mle_lane) $(PT_SPEF_mle_top)
@@ -182,7 +183,7 @@ PT_BASIS  := lane $(notdir $(PT_NETLIST_mle_lane)) and $(notdir $(PT_SPEF_mle_la
   $(if $(PT_PLACED),ideal clocks: an estimate from placement,propagated clocks)
 
 # $(call pt_flat,corner,mode)
-pt_flat = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_CORNER=$(1) FLAT_SDC=$(PT_SDC_DIR)/mle_top_$(2).sdc \
+pt_flat = PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIB_DIR=$(SEQ_LIB_DIR) FLAT_CORNER=$(1) FLAT_SDC=$(PT_SDC_DIR)/mle_top_$(2).sdc \
   FLAT_LANES='$(PT_LANES)' FLAT_LANE_NETLIST=$(PT_NETLIST_mle_lane) FLAT_TOP_NETLIST=$(PT_NETLIST_mle_top) \
   FLAT_LANE_SPEF=$(PT_SPEF_mle_lane) FLAT_TOP_SPEF=$(PT_SPEF_mle_top) FLAT_CLOCK_TREE=$(if $(PT_PLACED),0,1)
 

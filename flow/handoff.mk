@@ -48,56 +48,27 @@ $(foreach level,$(LEVELS),\
     $(eval $(call handoff_copy,$(HANDOFF_VIEW_DIR_$(level))/$(level)_$(corner).lib,$(HANDOFF_DIR)/$(level)/$(level)_$(corner).lib))))
 
 # ------------------------------------------------------------------------------
-# Parasitics
+# Parasitics and stand-alone SDC
 # ------------------------------------------------------------------------------
 
-# Sign-off's extraction reads the layout as DEF in OpenROAD. The router's own
-# extractor gave about 16% more capacitance on the same lane, so the hand-off
-# SPEF is written by the same session as sign-off's, and equals it. The date
-# in the header is cleared, so that a rebuild gives the same file.
+# The final layout's extraction and plain constraints, made by the flow as
+# sign-off makes them (flow/extract.tcl, flow/resolve_sdc.tcl). The date in
+# the SPEF header is cleared, so that a rebuild gives the same file.
 # $(call handoff_spef,level,corner)
 define handoff_spef
-$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(BUILD)/$(1)/$(FINAL_STAGE).def flow/handoff_parasitics.tcl \
-    flow/load.tcl $(VIEWS_$(1))
-	mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
-	$(call handoff_env,$(1)) HANDOFF_CORNER=$(CORNER_NAME_$(2)) HANDOFF_SPEF=$$@ \
-	  $(OPENROAD) -no_splash -exit flow/handoff_parasitics.tcl > $(HANDOFF_WORK)/$(1)/spef_$(2).log 2>&1 \
-	  || (tail -20 $(HANDOFF_WORK)/$(1)/spef_$(2).log; exit 1)
-	sed -i '1,10s/^\*DATE .*/*DATE ""/' $$@
+$(HANDOFF_DIR)/$(1)/$(1)_$(2).spef: $(BUILD)/$(1)/$(FINAL_STAGE).spef
+	mkdir -p $$(@D)
+	sed '1,10s/^\*DATE .*/*DATE ""/' $$< > $$@
 endef
 
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_SPEFS),$(eval $(call handoff_spef,$(level),$(corner)))))
 
-# ------------------------------------------------------------------------------
-# Stand-alone SDC
-# ------------------------------------------------------------------------------
-
-# One router session for each mode and corner writes the constraints as the
-# timer holds them. The merge keeps one file for a mode whose three corners
-# agree, and one for each corner otherwise.
-# $(call handoff_sdc,level,mode,corner)
-define handoff_sdc
-$(HANDOFF_WORK)/$(1)/sdc/$(2)_$(3).sdc: $(BUILD)/$(1)/$(FINAL_STAGE).odb \
-    $(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_SPEF_OF_$(3)).spef $(SDC_FILES_$(1)) flow/handoff_sdc.tcl flow/load.tcl \
-    $(VIEWS_$(1))
-	mkdir -p $$(@D)
-	$(call handoff_env,$(1)) HANDOFF_CORNER=$(CORNER_NAME_$(3)) HANDOFF_MODE_SDC=$(SDC_$(1)_$(2)) \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(HANDOFF_SPEF_OF_$(3)).spef HANDOFF_SDC=$$@ \
-	  $(PNR) -exit flow/handoff_sdc.tcl > $$(@:.sdc=.log) 2>&1 || (tail -20 $$(@:.sdc=.log); exit 1)
-endef
-
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+  $(eval $(call handoff_copy,$(BUILD)/$(level)/sdc/$(FINAL_STAGE)_$(mode)_$(CORNER_NAME_$(corner)).sdc,\
+    $(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc)))))
 
-handoff_sdc_work = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(HANDOFF_WORK)/$(1)/sdc/$(mode)_$(corner).sdc))
-
-$(HANDOFF_WORK)/%/sdc.txt: $$(call handoff_sdc_work,$$*) scripts/handoff_sdc.py
-	python3 scripts/handoff_sdc.py --level $* --out-dir $(HANDOFF_DIR)/$* --record $@ \
-	  --layout $(BUILD)/$*/$(FINAL_STAGE).odb \
-	  $(foreach mode,$(HANDOFF_MODES),--mode $(mode) $(SDC_$*_$(mode))) \
-	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	    --session $(mode) $(CORNER_NAME_$(corner)) $(HANDOFF_WORK)/$*/sdc/$(mode)_$(corner).sdc))
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc))
 
 # ------------------------------------------------------------------------------
 # Power and IR reports
@@ -133,7 +104,9 @@ define handoff_files
     "$(HANDOFF_VIEWS_TARGET_$(1)): flow/abstract.tcl")
   --file $(1).v Netlist - "make eco-$(2): flow/eco.tcl"
   $(foreach corner,$(HANDOFF_SPEFS),--file $(1)_$(corner).spef SPEF $(CORNER_NAME_$(corner)) \
-    "make handoff: flow/handoff_parasitics.tcl")
+    "make handoff: flow/extract.tcl")
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--file $(1)_$(mode)_$(corner).sdc SDC \
+    "$(mode) $(CORNER_NAME_$(corner))" "make handoff: flow/resolve_sdc.tcl"))
   --file $(1)_power.rpt Power SS "power-report target of scripts/reports.mk"
   --file $(1)_ir.rpt IR SS "ir-report target of scripts/reports.mk"
 endef
@@ -143,9 +116,9 @@ HANDOFF_SHORT_mle_top  := top
 handoff_views = $(foreach file,$(1).gds $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) $(1).v \
   $(foreach corner,$(HANDOFF_SPEFS),$(1)_$(corner).spef) $(1)_power.rpt $(1)_ir.rpt,$(HANDOFF_DIR)/$(1)/$(file))
 
-$(HANDOFF_DIR)/%/MANIFEST.txt: $$(call handoff_views,$$*) $(HANDOFF_WORK)/%/sdc.txt scripts/handoff_manifest.py
+$(HANDOFF_DIR)/%/MANIFEST.txt: $$(call handoff_views,$$*) $$(call handoff_sdcs,$$*) scripts/handoff_manifest.py
 	cd $(HANDOFF_DIR)/$* && python3 $(CURDIR)/scripts/handoff_manifest.py --level $* --out MANIFEST.txt \
-	  --repository $(CURDIR) --sdc-record $(abspath $(HANDOFF_WORK)/$*/sdc.txt) \
+	  --repository $(CURDIR) \
 	  $(strip $(call handoff_files,$*,$(HANDOFF_SHORT_$*)))
 
 .PHONY: handoff
@@ -174,18 +147,15 @@ handoff_level  = $(word 1,$(subst _, ,$(1)))_$(word 2,$(subst _, ,$(1)))
 handoff_mode   = $(word 3,$(subst _, ,$(1)))
 handoff_corner = $(word 4,$(subst _, ,$(1)))
 
-# The mode's SDC of the corner where the merge kept one for each corner, else
-# the mode's only one
-handoff_timing_sdc = $(firstword $(wildcard $(HANDOFF_SDC_DIR_$(1))/$(1)_$(2)_$(3).sdc) \
-  $(HANDOFF_SDC_DIR_$(1))/$(1)_$(2).sdc)
+handoff_timing_sdc = $(HANDOFF_SDC_DIR_$(1))/$(1)_$(2)_$(3).sdc
 
-$(HANDOFF_TIMING_DIR)/%.log: $$(HANDOFF_WORK)/$$(call handoff_level,$$*)/sdc.txt \
+$(HANDOFF_TIMING_DIR)/%.log: $$(call handoff_sdcs,$$(call handoff_level,$$*)) $(SEQ_LIBS) \
     $$(HANDOFF_DIR)/$$(call handoff_level,$$*)/$$(call handoff_level,$$*).v \
     $$(HANDOFF_DIR)/$$(call handoff_level,$$*)/$$(call handoff_level,$$*)_$$(HANDOFF_SPEF_OF_$$(call handoff_corner,$$*)).spef \
     $$(call HANDOFF_BLOCK_LIBS_$$(call handoff_level,$$*),$$(call handoff_corner,$$*)) \
     scripts/handoff_timing.tcl handoff-always
 	mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_LEVEL=$(call handoff_level,$*) HANDOFF_MODE=$(call handoff_mode,$*) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIB_DIR=$(SEQ_LIB_DIR) HANDOFF_LEVEL=$(call handoff_level,$*) HANDOFF_MODE=$(call handoff_mode,$*) \
 	  HANDOFF_CORNER=$(CORNER_NAME_$(call handoff_corner,$*)) \
 	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(call handoff_level,$*)/$(call handoff_level,$*).v \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(call handoff_level,$*)/$(call handoff_level,$*)_$(HANDOFF_SPEF_OF_$(call \
@@ -201,7 +171,7 @@ handoff-timing: $(foreach run,$(HANDOFF_TIMING_RUNS),$(HANDOFF_TIMING_DIR)/$(run
 	  $(foreach run,$(HANDOFF_TIMING_RUNS),--session $(HANDOFF_TIMING_DIR)/$(run).log)
 
 # The check must fail on damaged copies of the handed-over SDC.
-handoff-timing-test: $(foreach level,$(LEVELS),$(HANDOFF_WORK)/$(level)/sdc.txt)
+handoff-timing-test: $(foreach level,$(LEVELS),$(call handoff_sdcs,$(level)))
 	MAKE="$(MAKE)" scripts/handoff_timing_test.sh $(HANDOFF_WORK)/test $(HANDOFF_DIR)/mle_lane
 
 clean::

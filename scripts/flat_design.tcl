@@ -14,6 +14,9 @@ set instances $::env(FLAT_LANES)
 # view, which stands in every corner with the derate of the SDC.
 foreach vt {RVT LVT SLVT} {
   foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*] {
+    if {[string match *_SEQ_* $lib] && [info exists ::env(SEQ_LIB_DIR)]} {
+      set lib $::env(SEQ_LIB_DIR)/[file tail $lib]
+    }
     read_liberty $lib
   }
 }

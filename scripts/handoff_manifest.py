@@ -11,8 +11,11 @@ from pathlib import Path
 
 NOTES = [
     "SPEF: the kit's RC rules hold one process corner, so the SS and FF files hold the same values.",
-    "SDC: written by the timer from the mode's constraints, every value a plain command. A mode has one",
-    "  file where SS, TT and FF agree, and one for each corner where they differ (see the SDC rows).",
+    "SDC: written by the timer from the mode's constraints at one corner, every value a plain command. The",
+    "  port budgets hold the reference register's clock latency at that corner (-network_latency_included),",
+    "  so each mode has one file for each corner.",
+    "Sequential cells: time with the kit's sequential libraries less the clock gates' arc condition",
+    "  when : \"(ENA) + (!ENA * SE)\", as sign-off does; with it, shift mode times the gated registers wrongly.",
     "Liberty: timing models of the routed level. Exceptions with -through or -to are left out.",
     "Power and IR: the SRAM figures in both reports are estimates (typical-only views, fixed powers).",
 ]
@@ -41,17 +44,11 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--repository", required=True)
-    parser.add_argument("--sdc-record", required=True)
     parser.add_argument("--file", nargs=4, action="append", required=True,
                         metavar=("FILE", "VIEW", "CORNER_OR_MODE", "MADE_BY"))
     args = parser.parse_args()
 
     rows = [tuple(entry) for entry in args.file]
-    sdc_notes = {}
-    for line in Path(args.sdc_record).read_text().splitlines():
-        name, mode, corners, note = line.split("\t")
-        rows.append((name, "SDC", f"{mode} {corners}", "make handoff: flow/handoff_sdc.tcl"))
-        sdc_notes[mode] = note
 
     missing = [name for name, *_ in rows if not Path(name).is_file()]
     if missing:
@@ -74,9 +71,6 @@ def main():
         output.write("\nNotes\n")
         for note in NOTES:
             output.write(f"{note}\n")
-        output.write("SDC by mode:\n")
-        for mode, note in sdc_notes.items():
-            output.write(f"  {mode}: {note}\n")
     print(f"INFO  {args.level}: {len(rows)} files in {Path(args.out).resolve().parent}, commit {revision}")
     return 0
 

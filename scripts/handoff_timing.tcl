@@ -14,8 +14,13 @@ set corner   $::env(HANDOFF_CORNER)
 # The kit's cell libraries and SRAM views, and for the top the hand-off
 # Liberty of the lane. The SRAMs have a typical view alone, which stands in
 # every corner with the SDC's derate.
+# Sequential libraries come from SEQ_LIB_DIR where given: copies without the
+# clock gates' arc condition, which sign-off removes too.
 foreach vt {RVT LVT SLVT} {
   foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
+    if {[string match *_SEQ_* $lib] && [info exists ::env(SEQ_LIB_DIR)]} {
+      set lib $::env(SEQ_LIB_DIR)/[file tail $lib]
+    }
     read_liberty $lib
   }
 }
