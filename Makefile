@@ -360,9 +360,14 @@ include scripts/reports.mk
 
 # Every level from the sources to GDS, sign-off at the lane and the top, and
 # the project's own checks on the final netlists. Outside CI.
-.PHONY: signoff
+.PHONY: signoff release
 signoff:
 	scripts/signoff.sh
+
+# The same with the sign-off command's release bars, in place of --record: the
+# figures are then compared with runs/signoff.csv as recorded by make signoff.
+release:
+	SIGNOFF_RECORD=--release scripts/signoff.sh
 
 # The lane is placed and held to its floorplan, its placed netlist is proved
 # against the RTL, and both levels get the early sign-off run.

@@ -217,6 +217,17 @@ runs/%_place.png: $(BUILD)/%/4_place.png
 runs/%_route.png: $(BUILD)/%/$(FINAL_STAGE).png
 	convert $< -resize 800x -colors 64 -define png:exclude-chunks=date,time $@
 
+# Hold ends by class on the final layout, within a window of hold slack
+HOLD_WINDOW := 20
+$(BUILD)/%/$(FINAL_STAGE)_final_hold_ends.tsv: $(BUILD)/%/$(FINAL_STAGE).odb $(BUILD)/%/$(FINAL_STAGE).spef \
+    $$(call resolved_sdcs,$$*,$(FINAL_STAGE)) flow/hold_report.tcl $(FLOW_SCRIPTS)
+	$(call run_stage,$*,hold_report,hold_report,HOLD_STAGE=$(FINAL_STAGE) HOLD_WINDOW=$(HOLD_WINDOW) \
+	  ECO_MODES='$(RESOLVE_MODES)')
+	grep 'FLW-0110' $(BUILD)/$*/hold_report.log
+
+.PHONY: hold-report
+hold-report: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FINAL_STAGE)_final_hold_ends.tsv)
+
 # The top's congestion map: demand on each gcell edge after a global route of
 # the clock-tree database with the routing stage's layer adjustments
 $(BUILD)/%/6_congestion.txt: $(BUILD)/%/5_cts.odb flow/congestion.tcl $(FLOW_SCRIPTS)
