@@ -30,8 +30,13 @@ the ingest registers, not as it arrives at the ``core_clk`` pin.
 
 The constraints measure each clock's mean arrival at the level's registers
 once the tree is built, and count every budget from the clock pin of the
-register whose arrival lies nearest that mean, at each corner. The handed-over
-SDC names that pin (section 6).
+register whose arrival lies nearest that mean, at each corner. The
+handed-over SDC writes that register's arrival into each budget as a plain
+value with ``-network_latency_included`` (section 6), so the value of an
+input delay there is the budget plus the reference latency, and that of an
+output delay the budget less it. The early arrival serves the ``-min``
+values and the late one the ``-max`` values, as the sign-off timer takes
+them.
 
 The clock tree that feeds a block must reach the block's clock pin early by
 the block's own insertion delay. Inside ``mle_top`` the top's tree reaches
@@ -165,24 +170,25 @@ equal to sign-off's extraction of the same layout apart from the date in its
 header, which is left empty.
 
 The SDC of a mode is written by the timer from the block's own mode
-constraints on the final layout and its parasitics, with the clocks
-propagated, so every value is a plain SDC command in ps and fF. The port
-budgets are referenced to the clock pin of one register of each clock
-(``-reference_pin``), the one nearest the mean clock arrival (section 2). That
-register differs between corners while every other line is the same, so each
-mode has one file for each corner. It is chosen by the layout flow's timer,
-which ranks the registers slightly differently from sign-off's, and its
-arrival lies within 0.8 ps of the register that sign-off chose. The budgets
-hold at the chip only if the chip's tree reaches the block's clock pins early
-by the block's insertion delay, which sign-off gives as the mean clock arrival
-at the registers. The table below lists it.
+constraints on the final layout and its parasitics, one corner a session,
+with the clocks propagated, so every value is a plain SDC command in ps and
+fF. Each port budget counts from the clock pin of one register of its clock,
+the one nearest the mean clock arrival (section 2), and the SDC holds that
+register's early or late arrival at the corner inside the delay value, with
+``-network_latency_included``. The values therefore differ between corners,
+and each mode has one file for each corner. They are written in the same
+open timer and from the same parasitics as sign-off's, so that the register
+and its arrival are sign-off's own. The budgets hold at the chip only if the
+chip's tree reaches the block's clock pins early by the block's insertion
+delay, which sign-off gives as the mean clock arrival at the registers. The
+table below lists it for the layouts of release 1.0.
 
 ========== ============ ========= ========= =========
 Level      Clock        SS        TT        FF
 ========== ============ ========= ========= =========
-mle_lane   core_clk     203.3 ps  146.5 ps  115.1 ps
-mle_top    core_clk     300.6 ps  225.1 ps  182.2 ps
-mle_top    fabric_clk   140.6 ps  98.4 ps   75.0 ps
+mle_lane   core_clk     202.3 ps  145.9 ps  114.8 ps
+mle_top    core_clk     292.0 ps  216.7 ps  174.6 ps
+mle_top    fabric_clk   144.0 ps  100.0 ps  75.3 ps
 ========== ============ ========= ========= =========
 
 A timer reproduces sign-off's slack from these views when it reads the kit's
@@ -193,8 +199,10 @@ sequential libraries as they stand. Their clock-gate cells give the clock arc
 a ``when`` condition, and with ``test_scan_en`` held at 1 the timer then
 passes only the falling edge through every clock gate, so the registers
 behind the gates are timed against the wrong edge. Sign-off times with a copy
-of those libraries without that condition. The comparison with sign-off is
-recorded in the run record "Own checks on the final netlists", section 5.
+of those libraries without that condition, and so do the layout flow and
+``make handoff-timing``, from run-time copies that the Makefile writes under
+``build/lib`` (the line ``when : "(ENA) + (!ENA * SE)";`` blanked). The
+comparison with sign-off is recorded in the release record.
 
 7. Test access
 ==============

@@ -102,88 +102,53 @@ SRAM enable joined to the scan enable) failed, 0 wrong. ``make reset-x-test``
 5. Hand-off views and their timing
 ==================================
 
-The hand-off was built and timed at commit 847d4d2 with a clean work tree,
-on the final databases built by ``make final-lane final-top views-top`` at
-commit a47f571 (the flow is the same at both) and one whole sign-off run of
-each level on them (``signoff run signoff/mle_lane.toml -j 4``, then the
-top). Both runs timed every mode and corner and passed ``slack``. Their
-verdicts were FAIL on ``lock`` alone, because the locked limits files differed
-from the work tree's, and at the top on ``levels``, which reads the lane's
-verdict. The power and IR reports were dummy files made by hand, because
-their targets are not yet in the Makefile.
+5.1 First build, at commit 847d4d2
+----------------------------------
 
-.. code-block:: sh
-
-   make handoff
-   make -j 4 handoff-timing
-   make handoff-timing-test
-
-``make handoff`` also ran in a fresh clone of commit 6432a8f with an empty
-build folder and took 3 minutes 13 seconds. Its files had the hashes of the
-working build's apart from the four SPEF files, whose extraction date in the
-header is now cleared. The SPEF files equal sign-off's
-``parasitics/SS.spef`` of each level, and so its FF file, byte for byte apart
-from that date. Without the cut resistances that both set, the lane's median
-net resistance came out at 36% of the value with them.
-
-Each fresh session read only the handed-over netlist, SPEF, SDC and Liberty
-with the kit's cell libraries and SRAM views. The table below gives its worst
-slack against sign-off's figures (``setup_slack_MODE_CORNER_ns`` and
-``hold_slack_MODE_CORNER_ns``), in ps. Mbist gave the figures of func at both
-levels.
-
-======== ===== ====== ================== =================== ===================
-Level    Mode  Corner Sign-off setup,    Hand-off setup,     Difference
-                      hold               hold
-======== ===== ====== ================== =================== ===================
-mle_lane func  SS     +56.505, +35.341   +56.505, +35.341    0.000, 0.000
-mle_lane func  TT     +204.088, +19.804  +204.194, +19.804   +0.106, 0.000
-mle_lane func  FF     +249.198, +9.501   +249.247, +9.476    +0.049, -0.025
-mle_lane shift SS     +5720.370, +35.341 +9391.979, +294.480 +3671.609, +259.139
-mle_lane shift TT     +5804.089, +19.804 +9587.062, +204.836 +3782.973, +185.032
-mle_lane shift FF     +5849.198, +9.501  +9700.776, +152.702 +3851.578, +143.201
-mle_top  func  SS     +63.101, +36.045   +63.101, +36.045    0.000, 0.000
-mle_top  func  TT     +241.848, +19.339  +241.673, +19.465   -0.175, +0.126
-mle_top  func  FF     +294.462, +9.628   +295.231, +8.862    +0.769, -0.766
-mle_top  shift SS     +537.913, +36.045  +537.913, +43.122   0.000, +7.077
-mle_top  shift TT     +681.029, +19.339  +681.029, +27.178   0.000, +7.839
-mle_top  shift FF     +762.048, +9.628   +762.048, +15.002   0.000, +5.374
-======== ===== ====== ================== =================== ===================
-
-The check passed 27 of the 36 comparisons and failed on the nine in shift
-mode, so ``make handoff-timing`` fails::
+The hand-off was first built and timed at commit 847d4d2 on the layouts of
+commit a47f571, with an SPEF extracted as sign-off extracts it (equal to
+sign-off's byte for byte apart from the date in its header) and an SDC that
+the router's timer wrote with each port budget's ``-reference_pin``. The
+fresh timing sessions read the kit's sequential libraries as they stand.
+The check passed 27 of 36 comparisons and failed on the nine in shift mode::
 
    MISS  mle_lane shift SS setup sign-off  5720.370 ps, hand-off  9391.979 ps, difference +3671.609 ps
    MISS  mle_top  shift FF hold  sign-off     9.628 ps, hand-off    15.002 ps, difference  +5.374 ps
    9 misses, tolerance 2.0 ps
 
-The cause is the kit's sequential Liberty. Its clock-gate cells (ICG) give
-the CLK to GCLK arc a ``when`` condition, ``(ENA) + (!ENA * SE)``, and with
-``test_scan_en`` held at 1 the timer passes only the falling edge of
-``core_clk`` through the gate. In the lane's shift session the clock pin
-behind the root gate arrived as ``(core_clk v)`` alone, so every register
-behind a gate was timed against the wrong edge. Sign-off reads a copy of
-those libraries without the condition. The same sessions with that copy in
-place of the kit's files gave +5720.416 and +35.341 ps at the lane (SS) and
-+537.913 and +36.045 ps at the top (SS), within 0.8 ps of sign-off at every
-corner. That copy was read for the diagnosis only, so the check stays as it
-is, and the integration notes (section 6) tell an integrator not to time
-shift mode with the kit's files as they stand.
+The kit's clock-gate cells give the CLK to GCLK arc a ``when`` condition,
+``(ENA) + (!ENA * SE)``, and with ``test_scan_en`` held at 1 the timer passes
+only the falling edge through every gate, so the registers behind the gates
+were timed against the wrong edge; sign-off reads a copy of those libraries
+without the condition. In func and mbist the differences, up to 0.8 ps at the
+top's FF corner, came from the reference register, which the router's timer
+picks differently from sign-off's.
 
-The remaining differences come from the reference register of the port
-budgets. The handed-over SDC is written by the layout flow's timer, which
-picks another register near the mean arrival than sign-off does at each
-corner (at the top's FF corner ``u_pixel_queue.g_entry[0].entry_word1_q[28]``
-against ``u_ingest.seq_q[2]``). With sign-off's register put into a copy of
-that SDC, the top's func FF session gave exactly +294.462 and +9.628 ps. The
-fabric_clk register is the same as sign-off's at every corner. Only the
-reference pin differs between the SS, TT and FF files of a mode.
+5.2 Build of record
+-------------------
 
-``make -j 4 handoff-timing`` took 1 minute 14 seconds for its 18 sessions.
+Both causes were removed at the flow (runs/hold_repair.rst, section 1): the
+SPEF and SDC of the hand-off are now the flow's own extraction and plain
+constraints of the final stage, made in the open timer as sign-off makes
+them, with each budget's reference latency written as a plain value, and the
+flow, the hand-off session and the flat timing read run-time copies of the
+sequential libraries without the clock gates' condition (``build/lib``).
+In ``make signoff`` at commit 09525ea (runs/signoff_runs.rst, section 6),
+``make -j 4 handoff-timing`` ran its 18 sessions in 4 minutes 30 seconds and
+gave 0 misses: each of the 36 figures equals sign-off's within 0.001 ps.
+
+.. code-block:: text
+
+   PASS  mle_lane func  SS setup sign-off    55.668 ps, hand-off    55.668 ps, difference  -0.000 ps
+   PASS  mle_lane shift FF setup sign-off  5859.705 ps, hand-off  5859.706 ps, difference  +0.001 ps
+   PASS  mle_top  func  FF hold  sign-off     5.760 ps, hand-off     5.760 ps, difference  +0.000 ps
+   PASS  mle_top  shift SS setup sign-off   505.786 ps, hand-off   505.786 ps, difference  -0.000 ps
+   0 misses, tolerance 2.0 ps
+
 ``make handoff-timing-test`` ran the lane's func sessions at SS and FF on
-copies of the lane's SDC in 2 minutes and gave 0 wrong. The copy as handed over passed. A
-setup uncertainty of 40 ps at SS, a hold uncertainty of 20 ps at FF and a
-copy without its ``create_clock`` each failed on the item damaged.
+copies of the lane's SDC and gave 0 wrong: the copy as handed over passed,
+and a setup uncertainty of 40 ps at SS, a hold uncertainty of 20 ps at FF
+and a copy without its ``create_clock`` each failed on the item damaged.
 
 6. Not checked
 ==============
@@ -192,7 +157,6 @@ copy without its ``create_clock`` each failed on the item damaged.
   eight runs are covered in RTL by the assertions alone.
 * While ``test_mbist_en`` is high and the reset is held, every BIST engine
   writes word 0 on each cycle (bench README, known weaknesses).
-* ``make handoff-timing`` fails in shift mode at both levels until the
-  kit's clock-gate arcs are settled (section 5). The hand-off's power and
-  IR reports were dummies, and the hand-off of the real reports is untried.
-* ``make signoff`` was not run with the hand-off step.
+* The hand-off session reads the run-time copies of the sequential
+  libraries; with the kit's files as they stand it misses in shift mode
+  (section 5.1), which the integration notes state.

@@ -32,6 +32,8 @@ mle_top     third        placement    +76.1      0         +16.7     not run    
 mle_lane    outline      sign-off     +56.5      0         +9.5      none       0     3,767 um2, 55.9%        mle_lane_route.rst
 mle_top     first route  sign-off     +80.2      0         +11.2     1 track    0     spine 33.7%             mle_top_route.rst
 mle_top     final route  sign-off     +63.1      0         +9.6      4 tracks   0     spine 33.7%             mle_top_route.rst
+mle_lane    closure      sign-off     +55.7      0         +5.7      none       0     3,730 um2, 55.4%        hold_repair.rst
+mle_top     closure      sign-off     +55.3      0         +5.8      none       0     3,227 um2 cells         hold_repair.rst
 =========== ============ ============ ========== ========= ========= ========== ===== ======================= ====================
 
 The first lane run placed the first RTL at MUL_WIDTH 16. The second placed
@@ -48,8 +50,11 @@ record row. The outline run sized the lane for 4.5% of growth (126.144 x
 75.600 um) and passed every check but the mutant score. The first top
 route, on the routed lane views, failed sign-off's static drop at 3.1%
 against 1.8%. The final route widened the top's M8 and M9 straps and halved
-the pitch of its M7 straps. The top's DRC column counts the router's
-violations.
+the pitch of its M7 straps. The closure runs timed the ECO as sign-off
+does, repaired hold only where it misses, and took the test-mode pins out of
+the flow's hold repair, which removed 458 hold buffers from each lane and
+1,518 from the top and left the top's global route without overflow. The
+top's DRC column counts the router's violations.
 
 2. Other runs
 =============
@@ -79,4 +84,7 @@ final_checks.rst                    scan shift, reset, floorplan, SRAM enable
                                     sign-off (section 5)
 signoff_runs.rst                    every whole sign-off run of both levels,
                                     with the report's verdict lines
+hold_repair.rst                     hold repair by class, the ECO's timing
+                                    against sign-off's, and the top's
+                                    congestion
 =================================== ===========================================

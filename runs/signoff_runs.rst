@@ -188,3 +188,38 @@ equal to the RTL in four runs, BIST passing on the netlists. CI's
 ``.ci/run`` in a clean clone of the same commit with an empty HOME gave
 17 passed, 0 failed in 17 minutes.
 
+
+6. make signoff after the closure work
+======================================
+
+``make signoff SIGNOFF_JOBS=10`` ran in the working tree at commit 09525ea,
+whose layouts carry the hold repair and ECO changes of the closure record
+(runs/hold_repair.rst), from 07:57 to 08:46, with ``--record``; it wrote the
+rows of runs/signoff.csv that the release compares with. Both levels gave
+SIGNOFF PASS, the lock check with the outline goals included, and every
+step passed:
+
+.. code-block:: text
+
+   PASS  signoff_lane  (375 s)
+         SIGNOFF PASS mle_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  signoff_top  (774 s)
+         SIGNOFF PASS mle_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  reports  (3 s)
+   PASS  handoff  (363 s)
+   PASS  handoff_timing  (270 s)
+   PASS  handoff_timing_test  (118 s)
+   every level signed off
+
+The lane's layout step took 8 s because its stages were up to date from the
+run before, which the same commit's flow had made. During the run the script
+``scripts/signoff.sh`` was edited, and the shell read one line of the new
+text at the old place (``power_ratios_test: command not found``) after that
+step had passed; the step list was not otherwise changed. The hold report,
+which the edit added, was run by hand after it (``make hold-report``). The
+release run of section 7 is the clean run of record.
+
+Figures: lane setup +55.67 ps and hold +5.66 ps, top setup +55.29 ps and hold
++5.76 ps, IR lane 0.22% and top 1.34%, the hand-off timing session equal to
+sign-off's 36 figures within 0.001 ps, idle 6.05%, quarter 30.42%, leakage
+0.595 mW (2.0%), SLVT 4.2%, flat timing +43.01 ps setup and +5.83 ps hold.

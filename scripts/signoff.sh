@@ -67,7 +67,8 @@ step reports      $MAKE reports
 # ------------------------------------------------------------------------------
 
 step handoff        $MAKE handoff
-step handoff_timing $MAKE handoff-timing
+step handoff_timing $MAKE -j 4 handoff-timing
+step hold_report    $MAKE hold-report
 
 # ------------------------------------------------------------------------------
 # Each own check against its damaged inputs
@@ -83,6 +84,7 @@ step flat_timing_test  $MAKE flat-timing-test
 step sram_enables_test $MAKE sram-enables-test
 step mbist_netlist_test $MAKE mbist-netlist-test
 step reports_test      $MAKE reports-test
+step handoff_timing_test $MAKE handoff-timing-test
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "not signed off: ${failed[*]}"

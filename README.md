@@ -10,41 +10,53 @@ AHB-Lite on a 400 MHz fabric clock. The top (`mle_top`) holds the spine (ingest,
 histogram, burst buffer, dispatcher, result reorder ring, register block,
 memory BIST) and the four lanes, with 19 SRAMs in all.
 
-![Routed top: two lanes above and two below the spine, each lane drawn as its abstract](runs/mle_top_route.png)
+<img src="runs/mle_top_route.png" width="480" alt="Routed top: two lanes above and two below the spine, each lane drawn as its abstract">
 
-![Routed lane: photon buffers and pulse tables in the corners, pins on the top edge](runs/mle_lane_route.png)
+## Release 1.0
 
-## Targets and results
-
-Both levels are signed off: `make signoff`, run from a clean clone of commit
-29a3a66 with an empty build folder, rebuilt both levels to GDS byte for byte
-as before, gave SIGNOFF PASS at the lane and at the top in func, mbist and
-shift, and passed every own check and each check's damaged-input test, in
-40 minutes (runs/signoff_runs.rst). The sign-off figures below come from
-that run's `--record` (runs/signoff.csv), and the bench figures from its
-bench runs. The own checks' figures come from the runs named, on the same
-final databases, and that run repeated them.
+Release 1.0 is made by `make release` (the steps of `make signoff` with the
+sign-off command's release bars) in a clean clone with an empty build
+folder; runs/release.rst names its commit and gives its verdict lines. The
+figures below come from `make signoff` at commit 09525ea, whose `--record`
+wrote runs/signoff.csv, on the same layouts (runs/signoff_runs.rst,
+section 6); the release run compared its figures with that record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane timing, func, mbist and shift, SS and FF | no negative slack | setup +56.5 ps, hold +9.5 ps | lane sign-off, make signoff at 29a3a66 |
-| Top timing, every mode, SS and FF | no negative slack | setup +63.1 ps, hold +9.6 ps | top sign-off, make signoff at 29a3a66 |
-| Flat timing across both levels, every mode | no negative slack | setup +25.9 ps at SS, hold +10.0 ps at FF | flat timing script on the final netlists (runs/power_timing.rst, section 5) |
+| Lane timing, func, mbist and shift, SS and FF | no negative slack | setup +55.7 ps, hold +5.7 ps | lane sign-off |
+| Top timing, every mode, SS and FF | no negative slack | setup +55.3 ps, hold +5.8 ps | top sign-off |
+| Flat timing across both levels, every mode | no negative slack | setup +43.0 ps at SS, hold +5.8 ps at FF | flat timing script on the final netlists |
+| Hand-off views timed alone | within 2 ps of sign-off | all 36 figures within 0.001 ps | `make handoff-timing` (runs/final_checks.rst, section 5) |
 | Lane time of a 512-photon pixel | at most 1,800 cycles | 1,792 cycles (last beat in to result out, spine included) | bench run workload, `bench_lane_pixel_cycles` |
 | Mean interval between results, four lanes busy | at most 454 cycles (2.2 Mpixel/s) | 407 cycles | bench run workload, `bench_pixel_interval_cycles` |
 | Turnaround between passes | at most 40 cycles | 32 cycles, asserted in the RTL on every bench run | lane RTL assertion `a_turnaround` |
 | Range accuracy at MUL_WIDTH 14 | within 0.10 bin of the ML range, RMS at most 0.03 bin | 0.042 bin worst, RMS 0.015 | model accuracy run (runs/model_accuracy.rst) |
 | Lane size | about 23,000 cells (ceiling 46,000) | 22,535 cells at MUL_WIDTH 18 | lane sign-off, `synth_cells` |
 | Top's own size | about 15,000 cells (ceiling 30,000) | 15,728 cells | top sign-off, `synth_cells` |
-| Lane utilization | 56% | 55.9% routed | lane route record, outline run |
-| Channels between lanes | at most 10 um | 7.78 um | floorplan check on the final build (runs/final_checks.rst) |
-| SLVT share | at most 35% of cells | lane 4.3%, top 7.0%, whole block 4.9% | SLVT script on the final databases (runs/power_timing.rst, section 5) |
-| Leakage at SS | under 6% of full load | 0.685 mW, 2.2% (3.1% under the workload's states) | same run |
-| Idle and quarter-load power ratios | at most 15% and 40% | 6.4% and 30.7% | power-ratio script on the final netlists, extracted parasitics, propagated clocks (runs/power_timing.rst, section 5) |
-| Static IR drop | lane 0.6%, top 1.8% | lane 0.22%; top 1.23% VDD, 1.34% VSS | lane and top sign-off, make signoff at 29a3a66 |
-| No SRAM enabled without an access | every cycle | 19 SRAMs enabled on the same edges as in the RTL in runs workload, idle, quarter and mbist; RTL assertions on all 19 in every bench run; none enabled in scan shift | SRAM enable check and scan shift check on the final netlists (runs/final_checks.rst) |
-| Memory BIST | passes in netlist simulation | runs mbist and mbist_fault pass on the final netlists | netlist BIST check (runs/final_checks.rst) |
-| Sign-off | SIGNOFF PASS at both levels in func, mbist and shift | lane SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks) | make signoff at 29a3a66 |
+| Outlines fixed at RTL freeze | lane 9,536.5 um2, die 53,119.7 um2 | equal | both sign-offs, `die_area_um2` goal |
+| Lane utilization | 56% | 55.4% routed (cells with taps over the free core area) | runs/hold_repair.rst, section 2.4 |
+| Channels between lanes | at most 10 um | 7.78 um | floorplan check on the final build |
+| SLVT share | at most 35% of cells | lane 4.4%, top 3.4%, whole block 4.2% | SLVT script on the final databases |
+| Leakage at SS | under 6% of full load | 0.595 mW, 2.0% | same run |
+| Idle and quarter-load power ratios | at most 15% and 40% | 6.05% and 30.42% | power-ratio script on the final netlists, sign-off's extraction, propagated clocks |
+| Static IR drop | lane 0.6%, top 1.8%; 3% per rail at 1.25 times full load | lane 0.22%; top 1.23% VDD, 1.34% VSS; 1.96% at 1.25 times | lane and top sign-off, IR reports (`make reports`) |
+| No SRAM enabled without an access | every cycle | 19 SRAMs enabled on the same edges as in the RTL in runs workload, idle, quarter and mbist; none enabled in scan shift | SRAM enable check and scan shift check on the final netlists |
+| Memory BIST | passes in netlist simulation | runs mbist and mbist_fault pass on the final netlists | netlist BIST check |
+| Sign-off | SIGNOFF PASS at both levels in func, mbist and shift | lane SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks) | make signoff at 09525ea |
+
+## Hand-off
+
+`make handoff` writes each level's views into `build/handoff/mle_lane` and
+`build/handoff/mle_top`: the GDS (the top's with the four lanes merged), the
+LEF abstract, Liberty at SS, TT and FF, the routed netlist with scan
+stitched, the SPEF of the final layout, one SDC for each mode and corner
+with every value a plain command, the power and IR reports, and a generated
+`MANIFEST.txt` that lists each file with its view, corner or mode, SHA-256,
+commit and the target that made it. `make signoff` and `make release` build
+it, and `make handoff-timing` times it in a fresh session against the
+sign-off figures. The integration notes (`doc/integration.rst`, section 6)
+say what each view leaves out and which insertion delay the chip's tree
+must meet. The SRAM figures in the power and IR reports are estimates.
 
 ## RTL freeze
 
@@ -54,8 +66,8 @@ test. The outlines fixed with it are listed below.
 
 | Level | Width (um) | Height (um) | Area (um2) | Utilization |
 |---|---|---|---|---|
-| mle_lane | 126.144 | 75.600 | 9,536.5 | 55.9% routed (specification's definition) |
-| mle_top (die) | 260.928 | 203.580 | 53,120.7 | |
+| mle_lane | 126.144 | 75.600 | 9,536.5 | 55.4% routed (specification's definition) |
+| mle_top (die) | 260.928 | 203.580 | 53,119.7 | |
 
 ## What is closed and what is open
 
@@ -74,17 +86,34 @@ Closed:
 - Both levels go from RTL to GDS with scan, clock trees, routing and a
   scripted ECO stage (`make final-lane final-top`), and the rebuild from a
   clean clone is bit for bit the same.
+- The ECO times every mode at SS and FF on the routed layout's extraction and
+  plain constraints, both made as sign-off makes them; its hold slack equals
+  sign-off's within 0.1 ps. Hold repair pads only ends that miss, and the
+  test-mode pins, constant in every mode, take no hold repair: 445 hold
+  buffers in each lane instead of 903, 648 at the top instead of 2,166, and
+  the top's global route ends with no overflow (runs/hold_repair.rst, with
+  the congestion map).
 - Whole sign-off: SIGNOFF PASS at the lane and at the top, in func, mbist and
-  shift, at SS and FF (runs/signoff_runs.rst). The pending list `tb/pending`
-  is empty.
+  shift, at SS and FF, the outline goals included. The pending list
+  `tb/pending` is empty.
 - The project's own checks on the final netlists, each seen to fail on a
   damaged input: floorplan, scan shift through every chain of both levels,
   four-state reset, power ratios, SLVT share and leakage, flat timing across
-  both levels, the SRAM enable check and memory BIST in netlist simulation.
-  `make signoff` runs them all.
+  both levels, the SRAM enable check, memory BIST in netlist simulation, the
+  power and IR reports and the hand-off timing session. `make signoff` runs
+  them all.
+- The hand-off views of both levels with their manifests (`make handoff`).
 
 Open:
 
+- The ECO's setup slack at SS reads 5.6 to 12.7 ps below sign-off's, because
+  the router's timer gives the full adders' carry arcs about 8 ps more delay
+  than the open timer does; hold agrees. The difference is pessimistic and
+  lies inside the tool (tools/README.rst).
+- The lane's input registers are clocked up to 48 ps after the lane's mean
+  arrival at SS, which costs 351 hold buffers in each lane, and the top's
+  scan chains run across clock gates, where 54 of its 60 scan hops that miss
+  before repair lie. Neither the tree nor the stitching order was changed.
 - lane_pixel_cycles is 1,792 against 1,800 cycles, a margin of 8 cycles; the
   figure includes the spine's latency.
 - Known weaknesses, all listed with their evidence: the BIST engines write
@@ -98,7 +127,12 @@ Open:
   minimum reset, padding records that add zero). They are not yet caught.
 - The SRAMs' timing views are typical only, so paths through them are
   estimates in every timing figure, held with a 10% cell derate on the
-  macros at both corners (constraints/); their power is the Liberty's alone.
+  macros at both corners (constraints/); their power is the Liberty's alone
+  in the power reports, and the Liberty's plus the fixed figures in IR. The
+  top's three SRAMs draw 2.8 mW each in the idle run by their Liberty, where
+  an idle lane's draw leakage only; this was not looked into.
+- The congestion map counts no blockages off the tracks; the router's own
+  report is the measure of overflow.
 - No locked limit was found to misstate the requirements.
 
 ## Running
@@ -117,13 +151,16 @@ timing views. `make signoff` rebuilds both levels to GDS, runs the sign-off
 command at both levels with `--record`, and the project's own checks on the
 final netlists with each one's damaged-input test (`make check-floorplan
 scan-shift-lane scan-shift-top reset-x power-ratios vt-leakage flat-timing
-sram-enables mbist-netlist`, and the same names with `-test`); it runs
-outside CI and took about 40 minutes from a clean clone. Other targets: `make
+sram-enables mbist-netlist reports handoff handoff-timing`, and the same
+names with `-test` where one exists); it runs outside CI and took about 50
+minutes. `make release` runs the same steps with the release bars in place
+of `--record`, and compares the figures with runs/signoff.csv. Other targets: `make
 synth-lane synth-top`, `make place-lane place-top`, `make equiv-lane`, `make
 early-lane early-top`. `make handoff` writes the hand-off views of both
 levels with their manifests into `build/handoff/` (integration notes,
 section 6), and `make signoff` builds them too. `make handoff-timing` times
-them in a fresh session against the sign-off figures. `build/` is a work
+them in a fresh session against the sign-off figures. `make hold-report`
+lists the hold ends on the final layouts by class. `build/` is a work
 folder and is never committed.
 
 ## Tools
