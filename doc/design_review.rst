@@ -92,7 +92,7 @@ gives. The RTL was not part of that run.
      - Power-ratio script on the final netlists (bench runs idle, quarter and
        workload), and the SLVT share and leakage from the first placed
        netlist on.
-     - passed on the final netlists (commit 707982b, extracted parasitics, propagated clocks): idle 6.4%, quarter 30.7%, SLVT 4.9% of cells, leakage 2.2% of full load at SS (power and timing record, section 5)
+     - passed on the final netlists of release 1.0 (commit d041c04, sign-off's extraction, propagated clocks): idle 6.05%, quarter 30.42%, SLVT 4.2% of cells, leakage 2.0% of full load at SS (release record); earlier at commit 707982b idle 6.4%, quarter 30.7% (power and timing record, section 5)
    * - R6
      - Moderate
      - Table-write acceptance was judged on an idle snapshot taken before a
@@ -130,7 +130,7 @@ gives. The RTL was not part of that run.
        turn and the one-lane power case never occurs.
      - The dispatcher picks the lowest-numbered lane with a free buffer.
      - Bench run quarter (one lane works, activity for the 40% ratio).
-     - passed: bench run quarter (lane 0 only); quarter-load ratio 30.7% on the final netlists (commit 707982b)
+     - passed: bench run quarter (lane 0 only); quarter-load ratio 30.42% on the final netlists of release 1.0 (commit d041c04)
    * - R10
      - Moderate
      - The turnaround count left out the three cycles from the last word read
@@ -150,7 +150,7 @@ gives. The RTL was not part of that run.
        lane's clock pin early by the lane's insertion delay, and the
        integration notes state the convention.
      - Sign-off timing and the flat timing script.
-     - passed: flat timing on the final netlists with propagated clocks, worst +25.93 ps setup at SS and +9.98 ps hold at FF in every mode (commit 707982b); port budgets in the lane's whole sign-off run
+     - passed: flat timing on the final netlists of release 1.0 with propagated clocks, worst +43.01 ps setup at SS and +5.83 ps hold at FF in every mode (commit d041c04); port budgets in the lane's whole sign-off run
    * - R12
      - Not taken
      - Setting MUL_WIDTH by cell count was said to add logic only to reach a

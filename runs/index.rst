@@ -87,4 +87,6 @@ signoff_runs.rst                    every whole sign-off run of both levels,
 hold_repair.rst                     hold repair by class, the ECO's timing
                                     against sign-off's, and the top's
                                     congestion
+release.rst                         release 1.0: the release run's verdicts,
+                                    own checks and hand-off
 =================================== ===========================================

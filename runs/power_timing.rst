@@ -385,6 +385,18 @@ workload run without u_lane2's clock group      power report fails on the group
 idle run missing                                power report fails on the file
 =============================================== ======================================
 
+
+6.1 At release 1.0
+------------------
+
+The release run (``make release`` in a clean clone of commit d041c04,
+runs/release.rst) rebuilt the reports on the release layouts, whose hold
+repair and extraction changed (runs/hold_repair.rst). Standard-cell power at
+SS was 30.126 mW at full load, 1.823 mW idle (6.05%) and 9.165 mW at a
+quarter (30.42%). The static drop was 0.224% (VDD) and 0.223% (VSS) in the
+lane and 1.227% and 1.342% in the top, 1.814% and 1.956% summed and scaled to
+1.25 times full load, against 3%. The SRAM figures are estimates.
+
 7. Open
 =======
 

@@ -223,3 +223,12 @@ Figures: lane setup +55.67 ps and hold +5.66 ps, top setup +55.29 ps and hold
 +5.76 ps, IR lane 0.22% and top 1.34%, the hand-off timing session equal to
 sign-off's 36 figures within 0.001 ps, idle 6.05%, quarter 30.42%, leakage
 0.595 mW (2.0%), SLVT 4.2%, flat timing +43.01 ps setup and +5.83 ps hold.
+
+7. make release of release 1.0
+==============================
+
+``make release SIGNOFF_JOBS=10`` in a fresh clone of commit d041c04 with an
+empty build folder gave SIGNOFF PASS with ``--release`` at the lane (29
+checks) and the top (30 checks), the ``record`` check against section 6's
+figures included, and passed every other step, in 49 minutes. Its verdict
+lines and figures are in the release record (runs/release.rst).

@@ -14,17 +14,19 @@ memory BIST) and the four lanes, with 19 SRAMs in all.
 
 ## Release 1.0
 
-Release 1.0 is made by `make release` (the steps of `make signoff` with the
-sign-off command's release bars) in a clean clone with an empty build
-folder; runs/release.rst names its commit and gives its verdict lines. The
-figures below come from `make signoff` at commit 09525ea, whose `--record`
-wrote runs/signoff.csv, on the same layouts (runs/signoff_runs.rst,
-section 6); the release run compared its figures with that record.
+This is release 1.0, commit d041c04. `make release` (the steps of `make
+signoff` with the sign-off command's release bars) ran in a clean clone of
+it with an empty build folder and gave SIGNOFF PASS with `--release` at the
+lane (29 checks) and the top (30 checks), passed every own check and every
+check's damaged-input test, and built the hand-off, in 49 minutes
+(runs/release.rst). The figures below come from that run; they equal those
+of `make signoff` at commit 09525ea, whose `--record` wrote
+runs/signoff.csv, on the same layouts byte for byte.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane timing, func, mbist and shift, SS and FF | no negative slack | setup +55.7 ps, hold +5.7 ps | lane sign-off |
-| Top timing, every mode, SS and FF | no negative slack | setup +55.3 ps, hold +5.8 ps | top sign-off |
+| Lane timing, func, mbist and shift, SS and FF | no negative slack | setup +55.7 ps, hold +5.7 ps | lane sign-off, release run |
+| Top timing, every mode, SS and FF | no negative slack | setup +55.3 ps, hold +5.8 ps | top sign-off, release run |
 | Flat timing across both levels, every mode | no negative slack | setup +43.0 ps at SS, hold +5.8 ps at FF | flat timing script on the final netlists |
 | Hand-off views timed alone | within 2 ps of sign-off | all 36 figures within 0.001 ps | `make handoff-timing` (runs/final_checks.rst, section 5) |
 | Lane time of a 512-photon pixel | at most 1,800 cycles | 1,792 cycles (last beat in to result out, spine included) | bench run workload, `bench_lane_pixel_cycles` |
@@ -42,7 +44,7 @@ section 6); the release run compared its figures with that record.
 | Static IR drop | lane 0.6%, top 1.8%; 3% per rail at 1.25 times full load | lane 0.22%; top 1.23% VDD, 1.34% VSS; 1.96% at 1.25 times | lane and top sign-off, IR reports (`make reports`) |
 | No SRAM enabled without an access | every cycle | 19 SRAMs enabled on the same edges as in the RTL in runs workload, idle, quarter and mbist; none enabled in scan shift | SRAM enable check and scan shift check on the final netlists |
 | Memory BIST | passes in netlist simulation | runs mbist and mbist_fault pass on the final netlists | netlist BIST check |
-| Sign-off | SIGNOFF PASS at both levels in func, mbist and shift | lane SIGNOFF PASS (28 checks), top SIGNOFF PASS (29 checks) | make signoff at 09525ea |
+| Sign-off | SIGNOFF PASS at both levels in func, mbist and shift | lane SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks), with `--release` | release run at d041c04 |
 
 ## Hand-off
 
