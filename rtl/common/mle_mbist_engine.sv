@@ -45,8 +45,11 @@ module mle_mbist_engine #(
   logic                  check;
   logic                  check_value;
 
-  // Operation decode
-  assign active      = enable & (element < ELEMENT_DRAIN);
+  // Operation decode. An operation is active only out of reset: element w0
+  // is the sequencer's reset state, and without the reset term the engine
+  // would enable its SRAM and write word 0 on every cycle that the reset is
+  // held with the BIST enabled.
+  assign active      = enable & rst_n & (element < ELEMENT_DRAIN);
   assign paired      = (element != ELEMENT_W0) & (element != ELEMENT_R0);
   assign descending  = (element == ELEMENT_R0W1_D) | (element == ELEMENT_R1W0_D);
   assign is_read     = (element == ELEMENT_R0) | (paired & ~phase);
