@@ -6,9 +6,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD     ?= openroad
 FLOW_SCRIPTS := flow/load.tcl flow/settings/$$*.tcl $(PNR_OPTIONS)
 
+# Release 1.1 is release 1.0's routed layouts with a functional ECO (stage
+# 8_eco). The stages up to 7_eco remain the flow from RTL to a routed layout.
 # The routed lane's views, its LEF and one Liberty file for each corner, stand
 # for every lane instance at the top, and are the lane's hand-off.
-FINAL_STAGE       := 7_eco
+FINAL_STAGE       := 8_eco
 ROUTED_VIEW_DIR   := $(BUILD)/mle_lane/views
 ROUTED_LANE_LEF   := $(ROUTED_VIEW_DIR)/mle_lane.lef
 ROUTED_LANE_LIBS  := $(foreach corner,ss tt ff,$(ROUTED_VIEW_DIR)/mle_lane_$(corner).lib)
@@ -26,6 +28,51 @@ stage_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_D
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_$(1)) SDC_FILE=$(FLOW_SDC_$(1)) \
   LANE_LEF=$(ROUTED_LANE_LEF) LANE_VIEW_DIR=$(ROUTED_VIEW_DIR) SEQ_LIB_DIR=$(SEQ_LIB_DIR) \
   REPAIR_OPTIONS=$(PNR_OPTIONS)
+
+# ------------------------------------------------------------------------------
+# Release 1.0 base
+# ------------------------------------------------------------------------------
+
+# The base is built from the release commit's own tree by its own make file,
+# so that its GDS is release 1.0's bit for bit. Its final databases are copied
+# in as stage 7_base, the ECO's start and sign-off's frozen reference.
+BASE_COMMIT := d041c041dd89cc9999290bad5e0a9c9448db4eea
+BASE_DIR    := $(BUILD)/base
+BASE_BUILD  := $(BASE_DIR)/build
+BASE_GDS_SHA256_mle_lane := 3f1c380cb1a571ef72d52e7515b8c33036f884a6fa7d84f964fa90da1558c8af
+BASE_GDS_SHA256_mle_top  := 360df7887389fc574986dc4f100961556433e2f8b3ed89a34a576617f53bb5c4
+
+$(BASE_DIR)/source.txt:
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "ERROR: the 1.0 base needs \
+	  commit $(BASE_COMMIT) in this clone's history (a shallow clone or an export has none)"; exit 1; }
+	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)
+	echo $(BASE_COMMIT) > $@
+
+# The base's own make runs alone, without this one's flags and variables.
+BASE_OUTPUTS := $(foreach level,$(LEVELS),$(foreach ext,odb def v,$(BASE_BUILD)/$(level)/7_eco.$(ext)) \
+  $(BASE_BUILD)/$(level)/final.gds)
+$(BASE_OUTPUTS) &: $(BASE_DIR)/source.txt
+	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL $(MAKE) -C $(BASE_DIR) gds-lane gds-top \
+	  > $(BASE_DIR)/base.log 2>&1 || (tail -30 $(BASE_DIR)/base.log; exit 1)
+
+$(BUILD)/%/7_base.odb $(BUILD)/%/7_base.def $(BUILD)/%/7_base.v &: $(BASE_OUTPUTS)
+	mkdir -p $(@D)
+	for ext in odb def v; do cp $(BASE_BUILD)/$*/7_eco.$$ext $(BUILD)/$*/7_base.$$ext; done
+
+# Both base GDS files must equal release 1.0's hand-off.
+.PHONY: base base-check
+base: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_base.odb)
+
+define base_check
+	@sum=$$(sha256sum $(BASE_BUILD)/$(1)/final.gds | cut -d' ' -f1); \
+	  if [ "$$sum" = "$(BASE_GDS_SHA256_$(1))" ]; then echo "PASS  base $(1) GDS equals release 1.0's ($$sum)"; \
+	  else echo "FAIL  base $(1) GDS $$sum, release 1.0's is $(BASE_GDS_SHA256_$(1))"; exit 1; fi
+
+endef
+
+base-check: $(BASE_OUTPUTS)
+	$(foreach level,$(LEVELS),$(call base_check,$(level)))
 
 # ------------------------------------------------------------------------------
 # Sequential libraries
@@ -59,7 +106,10 @@ endef
 .NOTINTERMEDIATE: $(BUILD)/%/1_floorplan.odb $(BUILD)/%/2_pdn.odb $(BUILD)/%/3_scan.odb \
   $(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def $(BUILD)/%/4_place.v $(BUILD)/%/5_cts.odb \
   $(BUILD)/%/6_route.odb $(BUILD)/%/6_route.def $(BUILD)/%/6_route.v \
-  $(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v
+  $(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v \
+  $(BUILD)/%/7_base.odb $(BUILD)/%/7_base.def $(BUILD)/%/7_base.v \
+  $(BUILD)/%/8_eco.odb $(BUILD)/%/8_eco.def $(BUILD)/%/8_eco.v \
+  $(BUILD)/%/7_base_timing.tsv $(BUILD)/%/8_eco_timing.tsv
 
 $(BUILD)/%/1_floorplan.odb: $$(SYNTH_NETLIST_$$*) $$(SDC_FILES_$$*) $$(VIEWS_$$*) \
     flow/floorplan.tcl flow/floorplan_$$*.tcl $(FLOW_SCRIPTS) $(SEQ_LIBS)
@@ -89,10 +139,12 @@ $(BUILD)/%/6_route.odb $(BUILD)/%/6_route.def $(BUILD)/%/6_route.v &: $(BUILD)/%
 # Extraction and the port budgets' reference run in the open timer, as in
 # sign-off: the router's own extraction gave 10% more wire capacitance, and its
 # copy of the budget helper picked other reference registers (runs/eco.rst).
-TIMED_STAGES := 6_route 7_eco
+TIMED_STAGES := 6_route 7_eco 7_base 8_eco
 RESOLVE_MODES   := func mbist shift
 RESOLVE_CORNERS_6_route := SS FF
 RESOLVE_CORNERS_7_eco   := SS TT FF
+RESOLVE_CORNERS_7_base  := SS FF
+RESOLVE_CORNERS_8_eco   := SS TT FF
 
 # $(call extract_rule,level,stage)
 define extract_rule
@@ -123,6 +175,26 @@ $(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v &: $(BUILD)/%/6_rou
     $(BUILD)/%/6_route.spef $$(call resolved_sdcs,$$*,6_route) flow/eco.tcl $(FLOW_SCRIPTS)
 	$(call run_stage,$*,eco,7_eco,ECO_SPEF=$(BUILD)/$*/6_route.spef ECO_SDC_DIR=$(BUILD)/$*/sdc \
 	  ECO_MODES='$(RESOLVE_MODES)')
+
+# Release 1.1's functional ECO on the base layout, timed in every mode at SS
+# and FF as the timing ECO is. The top reads the lane's new views.
+$(BUILD)/%/8_eco.odb $(BUILD)/%/8_eco.def $(BUILD)/%/8_eco.v &: $(BUILD)/%/7_base.odb \
+    $(BUILD)/%/7_base.spef $$(call resolved_sdcs,$$*,7_base) $$(VIEWS_$$*) flow/func_eco.tcl $(FLOW_SCRIPTS)
+	$(call run_stage,$*,func_eco,8_eco,ECO_SPEF=$(BUILD)/$*/7_base.spef ECO_SDC_DIR=$(BUILD)/$*/sdc \
+	  ECO_MODES='$(RESOLVE_MODES)')
+
+# The ECO's report: cells and nets against the base, and the worst slack of
+# both layouts in every mode at SS and FF
+$(BUILD)/%_timing.tsv: $(BUILD)/%.odb $(BUILD)/%.spef $$(call resolved_sdcs,$$(call pt_level,$$*),$$(notdir $$*)) \
+    flow/eco_timing.tcl flow/load.tcl flow/settings/$$(call pt_level,$$*).tcl
+	$(call run_stage,$(call pt_level,$*),eco_timing,$(notdir $*)_timing,TIMING_STAGE=$(notdir $*) TIMING_FILE=$@ \
+	  ECO_SDC_DIR=$(BUILD)/$(call pt_level,$*)/sdc ECO_MODES='$(RESOLVE_MODES)')
+
+$(BUILD)/%/8_eco_report.txt: $(BUILD)/%/7_base.def $(BUILD)/%/8_eco.def $(BUILD)/%/7_base_timing.tsv \
+    $(BUILD)/%/8_eco_timing.tsv scripts/eco_report.py
+	python3 scripts/eco_report.py --level $* --base $(BUILD)/$*/7_base.def --eco $(BUILD)/$*/8_eco.def \
+	  --timing $(BUILD)/$*/7_base_timing.tsv $(BUILD)/$*/8_eco_timing.tsv --log $(BUILD)/$*/8_eco.log > $@
+	cat $@
 
 # One session for each corner, the LEF with the slow one
 $(ROUTED_VIEW_DIR)/mle_lane_%.lib: $(BUILD)/mle_lane/$(FINAL_STAGE).odb flow/abstract.tcl \
@@ -237,22 +309,26 @@ runs/%_congestion.png: $(BUILD)/%/6_congestion.txt scripts/congestion_map.py
 	python3 scripts/congestion_map.py $< --out $@ > $(BUILD)/$*/6_congestion_map.log
 	cat $(BUILD)/$*/6_congestion_map.log
 
-check-floorplan-%: $(BUILD)/%/4_place.def
+# The placed layout by default; a release is checked at its final stage
+# (FLOORPLAN_STAGE=8_eco), so that no level is built again from the RTL.
+FLOORPLAN_STAGE ?= 4_place
+check-floorplan-%: $(BUILD)/%/$(FLOORPLAN_STAGE).def
 	$(call stage_env,$*) CHECK_DEF=$< $(OPENROAD) -exit scripts/check_floorplan.tcl \
 	  2>&1 | grep -E '^(PASS|MISS|INFO  |[0-9]+ misses)'
 
 # The check must fail on damaged copies of the placed lane.
-check-floorplan-test: $(BUILD)/mle_lane/4_place.def
-	BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD=$(OPENROAD) scripts/check_floorplan_test.sh
+check-floorplan-test: $(BUILD)/mle_lane/$(FLOORPLAN_STAGE).def
+	BUILD=$(BUILD) CHECK_STAGE=$(FLOORPLAN_STAGE) PLATFORM_DIR=$(PLATFORM_DIR) OPENROAD=$(OPENROAD) \
+	  scripts/check_floorplan_test.sh
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
 .PHONY: floorplan-lane pdn-lane scan-lane place-lane picture-lane
-.PHONY: cts-lane route-lane eco-lane gds-lane views-lane views-placed-lane final-lane
+.PHONY: cts-lane route-lane eco-lane func-eco-lane gds-lane views-lane views-placed-lane final-lane
 .PHONY: floorplan-top pdn-top scan-top place-top picture-top power-sources-top
-.PHONY: cts-top route-top eco-top gds-top views-top final-top
+.PHONY: cts-top route-top eco-top func-eco-top gds-top views-top final-top
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-test
 floorplan-lane: $(BUILD)/mle_lane/1_floorplan.odb
 pdn-lane:       $(BUILD)/mle_lane/2_pdn.odb
@@ -262,10 +338,11 @@ picture-lane:   $(BUILD)/mle_lane/4_place.png
 cts-lane:       $(BUILD)/mle_lane/5_cts.odb
 route-lane:     $(BUILD)/mle_lane/6_route.odb $(BUILD)/mle_lane/6_final.gds
 eco-lane:       $(BUILD)/mle_lane/7_eco.odb
+func-eco-lane:  $(BUILD)/mle_lane/8_eco.odb $(BUILD)/mle_lane/8_eco_report.txt
 gds-lane:       $(BUILD)/mle_lane/final.gds
 views-lane:     $(ROUTED_LANE_LEF) $(ROUTED_LANE_LIBS)
 views-placed-lane: $(PLACED_LANE_LEF) $(PLACED_LANE_LIBS)
-final-lane:     gds-lane views-lane runs/mle_lane_route.png
+final-lane:     func-eco-lane gds-lane views-lane runs/mle_lane_route.png
 floorplan-top:  $(BUILD)/mle_top/1_floorplan.odb
 pdn-top:        $(BUILD)/mle_top/2_pdn.odb
 scan-top:       $(BUILD)/mle_top/3_scan.odb
@@ -275,9 +352,10 @@ power-sources-top: signoff/mle_top_power.toml
 cts-top:        $(BUILD)/mle_top/5_cts.odb
 route-top:      $(BUILD)/mle_top/6_route.odb $(BUILD)/mle_top/6_final.gds
 eco-top:        $(BUILD)/mle_top/7_eco.odb
+func-eco-top:   $(BUILD)/mle_top/8_eco.odb $(BUILD)/mle_top/8_eco_report.txt
 gds-top:        $(BUILD)/mle_top/final.gds
 views-top:      $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS)
-final-top:      gds-top views-top power-sources-top runs/mle_top_route.png runs/mle_top_congestion.png
+final-top:      func-eco-top gds-top views-top runs/mle_top_route.png
 check-floorplan-lane: check-floorplan-mle_lane
 check-floorplan-top:  check-floorplan-mle_top
 check-floorplan: check-floorplan-mle_lane check-floorplan-mle_top

@@ -3,12 +3,12 @@
 # check_floorplan_test.sh  Floorplan check against damaged inputs
 # =============================================================================
 
-# Needs a placed lane (make place-lane). Each damaged input must make the
-# check fail; the placed lane itself must pass.
+# Needs a placed lane (make place-lane), or the stage CHECK_STAGE names. Each
+# damaged input must make the check fail; the lane itself must pass.
 
 level=mle_lane
 build=${BUILD:-build}
-def=$build/$level/4_place.def
+def=$build/$level/${CHECK_STAGE:-4_place}.def
 work=$build/$level/check_test
 misses=0
 mkdir -p $work

@@ -5,15 +5,27 @@
 include = "signoff/mle_lane.limits.toml"
 design  = "designs/mle_lane.json"
 
-# The final stage unless a run judges the routed layout ahead of the ECO
-# (-D stage=6_route)
+# The final stage unless a run judges an earlier layout (-D stage=7_base for
+# release 1.0's)
 [vars]
-stage = "7_eco"
+stage = "8_eco"
 
 [files]
 synth = "build/synth/mle_lane/mle_lane.v"
 def   = "build/mle_lane/$stage.def"
 gds   = "build/mle_lane/final.gds"
+
+# ------------------------------------------------------------------------------
+# Release 1.1 ECO
+# ------------------------------------------------------------------------------
+
+# Release 1.1 is release 1.0's routed layout with a functional ECO: eight OA21
+# gates at its four SRAMs' enable and write-enable pins, routed incrementally.
+# Against the 1.0 layout as rebuilt from its release commit, no base cell may
+# move or go, and ports, pins and the clock tree stay.
+[frozen]
+start = "build/mle_lane/7_base.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # ------------------------------------------------------------------------------
 # Macros

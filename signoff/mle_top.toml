@@ -9,15 +9,27 @@ patience = 3
 
 # The lane's views: the routed lane's by default, the placed lane's for the
 # early run in CI (-D lane_views=...). The stage is the final one unless a run
-# judges the routed layout ahead of the ECO (-D stage=6_route).
+# judges an earlier layout (-D stage=7_base for release 1.0's).
 [vars]
 lane_views = "build/mle_lane/views"
-stage      = "7_eco"
+stage      = "8_eco"
 
 [files]
 synth = "build/synth/mle_top/mle_top.v"
 def   = "build/mle_top/$stage.def"
 gds   = "build/mle_top/final.gds"
+
+# ------------------------------------------------------------------------------
+# Release 1.1 ECO
+# ------------------------------------------------------------------------------
+
+# Release 1.1 is release 1.0's routed layout with a functional ECO: six OA21
+# gates at the three spine SRAMs' enable and write-enable pins, routed incrementally.
+# Against the 1.0 layout as rebuilt from its release commit, no base cell may
+# move or go, and ports, pins and the clock tree stay.
+[frozen]
+start = "build/mle_top/7_base.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # ------------------------------------------------------------------------------
 # Macros

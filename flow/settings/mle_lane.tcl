@@ -108,3 +108,19 @@ setting PHYSICAL_CELLS        {TAPCELL_* FILLER*}
 # lane's hold paths timed flat at the top (runs/hold_repair.rst).
 setting ECO_SETUP_MARGIN      0
 setting ECO_HOLD_MARGIN       5
+
+# -----------------------------------------------------------------------------
+# Functional ECO of release 1.1
+# -----------------------------------------------------------------------------
+
+# The BIST engines' SRAM pins and the registers of their select and reset
+setting ECO_SRAMS             {u_photon_buf0.u_ram u_photon_buf1.u_ram u_pulse_table_a.u_ram u_pulse_table_b.u_ram}
+setting ECO_SRAM_PINS         {ce_in we_in}
+setting ECO_BIST_SELECT       {register mbist_q$_SDFF_PP0_}
+setting ECO_BIST_RESET        {register rst_n$_DFF_P_}
+setting ECO_GATE_CELL         OA21x2_ASAP7_75t_R
+setting ECO_GATE_OLD          B
+setting ECO_GATE_SELECT_N     A1
+setting ECO_GATE_RESET        A2
+setting ECO_INVERTER_CELL     INVx2_ASAP7_75t_R
+setting ECO_FILL_WINDOW       4.5

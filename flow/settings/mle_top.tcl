@@ -132,3 +132,19 @@ setting PHYSICAL_CELLS        {TAPCELL_* FILLER*}
 # The ECO times as sign-off does (runs/hold_repair.rst).
 setting ECO_SETUP_MARGIN      0
 setting ECO_HOLD_MARGIN       3
+
+# -----------------------------------------------------------------------------
+# Functional ECO of release 1.1
+# -----------------------------------------------------------------------------
+
+# The spine BIST engines' SRAM pins and the signals of their select and reset
+setting ECO_SRAMS             {u_burst_bank0.u_ram u_burst_bank1.u_ram u_result_queue.u_ram}
+setting ECO_SRAM_PINS         {ce_in we_in}
+setting ECO_BIST_SELECT       {port test_mbist_en}
+setting ECO_BIST_RESET        {register u_core_reset_sync.sync_q$_DFF_PN0_}
+setting ECO_GATE_CELL         OA21x2_ASAP7_75t_R
+setting ECO_GATE_OLD          B
+setting ECO_GATE_SELECT_N     A1
+setting ECO_GATE_RESET        A2
+setting ECO_INVERTER_CELL     INVx2_ASAP7_75t_R
+setting ECO_FILL_WINDOW       4.5
