@@ -3,13 +3,18 @@
 // =============================================================================
 
 // Accesses of every SRAM model instance, by instance path, for the bench's
-// checks of how the design uses its SRAMs. Both SRAM models carry this
-// package, and the first one read defines it.
+// checks of how the design uses its SRAMs: reads, writes, edges on which the
+// enable, write enable or address was unknown while the macro could be
+// enabled, the address of the latest access and the size in words. Both
+// SRAM models carry this package, and the first one read defines it.
 `ifndef MLE_SRAM_ACCESS_PKG
 `define MLE_SRAM_ACCESS_PKG
 package mle_sram_access_pkg;
   longint unsigned reads[string];
   longint unsigned writes[string];
+  longint unsigned unknown[string];
+  int unsigned     address[string];
+  int unsigned     words[string];
 endpackage
 `endif
 
@@ -75,16 +80,24 @@ module fakeram7_128x64 (
 
   initial begin
     access_name = $sformatf("%m");
-    mle_sram_access_pkg::reads[access_name]  = 0;
-    mle_sram_access_pkg::writes[access_name] = 0;
+    mle_sram_access_pkg::reads[access_name]   = 0;
+    mle_sram_access_pkg::writes[access_name]  = 0;
+    mle_sram_access_pkg::unknown[access_name] = 0;
+    mle_sram_access_pkg::address[access_name] = 0;
+    mle_sram_access_pkg::words[access_name]   = 128;
   end
 
   always @(posedge clk) begin
     if (ce_in === 1'b1 && we_in === 1'b1) begin
       mle_sram_access_pkg::writes[access_name]++;
+      mle_sram_access_pkg::address[access_name] = int'(addr_in);
     end
     else if (ce_in === 1'b1 && we_in === 1'b0) begin
       mle_sram_access_pkg::reads[access_name]++;
+      mle_sram_access_pkg::address[access_name] = int'(addr_in);
+    end
+    if ((ce_in !== 1'b0) && $isunknown({ce_in, we_in, addr_in})) begin
+      mle_sram_access_pkg::unknown[access_name]++;
     end
   end
 
