@@ -1712,6 +1712,249 @@ module mle_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Memory BIST: SRAM accesses edge by edge
+  // ---------------------------------------------------------------------------
+
+  // The SRAM models count their accesses in mle_sram_access_pkg, so the
+  // access that an SRAM makes on a core edge is the change of its counts,
+  // read at the falling edge that follows. Cycle k is the k-th rising edge of
+  // core_clk. Two windows are judged:
+  //
+  //   hold   No SRAM is enabled. For a reset asserted between edges e and
+  //          e + 1, the spine's three SRAMs are judged from edge e + 1,
+  //          because their engines take the synchronizer's asynchronously
+  //          asserted output, and the lanes' sixteen from e + 2, because a
+  //          lane registers its reset pin. The power-up reset is judged
+  //          from the first edge after the checks are armed. The window ends
+  //          at the second edge after the release, while the spine is still
+  //          held by the two-stage synchronizer.
+  //   march  From the edge after that, every access is the next operation of
+  //          March C- from w0: (w0) up or down, (r0, w1) up, (r1, w0) up,
+  //          (r0, w1) down, (r1, w0) down, (r0) up or down. The two elements
+  //          of free order take their direction from their first address.
+  //
+  // At test_mbist_done every SRAM of N words must have made exactly its 10N
+  // operations since the release, 5N writes and 5N reads.
+  localparam int NEVER = 32'h7FFF_FFFF;
+
+  int  core_cycle      = 0;
+  real core_edge_ns    = 0.0;
+  bit  sram_edges_on   = 1'b0;
+  int  hold_spine_from = NEVER;
+  int  hold_lane_from  = NEVER;
+  int  hold_until      = NEVER;
+  int  march_from      = NEVER;
+
+  longint unsigned seen_reads     [string];
+  longint unsigned seen_writes    [string];
+  longint unsigned seen_unknown   [string];
+  int              hold_enables   [string];
+  bit              hold_reported  [string];
+  int              march_step     [string];
+  int              march_reads    [string];
+  int              march_writes   [string];
+  bit              march_down_w0  [string];
+  bit              march_down_r0  [string];
+  bit              march_reported [string];
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    core_edge_ns = $realtime;
+  end
+
+  function automatic void bist_miss(string message);
+    errors = errors + 1;
+    $display("MISS cycle %0d (edge at %0.3f ns): %s", core_cycle, core_edge_ns, message);
+  endfunction
+
+  // Instance path from the design's top down
+  function automatic string sram_label(string name);
+    for (int i = 0; i + 5 <= name.len(); i++) begin
+      if (name.substr(i, i + 4) == ".dut.") begin
+        return name.substr(i + 5, name.len() - 1);
+      end
+    end
+    return name;
+  endfunction
+
+  function automatic string access_text(bit write, int address);
+    return $sformatf("%s word %0d", write ? "write" : "read", address);
+  endfunction
+
+  // Operation number step of March C- on an SRAM of the given words
+  function automatic void march_operation(int step, int words, bit down_w0, bit down_r0,
+                                          output bit write, output int address);
+    int pair_step;
+    int element;
+    int word;
+    if (step < words) begin
+      write   = 1'b1;
+      address = down_w0 ? words - 1 - step : step;
+    end
+    else if (step < 9 * words) begin
+      pair_step = step - words;
+      element   = pair_step / (2 * words);
+      word      = (pair_step % (2 * words)) / 2;
+      write     = pair_step % 2 == 1;
+      address   = element < 2 ? word : words - 1 - word;
+    end
+    else begin
+      write   = 1'b0;
+      address = down_r0 ? 10 * words - 1 - step : step - 9 * words;
+    end
+  endfunction
+
+  function automatic void march_access(string name, int reads, int writes, bit unknown, int address);
+    int    words;
+    int    step;
+    bit    want_write;
+    int    want_address;
+    string fault;
+    words = int'(mle_sram_access_pkg::words[name]);
+    step  = march_step[name];
+    march_step[name]   = step + reads + writes;
+    march_reads[name]  = march_reads[name] + reads;
+    march_writes[name] = march_writes[name] + writes;
+    if (step == 0) begin
+      march_down_w0[name] = address == words - 1;
+    end
+    if (step == 9 * words) begin
+      march_down_r0[name] = address == words - 1;
+    end
+    march_operation(step, words, march_down_w0[name], march_down_r0[name], want_write, want_address);
+    fault = "";
+    if (unknown) begin
+      fault = "enable, write enable or address unknown";
+    end
+    else if (reads + writes != 1) begin
+      fault = $sformatf("%0d accesses on one edge", reads + writes);
+    end
+    else if (step >= 10 * words) begin
+      fault = $sformatf("%s after the %0d operations of March C-", access_text(writes == 1, address), 10 * words);
+    end
+    else if ((writes == 1) != want_write || address != want_address) begin
+      fault = $sformatf("operation %0d of March C- is %s, expected %s", step, access_text(writes == 1, address),
+                        access_text(want_write, want_address));
+    end
+    if (fault != "" && !march_reported[name]) begin
+      march_reported[name] = 1'b1;
+      bist_miss($sformatf("%s: %s", sram_label(name), fault));
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    longint unsigned reads;
+    longint unsigned writes;
+    longint unsigned unknown;
+    int              read_step;
+    int              write_step;
+    bit              new_unknown;
+    int              address;
+    bit              lane;
+    if (sram_edges_on) begin
+      foreach (mle_sram_access_pkg::reads[name]) begin
+        reads   = mle_sram_access_pkg::reads[name];
+        writes  = mle_sram_access_pkg::writes[name];
+        unknown = mle_sram_access_pkg::unknown[name];
+        if (!seen_reads.exists(name)) begin
+          seen_reads[name]   = reads;
+          seen_writes[name]  = writes;
+          seen_unknown[name] = unknown;
+          continue;
+        end
+        read_step          = int'(reads - seen_reads[name]);
+        write_step         = int'(writes - seen_writes[name]);
+        new_unknown        = unknown != seen_unknown[name];
+        seen_reads[name]   = reads;
+        seen_writes[name]  = writes;
+        seen_unknown[name] = unknown;
+        if (read_step + write_step == 0 && !new_unknown) begin
+          continue;
+        end
+        address = int'(mle_sram_access_pkg::address[name]);
+        lane    = holds(name, "u_lane");
+        if (core_cycle >= (lane ? hold_lane_from : hold_spine_from) && core_cycle <= hold_until) begin
+          hold_enables[name] = hold_enables.exists(name) ? hold_enables[name] + 1 : 1;
+          if (!hold_reported.exists(name)) begin
+            hold_reported[name] = 1'b1;
+            bist_miss($sformatf("%s: enabled (%s) while the reset is held, judged from cycle %0d",
+                                sram_label(name), new_unknown ? "unknown" : access_text(write_step > 0, address),
+                                lane ? hold_lane_from : hold_spine_from));
+          end
+        end
+        else if (core_cycle >= march_from) begin
+          march_access(name, read_step, write_step, new_unknown, address);
+        end
+      end
+    end
+  end
+
+  // A reset asserts between the current edge and the next
+  function automatic void march_hold(bit power_up);
+    hold_spine_from = core_cycle + 1;
+    hold_lane_from  = power_up ? core_cycle + 1 : core_cycle + 2;
+    hold_until      = NEVER;
+    hold_reported.delete();
+  endfunction
+
+  // The reset is released between the current edge and the next
+  function automatic void march_release();
+    hold_until = core_cycle + 2;
+    march_from = core_cycle + 3;
+    march_step.delete();
+    march_reads.delete();
+    march_writes.delete();
+    march_down_w0.delete();
+    march_down_r0.delete();
+    march_reported.delete();
+    foreach (mle_sram_access_pkg::words[name]) begin
+      march_step[name]     = 0;
+      march_reads[name]    = 0;
+      march_writes[name]   = 0;
+      march_down_w0[name]  = 1'b0;
+      march_down_r0[name]  = 1'b0;
+      march_reported[name] = 1'b0;
+    end
+  endfunction
+
+  function automatic void march_stop();
+    hold_spine_from = NEVER;
+    hold_lane_from  = NEVER;
+    hold_until      = NEVER;
+    march_from      = NEVER;
+  endfunction
+
+  // Operations since the release, at test_mbist_done
+  function automatic void march_check_counts(string what);
+    int srams;
+    int words;
+    int sizes [int];
+    srams = 0;
+    foreach (hold_enables[name]) begin
+      bist_miss($sformatf("%s: enabled on %0d of the edges judged in reset", sram_label(name),
+                          hold_enables[name]));
+    end
+    foreach (march_step[name]) begin
+      srams++;
+      words = int'(mle_sram_access_pkg::words[name]);
+      if (march_writes[name] != 5 * words || march_reads[name] != 5 * words) begin
+        bist_miss($sformatf("%s: %0d writes and %0d reads %s, expected %0d of each for %0d words",
+                            sram_label(name), march_writes[name], march_reads[name], what, 5 * words, words));
+      end
+      else begin
+        sizes[words] = sizes.exists(words) ? sizes[words] + 1 : 1;
+      end
+    end
+    if (srams != 19) begin
+      bist_miss($sformatf("%0d SRAMs counted %s, not 19", srams, what));
+    end
+    foreach (sizes[words]) begin
+      note($sformatf("%0d SRAMs of %0d words made exactly %0d writes and %0d reads %s", sizes[words], words,
+                     5 * words, 5 * words, what));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Memory BIST
   // ---------------------------------------------------------------------------
 
@@ -1774,43 +2017,83 @@ module mle_top_tb;
     end
   endfunction
 
+  // Power-up reset of a BIST run, both resets held for hold_ns once the
+  // checks are armed
+  task automatic mbist_reset_start(real hold_ns);
+    core_rst_n    = 1'b0;
+    fabric_rst_n  = 1'b0;
+    sram_edges_on = 1'b1;
+    #10.0;
+    checks_armed = 1'b1;
+    march_hold(1'b1);
+    #(hold_ns);
+    core_rst_n   = 1'b1;
+    fabric_rst_n = 1'b1;
+    march_release();
+  endtask
+
+  // Cycles from the release to test_mbist_done, and to the first cycle with
+  // test_mbist_fail high
+  task automatic mbist_wait_done(bit faulty, output int cycles, output int fail_cycle);
+    cycles     = 0;
+    fail_cycle = -1;
+    while (!test_mbist_done && cycles < 4000) begin
+      @(posedge core_clk);
+      cycles++;
+      if (test_mbist_fail === 1'b1 && fail_cycle < 0) begin
+        fail_cycle = cycles;
+        if (!faulty) begin
+          bist_miss("test_mbist_fail high in a BIST without a fault");
+        end
+      end
+    end
+  endtask
+
+  task automatic mbist_results(bit faulty, int cycles, int fail_cycle);
+    $display("NOTE memory BIST done after %0d cycles, test_mbist_fail first high at cycle %0d", cycles,
+             fail_cycle);
+    if (!test_mbist_done) begin
+      fail("test_mbist_done did not rise within 4000 cycles");
+    end else if (cycles > 3000) begin
+      fail($sformatf("memory BIST took %0d cycles, more than 3000", cycles));
+    end
+    march_check_counts("from the release to test_mbist_done");
+    if (faulty) begin
+      check_fail_lead(cycles, fail_cycle);
+    end
+    core_cycles(20);
+    march_stop();
+    if (test_mbist_fail != faulty) begin
+      fail($sformatf("test_mbist_fail is %b after BIST, expected %b", test_mbist_fail, faulty));
+    end
+    if (ticket_beats_done[0] != 0) begin
+      fail("a beat was taken during BIST");
+    end
+    expect_read(REG_MBIST_FAIL, 32'h7_FFFF, fault_mask(), "MBIST_FAIL");
+    check_status(32'h18, faulty ? 32'h18 : 32'h08, "STATUS after BIST");
+  endtask
+
   task automatic run_mbist(bit faulty);
-    logic [31:0] expected_mask;
-    int          cycles;
-    int          fail_cycle;
-    int          edge_case;
-    int          resp;
-    int          waits;
-    edge_case     = load_case("edge");
-    expected_mask = fault_mask();
-    fail_cycle    = -1;
-    if (faulty && expected_mask == '0) begin
+    int cycles;
+    int fail_cycle;
+    int edge_case;
+    int resp;
+    int waits;
+    edge_case = load_case("edge");
+    if (faulty && fault_mask() == '0) begin
       fail("mbist_fault needs +sram_fault_256x64 or +sram_fault_128x64");
     end
-    if (!faulty && expected_mask != '0) begin
+    if (!faulty && fault_mask() != '0) begin
       fail("mbist runs without an injected fault");
     end
 
     // BIST from reset, with a beat offered and results accepted
     test_mbist_en   = 1'b1;
     m_ready_percent = 100;
-    reset_both_at_start();
+    mbist_reset_start(RESET_MIN_NS);
     send_pixel(edge_case, 8);
-    cycles = 0;
     fork
-      begin
-        while (!test_mbist_done && cycles < 4000) begin
-          @(posedge core_clk);
-          cycles++;
-          if (test_mbist_fail === 1'b1 && fail_cycle < 0) begin
-            fail_cycle = cycles;
-          end
-          if (!faulty && test_mbist_fail) begin
-            fail("test_mbist_fail high in a BIST without a fault");
-            break;
-          end
-        end
-      end
+      mbist_wait_done(faulty, cycles, fail_cycle);
       begin
         fabric_cycles(100);
         write_entry(0, pulse_table[0], resp, waits);
@@ -1820,31 +2103,74 @@ module mle_top_tb;
         expect_read(REG_TABLE_ADDR, 32'hFF, 32'h0, "TABLE_ADDR after a table write during BIST");
       end
     join
-    $display("NOTE memory BIST done after %0d cycles, test_mbist_fail first high at cycle %0d", cycles,
-             fail_cycle);
-    if (!test_mbist_done) begin
-      fail("test_mbist_done did not rise within 4000 cycles");
-    end else if (cycles > 3000) begin
-      fail($sformatf("memory BIST took %0d cycles, more than 3000", cycles));
-    end
-    if (faulty) begin
-      check_fail_lead(cycles, fail_cycle);
-    end
-    core_cycles(20);
-    if (test_mbist_fail != faulty) begin
-      fail($sformatf("test_mbist_fail is %b after BIST, expected %b", test_mbist_fail, faulty));
-    end
-    if (ticket_beats_done[0] != 0) begin
-      fail("a beat was taken during BIST");
-    end
-    expect_read(REG_MBIST_FAIL, 32'h7_FFFF, expected_mask, "MBIST_FAIL");
-    check_status(32'h18, faulty ? 32'h18 : 32'h08, "STATUS after BIST");
+    mbist_results(faulty, cycles, fail_cycle);
+  endtask
 
-    // Functional mode again, with pixels that need no table. The faulty
-    // macros stay faulty, so only the clean run goes on.
-    if (faulty) begin
-      return;
+  // ---------------------------------------------------------------------------
+  // Run: memory BIST with resets
+  // ---------------------------------------------------------------------------
+
+  // Both resets are held 100 ns with BIST enabled. 1,900 cycles after the
+  // release, when the 128-word engines have finished and the 256-word ones
+  // are in their fifth element (past the models' decoder fault), core_rst_n
+  // alone is held for the minimum length. The run must then start again from
+  // w0, keeping no done or fail from before.
+  localparam real MBIST_HOLD_NS  = 100.0;
+  localparam int  MBIST_RESET_AT = 1900;
+
+  task automatic run_mbist_reset();
+    bit faulty;
+    int cycles;
+    int fail_cycle;
+    int edge_case;
+    int asserted;
+    edge_case = load_case("edge");
+    faulty    = fault_mask() != '0;
+
+    // Power-up reset held with BIST enabled, then the run
+    test_mbist_en   = 1'b1;
+    m_ready_percent = 100;
+    mbist_reset_start(MBIST_HOLD_NS);
+    send_pixel(edge_case, 8);
+    for (int i = 1; i <= MBIST_RESET_AT; i++) begin
+      @(posedge core_clk);
+      if (test_mbist_done !== 1'b0) begin
+        bist_miss($sformatf("test_mbist_done high %0d cycles after the release", i));
+        break;
+      end
+      if (!faulty && test_mbist_fail !== 1'b0) begin
+        bist_miss("test_mbist_fail high in a BIST without a fault");
+        break;
+      end
     end
+    if (faulty && test_mbist_fail !== 1'b1) begin
+      bist_miss($sformatf("test_mbist_fail still low %0d cycles into a BIST with a fault", MBIST_RESET_AT));
+    end
+
+    // Core reset in the run. Done and fail are spine registers, so they are
+    // low from the second edge of the reset on.
+    #(DRIVE_SKEW);
+    core_rst_n = 1'b0;
+    march_hold(1'b0);
+    asserted = core_cycle;
+    for (int i = 1; i <= to_cycles(RESET_MIN_NS); i++) begin
+      @(posedge core_clk);
+      if (i >= 2 && (test_mbist_done !== 1'b0 || test_mbist_fail !== 1'b0)) begin
+        bist_miss($sformatf("test_mbist_done %b and test_mbist_fail %b while core_rst_n is held",
+                            test_mbist_done, test_mbist_fail));
+        break;
+      end
+    end
+    #(DRIVE_SKEW);
+    core_rst_n = 1'b1;
+    march_release();
+    note($sformatf("core_rst_n held from cycle %0d to cycle %0d", asserted, core_cycle));
+
+    // The run from w0
+    mbist_wait_done(faulty, cycles, fail_cycle);
+    mbist_results(faulty, cycles, fail_cycle);
+
+    // Functional mode again, with pixels that need no table
     test_mbist_en = 1'b0;
     reset_both_at_start();
     wait_core_ready("after BIST");
@@ -2308,6 +2634,7 @@ module mle_top_tb;
       "tables":       run_tables();
       "mbist":        run_mbist(1'b0);
       "mbist_fault":  run_mbist(1'b1);
+      "mbist_reset":  run_mbist_reset();
       "core_reset":   run_core_reset();
       "fabric_reset": run_fabric_reset();
       "reset_random": run_reset_random();
