@@ -241,13 +241,17 @@ power-ratios: $(foreach run,$(PT_POWER_RUNS),$(PT_DIR)/power/$(run).json) script
 # Bench on the RTL
 # ------------------------------------------------------------------------------
 
-# The twelve runs of the bench plusargs in design.json, each on the RTL with
-# the SRAM models, with its verdict and figures
+# The twelve runs of the bench plusargs in design.json, and mbist_fault and
+# mbist_reset without a fault, which the sign-off command's limit of twelve
+# runs leaves out, each on the RTL with the SRAM models, with its verdict and
+# figures
 BENCH_DIR  := $(BUILD)/bench
-BENCH_RUNS := workload idle quarter edge tables mbist mbist_fault core_reset fabric_reset \
-  reset_random pileup config
-BENCH_ARGS_mbist_fault  := +sram_fault_256x64
-BENCH_ARGS_reset_random := +seed=7
+BENCH_RUNS := workload idle quarter edge tables mbist mbist_fault mbist_reset mbist_reset_fault \
+  core_reset fabric_reset reset_random pileup config
+BENCH_ARGS_mbist_fault       := +sram_fault_256x64
+BENCH_ARGS_mbist_reset_fault := +sram_fault_256x64
+BENCH_TEST_mbist_reset_fault := mbist_reset
+BENCH_ARGS_reset_random      := +seed=7
 
 $(BENCH_DIR)/rtl.f: $(FILES_mle_top) $(PT_BENCH) $(wildcard macros/*.sv)
 	mkdir -p $(@D)
@@ -256,7 +260,7 @@ $(BENCH_DIR)/rtl.f: $(FILES_mle_top) $(PT_BENCH) $(wildcard macros/*.sv)
 
 $(BENCH_DIR)/%.log: $(BENCH_DIR)/rtl.f pt-always
 	@echo "RUN   $*"
-	@$(call simulate_bench,$<,mle_top_tb,+test=$* $(BENCH_ARGS_$*),$@)
+	@$(call simulate_bench,$<,mle_top_tb,+test=$(or $(BENCH_TEST_$*),$*) $(BENCH_ARGS_$*),$@)
 
 .PHONY: bench
 bench: $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/$(run).log)

@@ -66,7 +66,7 @@
       "+test=edge",
       "+test=tables",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault_256x64",
+      "+test=mbist_reset +sram_fault_256x64",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=reset_random +seed=7",
