@@ -273,15 +273,18 @@ bench: $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/$(run).log)
 # Each bench run goes through the RTL and the netlists of the power ratios
 # (the final ones where they exist) with +sram_trace, and every SRAM model
 # prints its accesses with a signature of the edges it was enabled on. The
-# check compares them SRAM by SRAM. The memory BIST runs, with and without a
-# decoder fault, pass on the same netlists.
+# check compares them SRAM by SRAM, and in the mbist run it also requires
+# March C-'s accesses exactly. The memory BIST runs, with and without a
+# decoder fault and with a reset in the run, pass on the same netlists.
 SRAM_DIR     := $(BUILD)/sram_enables
 SRAM_RUNS    := workload idle quarter mbist
 SRAM_COUNT   := 19
 SRAM_KIT_SEQ := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SRAM_FILES   ?= $(PT_SIM_DIR)/files.f
 SRAM_ARGS_mbist_fault := +sram_fault_256x64
-# Traced from 10 ns, where the bench arms its own checks during the first reset
+# Traced from 10 ns, where the bench arms its own checks during the first
+# reset. The mbist run releases that reset at 50 ns and ends after its BIST
+# checks, so its trace holds March C-'s accesses and any extra one.
 SRAM_TRACE   := +sram_trace +sram_trace_from=10
 
 $(SRAM_DIR)/rtl.f: $(FILES_mle_top) $(PT_BENCH) $(wildcard macros/*.sv)
@@ -301,15 +304,17 @@ $(SRAM_DIR)/netlist/%.log: $(SRAM_FILES) pt-always
 sram-enables: $(foreach run,$(SRAM_RUNS),$(SRAM_DIR)/rtl/$(run).log $(SRAM_DIR)/netlist/$(run).log) \
     scripts/sram_enables.py
 	python3 scripts/sram_enables.py --srams $(SRAM_COUNT) --out $(SRAM_DIR)/summary.json \
-	  $(foreach run,$(SRAM_RUNS),--run $(run) $(SRAM_DIR)/rtl/$(run).log $(SRAM_DIR)/netlist/$(run).log)
+	  $(foreach run,$(SRAM_RUNS),--run $(run) $(SRAM_DIR)/rtl/$(run).log $(SRAM_DIR)/netlist/$(run).log) \
+	  $(foreach run,$(filter mbist,$(SRAM_RUNS)),--march $(run))
 
-mbist-netlist: $(SRAM_DIR)/netlist/mbist.log $(SRAM_DIR)/netlist/mbist_fault.log
-	@echo "PASS  memory BIST on the netlists of $(SRAM_FILES): runs mbist and mbist_fault pass"
+mbist-netlist: $(SRAM_DIR)/netlist/mbist.log $(SRAM_DIR)/netlist/mbist_fault.log \
+    $(SRAM_DIR)/netlist/mbist_reset.log
+	@echo "PASS  memory BIST on the netlists of $(SRAM_FILES): runs mbist, mbist_fault and mbist_reset pass"
 
 # Each check must fail on a damaged copy of its input.
 .PHONY: sram-enables-test mbist-netlist-test
-sram-enables-test mbist-netlist-test: %-test: $(SRAM_FILES) $(SRAM_DIR)/rtl/idle.log
-	MAKE="$(MAKE)" scripts/sram_enables_test.sh $* $(SRAM_FILES) $(SRAM_DIR)/test/$*
+sram-enables-test mbist-netlist-test: %-test: $(SRAM_FILES) $(SRAM_DIR)/rtl/idle.log $(SRAM_DIR)/rtl/mbist.log
+	MAKE="$(MAKE)" scripts/sram_enables_test.sh $* $(SRAM_FILES) $(SRAM_DIR)/test/$* $(SRAM_DIR)/rtl/mbist.log
 
 # ------------------------------------------------------------------------------
 # SLVT share and leakage

@@ -15,9 +15,11 @@
 # check passes when every run has all SRAMs in both logs, the netlist run has
 # no enable, write enable or address unknown on an edge, and each SRAM's line
 # is the same in both. A log that cannot be read, or that lacks its bench
-# verdict, fails.
+# verdict, fails. In a run named with --march, which is memory BIST alone,
+# every SRAM of N words must make exactly March C-'s 5N writes and 5N reads in
+# both logs.
 #
-# sram_enables.py --srams 19 --run NAME RTL_LOG NETLIST_LOG [--run ...] --out FILE
+# sram_enables.py --srams 19 --run NAME RTL_LOG NETLIST_LOG [--run ...] [--march NAME] --out FILE
 
 import argparse
 import json
@@ -26,6 +28,9 @@ import sys
 from pathlib import Path
 
 LINE = re.compile(r"^SRAM (\S+) reads (\d+) writes (\d+) unknown (\d+) signature ([0-9a-f]{16})\s*$")
+
+# Words of each SRAM, by its wrapper's instance name
+WORDS = {"burst_bank": 256, "result_queue": 256, "pulse_table": 256, "photon_buf": 128}
 
 
 def instance_name(text):
@@ -60,15 +65,36 @@ def read_log(path, misses):
     return lines
 
 
+def words_of(instance):
+    sizes = [words for name, words in WORDS.items() if f"u_{name}" in instance]
+    return sizes[0] if len(sizes) == 1 else None
+
+
+def march_misses(run, side, lines):
+    """Misses of an SRAM that did not make exactly March C-'s accesses."""
+    misses = []
+    for instance, line in sorted(lines.items()):
+        words = words_of(instance)
+        if words is None:
+            misses.append(f"{run}: {instance} in the {side} run is no SRAM of a known size")
+        elif line["writes"] != 5 * words or line["reads"] != 5 * words:
+            misses.append(f"{run}: {instance} made {line['writes']} writes and {line['reads']} reads in the "
+                          f"{side} run, not March C-'s {5 * words} and {5 * words} for {words} words")
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare SRAM enables of the final netlists with the RTL's")
     parser.add_argument("--srams", type=int, required=True, help="SRAMs in the design")
     parser.add_argument("--run", nargs=3, action="append", required=True,
                         metavar=("NAME", "RTL_LOG", "NETLIST_LOG"))
+    parser.add_argument("--march", action="append", default=[], metavar="NAME",
+                        help="a run of memory BIST alone")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    misses = []
+    misses = [f"{name}: named by --march but not run" for name in args.march
+              if name not in [run[0] for run in args.run]]
     summary = {"srams": args.srams, "runs": {}}
     for name, rtl_log, netlist_log in args.run:
         rtl = read_log(rtl_log, misses)
@@ -76,6 +102,8 @@ def main():
         for side, lines in (("RTL", rtl), ("netlist", netlist)):
             if len(lines) != args.srams:
                 misses.append(f"{name}: the {side} run printed {len(lines)} SRAMs, not {args.srams}")
+            if name in args.march:
+                misses.extend(march_misses(name, side, lines))
         accesses = 0
         for instance in sorted(set(rtl) | set(netlist)):
             if instance not in rtl or instance not in netlist:
@@ -102,7 +130,8 @@ def main():
         print(f"FAIL  SRAM enable check: {len(misses)} misses")
         return 1
     print(f"PASS  SRAM enable check: every SRAM of {len(args.run)} runs enabled on the same edges, "
-          f"for the same accesses, as in the RTL")
+          f"for the same accesses, as in the RTL" + "".join(f", and exactly March C-'s accesses in {name}"
+                                                             for name in args.march))
     return 0
 
 

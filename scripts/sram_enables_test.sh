@@ -3,14 +3,15 @@
 # sram_enables_test.sh  SRAM enable and netlist BIST checks against bad inputs
 # =============================================================================
 
-# sram_enables_test.sh sram-enables|mbist-netlist FILE_LIST FOLDER
-# The file list is the bench's on the final netlists. Each damaged case must
-# make the check fail with the expected miss; the netlists as they are must
-# pass.
+# sram_enables_test.sh sram-enables|mbist-netlist FILE_LIST FOLDER [MBIST_LOG]
+# The file list is the bench's on the final netlists, and the log is the
+# mbist run's on the RTL with the SRAM trace. Each damaged case must make the
+# check fail with the expected miss; the netlists as they are must pass.
 
 check=$1
 files=$2
 work=$3
+mbist=${4:-}
 make=${MAKE:-make}
 misses=0
 mkdir -p $work
@@ -42,6 +43,23 @@ expect() {
 
 case $check in
   sram-enables)
+    # The RTL's mbist trace as both runs, as it is and with 42 more writes to
+    # one burst bank, which release 1.0 made while the reset was held. Only
+    # the count rule can see them, because both sides agree.
+    [ -f "$mbist" ] || { echo "wrong no mbist log at $mbist"; exit 1; }
+    for name in march_intact extra_writes; do
+      mkdir -p $work/$name/rtl $work/$name/netlist
+    done
+    cp $mbist $work/march_intact/rtl/mbist.log
+    cp $mbist $work/march_intact/netlist/mbist.log
+    sed '/u_burst_bank0\.u_ram /s/ writes 1280 / writes 1322 /' $mbist > $work/extra_writes/rtl/mbist.log
+    cp $work/extra_writes/rtl/mbist.log $work/extra_writes/netlist/mbist.log
+    cmp -s $mbist $work/extra_writes/rtl/mbist.log && { echo "wrong no burst bank with 1280 writes in $mbist"; exit 1; }
+    expect pass march_intact - SRAM_RUNS=mbist \
+      -o $work/march_intact/rtl/mbist.log -o $work/march_intact/netlist/mbist.log
+    expect fail extra_writes "^MISS  mbist: .*u_burst_bank0\.u_ram made 1322 writes and 1280 reads" SRAM_RUNS=mbist \
+      -o $work/extra_writes/rtl/mbist.log -o $work/extra_writes/netlist/mbist.log
+
     # The top netlist of the list, with the result queue's SRAM enabled on
     # every edge. Its extra reads change no result, so the bench passes and
     # only this check sees them; an extra burst-bank read would fail the
