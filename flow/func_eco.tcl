@@ -170,7 +170,7 @@ foreach sram $::env(ECO_SRAMS) {
     if {$select_n eq ""} {
       if {$select_inverter eq ""} {
         set select_net [nearest_net $select_nets 1 $x $y]
-        set select_inverter [odb::dbInst_create $block $inverter_master eco_bist_select_n]
+        set select_inverter [odb::dbInst_create $block $inverter_master eco_bist_select_inv]
         set select_n [odb::dbNet_create $block eco_bist_select_n]
         [$select_inverter findITerm A] connect $select_net
         [$select_inverter findITerm Y] connect $select_n
@@ -189,7 +189,7 @@ foreach sram $::env(ECO_SRAMS) {
 
     set name eco_bist_[string map {. _} $sram]_$pin
     set gate [odb::dbInst_create $block $gate_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_y]
     $iterm disconnect
     $iterm connect $net
     [$gate findITerm Y] connect $net
