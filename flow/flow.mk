@@ -177,9 +177,11 @@ $(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v &: $(BUILD)/%/6_rou
 	  ECO_MODES='$(RESOLVE_MODES)')
 
 # Release 1.1's functional ECO on the base layout, timed in every mode at SS
-# and FF as the timing ECO is. The top reads the lane's new views.
+# and FF as the timing ECO is. The top reads the lane's new views. The RTL is
+# synthesized first, because sign-off proves the patched netlist against it.
 $(BUILD)/%/8_eco.odb $(BUILD)/%/8_eco.def $(BUILD)/%/8_eco.v &: $(BUILD)/%/7_base.odb \
-    $(BUILD)/%/7_base.spef $$(call resolved_sdcs,$$*,7_base) $$(VIEWS_$$*) flow/func_eco.tcl $(FLOW_SCRIPTS)
+    $(BUILD)/%/7_base.spef $$(call resolved_sdcs,$$*,7_base) $$(VIEWS_$$*) $$(SYNTH_NETLIST_$$*) \
+    flow/func_eco.tcl $(FLOW_SCRIPTS)
 	$(call run_stage,$*,func_eco,8_eco,ECO_SPEF=$(BUILD)/$*/7_base.spef ECO_SDC_DIR=$(BUILD)/$*/sdc \
 	  ECO_MODES='$(RESOLVE_MODES)')
 

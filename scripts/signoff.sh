@@ -29,11 +29,12 @@ step() {
 }
 
 # ------------------------------------------------------------------------------
-# Layout of both levels, ECO stages included
+# Layout of both levels: release 1.0's base from its own commit, then the ECO
 # ------------------------------------------------------------------------------
 
 step layout_lane $MAKE final-lane
 step layout_top  $MAKE final-top
+step base_check  $MAKE base-check
 
 # ------------------------------------------------------------------------------
 # Sign-off command, the lane first because the top's levels check reads it
