@@ -260,17 +260,19 @@ module mle_top_tb;
   // The counts start at the first release of the core reset after the bench
   // arms its checks. Before it, the design may run from its power-up state or
   // from random input activity, and the edge after a reset's assertion may
-  // still read a word written before.
-  bit sram_counts_started = 1'b0;
+  // still read a word written before. The models' own counts are never
+  // cleared, because the BIST runs take each edge's accesses from their
+  // change.
+  bit              sram_counts_started = 1'b0;
+  longint unsigned use_reads_from  [string];
+  longint unsigned use_writes_from [string];
 
   always @(posedge core_rst_n) begin
     if (checks_armed && !sram_counts_started) begin
       sram_counts_started = 1'b1;
       foreach (mle_sram_access_pkg::reads[name]) begin
-        mle_sram_access_pkg::reads[name] = 0;
-      end
-      foreach (mle_sram_access_pkg::writes[name]) begin
-        mle_sram_access_pkg::writes[name] = 0;
+        use_reads_from[name]  = mle_sram_access_pkg::reads[name];
+        use_writes_from[name] = mle_sram_access_pkg::writes[name];
       end
     end
   end
@@ -280,22 +282,27 @@ module mle_top_tb;
   // no bank is read more often than it was written. All nineteen SRAMs must
   // have reported, or the check cannot judge.
   function automatic void check_sram_use();
-    int srams;
-    int banks;
+    int              srams;
+    int              banks;
+    longint unsigned reads;
+    longint unsigned writes;
     srams = 0;
     banks = 0;
+    if (!sram_counts_started) begin
+      fail("the SRAM access counts never started: no core reset was released after the checks were armed");
+      return;
+    end
     foreach (mle_sram_access_pkg::reads[name]) begin
       srams++;
       if (holds(name, "burst_bank")) begin
         banks++;
-        if (mle_sram_access_pkg::reads[name] > mle_sram_access_pkg::writes[name]) begin
-          fail($sformatf("burst bank %s read %0d times, more than the %0d words written to it",
-                         name, mle_sram_access_pkg::reads[name], mle_sram_access_pkg::writes[name]));
+        reads  = mle_sram_access_pkg::reads[name] - use_reads_from[name];
+        writes = mle_sram_access_pkg::writes[name] - use_writes_from[name];
+        if (reads > writes) begin
+          fail($sformatf("burst bank %s read %0d times, more than the %0d words written to it", name, reads,
+                         writes));
         end
       end
-    end
-    if (!sram_counts_started) begin
-      fail("the SRAM access counts never started: no core reset was released after the checks were armed");
     end
     if (srams != 19 || banks != 2) begin
       fail($sformatf("%0d SRAMs and %0d burst banks reported their accesses, not 19 and 2", srams, banks));
@@ -1715,19 +1722,27 @@ module mle_top_tb;
   // Memory BIST: SRAM accesses edge by edge
   // ---------------------------------------------------------------------------
 
-  // The SRAM models count their accesses in mle_sram_access_pkg, so the
-  // access that an SRAM makes on a core edge is the change of its counts,
-  // read at the falling edge that follows. Cycle k is the k-th rising edge of
-  // core_clk. Two windows are judged:
+  // The SRAM models count their accesses in mle_sram_access_pkg from zero at
+  // time zero, so the access that an SRAM makes on a core edge is the change
+  // of its counts, read at the falling edge that follows. Cycle k is the k-th
+  // rising edge of core_clk. Two windows are judged:
   //
   //   hold   No SRAM is enabled. For a reset asserted between edges e and
   //          e + 1, the spine's three SRAMs are judged from edge e + 1,
   //          because their engines take the synchronizer's asynchronously
   //          asserted output, and the lanes' sixteen from e + 2, because a
-  //          lane registers its reset pin. The power-up reset is judged
-  //          from the first edge after the checks are armed. The window ends
-  //          at the second edge after the release, while the spine is still
-  //          held by the two-stage synchronizer.
+  //          lane registers its reset pin. The window ends at the second
+  //          edge after the release, while the spine is still held by the
+  //          two-stage synchronizer.
+  //   power  The power-up reset is low from time zero without a falling
+  //          edge, so from an unknown start the synchronizer is cleared by
+  //          edge 1. The spine's SRAMs are judged from edge 2. A lane takes
+  //          the reset in its reset register at edge 2 and in its other
+  //          registers, the BIST select among them, at edge 3. Until then
+  //          a lane SRAM can be enabled through its functional port, so the
+  //          photon buffers are judged from edge 4 and the pulse tables,
+  //          whose read enables are pipeline flops without reset behind the
+  //          photon valid bit, from edge 5.
   //   march  From the edge after that, every access is the next operation of
   //          March C- from w0: (w0) up or down, (r0, w1) up, (r1, w0) up,
   //          (r0, w1) down, (r1, w0) down, (r0) up or down. The two elements
@@ -1742,6 +1757,7 @@ module mle_top_tb;
   bit  sram_edges_on   = 1'b0;
   int  hold_spine_from = NEVER;
   int  hold_lane_from  = NEVER;
+  int  hold_table_from = NEVER;
   int  hold_until      = NEVER;
   int  march_from      = NEVER;
 
@@ -1850,36 +1866,31 @@ module mle_top_tb;
     int              write_step;
     bit              new_unknown;
     int              address;
-    bit              lane;
+    int              hold_from;
     if (sram_edges_on) begin
       foreach (mle_sram_access_pkg::reads[name]) begin
         reads   = mle_sram_access_pkg::reads[name];
         writes  = mle_sram_access_pkg::writes[name];
         unknown = mle_sram_access_pkg::unknown[name];
-        if (!seen_reads.exists(name)) begin
-          seen_reads[name]   = reads;
-          seen_writes[name]  = writes;
-          seen_unknown[name] = unknown;
-          continue;
-        end
-        read_step          = int'(reads - seen_reads[name]);
-        write_step         = int'(writes - seen_writes[name]);
-        new_unknown        = unknown != seen_unknown[name];
+        read_step          = int'(reads - (seen_reads.exists(name) ? seen_reads[name] : 0));
+        write_step         = int'(writes - (seen_writes.exists(name) ? seen_writes[name] : 0));
+        new_unknown        = unknown != (seen_unknown.exists(name) ? seen_unknown[name] : 0);
         seen_reads[name]   = reads;
         seen_writes[name]  = writes;
         seen_unknown[name] = unknown;
         if (read_step + write_step == 0 && !new_unknown) begin
           continue;
         end
-        address = int'(mle_sram_access_pkg::address[name]);
-        lane    = holds(name, "u_lane");
-        if (core_cycle >= (lane ? hold_lane_from : hold_spine_from) && core_cycle <= hold_until) begin
+        address   = int'(mle_sram_access_pkg::address[name]);
+        hold_from = !holds(name, "u_lane") ? hold_spine_from
+                  : holds(name, "pulse_table") ? hold_table_from : hold_lane_from;
+        if (core_cycle >= hold_from && core_cycle <= hold_until) begin
           hold_enables[name] = hold_enables.exists(name) ? hold_enables[name] + 1 : 1;
           if (!hold_reported.exists(name)) begin
             hold_reported[name] = 1'b1;
             bist_miss($sformatf("%s: enabled (%s) while the reset is held, judged from cycle %0d",
                                 sram_label(name), new_unknown ? "unknown" : access_text(write_step > 0, address),
-                                lane ? hold_lane_from : hold_spine_from));
+                                hold_from));
           end
         end
         else if (core_cycle >= march_from) begin
@@ -1890,9 +1901,19 @@ module mle_top_tb;
   end
 
   // A reset asserts between the current edge and the next
-  function automatic void march_hold(bit power_up);
+  function automatic void march_hold();
     hold_spine_from = core_cycle + 1;
-    hold_lane_from  = power_up ? core_cycle + 1 : core_cycle + 2;
+    hold_lane_from  = core_cycle + 2;
+    hold_table_from = core_cycle + 2;
+    hold_until      = NEVER;
+    hold_reported.delete();
+  endfunction
+
+  // The reset has been low since time zero
+  function automatic void march_power_up();
+    hold_spine_from = 2;
+    hold_lane_from  = 4;
+    hold_table_from = 5;
     hold_until      = NEVER;
     hold_reported.delete();
   endfunction
@@ -1920,6 +1941,7 @@ module mle_top_tb;
   function automatic void march_stop();
     hold_spine_from = NEVER;
     hold_lane_from  = NEVER;
+    hold_table_from = NEVER;
     hold_until      = NEVER;
     march_from      = NEVER;
   endfunction
@@ -2020,12 +2042,15 @@ module mle_top_tb;
   // Power-up reset of a BIST run, both resets held for hold_ns once the
   // checks are armed
   task automatic mbist_reset_start(real hold_ns);
+    if ($realtime != 0.0 || core_rst_n !== 1'b0) begin
+      fail("a BIST run must start at time zero with core_rst_n low");
+    end
     core_rst_n    = 1'b0;
     fabric_rst_n  = 1'b0;
     sram_edges_on = 1'b1;
+    march_power_up();
     #10.0;
     checks_armed = 1'b1;
-    march_hold(1'b1);
     #(hold_ns);
     core_rst_n   = 1'b1;
     fabric_rst_n = 1'b1;
@@ -2151,7 +2176,7 @@ module mle_top_tb;
     // low from the second edge of the reset on.
     #(DRIVE_SKEW);
     core_rst_n = 1'b0;
-    march_hold(1'b0);
+    march_hold();
     asserted = core_cycle;
     for (int i = 1; i <= to_cycles(RESET_MIN_NS); i++) begin
       @(posedge core_clk);
