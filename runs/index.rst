@@ -89,4 +89,7 @@ hold_repair.rst                     hold repair by class, the ECO's timing
                                     congestion
 release.rst                         release 1.0: the release run's verdicts,
                                     own checks and hand-off
+mbist_reset_test.rst                the bench's memory BIST reset rule on
+                                    releases 1.0 and 1.1, and its power-up
+                                    window on the lane's netlists (section 5)
 =================================== ===========================================

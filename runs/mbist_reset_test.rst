@@ -108,3 +108,95 @@ of ``make sram-enables-test`` are still to be run on them. The 1.0 netlists
 would fail mbist and mbist_reset as the 1.0 RTL does. The sign-off list
 holds twelve runs at most, so it runs mbist_reset with the fault only, and
 mutants and gate-level runs were not part of this run.
+
+5. Power-up on the lane's netlists
+==================================
+
+The sign-off command's gate-level simulation of the lane on the 1.1 layout
+failed runs mbist and mbist_reset (with ``+sram_fault_256x64``) from the
+three random starts on the synthesized and the final netlists, and passed
+both from the all-ones start. The first lines of mbist from seed 1 on the
+final netlist are these:
+
+.. code-block:: text
+
+   MISS cycle 50 (edge at 49.500 ns): u_lane0.u_u_photon_buf1.u_ram: enabled ( read word 111) while the reset is held, judged from cycle 11
+   MISS cycle 50 (edge at 49.500 ns): u_lane0.u_u_pulse_table_a.u_ram: enabled ( read word 120) while the reset is held, judged from cycle 11
+   MISS cycle 2620 (edge at 2619.500 ns): u_lane0.u_u_photon_buf1.u_ram: enabled on 1 of the edges judged in reset
+   BENCH FAIL mbist: 18 errors (bench 18, s_axis 0, m_axis 0, AHB 0)
+
+The SRAM trace of the same run (``+sram_trace_edges``) showed the lanes'
+accesses before the release only at 0.5 ns and 1.5 ns, from the random state
+before the reset had reached the lanes, and none near cycle 50. The pulse
+table of lane 0 was written at 0.5 ns, not read. A copy of the bench, built
+on the same netlist with the counts printed at each judged edge, gave the
+cause:
+
+.. code-block:: text
+
+   PROBE 50000 cyc 50 mle_top_tb.dut.u_lane0.u_u_photon_buf1.u_ram reads 0 seen 1 writes 0 seen 0
+
+The burst-bank rule cleared the models' counts at the first release of the
+core reset (50.0 ns, with the falling edge that closes cycle 50). The edge
+rule then saw every count that had risen before the release fall back to
+zero, took the step of -1 as an access of cycle 50 and printed it from the
+wrapped count. No SRAM was enabled on that edge, so the fault was the
+bench's. The edge rule had also taken its first counts after edge 1, so it
+never judged that edge.
+
+In commit 248123e the burst-bank rule keeps the counts at the release as
+its own starting point, the models' counts are never cleared, and the edge
+rule counts from zero at time zero. The power-up window, which began at edge
+11 once the checks were armed, now begins where the reset has reached each
+SRAM's enable from an unknown start (mle_top testbench document, section
+4). The SRAM trace of run mbist from 200 random starts of the final netlist
+counts the enables before the release by edge, as listed below. No SRAM was
+enabled after edge 4 until the release.
+
+============== ======== ======== ======== ======== ===========
+SRAMs          Edge 1   Edge 2   Edge 3   Edge 4   Judged from
+============== ======== ======== ======== ======== ===========
+spine          233      0        0        0        edge 2
+photon buffers 267      419      0        0        edge 4
+pulse tables   443      587      9        10       edge 5
+============== ======== ======== ======== ======== ===========
+
+The bench of commit 248123e was built on copies of sign-off's flattened
+netlists with the build command that sign-off logs. The twelve sign-off runs, each
+from the all-ones start and seeds 1 to 3, gave the results below.
+
+==================================== ====================== ===================
+Runs                                 Before (bench 9a73111) After (248123e)
+==================================== ====================== ===================
+mbist, synthesized netlist           fail from seeds 1 to 3 pass, 4 starts
+                                     (16, 22, 18 errors)
+mbist_reset with the fault, synth.   fail from seeds 1 to 3 pass, 4 starts
+                                     (16, 22, 18 errors)
+mbist, final netlist                 fail from seeds 1 to 3 pass, 4 starts
+                                     (18, 14, 10 errors)
+mbist_reset with the fault, final    fail from seeds 1 to 3 pass, 4 starts
+                                     (18, 14, 10 errors)
+other ten runs, both netlists        pass                   pass
+==================================== ====================== ===================
+
+``make bench`` passed all 14 runs and ``tb/run.sh`` the twelve sign-off runs
+(4.1 s of run time). With every power-up bound one edge earlier, the RTL
+failed run mbist at edge 1 (unknown enable at the spine's SRAMs) and at
+edge 4 (unknown enable at every pulse table), so the bounds are as tight as
+the RTL allows at the spine and the tables.
+
+The 1.0 RTL was run again as in section 2, under the bench of commit
+248123e. The four runs of section 3 still fail, with the same numbers of
+misses (6 in mbist and mbist_fault, 25 in mbist_reset with and without the
+fault). The first failing line of each moves from cycle 11 to cycle 2, where
+the spine's engines, which 1.0 does not hold in reset, have an unknown
+enable:
+
+.. code-block:: text
+
+   MISS cycle 2 (edge at 1.500 ns): u_burst_bank0.u_ram: enabled (unknown) while the reset is held, judged from cycle 2
+
+The spine's SRAMs are now enabled on 51 judged edges in mbist and 153 in
+mbist_reset. The sign-off command itself was not run on the change, and the
+netlist checks of section 4 (``make sram-enables``, ``make mbist-netlist``)
+are still to be run on the 1.1 netlists.
