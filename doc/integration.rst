@@ -181,7 +181,8 @@ open timer and from the same parasitics as sign-off's, so that the register
 and its arrival are sign-off's own. The budgets hold at the chip only if the
 chip's tree reaches the block's clock pins early by the block's insertion
 delay, which sign-off gives as the mean clock arrival at the registers. The
-table below lists it for the layouts of release 1.0.
+table below lists it for the layouts of release 1.0. Release 1.1 keeps every
+clock-tree cell in place (section 6.3).
 
 ========== ============ ========= ========= =========
 Level      Clock        SS        TT        FF
@@ -203,6 +204,42 @@ of those libraries without that condition, and so do the layout flow and
 ``make handoff-timing``, from run-time copies that the Makefile writes under
 ``build/lib`` (the line ``when : "(ENA) + (!ENA * SE)";`` blanked). The
 comparison with sign-off is recorded in the release record.
+
+6.3 Changes in release 1.1
+--------------------------
+
+Release 1.1 holds every BIST engine's SRAM enable and write enable low while
+the engine's reset is held (specification, section 10.2). It is release
+1.0's routed layouts with a functional ECO, not a new layout: an OA21 gate at
+each BIST engine's SRAM enable and write-enable pin (eight in each lane, six
+at the spine), placed in free sites next to the pins, with the changed nets
+routed again. No cell of release 1.0 moved or was removed, and ports, pins,
+outline and clock tree are unchanged, as sign-off's frozen check confirms.
+Each view changes as listed below.
+
+================ ==========================================================
+View             Change from release 1.0
+================ ==========================================================
+GDS              the new gates, their wires and the fill around them; the
+                 top also merges the new lane
+LEF              unchanged, byte for byte; pins, obstructions and size equal
+Liberty          lane area 5,764.1 to 5,764.9 um2; the lane's setup
+                 constraint of ``test_scan_en``, whose path now passes the
+                 new gates, rises by up to 14 ps at SS (22 at TT, 16 at FF);
+                 ``tbl_valid``'s by up to 0.04 ps; every other arc equal
+Netlist          the new gates and their output nets, which now drive the
+                 SRAM pins; every other cell and connection equal
+SPEF             the new and the rerouted nets (25 in the lane, 22 at the
+                 top), and the coupling of their neighbours
+SDC              the same commands; the port budgets' reference latencies
+                 move by at most 0.06 ps in the lane and 0.10 ps at the
+                 top, and the lane's SS files list the SRAM derates in
+                 another order
+Reports          power and IR from the 1.1 layouts and power runs
+================ ==========================================================
+
+Release 1.0 is still built from its own commit, d041c04, by ``make base``,
+and its GDS files equal those of its hand-off (``make base-check``).
 
 7. Test access
 ==============

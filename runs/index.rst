@@ -34,6 +34,8 @@ mle_top     first route  sign-off     +80.2      0         +11.2     1 track    
 mle_top     final route  sign-off     +63.1      0         +9.6      4 tracks   0     spine 33.7%             mle_top_route.rst
 mle_lane    closure      sign-off     +55.7      0         +5.7      none       0     3,730 um2, 55.4%        hold_repair.rst
 mle_top     closure      sign-off     +55.3      0         +5.8      none       0     3,227 um2 cells         hold_repair.rst
+mle_lane    1.1 ECO      sign-off     +55.6      0         +5.7      none       0     3,731 um2, 55.4%        eco_1.1.rst
+mle_top     1.1 ECO      sign-off     +55.3      0         +5.8      none       0     3,228 um2 cells         eco_1.1.rst
 =========== ============ ============ ========== ========= ========= ========== ===== ======================= ====================
 
 The first lane run placed the first RTL at MUL_WIDTH 16. The second placed
@@ -54,7 +56,10 @@ the pitch of its M7 straps. The closure runs timed the ECO as sign-off
 does, repaired hold only where it misses, and took the test-mode pins out of
 the flow's hold repair, which removed 458 hold buffers from each lane and
 1,518 from the top and left the top's global route without overflow. The
-top's DRC column counts the router's violations.
+1.1 ECO runs patched the closure layouts, as rebuilt from release 1.0's
+commit, with one OA21 at each BIST engine's SRAM enable and write enable,
+eight in the lane and six at the top, and moved no base cell. The top's DRC
+column counts the router's violations.
 
 2. Other runs
 =============
@@ -89,6 +94,10 @@ hold_repair.rst                     hold repair by class, the ECO's timing
                                     congestion
 release.rst                         release 1.0: the release run's verdicts,
                                     own checks and hand-off
+eco_1.1.rst                         release 1.1: the BIST engines' reset term
+                                    as an ECO on the 1.0 layouts, its
+                                    figures, timing before and after, and the
+                                    release run
 mbist_reset_test.rst                the bench's memory BIST reset rule on
                                     releases 1.0 and 1.1, and its power-up
                                     window on the lane's netlists (section 5)

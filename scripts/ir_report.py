@@ -130,11 +130,12 @@ def read_run(folder, level, blocks=()):
     return run
 
 
-def layout_of(run):
-    """The DEF the run read, checked against the one in the build"""
-    defs = [path for path in run["inputs"] if path.endswith(".def")]
+def layout_of(run, stage):
+    """The DEF of the stage that the run read, checked against the one in the build. A run
+    with a frozen check also reads the layout that it compares against."""
+    defs = [path for path in run["inputs"] if Path(path).name == f"{stage}.def"]
     if len(defs) != 1:
-        raise Unreadable(f"{run['folder']}: {len(defs)} DEF inputs in report.json")
+        raise Unreadable(f"{run['folder']}: {len(defs)} DEF inputs of stage {stage} in report.json")
     path = defs[0]
     digest = hashlib.sha256()
     try:
@@ -269,6 +270,7 @@ def main():
     parser.add_argument("--bumps", help="bump feed points, for the top")
     parser.add_argument("--scale", type=float, required=True, help="full-load factor of the limit")
     parser.add_argument("--limit-pct", type=float, required=True, help="rail limit at that factor")
+    parser.add_argument("--stage", required=True, help="the final layout stage that sign-off judged")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -276,7 +278,7 @@ def main():
         if args.level == "mle_top" and not (args.lane_run and args.lane_limits and args.bumps):
             raise Unreadable("the top needs --lane-run, --lane-limits and --bumps")
         run = read_run(args.run, args.level, args.lanes.split())
-        layout, digest = layout_of(run)
+        layout, digest = layout_of(run, args.stage)
         share, added = read_limits(args.limits)
         counts = macro_counts(layout, added)
         if sum(counts.values()) == 0:
@@ -284,7 +286,7 @@ def main():
         lane = None
         if args.level == "mle_top":
             lane = read_run(args.lane_run, "mle_lane")
-            lane_layout, lane_digest = layout_of(lane)
+            lane_layout, lane_digest = layout_of(lane, args.stage)
             lane_share, lane_added = read_limits(args.lane_limits)
             lane_counts = macro_counts(lane_layout, lane_added)
             with open(Path(args.run) / "report.json") as file:

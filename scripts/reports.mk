@@ -38,13 +38,13 @@ $(REPORT_DIR)/power_%.rpt: scripts/power_report.py reports-always
 
 $(REPORT_DIR)/ir_mle_lane.rpt: scripts/ir_report.py signoff/mle_lane.limits.toml reports-always
 	mkdir -p $(@D)
-	python3 scripts/ir_report.py --level mle_lane --run $(REPORT_SIGNOFF_DIR)/mle_lane \
+	python3 scripts/ir_report.py --level mle_lane --stage $(FINAL_STAGE) --run $(REPORT_SIGNOFF_DIR)/mle_lane \
 	  --limits signoff/mle_lane.limits.toml --scale $(REPORT_IR_SCALE) --limit-pct $(REPORT_IR_LIMIT) --out $@
 
 $(REPORT_DIR)/ir_mle_top.rpt: scripts/ir_report.py signoff/mle_top.limits.toml signoff/mle_lane.limits.toml \
     signoff/mle_top_power.toml reports-always
 	mkdir -p $(@D)
-	python3 scripts/ir_report.py --level mle_top --lanes '$(PT_LANES)' --run $(REPORT_SIGNOFF_DIR)/mle_top \
+	python3 scripts/ir_report.py --level mle_top --stage $(FINAL_STAGE) --lanes '$(PT_LANES)' --run $(REPORT_SIGNOFF_DIR)/mle_top \
 	  --limits signoff/mle_top.limits.toml --lane-run $(REPORT_SIGNOFF_DIR)/mle_lane \
 	  --lane-limits signoff/mle_lane.limits.toml --bumps signoff/mle_top_power.toml \
 	  --scale $(REPORT_IR_SCALE) --limit-pct $(REPORT_IR_LIMIT) --out $@
