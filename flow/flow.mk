@@ -148,7 +148,7 @@ RESOLVE_CORNERS_8_eco   := SS TT FF
 
 # $(call extract_rule,level,stage)
 define extract_rule
-$(BUILD)/$(1)/$(2).spef: $(BUILD)/$(1)/$(2).def flow/extract.tcl flow/load.tcl flow/settings/$(1).tcl
+$(BUILD)/$(1)/$(2).spef: $(BUILD)/$(1)/$(2).def flow/extract.tcl flow/load.tcl flow/settings/$(1).tcl $(SEQ_LIBS)
 	$$(call stage_env,$(1)) EXTRACT_DEF=$$< EXTRACT_SPEF=$$@ \
 	  $(OPENROAD) -exit flow/extract.tcl > $$(@:.spef=_spef.log) 2>&1 || (tail -20 $$(@:.spef=_spef.log); exit 1)
 endef
@@ -181,14 +181,14 @@ $(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v &: $(BUILD)/%/6_rou
 # synthesized first, because sign-off proves the patched netlist against it.
 $(BUILD)/%/8_eco.odb $(BUILD)/%/8_eco.def $(BUILD)/%/8_eco.v &: $(BUILD)/%/7_base.odb \
     $(BUILD)/%/7_base.spef $$(call resolved_sdcs,$$*,7_base) $$(VIEWS_$$*) $$(SYNTH_NETLIST_$$*) \
-    flow/func_eco.tcl $(FLOW_SCRIPTS)
+    flow/func_eco.tcl $(FLOW_SCRIPTS) $(SEQ_LIBS)
 	$(call run_stage,$*,func_eco,8_eco,ECO_SPEF=$(BUILD)/$*/7_base.spef ECO_SDC_DIR=$(BUILD)/$*/sdc \
 	  ECO_MODES='$(RESOLVE_MODES)')
 
 # The ECO's report: cells and nets against the base, and the worst slack of
 # both layouts in every mode at SS and FF
 $(BUILD)/%_timing.tsv: $(BUILD)/%.odb $(BUILD)/%.spef $$(call resolved_sdcs,$$(call pt_level,$$*),$$(notdir $$*)) \
-    flow/eco_timing.tcl flow/load.tcl flow/settings/$$(call pt_level,$$*).tcl
+    flow/eco_timing.tcl flow/load.tcl flow/settings/$$(call pt_level,$$*).tcl $(SEQ_LIBS)
 	$(call run_stage,$(call pt_level,$*),eco_timing,$(notdir $*)_timing,TIMING_STAGE=$(notdir $*) TIMING_FILE=$@ \
 	  ECO_SDC_DIR=$(BUILD)/$(call pt_level,$*)/sdc ECO_MODES='$(RESOLVE_MODES)')
 
