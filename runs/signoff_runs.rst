@@ -232,3 +232,17 @@ empty build folder gave SIGNOFF PASS with ``--release`` at the lane (29
 checks) and the top (30 checks), the ``record`` check against section 6's
 figures included, and passed every other step, in 49 minutes. Its verdict
 lines and figures are in the release record (runs/release.rst).
+
+8. make signoff of release 1.1
+==============================
+
+``make signoff SIGNOFF_JOBS=10`` ran on release 1.1's ECO layouts in the
+work tree of commit ff67500. The lane gave SIGNOFF PASS (29 checks, the
+frozen check included) and the top SIGNOFF PASS (30 checks), and runs/signoff.csv
+was written from them. Its reports, hand-off and reports-test steps failed,
+because the IR report script took every DEF that sign-off read, and a run
+with a frozen check also reads the base's DEF. After the script took the
+final stage's DEF by name (commit 62881c4), ``make reports``,
+``make reports-test``, ``make handoff`` and ``make -j 4 handoff-timing``
+passed on the same runs (0 misses, tolerance 2.0 ps). The release run is
+section 6 of the release 1.1 record (runs/eco_1.1.rst).

@@ -14,9 +14,10 @@ memory BIST) and the four lanes, with 19 SRAMs in all.
 
 ## Release 1.1
 
-Release 1.1 holds every memory-BIST engine's SRAM enable and write enable low
-while the engine's reset is held. In release 1.0 each engine wrote word 0 on
-every cycle of a reset held with `test_mbist_en` high. The fix is one term in
+This is release 1.1, commit b0a82d8. It holds every memory-BIST engine's
+SRAM enable and write enable low while the engine's reset is held. In
+release 1.0 the engines enabled their SRAMs and wrote word 0 while a reset
+was held with `test_mbist_en` high, the spine's three on every held cycle. The fix is one term in
 the engine's RTL (`rtl/common/mle_mbist_engine.sv`), and it was carried into
 release 1.0's routed layouts as an ECO, not by a new layout: one OA21 gate at
 each BIST engine's SRAM enable and write-enable pin, eight in each lane and
@@ -37,11 +38,38 @@ the base exactly what was released, with nothing of 1.0 copied.
 
 `make release` builds the base, the ECO of both levels, runs the sign-off
 command at both levels with the release bars, every own check and every
-damaged-input test, and the hand-off. FIGURES_RUN
+damaged-input test, and the hand-off. The figures below come from
+`make release SIGNOFF_JOBS=10` in a clean clone of commit b0a82d8 with an
+empty build folder, in 79 minutes (runs/eco_1.1.rst, section 6). `make
+signoff` on the same layouts gave the same figures, and its `--record`
+wrote runs/signoff.csv (runs/signoff_runs.rst, section 8).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-TABLE_ROWS
+| Lane timing, func, mbist and shift, SS and FF | no negative slack | setup +55.6 ps, hold +5.7 ps (1.0: +55.7, +5.7) | lane sign-off |
+| Top timing, every mode, SS and FF | no negative slack | setup +55.3 ps, hold +5.8 ps (as 1.0) | top sign-off |
+| Flat timing across both levels, every mode | no negative slack | setup +43.0 ps at SS, hold +5.8 ps at FF | flat timing script on the final netlists |
+| Hand-off views timed alone | within 2 ps of sign-off | all 36 figures within 0.001 ps | `make handoff-timing` |
+| Layout unchanged outside the ECO | frozen check | 0 changes of ports, pins, pin order, outline, placement, clock tree; lane 8 cells added, 25 nets rerouted; top 6 and 22 | both sign-offs, `frozen` |
+| Release 1.0 rebuilt bit for bit | SHA-256 of 1.0's manifests | both GDS equal | `make base-check` |
+| No SRAM enabled while a BIST engine's reset is held | every judged edge | none, on the RTL and on the final netlists; 1.0's RTL fails | bench runs mbist and mbist_reset, sign-off gate simulation from random starts |
+| SRAM accesses in a BIST run | exactly March C-'s | 1,280 writes and 1,280 reads per 256-word SRAM, 640 and 640 per 128-word one | SRAM enable check on the final netlists |
+| Lane time of a 512-photon pixel | at most 1,800 cycles | 1,792 cycles (last beat in to result out, spine included) | bench run workload, `bench_lane_pixel_cycles` |
+| Mean interval between results, four lanes busy | at most 454 cycles (2.2 Mpixel/s) | 407 cycles | bench run workload, `bench_pixel_interval_cycles` |
+| Turnaround between passes | at most 40 cycles | 32 cycles, asserted in the RTL on every bench run | lane RTL assertion `a_turnaround` |
+| Range accuracy at MUL_WIDTH 14 | within 0.10 bin of the ML range, RMS at most 0.03 bin | 0.042 bin worst, RMS 0.015 | model accuracy run (runs/model_accuracy.rst) |
+| Lane size | about 23,000 cells (ceiling 46,000) | 22,765 cells in the 1.1 resynthesis (the layout keeps 1.0's netlist and 8 gates) | lane sign-off, `synth_cells` |
+| Top's own size | about 15,000 cells (ceiling 30,000) | 15,749 cells in the 1.1 resynthesis | top sign-off, `synth_cells` |
+| Outlines fixed at RTL freeze | lane 9,536.5 um2, die 53,119.7 um2 | equal | both sign-offs, `die_area_um2` goal |
+| Lane utilization | 56% | 55.4% routed (cells with taps over the free core area) | runs/hold_repair.rst, section 2.4, plus 0.8 um2 of ECO gates |
+| Channels between lanes | at most 10 um | 7.78 um | floorplan check on the final layouts |
+| SLVT share | at most 35% of cells | lane 4.4%, top 3.4%, whole block 4.2% | SLVT script on the final databases |
+| Leakage at SS | under 6% of full load | 0.595 mW, 2.0% | same run |
+| Idle and quarter-load power ratios | at most 15% and 40% | 6.05% and 30.42% of 30.130 mW | power-ratio script on the final netlists, sign-off's extraction, propagated clocks |
+| Static IR drop | lane 0.6%, top 1.8%; 3% per rail at 1.25 times full load | lane 0.22%; top 1.23% VDD, 1.34% VSS; 1.96% summed at 1.25 times | lane and top sign-off, IR reports (`make reports`) |
+| No SRAM enabled without an access | every cycle | 19 SRAMs enabled on the same edges as in the RTL in runs workload, idle, quarter and mbist; none enabled in scan shift | SRAM enable check and scan shift check on the final netlists |
+| Memory BIST | passes in netlist simulation | runs mbist, mbist_fault and mbist_reset pass on the final netlists | netlist BIST check |
+| Sign-off | SIGNOFF PASS at both levels in func, mbist and shift | lane SIGNOFF PASS (30 checks), top SIGNOFF PASS (31 checks), with `--release` | release run at b0a82d8 |
 
 ## Release 1.0
 
@@ -138,13 +166,15 @@ Open:
   not flagged LOW_SIGNAL (a detection threshold is a system decision); the
   burst-bank rule of the bench bounds reads by writes over a run, not beat by
   beat (design review R13).
-- Mutants that survive sign-off's draw, which changes from run to run: at the
-  lane, three of 30 (a reset term inside the minimum reset, a consistent
-  permutation of an SRAM address bit, padding records that add zero) and two
-  control mutants, the BIST phase bit's hold branch, which no engine reads
-  while `test_mbist_en` is static, and the setup handing over its pixel one
-  cycle early, which the specification's cycle counts leave free. None
-  changes what a port sees in the bench's runs (tb/README.rst).
+- Mutants that survive sign-off's draw, which changes from run to run. In
+  the release run's draw: at the lane, four of 30 (a reset term inside the
+  minimum reset, a consistent permutation of an SRAM address bit, padding
+  records that add zero, the window sign register loading every cycle) and
+  two control mutants, the BIST phase bit's hold branch, which no engine
+  reads while `test_mbist_en` is static, and the setup handing over its
+  pixel one cycle early, which the specification's cycle counts leave free;
+  at the top, four of 30, as in release 1.0. None changes what a port sees
+  in the bench's runs (tb/README.rst).
 - The SRAMs' timing views are typical only, so paths through them are
   estimates in every timing figure, held with a 10% cell derate on the
   macros at both corners (constraints/); their power is the Liberty's alone
