@@ -43,8 +43,8 @@ BASE_GDS_SHA256_mle_lane := 3f1c380cb1a571ef72d52e7515b8c33036f884a6fa7d84f964fa
 BASE_GDS_SHA256_mle_top  := 360df7887389fc574986dc4f100961556433e2f8b3ed89a34a576617f53bb5c4
 
 $(BASE_DIR)/source.txt:
-	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "ERROR: the 1.0 base needs \
-	  commit $(BASE_COMMIT) in this clone's history (a shallow clone or an export has none)"; exit 1; }
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "ERROR: the 1.0 base needs commit" \
+	  "$(BASE_COMMIT) in this clone's history (a shallow clone or an export has none)"; exit 1; }
 	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)
 	echo $(BASE_COMMIT) > $@

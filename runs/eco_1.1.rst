@@ -12,9 +12,9 @@ Release 1.1 ECO
 In release 1.0 (commit d041c04) every March C- engine drove its SRAM's enable
 and write enable on each cycle that its reset was held with
 ``test_mbist_en`` high, because element w0 is the sequencer's reset state and
-counted as active. The engine then wrote word 0 on every such cycle. The
-spine's three engines take ``test_mbist_en`` directly and wrote on every
-held cycle (42 extra writes to each burst bank in the netlist mbist run); a
+counted as active. An engine whose enable was high wrote word 0 on every such
+cycle. The spine's three engines take ``test_mbist_en`` directly and wrote on
+every held cycle (42 extra writes to each burst bank in the netlist mbist run); a
 lane's engines take a registered copy that the lane reset clears, so they
 wrote on one edge of a reset that interrupts a run.
 
