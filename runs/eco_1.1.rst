@@ -262,5 +262,6 @@ failed.
   touch (four in the lane, five at the top).
 * The ECO's own timer reads setup about 12 ps below sign-off's at SS, as in
   release 1.0 (tools/README.rst).
-* The base build needs the release commit in the clone's history; a shallow
-  clone stops with an error.
+* The base build needs the release commit in the clone's history; in a
+  clone made with ``--depth 1`` ``make base`` stopped with its error, as
+  intended, and built nothing.
