@@ -23,6 +23,7 @@ module mle_sram_256x64 (
 );
 
   logic        ce;
+  logic        ram_clk;
   logic        we;
   logic [7:0]  addr;
   logic [63:0] wdata;
@@ -35,12 +36,21 @@ module mle_sram_256x64 (
   // Scan shift never enables the macro
   assign ce = (bist_sel ? bist_ce : func_ce) & ~test_scan_en;
 
+  // The macro draws clock power on every edge, enabled or not, so its clock
+  // runs only on the edges it is accessed on. Scan shift keeps it closed.
+  mle_clock_gate u_clock_gate (
+    .CLK  (clk),
+    .ENA  (ce),
+    .SE   (1'b0),
+    .GCLK (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
     .rd_out  (rd_data),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce)
   );
 
