@@ -75,27 +75,48 @@ if {$::env(CLOCK_ROOT) eq "gate"} {
 detailed_placement
 
 # -----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # -----------------------------------------------------------------------------
 
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well before the registers that they exchange data with. Their clock pins
-# are taken off until the register tree stands. Hardened lanes stay on as
-# sinks, each with the insertion delay of its timing view.
-set sram_clocks {}
+# Each SRAM takes its clock through a gate of its own. The tree builder would
+# put the gates on a macro tree clocked well before the registers that the
+# SRAMs exchange data with, so their clock pins are taken off until the
+# register tree stands. Each gate is placed beside its SRAM's clock pin, in
+# a size that drives the pin about as fast as a leaf buffer drives its
+# registers.
+# Hardened lanes stay on as sinks, each with the insertion delay of its view.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
   }
+  set clock_pin NULL
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
     set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-    if {$net ne "NULL" && [sta::is_clock $pin]} {
-      lappend sram_clocks $iterm $net
-      $iterm disconnect
+    if {[$iterm getNet] ne "NULL" && [sta::is_clock $pin]} {
+      set clock_pin $iterm
     }
   }
+  set gate NULL
+  if {$clock_pin ne "NULL"} {
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match $::env(CLOCK_GATE_MASTER) [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+  }
+  if {$gate eq "NULL"} {
+    utl::error FLW 53 "[$inst getName] has no clock gate of its own"
+  }
+  $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE_CELL)]
+  set gate_clock [$gate findITerm CLK]
+  lappend sram_gates $gate_clock [$gate_clock getNet]
+  $gate_clock disconnect
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $gate setPlacementStatus PLACED
 }
+detailed_placement
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -106,14 +127,13 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -max_skew $::env(CTS_MAX_SKEW)
 
 # -----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# SRAM clock gates on the register tree
 # -----------------------------------------------------------------------------
 
-# Each SRAM clock pin joins the leaf net, behind the same gate, whose driver
-# lies nearest to it. With SRAM_CLOCK_BUFFER set, the pin gets a copy of that
-# leaf's driver beside it instead, fed from the same net, because at the top
-# the SRAMs lie up to 40 um from the leaves and two of them on one leaf broke
-# the clock slew limit at its registers.
+# Each gate is fed from the tree above the leaf driver, behind the same root,
+# that lies nearest to its SRAM, SRAM_CLOCK_LEVELS buffers up. The SRAM is
+# then clocked ahead of the registers around it, which its inputs need for
+# hold, while its read paths have time to spare.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
@@ -124,9 +144,8 @@ foreach inst [$block getInsts] {
     dict set leaves [$net getName] $net
   }
 }
-foreach {iterm old_net} $sram_clocks {
+foreach {iterm old_net} $sram_gates {
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set best NULL
   set best_driver NULL
   set best_distance 1e12
   dict for {name net} $leaves {
@@ -138,7 +157,7 @@ foreach {iterm old_net} $sram_clocks {
       if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         continue
       }
-      # Only leaves of the tree that the pin was on before
+      # Only leaves of the tree that the gate was on before
       set root $net
       for {set step 0} {$step < 20} {incr step} {
         set input [lindex [lmap other [$inst getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}] 0]
@@ -160,42 +179,164 @@ foreach {iterm old_net} $sram_clocks {
       lassign [$driver getAvgXY] found x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $best_distance} {
-        set best $net
         set best_driver [$driver getInst]
         set best_distance $distance
       }
     }
   }
-  if {$best eq "NULL"} {
+  if {$best_driver eq "NULL"} {
     utl::error FLW 42 "no leaf of [$old_net getName] for [[$iterm getInst] getName]"
   }
-  set sram [[$iterm getInst] getName]
-  if {$::env(SRAM_CLOCK_BUFFER)} {
-    set buffer [odb::dbInst_create $block [$best_driver getMaster] ${sram}_clock_buffer]
-    set net [odb::dbNet_create $block ${sram}_clock]
-    $net setSigType CLOCK
-    foreach pin [$best_driver getITerms] {
-      if {[$pin isInputSignal]} {
-        [$buffer findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
-      } elseif {[$pin isOutputSignal]} {
-        [$buffer findITerm [[$pin getMTerm] getName]] connect $net
+  set feed [[$best_driver findITerm A] getNet]
+  for {set level 1} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+    set driver NULL
+    foreach other [$feed getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
       }
     }
-    $iterm connect $net
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 49 [format "%s on its own copy of %s, fed from %s" \
-      $sram [$best_driver getName] [[[lindex [lmap pin [$best_driver getITerms] {
-        expr {[$pin isInputSignal] ? $pin : [continue]}}] 0] getNet] getName]]
-  } else {
-    $iterm connect $best
-    utl::info FLW 43 [format "%s on leaf %s, %.1f um from its driver" \
-      $sram [$best getName] [expr {$best_distance / double($dbu)}]]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+  }
+  $iterm connect $feed
+  utl::info FLW 43 [format "%s beside its SRAM, fed from %s as leaf %s is, %.1f um from it" \
+    [[$iterm getInst] getName] [$feed getName] [$best_driver getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Early and late arrival of a rising clock edge at a pin, in a scene
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set pattern [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $::env(PIN_CLOCK)]
+  if {![regexp $pattern $text -> early late]} {
+    utl::error FLW 45 "no rising $::env(PIN_CLOCK) arrival at [get_full_name $pin]"
+  }
+  return [list $early $late]
+}
+
+# -----------------------------------------------------------------------------
+# Port registers a tree level early
+# -----------------------------------------------------------------------------
+
+# The port budgets count from the registers' mean clock arrival, and a port
+# register clocked at that mean still missed hold by 30 ps at SS: the early
+# and late derates of the whole insertion delay, the uncertainty and the
+# hold time. Registers that an input port drives through buffers alone get a
+# leaf of their own, one level nearer the root, behind the same gate.
+proc port_register {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set step 0} {$step < 4 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && ![string match $::env(PORT_REGISTER_SKIP) [$bterm getName]]} {
+        return 1
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+set port_leaves {}
+foreach inst [expr {$::env(PORT_REGISTER_MOVE) ? [$block getInsts] : {}}] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [$inst findITerm D] eq "NULL"} {
+    continue
+  }
+  if {[port_register $inst]} {
+    dict lappend port_leaves [[[$inst findITerm CLK] getNet] getName] $inst
   }
 }
-if {$::env(SRAM_CLOCK_BUFFER)} {
-  detailed_placement
+set moved {}
+set gates_moved {}
+dict for {name registers} $port_leaves {
+  set leaf [$block findNet $name]
+  set leaf_driver [net_driver $leaf]
+  if {$leaf_driver eq "NULL" || ![regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
+    continue
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set parent_driver [net_driver $parent]
+  if {$parent_driver ne "NULL" && [string match $::env(CLOCK_GATE_MASTER) [[$parent_driver getMaster] getName]]} {
+    # Behind a unit's clock gate, the gate itself moves a level up the tree.
+    set gate_clock [$parent_driver findITerm CLK]
+    set gate_driver [net_driver [$gate_clock getNet]]
+    if {[lsearch $gates_moved $parent_driver] < 0 && $gate_driver ne "NULL" &&
+        [regexp {^BUF} [[$gate_driver getMaster] getName]]} {
+      set feed [[$gate_driver findITerm A] getNet]
+      $gate_clock disconnect
+      $gate_clock connect $feed
+      lappend gates_moved $parent_driver
+      utl::info FLW 56 "clock gate [$parent_driver getName] of port registers fed from [$feed getName]"
+    }
+    continue
+  }
+  if {$parent_driver eq "NULL" || ![regexp {^BUF} [[$parent_driver getMaster] getName]]} {
+    continue
+  }
+  set feed [[$parent_driver findITerm A] getNet]
+  set index [expr {[llength $moved] / 4}]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] port_clock_buffer_$index]
+  set net [odb::dbNet_create $block port_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach inst $registers {
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect $net
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  lappend moved $buffer [lindex $registers 0] [$feed getName] [llength $registers]
 }
+detailed_placement
+
+# Each new leaf's buffer is sized so that its registers are clocked
+# PORT_REGISTER_ADVANCE ahead of the mean late arrival at SS.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+set scene [string tolower [lindex $corners 0]]
+set target [expr {[mean_clock_arrival $::env(PIN_CLOCK) $scene] - $::env(PORT_REGISTER_ADVANCE)}]
+foreach {buffer register feed count} $moved {
+  set best {}
+  foreach cell $::env(PORT_CLOCK_BUFFERS) {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    lassign [clock_arrival [get_pins [$register getName]/CLK] $scene] early late
+    set error [expr {abs($late - $target)}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $cell $error $late]
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  utl::info FLW 54 [format "%d port registers on %s (%s from %s), late arrival %.1f ps against %.1f" \
+    $count [$buffer getName] [lindex $best 0] $feed [lindex $best 2] $target]
+}
+detailed_placement
 
 # -----------------------------------------------------------------------------
 # Constraints against the built tree
@@ -211,16 +352,6 @@ report_stage 5_cts_tree
 # -----------------------------------------------------------------------------
 # Lane clock pins against the spine's registers
 # -----------------------------------------------------------------------------
-
-# Early and late arrival of a rising clock edge at a pin, in a scene
-proc clock_arrival {pin scene} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-  set pattern [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $::env(PIN_CLOCK)]
-  if {![regexp $pattern $text -> early late]} {
-    utl::error FLW 45 "no rising $::env(PIN_CLOCK) arrival at [get_full_name $pin]"
-  }
-  return [list $early $late]
-}
 
 # Rising-edge insertion delay of a block's clock pin in its timing view, at
 # the given input slew, as the mean of the shortest and the longest path

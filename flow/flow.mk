@@ -6,11 +6,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD     ?= openroad
 FLOW_SCRIPTS := flow/load.tcl flow/settings/$$*.tcl $(PNR_OPTIONS)
 
-# Release 1.1 is release 1.0's routed layouts with a functional ECO (stage
-# 8_eco). The stages up to 7_eco remain the flow from RTL to a routed layout.
-# The routed lane's views, its LEF and one Liberty file for each corner, stand
+# Release 1.2 is a new layout of both levels from the RTL, at release 1.0's
+# outline, ports and pins. Its final stage is the routed layout after the
+# timing ECO. The routed lane's views, its LEF and one Liberty file for each corner, stand
 # for every lane instance at the top, and are the lane's hand-off.
-FINAL_STAGE       := 8_eco
+FINAL_STAGE       := 7_eco
 ROUTED_VIEW_DIR   := $(BUILD)/mle_lane/views
 ROUTED_LANE_LEF   := $(ROUTED_VIEW_DIR)/mle_lane.lef
 ROUTED_LANE_LIBS  := $(foreach corner,ss tt ff,$(ROUTED_VIEW_DIR)/mle_lane_$(corner).lib)
@@ -27,7 +27,7 @@ PICTURE_WIDTH_mle_top  := 1600
 stage_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
   SYNTH_NETLIST_FILES=$(SYNTH_NETLIST_$(1)) SDC_FILE=$(FLOW_SDC_$(1)) \
   LANE_LEF=$(ROUTED_LANE_LEF) LANE_VIEW_DIR=$(ROUTED_VIEW_DIR) SEQ_LIB_DIR=$(SEQ_LIB_DIR) \
-  REPAIR_OPTIONS=$(PNR_OPTIONS)
+  REPAIR_OPTIONS=$(PNR_OPTIONS) PINS_DEF=flow/pins/$(1).def
 
 # ------------------------------------------------------------------------------
 # Release 1.0 base
@@ -35,7 +35,7 @@ stage_env = DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_D
 
 # The base is built from the release commit's own tree by its own make file,
 # so that its GDS is release 1.0's bit for bit. Its final databases are copied
-# in as stage 7_base, the ECO's start and sign-off's frozen reference.
+# in as stage 7_base, sign-off's frozen reference for outline, ports and pins.
 BASE_COMMIT := d041c041dd89cc9999290bad5e0a9c9448db4eea
 BASE_DIR    := $(BUILD)/base
 BASE_BUILD  := $(BASE_DIR)/build
@@ -71,8 +71,60 @@ define base_check
 
 endef
 
-base-check: $(BASE_OUTPUTS)
+# The outline and pins that every later layout keeps, written from the base
+# by scripts/pins_def.py and committed as flow/pins/LEVEL.def, must equal the
+# rebuilt base's.
+define pins_check
+	@python3 scripts/pins_def.py $(BUILD)/$(1)/7_base.def --release 1.0 --out $(BASE_DIR)/$(1)_pins.def > /dev/null
+	@if cmp -s $(BASE_DIR)/$(1)_pins.def flow/pins/$(1).def; then \
+	  echo "PASS  $(1) outline and pins equal release 1.0's ($$(sha256sum flow/pins/$(1).def | cut -c1-16)...)"; \
+	  else echo "FAIL  flow/pins/$(1).def differs from release 1.0's outline and pins"; exit 1; fi
+
+endef
+
+base-check: $(BASE_OUTPUTS) $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_base.def) scripts/pins_def.py
 	$(foreach level,$(LEVELS),$(call base_check,$(level)))
+	$(foreach level,$(LEVELS),$(call pins_check,$(level)))
+
+# ------------------------------------------------------------------------------
+# Release 1.1
+# ------------------------------------------------------------------------------
+
+# Release 1.1 is built as the base is, from its commit's own tree by its own
+# make file, which in turn builds release 1.0 from this clone's history. Its
+# GDS files must equal those of release 1.1's hand-off manifests. The lane is
+# finished first, views included, as that release's own sign-off run did,
+# because the top's extraction there reads the lane's views without naming
+# them as a prerequisite.
+REL11_COMMIT := b0a82d8f96245ce9506c27978a48975b127823ff
+REL11_DIR    := $(BUILD)/release_1.1
+REL11_GDS_SHA256_mle_lane := df380a894fd32050f028b824cad977d348d9fb38ad648287c5a72e61f2df20fe
+REL11_GDS_SHA256_mle_top  := 76300f3dacfe2234664f163041d75af7cc76dbcf7e9478698f4144a2ac01d2cb
+REL11_OUTPUTS := $(foreach level,$(LEVELS),$(REL11_DIR)/build/$(level)/final.gds)
+
+$(REL11_DIR)/source.txt:
+	@git cat-file -e $(REL11_COMMIT)^{commit} 2>/dev/null || { echo "ERROR: release 1.1 needs commit" \
+	  "$(REL11_COMMIT) in this clone's history (a shallow clone or an export has none)"; exit 1; }
+	rm -rf $(REL11_DIR) && mkdir -p $(REL11_DIR)
+	git archive $(REL11_COMMIT) | tar -x -C $(REL11_DIR)
+	echo $(REL11_COMMIT) > $@
+
+$(REL11_OUTPUTS) &: $(REL11_DIR)/source.txt
+	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL GIT_DIR=$(abspath $(shell git rev-parse --git-dir)) \
+	  $(MAKE) -C $(REL11_DIR) final-lane final-top > $(REL11_DIR)/release.log 2>&1 || (tail -30 $(REL11_DIR)/release.log; exit 1)
+
+define release_check
+	@sum=$$(sha256sum $(REL11_DIR)/build/$(1)/final.gds | cut -d' ' -f1); \
+	  if [ "$$sum" = "$(REL11_GDS_SHA256_$(1))" ]; then echo "PASS  release 1.1 $(1) GDS equals its manifest's ($$sum)"; \
+	  else echo "FAIL  release 1.1 $(1) GDS $$sum, its manifest's is $(REL11_GDS_SHA256_$(1))"; exit 1; fi
+
+endef
+
+.PHONY: release-1.1 release-1.1-check
+release-1.1: $(REL11_OUTPUTS)
+
+release-1.1-check: $(REL11_OUTPUTS)
+	$(foreach level,$(LEVELS),$(call release_check,$(level)))
 
 # ------------------------------------------------------------------------------
 # Sequential libraries
@@ -107,11 +159,9 @@ endef
   $(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def $(BUILD)/%/4_place.v $(BUILD)/%/5_cts.odb \
   $(BUILD)/%/6_route.odb $(BUILD)/%/6_route.def $(BUILD)/%/6_route.v \
   $(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v \
-  $(BUILD)/%/7_base.odb $(BUILD)/%/7_base.def $(BUILD)/%/7_base.v \
-  $(BUILD)/%/8_eco.odb $(BUILD)/%/8_eco.def $(BUILD)/%/8_eco.v \
-  $(BUILD)/%/7_base_timing.tsv $(BUILD)/%/8_eco_timing.tsv
+  $(BUILD)/%/7_base.odb $(BUILD)/%/7_base.def $(BUILD)/%/7_base.v
 
-$(BUILD)/%/1_floorplan.odb: $$(SYNTH_NETLIST_$$*) $$(SDC_FILES_$$*) $$(VIEWS_$$*) \
+$(BUILD)/%/1_floorplan.odb: $$(SYNTH_NETLIST_$$*) $$(SDC_FILES_$$*) $$(VIEWS_$$*) flow/pins/%.def \
     flow/floorplan.tcl flow/floorplan_$$*.tcl $(FLOW_SCRIPTS) $(SEQ_LIBS)
 	$(call run_stage,$*,floorplan,1_floorplan)
 
@@ -139,12 +189,10 @@ $(BUILD)/%/6_route.odb $(BUILD)/%/6_route.def $(BUILD)/%/6_route.v &: $(BUILD)/%
 # Extraction and the port budgets' reference run in the open timer, as in
 # sign-off: the router's own extraction gave 10% more wire capacitance, and its
 # copy of the budget helper picked other reference registers (runs/eco.rst).
-TIMED_STAGES := 6_route 7_eco 7_base 8_eco
+TIMED_STAGES := 6_route 7_eco
 RESOLVE_MODES   := func mbist shift
 RESOLVE_CORNERS_6_route := SS FF
 RESOLVE_CORNERS_7_eco   := SS TT FF
-RESOLVE_CORNERS_7_base  := SS FF
-RESOLVE_CORNERS_8_eco   := SS TT FF
 
 # $(call extract_rule,level,stage)
 define extract_rule
@@ -176,27 +224,6 @@ $(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v &: $(BUILD)/%/6_rou
 	$(call run_stage,$*,eco,7_eco,ECO_SPEF=$(BUILD)/$*/6_route.spef ECO_SDC_DIR=$(BUILD)/$*/sdc \
 	  ECO_MODES='$(RESOLVE_MODES)')
 
-# Release 1.1's functional ECO on the base layout, timed in every mode at SS
-# and FF as the timing ECO is. The top reads the lane's new views. The RTL is
-# synthesized first, because sign-off proves the patched netlist against it.
-$(BUILD)/%/8_eco.odb $(BUILD)/%/8_eco.def $(BUILD)/%/8_eco.v &: $(BUILD)/%/7_base.odb \
-    $(BUILD)/%/7_base.spef $$(call resolved_sdcs,$$*,7_base) $$(VIEWS_$$*) $$(SYNTH_NETLIST_$$*) \
-    flow/func_eco.tcl $(FLOW_SCRIPTS) $(SEQ_LIBS)
-	$(call run_stage,$*,func_eco,8_eco,ECO_SPEF=$(BUILD)/$*/7_base.spef ECO_SDC_DIR=$(BUILD)/$*/sdc \
-	  ECO_MODES='$(RESOLVE_MODES)')
-
-# The ECO's report: cells and nets against the base, and the worst slack of
-# both layouts in every mode at SS and FF
-$(BUILD)/%_timing.tsv: $(BUILD)/%.odb $(BUILD)/%.spef $$(call resolved_sdcs,$$(call pt_level,$$*),$$(notdir $$*)) \
-    flow/eco_timing.tcl flow/load.tcl flow/settings/$$(call pt_level,$$*).tcl $(SEQ_LIBS)
-	$(call run_stage,$(call pt_level,$*),eco_timing,$(notdir $*)_timing,TIMING_STAGE=$(notdir $*) TIMING_FILE=$@ \
-	  ECO_SDC_DIR=$(BUILD)/$(call pt_level,$*)/sdc ECO_MODES='$(RESOLVE_MODES)')
-
-$(BUILD)/%/8_eco_report.txt: $(BUILD)/%/7_base.def $(BUILD)/%/8_eco.def $(BUILD)/%/7_base_timing.tsv \
-    $(BUILD)/%/8_eco_timing.tsv scripts/eco_report.py
-	python3 scripts/eco_report.py --level $* --base $(BUILD)/$*/7_base.def --eco $(BUILD)/$*/8_eco.def \
-	  --timing $(BUILD)/$*/7_base_timing.tsv $(BUILD)/$*/8_eco_timing.tsv --log $(BUILD)/$*/8_eco.log > $@
-	cat $@
 
 # One session for each corner, the LEF with the slow one
 $(ROUTED_VIEW_DIR)/mle_lane_%.lib: $(BUILD)/mle_lane/$(FINAL_STAGE).odb flow/abstract.tcl \
@@ -312,7 +339,7 @@ runs/%_congestion.png: $(BUILD)/%/6_congestion.txt scripts/congestion_map.py
 	cat $(BUILD)/$*/6_congestion_map.log
 
 # The placed layout by default; a release is checked at its final stage
-# (FLOORPLAN_STAGE=8_eco), so that no level is built again from the RTL.
+# (FLOORPLAN_STAGE=7_eco), so that no level is built again from the RTL.
 FLOORPLAN_STAGE ?= 4_place
 check-floorplan-%: $(BUILD)/%/$(FLOORPLAN_STAGE).def
 	$(call stage_env,$*) CHECK_DEF=$< $(OPENROAD) -exit scripts/check_floorplan.tcl \
@@ -328,9 +355,9 @@ check-floorplan-test: $(BUILD)/mle_lane/$(FLOORPLAN_STAGE).def
 # ------------------------------------------------------------------------------
 
 .PHONY: floorplan-lane pdn-lane scan-lane place-lane picture-lane
-.PHONY: cts-lane route-lane eco-lane func-eco-lane gds-lane views-lane views-placed-lane final-lane
+.PHONY: cts-lane route-lane eco-lane gds-lane views-lane views-placed-lane final-lane
 .PHONY: floorplan-top pdn-top scan-top place-top picture-top power-sources-top
-.PHONY: cts-top route-top eco-top func-eco-top gds-top views-top final-top
+.PHONY: cts-top route-top eco-top gds-top views-top final-top
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-test
 floorplan-lane: $(BUILD)/mle_lane/1_floorplan.odb
 pdn-lane:       $(BUILD)/mle_lane/2_pdn.odb
@@ -340,11 +367,10 @@ picture-lane:   $(BUILD)/mle_lane/4_place.png
 cts-lane:       $(BUILD)/mle_lane/5_cts.odb
 route-lane:     $(BUILD)/mle_lane/6_route.odb $(BUILD)/mle_lane/6_final.gds
 eco-lane:       $(BUILD)/mle_lane/7_eco.odb
-func-eco-lane:  $(BUILD)/mle_lane/8_eco.odb $(BUILD)/mle_lane/8_eco_report.txt
 gds-lane:       $(BUILD)/mle_lane/final.gds
 views-lane:     $(ROUTED_LANE_LEF) $(ROUTED_LANE_LIBS)
 views-placed-lane: $(PLACED_LANE_LEF) $(PLACED_LANE_LIBS)
-final-lane:     func-eco-lane gds-lane views-lane runs/mle_lane_route.png
+final-lane:     eco-lane gds-lane views-lane runs/mle_lane_route.png
 floorplan-top:  $(BUILD)/mle_top/1_floorplan.odb
 pdn-top:        $(BUILD)/mle_top/2_pdn.odb
 scan-top:       $(BUILD)/mle_top/3_scan.odb
@@ -354,10 +380,9 @@ power-sources-top: signoff/mle_top_power.toml
 cts-top:        $(BUILD)/mle_top/5_cts.odb
 route-top:      $(BUILD)/mle_top/6_route.odb $(BUILD)/mle_top/6_final.gds
 eco-top:        $(BUILD)/mle_top/7_eco.odb
-func-eco-top:   $(BUILD)/mle_top/8_eco.odb $(BUILD)/mle_top/8_eco_report.txt
 gds-top:        $(BUILD)/mle_top/final.gds
 views-top:      $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS)
-final-top:      func-eco-top gds-top views-top runs/mle_top_route.png
+final-top:      eco-top gds-top views-top runs/mle_top_route.png
 check-floorplan-lane: check-floorplan-mle_lane
 check-floorplan-top:  check-floorplan-mle_top
 check-floorplan: check-floorplan-mle_lane check-floorplan-mle_top

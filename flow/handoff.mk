@@ -102,7 +102,7 @@ define handoff_files
   --file $(1).lef LEF - "$(HANDOFF_VIEWS_TARGET_$(1)): flow/abstract.tcl"
   $(foreach corner,$(HANDOFF_CORNERS),--file $(1)_$(corner).lib Liberty $(CORNER_NAME_$(corner)) \
     "$(HANDOFF_VIEWS_TARGET_$(1)): flow/abstract.tcl")
-  --file $(1).v Netlist - "make func-eco-$(2): flow/func_eco.tcl"
+  --file $(1).v Netlist - "make eco-$(2): flow/eco.tcl"
   $(foreach corner,$(HANDOFF_SPEFS),--file $(1)_$(corner).spef SPEF $(CORNER_NAME_$(corner)) \
     "make handoff: flow/extract.tcl")
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--file $(1)_$(mode)_$(corner).sdc SDC \

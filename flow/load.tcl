@@ -124,6 +124,20 @@ proc check_supplies {} {
 
 # The scan enable must reach every scan flop and clock gate through a tree of
 # buffers and inverters, with no net of the tree over the fanout limit.
+# A clock gate whose output clocks an SRAM alone
+proc sram_clock_gate {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc check_scan_enable_tree {} {
   set block [ord::get_db_block]
   set queue [list [[$block findBTerm $::env(SCAN_ENABLE)] getNet]]
@@ -158,9 +172,15 @@ proc check_scan_enable_tree {} {
     set queue $next
     incr levels
   }
+  # The SRAMs' clock gates hold their test enable low, because scan shift
+  # must leave the SRAMs unclocked.
   set expected 0
   foreach inst [$block getInsts] {
-    if {[regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && [sram_clock_gate $inst]} {
+      continue
+    }
+    if {[regexp {^(SDF|ICG)} $master]} {
       incr expected
     }
   }

@@ -8,7 +8,7 @@ design  = "designs/mle_lane.json"
 # The final stage unless a run judges an earlier layout (-D stage=7_base for
 # release 1.0's)
 [vars]
-stage = "8_eco"
+stage = "7_eco"
 
 [files]
 synth = "build/synth/mle_lane/mle_lane.v"
@@ -16,16 +16,15 @@ def   = "build/mle_lane/$stage.def"
 gds   = "build/mle_lane/final.gds"
 
 # ------------------------------------------------------------------------------
-# Release 1.1 ECO
+# Released outline and pins
 # ------------------------------------------------------------------------------
 
-# Release 1.1 is release 1.0's routed layout with a functional ECO: eight OA21
-# gates at its four SRAMs' enable and write-enable pins, routed incrementally.
-# Against the 1.0 layout as rebuilt from its release commit, no base cell may
-# move or go, and ports, pins and the clock tree stay.
+# Release 1.2 is a new layout from the RTL. Against release 1.0's layout as
+# rebuilt from its release commit, which release 1.1 kept, the outline, the
+# ports and the pins with their order stay.
 [frozen]
 start = "build/mle_lane/7_base.def"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
 # Macros

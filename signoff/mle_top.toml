@@ -12,7 +12,7 @@ patience = 3
 # judges an earlier layout (-D stage=7_base for release 1.0's).
 [vars]
 lane_views = "build/mle_lane/views"
-stage      = "8_eco"
+stage      = "7_eco"
 
 [files]
 synth = "build/synth/mle_top/mle_top.v"
@@ -20,16 +20,15 @@ def   = "build/mle_top/$stage.def"
 gds   = "build/mle_top/final.gds"
 
 # ------------------------------------------------------------------------------
-# Release 1.1 ECO
+# Released outline and pins
 # ------------------------------------------------------------------------------
 
-# Release 1.1 is release 1.0's routed layout with a functional ECO: six OA21
-# gates at the three spine SRAMs' enable and write-enable pins, routed incrementally.
-# Against the 1.0 layout as rebuilt from its release commit, no base cell may
-# move or go, and ports, pins and the clock tree stay.
+# Release 1.2 is a new layout from the RTL. Against release 1.0's layout as
+# rebuilt from its release commit, which release 1.1 kept, the outline, the
+# ports and the pins with their order stay.
 [frozen]
 start = "build/mle_top/7_base.def"
-keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
 # Macros

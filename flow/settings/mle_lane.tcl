@@ -18,7 +18,7 @@ setting CORE_UTILIZATION    56
 setting AREA_GROWTH         0.045
 setting CORE_ASPECT_RATIO   0.6
 setting CORE_MARGIN         {0.432 0.540}
-setting DIE_AREA            {}
+setting DIE_AREA            {0 0 126.144 75.600}
 setting PLACE_SITE          asap7sc7p5t
 setting MACRO_PLACE_HALO    {3.0 1.08}
 setting TAP_CELL_NAME       TAPCELL_ASAP7_75t_R
@@ -81,11 +81,21 @@ setting CTS_WIRE_LAYER        M5
 setting CTS_ROOT_BUFFER       BUFx12_ASAP7_75t_L
 setting CTS_BUFFERS           {BUFx12_ASAP7_75t_L}
 setting CTS_MAX_SKEW          30
-setting SRAM_CLOCK_BUFFER     0
 setting CTS_SETUP_MARGIN      10
 # Hold margin of the repairs ahead of the ECO, for the estimated wires
 setting HOLD_MARGIN           10
 setting CLOCK_GATE_MASTER     ICG*
+# An ICGx1 took 200 ps to drive an SRAM's clock pin at SS, this size 20 ps.
+# Each SRAM gate is fed one tree level above the leaves.
+setting SRAM_CLOCK_GATE_CELL  ICGx8DC_ASAP7_75t_L
+setting SRAM_CLOCK_LEVELS     1
+# The port registers stay where the tree puts them, at the mean arrival: fed
+# from the root gate instead, they overloaded it (runs/power_recovery_1.2.rst)
+setting PORT_REGISTER_MOVE    0
+setting PORT_REGISTER_SKIP    {*_rst_n}
+setting PORT_REGISTER_ADVANCE 30
+setting PORT_CLOCK_BUFFERS    {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                               BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 setting SCAN_ENABLE_MAX_FANOUT 64
 
 # -----------------------------------------------------------------------------
@@ -109,18 +119,3 @@ setting PHYSICAL_CELLS        {TAPCELL_* FILLER*}
 setting ECO_SETUP_MARGIN      0
 setting ECO_HOLD_MARGIN       5
 
-# -----------------------------------------------------------------------------
-# Functional ECO of release 1.1
-# -----------------------------------------------------------------------------
-
-# The BIST engines' SRAM pins and the registers of their select and reset
-setting ECO_SRAMS             {u_photon_buf0.u_ram u_photon_buf1.u_ram u_pulse_table_a.u_ram u_pulse_table_b.u_ram}
-setting ECO_SRAM_PINS         {ce_in we_in}
-setting ECO_BIST_SELECT       {register mbist_q$_SDFF_PP0_}
-setting ECO_BIST_RESET        {register rst_n$_DFF_P_}
-setting ECO_GATE_CELL         OA21x2_ASAP7_75t_R
-setting ECO_GATE_OLD          B
-setting ECO_GATE_SELECT_N     A1
-setting ECO_GATE_RESET        A2
-setting ECO_INVERTER_CELL     INVx2_ASAP7_75t_R
-setting ECO_FILL_WINDOW       4.5

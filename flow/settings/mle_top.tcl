@@ -104,11 +104,20 @@ setting CTS_WIRE_LAYER        M5
 setting CTS_ROOT_BUFFER       BUFx12_ASAP7_75t_L
 setting CTS_BUFFERS           {BUFx12_ASAP7_75t_L}
 setting CTS_MAX_SKEW          30
-setting SRAM_CLOCK_BUFFER     1
 setting CTS_SETUP_MARGIN      10
 # Hold margin of the repairs ahead of the ECO, for the estimated wires
 setting HOLD_MARGIN           8
 setting CLOCK_GATE_MASTER     ICG*
+# An ICGx1 took 200 ps to drive an SRAM's clock pin at SS, this size 20 ps.
+# Each SRAM gate is fed two tree levels above the leaves.
+setting SRAM_CLOCK_GATE_CELL  ICGx8DC_ASAP7_75t_L
+setting SRAM_CLOCK_LEVELS     2
+# Inputs whose registers are clocked a tree level early (see flow/cts.tcl)
+setting PORT_REGISTER_MOVE    1
+setting PORT_REGISTER_SKIP    {*_rst_n}
+setting PORT_REGISTER_ADVANCE 30
+setting PORT_CLOCK_BUFFERS    {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                               BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 setting LANE_BALANCE_LIMIT    12
 setting LANE_CLOCK_BUFFER     BUFx12_ASAP7_75t_L
 setting SCAN_ENABLE_MAX_FANOUT 64
@@ -133,18 +142,3 @@ setting PHYSICAL_CELLS        {TAPCELL_* FILLER*}
 setting ECO_SETUP_MARGIN      0
 setting ECO_HOLD_MARGIN       3
 
-# -----------------------------------------------------------------------------
-# Functional ECO of release 1.1
-# -----------------------------------------------------------------------------
-
-# The spine BIST engines' SRAM pins and the signals of their select and reset
-setting ECO_SRAMS             {u_burst_bank0.u_ram u_burst_bank1.u_ram u_result_queue.u_ram}
-setting ECO_SRAM_PINS         {ce_in we_in}
-setting ECO_BIST_SELECT       {port test_mbist_en}
-setting ECO_BIST_RESET        {register u_core_reset_sync.sync_q$_DFF_PN0_}
-setting ECO_GATE_CELL         OA21x2_ASAP7_75t_R
-setting ECO_GATE_OLD          B
-setting ECO_GATE_SELECT_N     A1
-setting ECO_GATE_RESET        A2
-setting ECO_INVERTER_CELL     INVx2_ASAP7_75t_R
-setting ECO_FILL_WINDOW       4.5
