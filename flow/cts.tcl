@@ -273,22 +273,35 @@ dict for {name registers} $port_leaves {
   if {$leaf_driver eq "NULL" || ![regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
     continue
   }
-  set parent [[$leaf_driver findITerm A] getNet]
-  set parent_driver [net_driver $parent]
-  if {$parent_driver ne "NULL" && [string match $::env(CLOCK_GATE_MASTER) [[$parent_driver getMaster] getName]]} {
-    # Behind a unit's clock gate, the gate itself moves a level up the tree.
-    set gate_clock [$parent_driver findITerm CLK]
+  # Behind a unit's clock gate, the gate itself moves a level up the tree.
+  set gate NULL
+  set driver $leaf_driver
+  for {set step 0} {$step < 6 && $driver ne "NULL"} {incr step} {
+    set master [[$driver getMaster] getName]
+    if {[string match $::env(CLOCK_GATE_MASTER) $master]} {
+      set gate $driver
+      break
+    }
+    if {![regexp {^BUF} $master]} {
+      break
+    }
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  if {$gate ne "NULL" && $gate ne [$block findInst $::env(ROOT_GATE_NAME)]} {
+    set gate_clock [$gate findITerm CLK]
     set gate_driver [net_driver [$gate_clock getNet]]
-    if {[lsearch $gates_moved $parent_driver] < 0 && $gate_driver ne "NULL" &&
+    if {[lsearch $gates_moved $gate] < 0 && $gate_driver ne "NULL" &&
         [regexp {^BUF} [[$gate_driver getMaster] getName]]} {
       set feed [[$gate_driver findITerm A] getNet]
       $gate_clock disconnect
       $gate_clock connect $feed
-      lappend gates_moved $parent_driver
-      utl::info FLW 56 "clock gate [$parent_driver getName] of port registers fed from [$feed getName]"
+      lappend gates_moved $gate
+      utl::info FLW 56 "clock gate [$gate getName] of port registers fed from [$feed getName]"
     }
     continue
   }
+  set parent [[$leaf_driver findITerm A] getNet]
+  set parent_driver [net_driver $parent]
   if {$parent_driver eq "NULL" || ![regexp {^BUF} [[$parent_driver getMaster] getName]]} {
     continue
   }

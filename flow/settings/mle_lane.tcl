@@ -93,6 +93,7 @@ setting SRAM_CLOCK_LEVELS     1
 # from the root gate instead, they overloaded it (runs/power_recovery_1.2.rst)
 setting PORT_REGISTER_MOVE    0
 setting PORT_REGISTER_SKIP    {*_rst_n}
+setting ROOT_GATE_NAME        u_clock_gate.u_icg
 setting PORT_REGISTER_ADVANCE 30
 setting PORT_CLOCK_BUFFERS    {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                                BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
@@ -115,7 +116,9 @@ setting PHYSICAL_CELLS        {TAPCELL_* FILLER*}
 # -----------------------------------------------------------------------------
 
 # The ECO times as sign-off does, so its hold margin only has to cover the
-# lane's hold paths timed flat at the top (runs/hold_repair.rst).
-setting ECO_SETUP_MARGIN      0
+# lane's hold paths timed flat at the top (runs/hold_repair.rst). Its setup
+# margin keeps release 1.1's slack within 10 ps, since a new layout of the
+# photon pipe's adder chains came out 20 ps short of it.
+setting ECO_SETUP_MARGIN      50
 setting ECO_HOLD_MARGIN       5
 
