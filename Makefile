@@ -317,6 +317,56 @@ sram-enables-test mbist-netlist-test: %-test: $(SRAM_FILES) $(SRAM_DIR)/rtl/idle
 	MAKE="$(MAKE)" scripts/sram_enables_test.sh $* $(SRAM_FILES) $(SRAM_DIR)/test/$* $(SRAM_DIR)/rtl/mbist.log
 
 # ------------------------------------------------------------------------------
+# SRAM clocks on the final netlists
+# ------------------------------------------------------------------------------
+
+# A probe bound into both SRAM models counts the rising edges at each macro's
+# clk pin and its accesses (core_clk edges with ce_in high) and pairs them
+# cycle by cycle. It runs in the bench runs of the SRAM enable check, traced
+# from the same 10 ns, and in a scan shift through every chain of the same
+# netlists, the power ratios' own unless SRAM_CLOCK_NETLIST_<level> names
+# another. In the idle run the spine's SRAMs must see no edge at all.
+SRAM_CLOCK_DIR   := $(BUILD)/sram_clocks
+SRAM_CLOCK_RUNS  := workload idle quarter mbist
+SRAM_CLOCK_PROBE := tests/sram_clocks/sram_clock_probe.sv
+SRAM_CLOCK_IDLE  := u_burst_bank0 u_burst_bank1 u_result_queue
+SRAM_CLOCK_FROM  := 10
+$(foreach level,$(LEVELS),$(eval SRAM_CLOCK_NETLIST_$(level) ?= $(PT_NETLIST_$(level))))
+
+# The netlists are taken as they stand, as in the power ratios.
+$(SRAM_CLOCK_DIR)/sim/files.f: scripts/gate_files.py $(PT_BENCH) $(SRAM_CLOCK_PROBE) $(wildcard macros/*.sv) pt-always
+	python3 scripts/gate_files.py $(SRAM_CLOCK_NETLIST_mle_top) $(SRAM_CLOCK_NETLIST_mle_lane) \
+	  --kit $(PLATFORM_DIR)/verilog/stdcell --macros $(wildcard macros/*.sv) \
+	  --bench $(PT_BENCH) $(SRAM_CLOCK_PROBE) --out $(@D)
+	sed -i '1i +define+SRAM_CLOCK_REFERENCE=mle_top_tb.core_clk' $@
+
+$(SRAM_CLOCK_DIR)/bench/%.log: $(SRAM_CLOCK_DIR)/sim/files.f
+	mkdir -p $(@D)
+	$(call simulate_bench,$<,mle_top_tb,+test=$* +sram_clock_from=$(SRAM_CLOCK_FROM),$@)
+
+$(SRAM_CLOCK_DIR)/shift/shift.log: $(SCAN_SOURCES) tests/scan_shift/scan_shift_top_tb.sv $(SRAM_CLOCK_PROBE) pt-always
+	python3 scripts/scan_chains.py $(SRAM_CLOCK_NETLIST_mle_top) --top mle_top \
+	  --block mle_lane=$(SRAM_CLOCK_NETLIST_mle_lane) --kit $(PLATFORM_DIR)/verilog/stdcell --out $(@D) \
+	  --bench tests/scan_shift/scan_shift_check.sv tests/scan_shift/scan_shift_top_tb.sv $(SRAM_CLOCK_PROBE)
+	sed -i '1i +define+SRAM_CLOCK_REFERENCE=scan_shift_top_tb.core_clk' $(@D)/files.f
+	$(call simulate,$(@D)/files.f,scan_shift_top_tb,$(@D),$@)
+
+.PHONY: sram-clocks
+sram-clocks: $(foreach run,$(SRAM_CLOCK_RUNS),$(SRAM_CLOCK_DIR)/bench/$(run).log) $(SRAM_CLOCK_DIR)/shift/shift.log \
+    scripts/sram_clocks.py
+	python3 scripts/sram_clocks.py --srams $(SRAM_COUNT) --out $(SRAM_CLOCK_DIR)/summary.json \
+	  $(foreach run,$(SRAM_CLOCK_RUNS),--run $(run) $(SRAM_CLOCK_DIR)/bench/$(run).log) \
+	  --run shift $(SRAM_CLOCK_DIR)/shift/shift.log $(addprefix --never idle=,$(SRAM_CLOCK_IDLE))
+
+# The check must fail on a copy of the top netlist with one SRAM's clock gate
+# held open.
+SRAM_CLOCK_DAMAGE := u_burst_bank0
+
+.PHONY: sram-clocks-test
+sram-clocks-test:
+	MAKE="$(MAKE)" scripts/sram_clocks_test.sh $(SRAM_CLOCK_NETLIST_mle_top) $(SRAM_CLOCK_DAMAGE) $(SRAM_CLOCK_DIR)/test
+
+# ------------------------------------------------------------------------------
 # SLVT share and leakage
 # ------------------------------------------------------------------------------
 

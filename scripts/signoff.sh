@@ -55,6 +55,7 @@ step power_ratios $MAKE power-ratios
 step vt_leakage   $MAKE vt-leakage
 step flat_timing  $MAKE flat-timing
 step sram_enables $MAKE sram-enables
+step sram_clocks  $MAKE sram-clocks
 step mbist_netlist $MAKE mbist-netlist
 
 # ------------------------------------------------------------------------------
@@ -83,6 +84,7 @@ step power_ratios_test $MAKE power-ratios-test
 step vt_leakage_test   $MAKE vt-leakage-test
 step flat_timing_test  $MAKE flat-timing-test
 step sram_enables_test $MAKE sram-enables-test
+step sram_clocks_test  $MAKE sram-clocks-test
 step mbist_netlist_test $MAKE mbist-netlist-test
 step reports_test      $MAKE reports-test
 step handoff_timing_test $MAKE handoff-timing-test

@@ -133,7 +133,8 @@ Closed:
   congestion map).
 - Whole sign-off of release 1.1: SIGNOFF PASS at the lane and at the top, in
   func, mbist and shift, at SS and FF, the outline goals and the frozen check
-  included. The pending list `tb/pending` is empty.
+  included. The pending list `tb/pending` holds only the SRAM clock check
+  and its test, listed under Open.
 - The project's own checks on the final netlists, each seen to fail on a
   damaged input: floorplan, scan shift through every chain of both levels,
   four-state reset, power ratios, SLVT share and leakage, flat timing across
@@ -180,7 +181,14 @@ Open:
   macros at both corners (constraints/); their power is the Liberty's alone
   in the power reports, and the Liberty's plus the fixed figures in IR. The
   top's three SRAMs draw 2.8 mW each in the idle run by their Liberty, where
-  an idle lane's draw leakage only; this was not looked into.
+  an idle lane's draw leakage only, because their clock pins rise on every
+  core_clk edge while a lane's stop behind the lane's clock gate.
+- The SRAM clock check (`make sram-clocks`) fails on release 1.1, whose
+  SRAMs are clocked whenever their unit's clock runs: all 19 SRAMs see clock
+  edges without an access in each of the runs workload, idle, quarter, mbist
+  and scan shift (Power recovery of release 1.2, section 2). Its
+  damaged-input test (`make sram-clocks-test`) needs a netlist with an SRAM
+  clock gate, which 1.1 has none of. Both stand in `tb/pending`.
 - The congestion map counts no blockages off the tracks; the router's own
   report is the measure of overflow.
 - No locked limit was found to misstate the requirements.
@@ -204,7 +212,7 @@ base's GDS against release 1.0's, runs the sign-off command at both levels
 with `--record`, and the project's own checks on the
 final netlists with each one's damaged-input test (`make check-floorplan
 scan-shift-lane scan-shift-top reset-x power-ratios vt-leakage flat-timing
-sram-enables mbist-netlist reports handoff handoff-timing`, and the same
+sram-enables sram-clocks mbist-netlist reports handoff handoff-timing`, and the same
 names with `-test` where one exists); it runs outside CI. The floorplan
 check and its test read the final layouts there (`FLOORPLAN_STAGE=8_eco`),
 so that no level is built again from the RTL. `make release` runs the same steps with the release bars in place
