@@ -211,6 +211,14 @@ $(PT_DIR)/%.spef: $$(if $$(filter %/4_place,$$*),$$(PT_DB_$$(call pt_level,$$*))
 PT_SIM_DIR := $(PT_DIR)/sim
 pt_figure   = $$(awk '/^FIGURE $(2) / {print $$3}' $(PT_SIM_DIR)/$(1).log)
 
+# The mbist run prints no power window. It is taken from the release of the
+# reset at 50 ns to test_mbist_done, as the bench's note of the March C-
+# counts gives it.
+PT_START_mbist = 50
+PT_END_mbist   = $$(awk '/from the release to test_mbist_done/ {print int($$2); exit}' $(PT_SIM_DIR)/mbist.log)
+pt_start       = $(or $(PT_START_$(1)),$(call pt_figure,$(1),power_start_ns))
+pt_end         = $(or $(PT_END_$(1)),$(call pt_figure,$(1),power_end_ns))
+
 $(PT_SIM_DIR)/files.f: $(PT_INPUTS) scripts/gate_files.py $(PT_BENCH) $(wildcard macros/*.sv) pt-always
 	python3 scripts/gate_files.py $(PT_NETLIST_mle_top) $(PT_NETLIST_mle_lane) \
 	  --kit $(PLATFORM_DIR)/verilog/stdcell --macros $(wildcard macros/*.sv) --bench $(PT_BENCH) \
@@ -220,11 +228,11 @@ $(PT_DIR)/power/%.json: $(PT_SIM_DIR)/files.f scripts/pin_activity.py scripts/fl
     scripts/flat_power.tcl
 	mkdir -p $(@D)
 	$(call simulate_bench,$<,mle_top_tb,+test=$*,$(PT_SIM_DIR)/$*.log)
-	$(call simulate_activity,$<,mle_top_tb,+test=$*,$(call pt_figure,$*,power_start_ns),$(call \
-	  pt_figure,$*,power_end_ns),$(PT_SIM_DIR)/$*_nets.saif,$(PT_SIM_DIR)/$*_window.log)
+	$(call simulate_activity,$<,mle_top_tb,+test=$*,$(call pt_start,$*),$(call pt_end,$*),\
+	  $(PT_SIM_DIR)/$*_nets.saif,$(PT_SIM_DIR)/$*_window.log)
 	python3 scripts/pin_activity.py $(PT_SIM_DIR)/$*_nets.saif --scope mle_top_tb/dut --top mle_top \
 	  --netlist $(PT_NETLIST_mle_top) --netlist $(PT_NETLIST_mle_lane) --out $(PT_SIM_DIR)/$*.saif \
-	  --window-ns $$(( $(call pt_figure,$*,power_end_ns) - $(call pt_figure,$*,power_start_ns) ))
+	  --window-ns $$(( $(call pt_end,$*) - $(call pt_start,$*) ))
 	$(call pt_flat,SS,func) POWER_SAIF=$(PT_SIM_DIR)/$*.saif POWER_SCOPE=mle_top_tb/dut POWER_REPORT=$@ \
 	  $(PNR) -threads $(PT_THREADS) -exit scripts/flat_power.tcl > $(@:.json=.log) 2>&1 \
 	  || (tail -20 $(@:.json=.log); exit 1)
@@ -365,6 +373,33 @@ SRAM_CLOCK_DAMAGE := u_burst_bank0
 .PHONY: sram-clocks-test
 sram-clocks-test:
 	MAKE="$(MAKE)" scripts/sram_clocks_test.sh $(SRAM_CLOCK_NETLIST_mle_top) $(SRAM_CLOCK_DAMAGE) $(SRAM_CLOCK_DIR)/test
+
+# ------------------------------------------------------------------------------
+# SRAM clocks and power by run
+# ------------------------------------------------------------------------------
+
+# Each SRAM's clock edges and accesses within each run's power window, beside
+# its Liberty power from the same window, the block's standard-cell and SRAM
+# power, and the hold buffers in both levels' final netlists by the class of
+# the ends that they feed. The hold repairs are logged by the level's own
+# layout stages, or for a release built on the 1.0 base, by the base's.
+RECOVERY_DIR  := $(BUILD)/power_recovery
+RECOVERY_RUNS := workload idle quarter mbist
+$(foreach level,$(LEVELS),$(eval RECOVERY_HOLD_$(level) ?= $(if $(wildcard $(BUILD)/$(level)/5_cts.log),\
+  $(BUILD)/$(level),$(BASE_BUILD)/$(level))))
+recovery_logs = $(wildcard $(foreach stage,5_cts 6_route 7_eco,$(RECOVERY_HOLD_$(1))/$(stage).log))
+
+$(RECOVERY_DIR)/%.log: $(SRAM_CLOCK_DIR)/sim/files.f $(PT_DIR)/power/%.json
+	mkdir -p $(@D)
+	$(call simulate_bench,$<,mle_top_tb,+test=$* +sram_clock_from=$(call pt_start,$*) \
+	  +sram_clock_to=$(call pt_end,$*),$@)
+
+.PHONY: power-recovery
+power-recovery: $(foreach run,$(RECOVERY_RUNS),$(RECOVERY_DIR)/$(run).log $(PT_DIR)/power/$(run).json) \
+    scripts/power_recovery.py
+	python3 scripts/power_recovery.py --srams $(SRAM_COUNT) --basis '$(PT_BASIS)' --out $(RECOVERY_DIR)/summary.json \
+	  $(foreach run,$(RECOVERY_RUNS),--run $(run) $(PT_DIR)/power/$(run).json $(RECOVERY_DIR)/$(run).log) \
+	  $(foreach level,$(LEVELS),--hold $(level) $(PT_NETLIST_$(level)) $(call recovery_logs,$(level)))
 
 # ------------------------------------------------------------------------------
 # SLVT share and leakage
