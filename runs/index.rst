@@ -101,4 +101,9 @@ eco_1.1.rst                         release 1.1: the BIST engines' reset term
 mbist_reset_test.rst                the bench's memory BIST reset rule on
                                     releases 1.0 and 1.1, and its power-up
                                     window on the lane's netlists (section 5)
+power_recovery_1.2.rst              the baseline of release 1.2's SRAM clock
+                                    gates: release 1.1's SRAM clock edges,
+                                    SRAM and block power by run and hold
+                                    buffers by class, and the SRAM clock
+                                    check failing on release 1.1
 =================================== ===========================================
