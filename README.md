@@ -186,7 +186,7 @@ Open:
 - The SRAM clock check (`make sram-clocks`) fails on release 1.1, whose
   SRAMs are clocked whenever their unit's clock runs: all 19 SRAMs see clock
   edges without an access in each of the runs workload, idle, quarter, mbist
-  and scan shift (Power recovery of release 1.2, section 2). Its
+  and scan shift (Power recovery of release 1.2, section 3.2). Its
   damaged-input test (`make sram-clocks-test`) needs a netlist with an SRAM
   clock gate, which 1.1 has none of. Both stand in `tb/pending`.
 - The congestion map counts no blockages off the tracks; the router's own
