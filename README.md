@@ -223,8 +223,11 @@ func-eco-top` (the ECO and its report). `make handoff` writes the hand-off views
 levels with their manifests into `build/handoff/` (integration notes,
 section 6), and `make signoff` builds them too. `make handoff-timing` times
 them in a fresh session against the sign-off figures. `make hold-report`
-lists the hold ends on the final layouts by class. `build/` is a work
-folder and is never committed.
+lists the hold ends on the final layouts by class. `make power-recovery`
+gives each SRAM's clock edges, accesses and Liberty power in each run's
+power window, the block's standard-cell and SRAM power, and the hold
+buffers of both final netlists by class (Power recovery of release 1.2,
+section 2). `build/` is a work folder and is never committed.
 
 ## Tools
 
