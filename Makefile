@@ -382,11 +382,12 @@ sram-clocks-test:
 # its Liberty power from the same window, the block's standard-cell and SRAM
 # power, and the hold buffers in both levels' final netlists by the class of
 # the ends that they feed. The hold repairs are logged by the level's own
-# layout stages, or for a release built on the 1.0 base, by the base's.
+# layout stages, or where the final stage is the functional ECO on the 1.0
+# base (8_eco), by the base's.
 RECOVERY_DIR  := $(BUILD)/power_recovery
 RECOVERY_RUNS := workload idle quarter mbist
-$(foreach level,$(LEVELS),$(eval RECOVERY_HOLD_$(level) ?= $(if $(wildcard $(BUILD)/$(level)/5_cts.log),\
-  $(BUILD)/$(level),$(BASE_BUILD)/$(level))))
+$(foreach level,$(LEVELS),$(eval RECOVERY_HOLD_$(level) ?= $(if $(filter 8_eco,$(FINAL_STAGE)),\
+  $(BASE_BUILD)/$(level),$(BUILD)/$(level))))
 recovery_logs = $(wildcard $(foreach stage,5_cts 6_route 7_eco,$(RECOVERY_HOLD_$(1))/$(stage).log))
 
 $(RECOVERY_DIR)/%.log: $(SRAM_CLOCK_DIR)/sim/files.f $(PT_DIR)/power/%.json
