@@ -278,11 +278,33 @@ The same hand-made gate with ENA tied to 1'b0 was simulated once in the
 workload run outside the check: the probe counted 3,328 accesses without an
 edge for ``u_burst_bank0``, and the bench failed with 26 errors.
 
+3.4 Release 1.2 RTL
+-------------------
+
+The probe and ``scripts/sram_clocks.py`` were also run by hand on release
+1.2's RTL as it stands at commit bdd2eac, whose SRAM wrappers hold the clock
+gate: the bench's runs workload, idle, quarter and mbist on the RTL with the
+SRAM models, counted from 10 ns, without the scan shift run, which needs a
+netlist. The bench passed every run, and every SRAM passed every run, the
+spine's three clocked never in the idle run. The spine's figures are listed
+below as edges equal to accesses.
+
+=============== ======== ======== ======== ========
+SRAM            Workload Idle     Quarter  Mbist
+=============== ======== ======== ======== ========
+u_burst_bank0   3,328    0        640      2,560
+u_burst_bank1   3,328    0        640      2,560
+u_result_queue  54       0        10       2,560
+=============== ======== ======== ======== ========
+
+No make target runs the check on the RTL.
+
 4. Open
 =======
 
 * The after column waits for release 1.2's final netlists. Until then the
-  check and its test fail, and neither has passed on a real netlist.
+  check and its test fail, and neither has passed on a real netlist. The
+  check has passed only on release 1.2's RTL (section 3.4).
 * The netlists run with zero delay, so the probe sees each edge that the
   cell models give in zero time, and no glitch that cell delays would make.
 * The scan shift run uses the top's scan bench, whose shift also clocks the
