@@ -287,7 +287,7 @@ gate: the bench's runs workload, idle, quarter and mbist on the RTL with the
 SRAM models, counted from 10 ns, without the scan shift run, which needs a
 netlist. The bench passed every run, and every SRAM passed every run, the
 spine's three clocked never in the idle run. The spine's figures are listed
-below as edges equal to accesses.
+below, each SRAM's edges equal to its accesses.
 
 =============== ======== ======== ======== ========
 SRAM            Workload Idle     Quarter  Mbist
