@@ -211,6 +211,14 @@ $(PT_DIR)/%.spef: $$(if $$(filter %/4_place,$$*),$$(PT_DB_$$(call pt_level,$$*))
 PT_SIM_DIR := $(PT_DIR)/sim
 pt_figure   = $$(awk '/^FIGURE $(2) / {print $$3}' $(PT_SIM_DIR)/$(1).log)
 
+# The mbist run prints no power window. It is taken from the release of the
+# reset at 50 ns to test_mbist_done, as the bench's note of the March C-
+# counts gives it.
+PT_START_mbist = 50
+PT_END_mbist   = $$(awk '/from the release to test_mbist_done/ {print int($$2); exit}' $(PT_SIM_DIR)/mbist.log)
+pt_start       = $(or $(PT_START_$(1)),$(call pt_figure,$(1),power_start_ns))
+pt_end         = $(or $(PT_END_$(1)),$(call pt_figure,$(1),power_end_ns))
+
 $(PT_SIM_DIR)/files.f: $(PT_INPUTS) scripts/gate_files.py $(PT_BENCH) $(wildcard macros/*.sv) pt-always
 	python3 scripts/gate_files.py $(PT_NETLIST_mle_top) $(PT_NETLIST_mle_lane) \
 	  --kit $(PLATFORM_DIR)/verilog/stdcell --macros $(wildcard macros/*.sv) --bench $(PT_BENCH) \
@@ -220,11 +228,11 @@ $(PT_DIR)/power/%.json: $(PT_SIM_DIR)/files.f scripts/pin_activity.py scripts/fl
     scripts/flat_power.tcl
 	mkdir -p $(@D)
 	$(call simulate_bench,$<,mle_top_tb,+test=$*,$(PT_SIM_DIR)/$*.log)
-	$(call simulate_activity,$<,mle_top_tb,+test=$*,$(call pt_figure,$*,power_start_ns),$(call \
-	  pt_figure,$*,power_end_ns),$(PT_SIM_DIR)/$*_nets.saif,$(PT_SIM_DIR)/$*_window.log)
+	$(call simulate_activity,$<,mle_top_tb,+test=$*,$(call pt_start,$*),$(call pt_end,$*),\
+	  $(PT_SIM_DIR)/$*_nets.saif,$(PT_SIM_DIR)/$*_window.log)
 	python3 scripts/pin_activity.py $(PT_SIM_DIR)/$*_nets.saif --scope mle_top_tb/dut --top mle_top \
 	  --netlist $(PT_NETLIST_mle_top) --netlist $(PT_NETLIST_mle_lane) --out $(PT_SIM_DIR)/$*.saif \
-	  --window-ns $$(( $(call pt_figure,$*,power_end_ns) - $(call pt_figure,$*,power_start_ns) ))
+	  --window-ns $$(( $(call pt_end,$*) - $(call pt_start,$*) ))
 	$(call pt_flat,SS,func) POWER_SAIF=$(PT_SIM_DIR)/$*.saif POWER_SCOPE=mle_top_tb/dut POWER_REPORT=$@ \
 	  $(PNR) -threads $(PT_THREADS) -exit scripts/flat_power.tcl > $(@:.json=.log) 2>&1 \
 	  || (tail -20 $(@:.json=.log); exit 1)
@@ -315,6 +323,84 @@ mbist-netlist: $(SRAM_DIR)/netlist/mbist.log $(SRAM_DIR)/netlist/mbist_fault.log
 .PHONY: sram-enables-test mbist-netlist-test
 sram-enables-test mbist-netlist-test: %-test: $(SRAM_FILES) $(SRAM_DIR)/rtl/idle.log $(SRAM_DIR)/rtl/mbist.log
 	MAKE="$(MAKE)" scripts/sram_enables_test.sh $* $(SRAM_FILES) $(SRAM_DIR)/test/$* $(SRAM_DIR)/rtl/mbist.log
+
+# ------------------------------------------------------------------------------
+# SRAM clocks on the final netlists
+# ------------------------------------------------------------------------------
+
+# A probe bound into both SRAM models counts the rising edges at each macro's
+# clk pin and its accesses (core_clk edges with ce_in high) and pairs them
+# cycle by cycle. It runs in the bench runs of the SRAM enable check, traced
+# from the same 10 ns, and in a scan shift through every chain of the same
+# netlists, the power ratios' own unless SRAM_CLOCK_NETLIST_<level> names
+# another. In the idle run the spine's SRAMs must see no edge at all.
+SRAM_CLOCK_DIR   := $(BUILD)/sram_clocks
+SRAM_CLOCK_RUNS  := workload idle quarter mbist
+SRAM_CLOCK_PROBE := tests/sram_clocks/sram_clock_probe.sv
+SRAM_CLOCK_IDLE  := u_burst_bank0 u_burst_bank1 u_result_queue
+SRAM_CLOCK_FROM  := 10
+$(foreach level,$(LEVELS),$(eval SRAM_CLOCK_NETLIST_$(level) ?= $(PT_NETLIST_$(level))))
+
+# The netlists are taken as they stand, as in the power ratios.
+$(SRAM_CLOCK_DIR)/sim/files.f: scripts/gate_files.py $(PT_BENCH) $(SRAM_CLOCK_PROBE) $(wildcard macros/*.sv) pt-always
+	python3 scripts/gate_files.py $(SRAM_CLOCK_NETLIST_mle_top) $(SRAM_CLOCK_NETLIST_mle_lane) \
+	  --kit $(PLATFORM_DIR)/verilog/stdcell --macros $(wildcard macros/*.sv) \
+	  --bench $(PT_BENCH) $(SRAM_CLOCK_PROBE) --out $(@D)
+	sed -i '1i +define+SRAM_CLOCK_REFERENCE=mle_top_tb.core_clk' $@
+
+$(SRAM_CLOCK_DIR)/bench/%.log: $(SRAM_CLOCK_DIR)/sim/files.f
+	mkdir -p $(@D)
+	$(call simulate_bench,$<,mle_top_tb,+test=$* +sram_clock_from=$(SRAM_CLOCK_FROM),$@)
+
+$(SRAM_CLOCK_DIR)/shift/shift.log: $(SCAN_SOURCES) tests/scan_shift/scan_shift_top_tb.sv $(SRAM_CLOCK_PROBE) pt-always
+	python3 scripts/scan_chains.py $(SRAM_CLOCK_NETLIST_mle_top) --top mle_top \
+	  --block mle_lane=$(SRAM_CLOCK_NETLIST_mle_lane) --kit $(PLATFORM_DIR)/verilog/stdcell --out $(@D) \
+	  --bench tests/scan_shift/scan_shift_check.sv tests/scan_shift/scan_shift_top_tb.sv $(SRAM_CLOCK_PROBE)
+	sed -i '1i +define+SRAM_CLOCK_REFERENCE=scan_shift_top_tb.core_clk' $(@D)/files.f
+	$(call simulate,$(@D)/files.f,scan_shift_top_tb,$(@D),$@)
+
+.PHONY: sram-clocks
+sram-clocks: $(foreach run,$(SRAM_CLOCK_RUNS),$(SRAM_CLOCK_DIR)/bench/$(run).log) $(SRAM_CLOCK_DIR)/shift/shift.log \
+    scripts/sram_clocks.py
+	python3 scripts/sram_clocks.py --srams $(SRAM_COUNT) --out $(SRAM_CLOCK_DIR)/summary.json \
+	  $(foreach run,$(SRAM_CLOCK_RUNS),--run $(run) $(SRAM_CLOCK_DIR)/bench/$(run).log) \
+	  --run shift $(SRAM_CLOCK_DIR)/shift/shift.log $(addprefix --never idle=,$(SRAM_CLOCK_IDLE))
+
+# The check must fail on a copy of the top netlist with one SRAM's clock gate
+# held open.
+SRAM_CLOCK_DAMAGE := u_burst_bank0
+
+.PHONY: sram-clocks-test
+sram-clocks-test:
+	MAKE="$(MAKE)" scripts/sram_clocks_test.sh $(SRAM_CLOCK_NETLIST_mle_top) $(SRAM_CLOCK_DAMAGE) $(SRAM_CLOCK_DIR)/test
+
+# ------------------------------------------------------------------------------
+# SRAM clocks and power by run
+# ------------------------------------------------------------------------------
+
+# Each SRAM's clock edges and accesses within each run's power window, beside
+# its Liberty power from the same window, the block's standard-cell and SRAM
+# power, and the hold buffers in both levels' final netlists by the class of
+# the ends that they feed. The hold repairs are logged by the level's own
+# layout stages, or where the final stage is the functional ECO on the 1.0
+# base (8_eco), by the base's.
+RECOVERY_DIR  := $(BUILD)/power_recovery
+RECOVERY_RUNS := workload idle quarter mbist
+$(foreach level,$(LEVELS),$(eval RECOVERY_HOLD_$(level) ?= $(if $(filter 8_eco,$(FINAL_STAGE)),\
+  $(BASE_BUILD)/$(level),$(BUILD)/$(level))))
+recovery_logs = $(wildcard $(foreach stage,5_cts 6_route 7_eco,$(RECOVERY_HOLD_$(1))/$(stage).log))
+
+$(RECOVERY_DIR)/%.log: $(SRAM_CLOCK_DIR)/sim/files.f $(PT_DIR)/power/%.json
+	mkdir -p $(@D)
+	$(call simulate_bench,$<,mle_top_tb,+test=$* +sram_clock_from=$(call pt_start,$*) \
+	  +sram_clock_to=$(call pt_end,$*),$@)
+
+.PHONY: power-recovery
+power-recovery: $(foreach run,$(RECOVERY_RUNS),$(RECOVERY_DIR)/$(run).log $(PT_DIR)/power/$(run).json) \
+    scripts/power_recovery.py
+	python3 scripts/power_recovery.py --srams $(SRAM_COUNT) --basis '$(PT_BASIS)' --out $(RECOVERY_DIR)/summary.json \
+	  $(foreach run,$(RECOVERY_RUNS),--run $(run) $(PT_DIR)/power/$(run).json $(RECOVERY_DIR)/$(run).log) \
+	  $(foreach level,$(LEVELS),--hold $(level) $(PT_NETLIST_$(level)) $(call recovery_logs,$(level)))
 
 # ------------------------------------------------------------------------------
 # SLVT share and leakage
