@@ -2,7 +2,8 @@
 # load.tcl  Libraries, settings and checkpoints for every stage
 # =============================================================================
 
-set_thread_count 8
+# Threads of a stage, 8 unless LAYOUT_THREADS sets it
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 
 set design  $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
