@@ -244,7 +244,8 @@ proc hold_class {start end} {
   }
   set lane_end [expr {$block_pin(end) && ![string match fakeram* $master(end)]}]
   set lane_start [expr {$block_pin(start) && ![string match fakeram* $master(start)]}]
-  if {$term(end) eq "SI" || ($lane_end && [string match test_scan_in* $term(end)])
+  if {$term(end) eq "SI" || ($term(end) eq "D" && [string match DLL* $master(end)])
+      || ($lane_end && [string match test_scan_in* $term(end)])
       || ($port(end) && [string match test_scan_out* $term(end)])
       || ($port(start) && [string match test_scan_in* $term(start)])} {
     return scan

@@ -73,6 +73,11 @@ setting SCAN_ENABLE         test_scan_en
 # to 31 belong to the lanes.
 setting SCAN_CHAINS         {core_clk 32 6 fabric_clk 38 2}
 
+# Each chain runs through one clock gate's flops at a time, with a lock-up
+# latch where it passes to the next gate's, because the gates' branches of
+# the tree are skewed against each other by more than a scan hop's hold.
+setting SCAN_LOCKUP_LATCH   DLLx1_ASAP7_75t_R
+
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
