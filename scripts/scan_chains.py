@@ -176,6 +176,21 @@ class Design:
             net = self.module.assigns[net]
         return net
 
+    def clock_gate(self, net):
+        """The clock gate nearest a clock pin, or None on the ungated tree"""
+        for _ in range(64):
+            net = self.source(net)
+            if net not in self.driver:
+                return None
+            name, pin, _ = self.driver[net]
+            cell = self.module.instances[name][0]
+            if cell.startswith("ICG"):
+                return name
+            if not re.match(r"(BUF|HB|INV|CKINV)", cell):
+                return None
+            net = self.pin(name, "A")
+        return None
+
     def clock_root(self, net):
         for _ in range(64):
             net = self.source(net)
@@ -197,10 +212,13 @@ class Design:
         return None
 
     def trace(self, index):
-        """Flops of one chain from its input to its output, and its inversion"""
+        """Flops of one chain from its input to its output, its inversion and
+        its lock-up latches"""
         scan_in = f"test_scan_in[{index}]"
         net = self.source(f"test_scan_out[{index}]")
         members = []
+        latches = []
+        lockup = None
         invert = 0
         seen = set()
         while net != scan_in:
@@ -217,11 +235,24 @@ class Design:
                 block = self.blocks[cell]
                 members.append((name, bit, block.chains[bit]))
                 invert ^= block.inverts[bit]
+                lockup = None
                 net = self.pin(name, "test_scan_in", bit)
             elif cell.startswith("SDFH") and pin == "QN":
+                # A lock-up latch must take the clock of the flop that launches into it.
+                if lockup is not None:
+                    latch_gate = self.clock_gate(self.pin(lockup, "CLK"))
+                    flop_gate = self.clock_gate(self.pin(name, "CLK"))
+                    if latch_gate != flop_gate:
+                        raise NetlistError(f"chain {index}: lock-up latch {lockup} is clocked behind {latch_gate}, "
+                                           f"its launching flop {name} behind {flop_gate}")
+                    lockup = None
                 members.append((name, None, None))
                 invert ^= 1
                 net = self.pin(name, "SI")
+            elif cell.startswith("DLL") and pin == "Q":
+                latches.append(name)
+                lockup = name
+                net = self.pin(name, "D")
             elif re.match(r"(BUF|HB)", cell):
                 net = self.pin(name, "A")
             elif re.match(r"(INV|CKINV)", cell):
@@ -231,22 +262,24 @@ class Design:
                 raise NetlistError(f"chain {index} passes through {cell} {name} (pin {pin}) after {len(members)} flops from its output")
             net = self.source(net)
         members.reverse()
-        return members, invert
+        return members, invert, latches
 
     def chain_report(self, count):
         self.chains = []
         self.inverts = []
         self.domains = []
+        self.latches = []
         misses = []
         on_chain = {}
         for index in range(count):
             try:
-                members, invert = self.trace(index)
+                members, invert, latches = self.trace(index)
             except NetlistError as error:
                 misses.append(str(error))
                 self.chains.append(0)
                 self.inverts.append(0)
                 self.domains.append("-")
+                self.latches.append(0)
                 continue
             length = 0
             domains = set()
@@ -258,7 +291,10 @@ class Design:
                 else:
                     length += block_length
                     domains.add(self.clock_root(self.pin(name, "core_clk")))
+            for name in latches:
+                domains.add(self.clock_root(self.pin(name, "CLK")))
             self.chains.append(length)
+            self.latches.append(len(latches))
             self.inverts.append(invert)
             self.domains.append(",".join(sorted(str(domain) for domain in domains)))
             if len(domains) != 1 or None in domains:
@@ -321,7 +357,7 @@ def main():
         return 1
     print(f"INFO  {args.top}: {design.flops} scan flops of its own, chain lengths {design.chains}")
     for index, domain in enumerate(design.domains):
-        print(f"INFO  chain {index}: {design.chains[index]} flops, "
+        print(f"INFO  chain {index}: {design.chains[index]} flops, {design.latches[index]} lock-up latches, "
               f"{'inverting' if design.inverts[index] else 'not inverting'}, clock {domain}")
     for miss in misses:
         print(f"MISS  {miss}")

@@ -56,5 +56,28 @@ expect fail scan_enable "chain [0-9]*: output" $work/scan_enable.v
 sed "0,/\.ce_in([^)]*)/s//.ce_in(test_scan_en)/" $netlist > $work/sram_enable.v
 expect fail sram_enable "SRAM enables" $work/sram_enable.v
 
+# Lock-up latches of the top's chains
+if [ $level = top ]; then
+  # The first lock-up latch's data input tied low
+  awk '/^ *DLLx/ && !done { inside = 1 }
+       inside && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'b0)"); inside = 0; done = 1 }
+       { print }' $netlist > $work/lockup_cut.v
+  expect fail lockup_cut "tied to constant 0" $work/lockup_cut.v
+
+  # The first lock-up latch clocked behind the gate of the flop that it feeds
+  python3 - $netlist $work/lockup_clock.v <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+latch = re.search(r"^ *DLLx\S+ +\S+ +\((.*?)\);", text, re.M | re.S)
+pins = dict(re.findall(r"\.(\w+)\(([^)]*)\)", latch.group(1)))
+capture = re.search(r"\([^;]*?\.SI\(" + re.escape(pins["Q"]) + r"\)", text)
+capture_clock = re.search(r"\.CLK\(([^)]*)\)", capture.group(0)).group(1)
+statement = latch.group(0).replace(f".CLK({pins['CLK']})", f".CLK({capture_clock})")
+open(sys.argv[2], "w").write(text.replace(latch.group(0), statement))
+EOF
+  expect fail lockup_clock "lock-up latch" $work/lockup_clock.v
+fi
+
 echo "$misses wrong"
 [ $misses -eq 0 ]
