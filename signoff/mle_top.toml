@@ -91,6 +91,11 @@ ports  = ["test_scan_in*", "test_scan_out*"]
 stage  = "layout"
 reason = "the RTL declares the scan ports and the layout stitches the chains"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches that the layout puts where a scan chain passes from one clock gate's flops to another's; each is transparent while its clock is low and feeds only a scan input"
+
 # ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
