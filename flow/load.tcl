@@ -251,7 +251,7 @@ proc hold_class {start end} {
     return scan
   }
   if {($port(start) && [string match *rst_n $term(start)]) || [string match *reset* $inst(start)]
-      || [string match *rst* $inst(start)] || $term(end) in {RESETN SETN}} {
+      || [regexp {(^|[._])rst} $inst(start)] || $term(end) in {RESETN SETN}} {
     return reset
   }
   if {$lane_end} {
