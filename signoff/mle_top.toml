@@ -2,17 +2,21 @@
 # mle_top.toml  Top sign-off configuration
 # ==============================================================================
 
-include  = ["signoff/mle_top.limits.toml", "signoff/mle_top_power.toml"]
+include  = ["signoff/mle_top.limits.toml", "signoff/mle_top_power.toml", "signoff/mle_top_scan_$scan.toml"]
 design   = "design.json"
 # The top's tools run on 106,000 cells with the four lanes' parasitics
 patience = 3
 
 # The lane's views: the routed lane's by default, the placed lane's for the
 # early run in CI (-D lane_views=...). The stage is the final one unless a run
-# judges an earlier layout (-D stage=7_base for release 1.0's).
+# judges an earlier layout (-D stage=7_base for release 1.0's). The scan
+# entries follow the layout's stitching: "plain" for release 1.1's layout,
+# which release 1.0's flow stitched, and "lockup" for a layout of the
+# current flow, whose chains hold lock-up latches (-D scan=lockup).
 [vars]
 lane_views = "build/mle_lane/views"
 stage      = "8_eco"
+scan       = "plain"
 
 [files]
 synth = "build/synth/mle_top/mle_top.v"
@@ -91,10 +95,6 @@ ports  = ["test_scan_in*", "test_scan_out*"]
 stage  = "layout"
 reason = "the RTL declares the scan ports and the layout stitches the chains"
 
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lock-up latches that the layout puts where a scan chain passes from one clock gate's flops to another's; each is transparent while its clock is low and feeds only a scan input"
 
 # ------------------------------------------------------------------------------
 # Crossings
