@@ -260,9 +260,12 @@ test_mbist_fail    out  some BIST engine has found a fault
 ================== ==== ======================================================================
 
 Both clocks shift at 100 MHz (10.0 ns). The chains use inverting scan flops,
-and each holds at most 1,000 flops of one clock domain, so no lockup latch is
-needed and a chain loads in at most 10 us. The chains are stitched by
-placement, so their order and lengths are read from the routed netlist.
+and each holds at most 1,000 flops of one clock domain, so a chain loads in
+at most 10 us. The chains are stitched by placement, so their order and
+lengths are read from the routed netlist. Release 1.1's chains hold only scan
+flops. A top built by the current flow has a lock-up latch wherever a chain
+passes from one clock gate's flops to another's (specification, section
+10.1), which changes no chain's length.
 
 Memory BIST runs March C- on all nineteen SRAMs at once and takes about 2,600
 core cycles. The per-SRAM results are in the MBIST_FAIL register, one bit per

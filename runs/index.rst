@@ -36,6 +36,8 @@ mle_lane    closure      sign-off     +55.7      0         +5.7      none       
 mle_top     closure      sign-off     +55.3      0         +5.8      none       0     3,227 um2 cells         hold_repair.rst
 mle_lane    1.1 ECO      sign-off     +55.6      0         +5.7      none       0     3,731 um2, 55.4%        eco_1.1.rst
 mle_top     1.1 ECO      sign-off     +55.3      0         +5.8      none       0     3,228 um2 cells         eco_1.1.rst
+mle_top     scan before  route        +60.7      0         +5.5      none       0     3,212 um2 cells         scan_lockup.rst
+mle_top     scan groups  route        +61.0      0         +9.4      none       0     3,204 um2 cells         scan_lockup.rst
 =========== ============ ============ ========== ========= ========= ========== ===== ======================= ====================
 
 The first lane run placed the first RTL at MUL_WIDTH 16. The second placed
@@ -58,7 +60,10 @@ the flow's hold repair, which removed 458 hold buffers from each lane and
 1,518 from the top and left the top's global route without overflow. The
 1.1 ECO runs patched the closure layouts, as rebuilt from release 1.0's
 commit, with one OA21 at each BIST engine's SRAM enable and write enable,
-eight in the lane and six at the top, and moved no base cell. The top's DRC
+eight in the lane and six at the top, and moved no base cell. The scan runs
+built the top from the 1.1 RTL through routing, before and after its chains
+were stitched one clock gate at a time with lock-up latches, and were timed
+by sign-off's slack and clocks checks alone. The top's DRC
 column counts the router's violations.
 
 2. Other runs

@@ -151,9 +151,15 @@ Open:
   the open timer does; hold agrees. The difference is pessimistic and lies
   inside the tool (tools/README.rst).
 - The lane's input registers are clocked up to 48 ps after the lane's mean
-  arrival at SS, which costs 351 hold buffers in each lane, and the top's
-  scan chains run across clock gates, where 54 of its 60 scan hops that miss
-  before repair lie. Neither the tree nor the stitching order was changed.
+  arrival at SS, which costs 351 hold buffers in each lane. The tree was not
+  changed.
+- Release 1.1's top scan chains run across clock gates, where 54 of its 60
+  scan hops that miss before repair lie. The flow now stitches each top chain
+  one clock gate at a time, with a lock-up latch between gates, which took
+  the top's scan-hop hold buffers from 333 to 4 in a routed top of the 1.1
+  RTL (runs/scan_lockup.rst). That layout has not been through the ECO stage
+  or the whole sign-off, and release 1.1's layouts keep 1.0's chains. Its
+  sign-off takes `-D scan=lockup`, which lists the latches.
 - lane_pixel_cycles is 1,792 against 1,800 cycles, a margin of 8 cycles; the
   figure includes the spine's latency.
 - Known weaknesses, all listed with their evidence in tb/README.rst: at
