@@ -2,7 +2,8 @@
 # load.tcl  Libraries, settings and checkpoints for every stage
 # =============================================================================
 
-set_thread_count 8
+# Threads of a stage, 8 unless LAYOUT_THREADS sets it
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 
 set design  $::env(DESIGN_NAME)
 set results $::env(RESULTS_DIR)
@@ -263,13 +264,14 @@ proc hold_class {start end} {
   }
   set lane_end [expr {$block_pin(end) && ![string match fakeram* $master(end)]}]
   set lane_start [expr {$block_pin(start) && ![string match fakeram* $master(start)]}]
-  if {$term(end) eq "SI" || ($lane_end && [string match test_scan_in* $term(end)])
+  if {$term(end) eq "SI" || ($term(end) eq "D" && [string match DLL* $master(end)])
+      || ($lane_end && [string match test_scan_in* $term(end)])
       || ($port(end) && [string match test_scan_out* $term(end)])
       || ($port(start) && [string match test_scan_in* $term(start)])} {
     return scan
   }
   if {($port(start) && [string match *rst_n $term(start)]) || [string match *reset* $inst(start)]
-      || [string match *rst* $inst(start)] || $term(end) in {RESETN SETN}} {
+      || [regexp {(^|[._])rst} $inst(start)] || $term(end) in {RESETN SETN}} {
     return reset
   }
   if {$lane_end} {

@@ -75,6 +75,11 @@ names  = ["m_axis_tlast"]
 reason = "the interface specification ties it high: every result is one beat"
 
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches that the layout puts where a scan chain passes from one clock gate's flops to another's; each is transparent while its clock is low and feeds only a scan input"
+
+[[allow]]
 what   = "unread_input"
 names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]",
           "s_axis_tkeep[1]", "s_axis_tkeep[3]", "s_axis_tkeep[5]", "s_axis_tkeep[7]"]
@@ -89,6 +94,7 @@ hold   = { test_scan_en = 0 }
 ports  = ["test_scan_in*", "test_scan_out*"]
 stage  = "layout"
 reason = "the RTL declares the scan ports and the layout stitches the chains"
+
 
 # ------------------------------------------------------------------------------
 # Crossings
