@@ -170,7 +170,12 @@ scan=lockup``; the default passes on the "before" placement. The early run
 (``--early build/mle_top/4_place.def``) passes lock, placement, sdc,
 constrained and exceptions.
 
-Not run: the ECO stage (``7_eco``) and the whole sign-off of the new layout,
-so equivalence and the RTL match with the latches, gate simulation,
-crossings, power, DRC and LVS are not judged on it. Release 1.1's layouts
-are built from release 1.0's commit and keep its chains.
+On the routed top with its latches (``-D stage=6_route -D scan=lockup``),
+sign-off's structure, equiv, rtl, crossings, placement, macros, grid,
+routing and electrical checks pass, equiv and rtl with ``test_scan_en`` held
+at 0 as the configuration states; antenna has nothing to judge in this kit.
+
+Not run: the ECO stage (``7_eco``), and on the new layout sign-off's bench on
+the netlist (gatesim), power, IR, DRC, LVS and the whole run with its
+verdict. Release 1.1's layouts are built from release 1.0's commit and keep
+its chains.
