@@ -167,7 +167,7 @@ failed without the entry. The early run
 (``--early build/mle_top/4_place.def``) passes lock, placement, sdc,
 constrained and exceptions.
 
-On the routed top with its latches (``-D stage=6_route -D scan=lockup``),
+On the routed top with its latches (``-D stage=6_route``),
 sign-off's structure, equiv, rtl, crossings, placement, macros, grid,
 routing and electrical checks pass, equiv and rtl with ``test_scan_en`` held
 at 0 as the configuration states; antenna has nothing to judge in this kit.
