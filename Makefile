@@ -367,12 +367,14 @@ sram-clocks: $(foreach run,$(SRAM_CLOCK_RUNS),$(SRAM_CLOCK_DIR)/bench/$(run).log
 	  --run shift $(SRAM_CLOCK_DIR)/shift/shift.log $(addprefix --never idle=,$(SRAM_CLOCK_IDLE))
 
 # The check must fail on a copy of the top netlist with one SRAM's clock gate
-# held open.
-SRAM_CLOCK_DAMAGE := u_burst_bank0
+# held open, and on a copy of the lane netlist with one gate's clock inverted.
+SRAM_CLOCK_DAMAGE      := u_burst_bank0
+SRAM_CLOCK_DAMAGE_LANE := u_photon_buf0
 
 .PHONY: sram-clocks-test
 sram-clocks-test:
-	MAKE="$(MAKE)" scripts/sram_clocks_test.sh $(SRAM_CLOCK_NETLIST_mle_top) $(SRAM_CLOCK_DAMAGE) $(SRAM_CLOCK_DIR)/test
+	MAKE="$(MAKE)" scripts/sram_clocks_test.sh $(SRAM_CLOCK_NETLIST_mle_top) $(SRAM_CLOCK_DAMAGE) $(SRAM_CLOCK_DIR)/test \
+	  $(SRAM_CLOCK_NETLIST_mle_lane) $(SRAM_CLOCK_DAMAGE_LANE)
 
 # ------------------------------------------------------------------------------
 # SRAM clocks and power by run

@@ -341,8 +341,10 @@ runs/%_congestion.png: $(BUILD)/%/6_congestion.txt scripts/congestion_map.py
 # The placed layout by default; a release is checked at its final stage
 # (FLOORPLAN_STAGE=7_eco), so that no level is built again from the RTL.
 FLOORPLAN_STAGE ?= 4_place
+SRAM_MACROS_mle_lane := 4
+SRAM_MACROS_mle_top  := 3
 check-floorplan-%: $(BUILD)/%/$(FLOORPLAN_STAGE).def
-	$(call stage_env,$*) CHECK_DEF=$< $(OPENROAD) -exit scripts/check_floorplan.tcl \
+	$(call stage_env,$*) SRAM_MACROS=$(SRAM_MACROS_$*) CHECK_DEF=$< $(OPENROAD) -exit scripts/check_floorplan.tcl \
 	  2>&1 | grep -E '^(PASS|MISS|INFO  |[0-9]+ misses)'
 
 # The check must fail on damaged copies of the placed lane.

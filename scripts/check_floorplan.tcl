@@ -417,6 +417,31 @@ proc enable_source {net} {
   return [list $net [expr {$inversions % 2}]]
 }
 
+# An SRAM's own clock gate drives that macro's clock pin alone, and its test
+# enable is tied low so that scan shift leaves the macro unclocked.
+proc sram_gate {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  return [expr {[llength $loads] == 1 && [string match fakeram* [[[[lindex $loads 0] getInst] getMaster] getName]]}]
+}
+
+proc tied_low {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set sram_gates 0
+set open_sram_gates {}
 set scan 0
 set plain {}
 set synchronizers 0
@@ -425,7 +450,12 @@ set gates 0
 set stray_gates {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
+  if {[string match ICG* $master] && [sram_gate $inst]} {
+    incr sram_gates
+    if {![tied_low [[$inst findITerm SE] getNet]]} {
+      lappend open_sram_gates [$inst getName]
+    }
+  } elseif {[string match ICG* $master]} {
     incr gates
     if {[enable_source [[$inst findITerm SE] getNet]] ne [list $enable_net 0]} {
       lappend stray_gates [$inst getName]
@@ -449,6 +479,8 @@ judge [expr {[llength $stray_enable] == 0}] scan_enable \
   "[llength $stray_enable] scan flops not enabled by test_scan_en [lrange $stray_enable 0 2]"
 judge [expr {[llength $stray_gates] == 0}] gate_test_enable \
   "$gates clock gates, [llength $stray_gates] without test_scan_en as test enable [lrange $stray_gates 0 2]"
+judge [expr {$sram_gates == $::env(SRAM_MACROS) && [llength $open_sram_gates] == 0}] sram_gate_test_enable \
+  "$sram_gates SRAM clock gates of $::env(SRAM_MACROS), [llength $open_sram_gates] without their test enable tied low [lrange $open_sram_gates 0 2]"
 
 # =============================================================================
 # Constraints

@@ -15,7 +15,7 @@ mkdir -p $work
 
 check() {
   env DESIGN_NAME=$level RESULTS_DIR=$build/$level PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7} \
-    SDC_FILE=constraints/${level}_flow.sdc "$@" ${OPENROAD:-openroad} -exit scripts/check_floorplan.tcl > $work/check.log 2>&1
+    SDC_FILE=constraints/${level}_flow.sdc SRAM_MACROS=4 "$@" ${OPENROAD:-openroad} -exit scripts/check_floorplan.tcl > $work/check.log 2>&1
 }
 
 # expect pass|fail NAME ITEM VARIABLES...: a failing case must miss ITEM
@@ -67,6 +67,10 @@ expect fail scan_enable scan_enable CHECK_DEF=$work/loose_enable.def
 # Root clock gate cut off from the scan enable
 sed '0,/( u_clock_gate[^ ]* SE )/s/( u_clock_gate[^ ]* SE )//' $def > $work/loose_gate.def
 expect fail gate_test_enable gate_test_enable CHECK_DEF=$work/loose_gate.def
+
+# An SRAM's clock gate with its test enable left open
+sed '0,/( u_photon_buf0.u_clock_gate[^ ]* SE )/s/( u_photon_buf0.u_clock_gate[^ ]* SE )//' $def > $work/open_sram_gate.def
+expect fail open_sram_gate sram_gate_test_enable CHECK_DEF=$work/open_sram_gate.def
 
 # Pulse table moved up into the photon buffer above it and out of the core
 sed 's/^\( *- u_pulse_table_b[^ ]* fakeram_256x64 + [A-Z]* ( [0-9]*\) [0-9]* )/\1 30000 )/' $def > $work/illegal_macro.def

@@ -52,8 +52,12 @@ expect fail chain_cut "tied to constant 0" $work/chain_cut.v
 sed "0,/\.SE([^)]*)/s//.SE(1'b0)/" $netlist > $work/scan_enable.v
 expect fail scan_enable "chain [0-9]*: output" $work/scan_enable.v
 
-# The first SRAM enabled by the scan enable itself
-sed "0,/\.ce_in([^)]*)/s//.ce_in(test_scan_en)/" $netlist > $work/sram_enable.v
+# The first SRAM enabled by the scan enable itself, at its macro's ce_in and
+# at its clock gate's ENA, since a gate closed in shift would pass no edge
+sram=$(grep -m1 -oE '^ *fakeram[^ ]* +\\?[^ ]+\.u_ram ' $netlist | awk '{print $2}' | sed 's/^\\//; s/\.u_ram$//')
+[ -n "$sram" ] || { echo "wrong no SRAM macro in $netlist"; exit 1; }
+python3 scripts/damage_sram.py $netlist $sram $work/sram_enable.v --ce test_scan_en --ena test_scan_en \
+  || { echo "wrong no damaged copy at $sram"; exit 1; }
 expect fail sram_enable "SRAM enables" $work/sram_enable.v
 
 # Lock-up latches of the top's chains

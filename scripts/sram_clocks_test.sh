@@ -1,59 +1,60 @@
 #!/bin/sh
 # =============================================================================
-# sram_clocks_test.sh  SRAM clock check against a held-open clock gate
+# sram_clocks_test.sh  SRAM clock check against damaged clock gates
 # =============================================================================
 
-# sram_clocks_test.sh TOP_NETLIST SRAM FOLDER
-# The SRAM's clock gate in a copy of the top netlist gets its ENA pin tied
-# high. The check must then fail on that SRAM's clock in the idle run, where
-# the spine's SRAMs must never be clocked. The netlist as it stands is judged
-# by the check itself.
+# sram_clocks_test.sh TOP_NETLIST SRAM FOLDER LANE_NETLIST LANE_SRAM
+# Two damaged copies, each checked with the other level's netlist as it
+# stands; the netlists as they stand are judged by the check itself.
+#   gate_open:      the top SRAM's clock gate with its ENA pin tied high. The
+#                   check must fail on that SRAM in the idle run, where the
+#                   spine's SRAMs must never be clocked.
+#   clock_inverted: the lane SRAM's clock gate clocked through an inverter, so
+#                   that its macro is clocked on the falling edge of core_clk.
+#                   The check must fail on that SRAM in the workload run, with
+#                   edges apart from the accessed edges of core_clk.
 
 top=$1
 sram=$2
 work=$3
+lane=$4
+lane_sram=$5
 make=${MAKE:-make}
+misses=0
 mkdir -p $work
 
-[ -f $top ] || { echo "wrong no top netlist at $top"; exit 1; }
+[ -f "$top" ] || { echo "FAIL  sram-clocks test: no top netlist at $top"; exit 1; }
+[ -f "$lane" ] || { echo "FAIL  sram-clocks test: no lane netlist at $lane"; exit 1; }
 
-# Damaged copy: the first cell of the SRAM's clock gate, which must be an ICG
-python3 - $top $sram $work/gate_open.v <<'EOF' || exit 1
-import re
-import sys
+# expect NAME PATTERN MAKE_ARGUMENTS...: the check must fail with PATTERN
+expect() {
+  name=$1
+  pattern=$2
+  shift 2
+  $make --no-print-directory sram-clocks SRAM_CLOCK_DIR=$work/$name "$@" > $work/$name.log 2>&1
+  status=$?
+  grep -E "^MISS  |^FAIL  " $work/$name.log | head -6
+  if [ $status -eq 0 ]; then
+    echo "wrong $name: the check passed"
+    misses=$((misses + 1))
+  elif ! grep -qE "$pattern" $work/$name.log; then
+    echo "wrong $name: the check failed, but not as expected ($pattern)"
+    misses=$((misses + 1))
+  else
+    echo "ok    $name (exit $status)"
+  fi
+}
 
-source, sram, copy = sys.argv[1:]
-text = open(source).read()
-cells = list(re.finditer(r"^\s*(\S+)\s+\\?(" + re.escape(sram) + r"\.u_clock_gate\S*)\s*\((.*?)\);", text, re.M | re.S))
-if not cells:
-    print(f"wrong no clock gate of {sram} in {source}")
-    sys.exit(1)
-cell = cells[0]
-if not cell.group(1).startswith("ICG"):
-    print(f"wrong {cell.group(2)} is a {cell.group(1)}, not a clock gate")
-    sys.exit(1)
-pins, count = re.subn(r"\.ENA\([^()]*\)", ".ENA(1'b1)", cell.group(3))
-if count != 1:
-    print(f"wrong {cell.group(2)} has {count} ENA pins")
-    sys.exit(1)
-start, end = cell.span(3)
-open(copy, "w").write(text[:start] + pins + text[end:])
-print(f"ok    {cell.group(2)} ({cell.group(1)}) with ENA tied high in {copy}")
-EOF
+python3 scripts/damage_sram.py $top $sram $work/gate_open.v --ena "1'b1" || exit 1
+expect gate_open "^MISS  idle +$sram +edges +[1-9][0-9]* .*edges without an access.*where it must never be" \
+  SRAM_CLOCK_NETLIST_mle_top=$work/gate_open.v
 
-# The whole check on the damaged copy, with the lane netlist as it stands
-$make --no-print-directory sram-clocks SRAM_CLOCK_DIR=$work/gate_open \
-  SRAM_CLOCK_NETLIST_mle_top=$work/gate_open.v > $work/gate_open.log 2>&1
-status=$?
-grep -E "^(MISS|PASS)  [a-z]+ +$sram |^FAIL  " $work/gate_open.log
+python3 scripts/damage_sram.py $lane $lane_sram $work/clock_inverted.v --invert-clock || exit 1
+expect clock_inverted "^MISS  workload +[^ ]*$lane_sram +edges +[1-9][0-9]* .*edges without an access" \
+  SRAM_CLOCK_NETLIST_mle_lane=$work/clock_inverted.v SRAM_CLOCK_RUNS=workload
 
-if [ $status -eq 0 ]; then
-  echo "FAIL  sram-clocks test: the check passed with the clock gate of $sram held open"
+if [ $misses -gt 0 ]; then
+  echo "FAIL  sram-clocks test: $misses cases wrong"
   exit 1
 fi
-if ! grep -qE "^MISS  idle +$sram +edges +[1-9][0-9]* .*edges without an access.*where it must never be" \
-    $work/gate_open.log; then
-  echo "FAIL  sram-clocks test: the check failed, but not on $sram clocked in the idle run"
-  exit 1
-fi
-echo "PASS  sram-clocks test: the check fails on $sram clocked through a held-open gate"
+echo "PASS  sram-clocks test: the check fails on a held-open gate ($sram) and an inverted gate clock ($lane_sram)"

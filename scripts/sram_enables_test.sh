@@ -61,13 +61,14 @@ case $check in
       -o $work/extra_writes/rtl/mbist.log -o $work/extra_writes/netlist/mbist.log
 
     # The top netlist of the list, with the result queue's SRAM enabled on
-    # every edge. Its extra reads change no result, so the bench passes and
-    # only this check sees them; an extra burst-bank read would fail the
-    # bench's own rule first.
+    # every edge: its macro's ce_in and its clock gate's ENA tied high, since
+    # the gate passes only the edges that it is enabled on. Its extra reads
+    # change no result, so the bench passes and only this check sees them; an
+    # extra burst-bank read would fail the bench's own rule first.
     top=$(grep -m1 '/mle_top/[^/]*\.v$' $files)
     [ -n "$top" ] || { echo "wrong no top netlist in $files"; exit 1; }
-    sed "/u_result_queue\.u_ram /,/);/s/\.ce_in([^)]*)/.ce_in(1'b1)/" $top > $work/always_enabled.v
-    cmp -s $top $work/always_enabled.v && { echo "wrong no SRAM enable found in $top"; exit 1; }
+    python3 scripts/damage_sram.py $top u_result_queue $work/always_enabled.v --ce "1'b1" --ena "1'b1" \
+      || { echo "wrong no SRAM enable found in $top"; exit 1; }
     sed "s|^$top\$|$work/always_enabled.v|" $files > $work/always_enabled.f
     expect pass as_built - SRAM_RUNS=idle
     expect fail always_enabled "^MISS  idle: u_result_queue\.u_ram differs" SRAM_RUNS=idle \
