@@ -273,7 +273,6 @@ dict for {name registers} $port_leaves {
   if {$leaf_driver eq "NULL" || ![regexp {^BUF} [[$leaf_driver getMaster] getName]]} {
     continue
   }
-  # Behind a unit's clock gate, the gate itself moves a level up the tree.
   set gate NULL
   set driver $leaf_driver
   for {set step 0} {$step < 6 && $driver ne "NULL"} {incr step} {
@@ -287,16 +286,28 @@ dict for {name registers} $port_leaves {
     }
     set driver [net_driver [[$driver findITerm A] getNet]]
   }
+  # Behind a unit's clock gate, the gate moves a level up the tree behind a
+  # buffer of its own, which is sized like a new leaf's.
   if {$gate ne "NULL" && $gate ne [$block findInst $::env(ROOT_GATE_NAME)]} {
     set gate_clock [$gate findITerm CLK]
     set gate_driver [net_driver [$gate_clock getNet]]
     if {[lsearch $gates_moved $gate] < 0 && $gate_driver ne "NULL" &&
         [regexp {^BUF} [[$gate_driver getMaster] getName]]} {
       set feed [[$gate_driver findITerm A] getNet]
+      set index [expr {[llength $moved] / 4}]
+      set buffer [odb::dbInst_create $block [$gate_driver getMaster] port_clock_buffer_$index]
+      set net [odb::dbNet_create $block port_clock_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
       $gate_clock disconnect
-      $gate_clock connect $feed
+      $gate_clock connect $net
+      lassign [$gate getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
       lappend gates_moved $gate
-      utl::info FLW 56 "clock gate [$gate getName] of port registers fed from [$feed getName]"
+      lappend moved $buffer [lindex $registers 0] [$feed getName] [llength $registers]
+      utl::info FLW 56 "clock gate [$gate getName] of port registers fed from [$feed getName] through port_clock_buffer_$index"
     }
     continue
   }

@@ -121,6 +121,7 @@ setting SRAM_CLOCK_LEVELS     2
 setting PORT_REGISTER_MOVE    1
 setting PORT_REGISTER_SKIP    {*_rst_n}
 setting ROOT_GATE_NAME        {}
+# Sign-off holds port registers within 50 ps (5% of the period) of the mean
 setting PORT_REGISTER_ADVANCE 30
 setting PORT_CLOCK_BUFFERS    {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                                BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
