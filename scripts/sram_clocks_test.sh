@@ -51,7 +51,7 @@ expect gate_open "^MISS  idle +$sram +edges +[1-9][0-9]* .*edges without an acce
 
 python3 scripts/damage_sram.py $lane $lane_sram $work/clock_inverted.v --invert-clock || exit 1
 expect clock_inverted "^MISS  workload +[^ ]*$lane_sram +edges +[1-9][0-9]* .*edges without an access" \
-  SRAM_CLOCK_NETLIST_mle_lane=$work/clock_inverted.v SRAM_CLOCK_RUNS=workload
+  SRAM_CLOCK_NETLIST_mle_lane=$work/clock_inverted.v SRAM_CLOCK_RUNS=workload SRAM_CLOCK_IDLE=
 
 if [ $misses -gt 0 ]; then
   echo "FAIL  sram-clocks test: $misses cases wrong"
