@@ -145,7 +145,10 @@ setting PHYSICAL_CELLS        {TAPCELL_* FILLER*}
 # ECO
 # -----------------------------------------------------------------------------
 
-# The ECO times as sign-off does (runs/hold_repair.rst).
-setting ECO_SETUP_MARGIN      0
+# The ECO times as sign-off does (runs/hold_repair.rst). Its setup margin
+# keeps release 1.1's slack within 10 ps, as in the lane: without it, the new
+# top came out at +39 ps at SS on the result ring's count (Power recovery of
+# release 1.2, section 5).
+setting ECO_SETUP_MARGIN      50
 setting ECO_HOLD_MARGIN       3
 
