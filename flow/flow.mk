@@ -126,6 +126,18 @@ release-1.1: $(REL11_OUTPUTS)
 release-1.1-check: $(REL11_OUTPUTS)
 	$(foreach level,$(LEVELS),$(call release_check,$(level)))
 
+# What changed in each level's Liberty views from release 1.1's, as release
+# 1.1's own flow writes them, for the integration notes' change note
+VIEWS_CHANGE_DIR := $(BUILD)/views_change
+.PHONY: views-change
+views-change: $(REL11_OUTPUTS) views-lane views-top scripts/compare_views.py
+	mkdir -p $(VIEWS_CHANGE_DIR)
+	$(foreach level,$(LEVELS),$(foreach corner,ss tt ff,\
+	  python3 scripts/compare_views.py $(REL11_DIR)/build/$(level)/views/$(level)_$(corner).lib \
+	    $(BUILD)/$(level)/views/$(level)_$(corner).lib > $(VIEWS_CHANGE_DIR)/$(level)_$(corner).txt &&)) true
+	$(foreach level,$(LEVELS),cmp $(REL11_DIR)/build/$(level)/views/$(level).lef $(BUILD)/$(level)/views/$(level).lef \
+	  && echo "PASS  $(level) LEF equals release 1.1's" &&) true
+
 # ------------------------------------------------------------------------------
 # Sequential libraries
 # ------------------------------------------------------------------------------
