@@ -20,9 +20,14 @@ read_constraints $::env(SDC_FILE)
 rename set_driving_cell {}
 rename set_driving_cell_of_sdc set_driving_cell
 
+# A routed level is timed on the open timer's extraction of its final stage,
+# which equals sign-off's. The router's own extraction reaches its timer only
+# by way of a SPEF file, so views written straight after it had no wires: the
+# lane's clock-to-output arcs came out up to 102 ps short at SS (make
+# view-arcs, runs/power_recovery_1.2.rst).
 source $platform/setRC.tcl
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_spef $::env(VIEW_SPEF)
 } else {
   estimate_parasitics -placement
 }

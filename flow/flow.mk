@@ -126,6 +126,28 @@ release-1.1: $(REL11_OUTPUTS)
 release-1.1-check: $(REL11_OUTPUTS)
 	$(foreach level,$(LEVELS),$(call release_check,$(level)))
 
+# The lane's SS timing model written again from its final netlist and
+# extracted parasitics, once by the open timer and once by the router, each
+# compared with the flow's view: the flow's clock-to-output arcs came out
+# about 100 ps shorter than the open timer's (runs/power_recovery_1.2.rst).
+VIEW_ARCS_DIR := $(BUILD)/view_arcs
+view_arcs_env = PLATFORM_DIR=$(PLATFORM_DIR) SEQ_LIB_DIR=$(SEQ_LIB_DIR) VIEW_ARCS_CORNER=SS \
+  VIEW_ARCS_DESIGN=mle_lane VIEW_ARCS_NETLIST=$(BUILD)/mle_lane/$(FINAL_STAGE).v \
+  VIEW_ARCS_SDC=constraints/mle_lane_flow.sdc VIEW_ARCS_SPEF=$(BUILD)/mle_lane/$(FINAL_STAGE).spef
+.PHONY: view-arcs
+view-arcs: $(BUILD)/mle_lane/$(FINAL_STAGE).v $(BUILD)/mle_lane/$(FINAL_STAGE).spef $(ROUTED_LANE_LIBS) \
+    scripts/view_arcs.tcl scripts/compare_views.py
+	mkdir -p $(VIEW_ARCS_DIR)
+	$(view_arcs_env) VIEW_ARCS_OUT=$(VIEW_ARCS_DIR)/timer_ss.lib $(STA) -no_splash -exit scripts/view_arcs.tcl \
+	  > $(VIEW_ARCS_DIR)/timer_ss.log 2>&1
+	$(view_arcs_env) VIEW_ARCS_OUT=$(VIEW_ARCS_DIR)/router_ss.lib $(PNR) -threads 4 -exit scripts/view_arcs.tcl \
+	  > $(VIEW_ARCS_DIR)/router_ss.log 2>&1
+	python3 scripts/compare_views.py $(VIEW_ARCS_DIR)/timer_ss.lib $(ROUTED_VIEW_DIR)/mle_lane_ss.lib \
+	  > $(VIEW_ARCS_DIR)/timer_vs_flow_view.txt
+	python3 scripts/compare_views.py $(VIEW_ARCS_DIR)/timer_ss.lib $(VIEW_ARCS_DIR)/router_ss.lib \
+	  > $(VIEW_ARCS_DIR)/timer_vs_router.txt
+	grep -h -A9 '^arcs by' $(VIEW_ARCS_DIR)/timer_vs_flow_view.txt $(VIEW_ARCS_DIR)/timer_vs_router.txt
+
 # What changed in each level's Liberty views from release 1.1's, as release
 # 1.1's own flow writes them, for the integration notes' change note
 VIEWS_CHANGE_DIR := $(BUILD)/views_change
@@ -238,9 +260,9 @@ $(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v &: $(BUILD)/%/6_rou
 
 
 # One session for each corner, the LEF with the slow one
-$(ROUTED_VIEW_DIR)/mle_lane_%.lib: $(BUILD)/mle_lane/$(FINAL_STAGE).odb flow/abstract.tcl \
-    $(SDC_FILES_mle_lane)
-	$(call run_stage,mle_lane,abstract,views_$*,VIEW_STAGE=$(FINAL_STAGE) \
+$(ROUTED_VIEW_DIR)/mle_lane_%.lib: $(BUILD)/mle_lane/$(FINAL_STAGE).odb $(BUILD)/mle_lane/$(FINAL_STAGE).spef \
+    flow/abstract.tcl $(SDC_FILES_mle_lane)
+	$(call run_stage,mle_lane,abstract,views_$*,VIEW_STAGE=$(FINAL_STAGE) VIEW_SPEF=$(BUILD)/mle_lane/$(FINAL_STAGE).spef \
 	  VIEW_CORNER=$(CORNER_NAME_$*) VIEW_DIR=$(ROUTED_VIEW_DIR) VIEW_LEF=$(if $(filter ss,$*),1,0))
 
 $(ROUTED_LANE_LEF): $(ROUTED_VIEW_DIR)/mle_lane_ss.lib
@@ -264,9 +286,9 @@ TOP_VIEW_DIR  := $(BUILD)/mle_top/views
 TOP_VIEW_LEF  := $(TOP_VIEW_DIR)/mle_top.lef
 TOP_VIEW_LIBS := $(foreach corner,ss tt ff,$(TOP_VIEW_DIR)/mle_top_$(corner).lib)
 
-$(TOP_VIEW_DIR)/mle_top_%.lib: $(BUILD)/mle_top/$(FINAL_STAGE).odb flow/abstract.tcl \
-    $(SDC_FILES_mle_top) $(ROUTED_LANE_LEF) $(ROUTED_LANE_LIBS)
-	$(call run_stage,mle_top,abstract,views_$*,VIEW_STAGE=$(FINAL_STAGE) \
+$(TOP_VIEW_DIR)/mle_top_%.lib: $(BUILD)/mle_top/$(FINAL_STAGE).odb $(BUILD)/mle_top/$(FINAL_STAGE).spef \
+    flow/abstract.tcl $(SDC_FILES_mle_top) $(ROUTED_LANE_LEF) $(ROUTED_LANE_LIBS)
+	$(call run_stage,mle_top,abstract,views_$*,VIEW_STAGE=$(FINAL_STAGE) VIEW_SPEF=$(BUILD)/mle_top/$(FINAL_STAGE).spef \
 	  VIEW_CORNER=$(CORNER_NAME_$*) VIEW_DIR=$(TOP_VIEW_DIR) VIEW_LEF=$(if $(filter ss,$*),1,0))
 
 $(TOP_VIEW_LEF): $(TOP_VIEW_DIR)/mle_top_ss.lib

@@ -47,7 +47,7 @@ def groups(text, start=0, end=None):
 
 
 def attribute(text, name):
-    match = re.search(r"^\s*" + name + r"\s*:\s*([^;]+);", text, re.M)
+    match = re.search(r"^\s*" + name + r"\s*:\s*([^;\n]+)", text, re.M)
     return match.group(1).strip().strip('"') if match else None
 
 
