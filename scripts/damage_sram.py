@@ -20,12 +20,14 @@ import re
 import sys
 
 
-def cell(text, sram, suffix, kind):
-    """The one cell named SRAM.SUFFIX*, as a match of (master, name, pins)."""
+def cell(text, sram, suffix, kind, master):
+    """The one cell named SRAM.SUFFIX* whose master begins with MASTER, as a
+    match of (master, name, pins). Tie cells of the gate share its name."""
     pattern = r"^\s*(\S+)\s+\\?(" + re.escape(sram) + re.escape(suffix) + r"\S*)\s*\((.*?)\);"
-    cells = list(re.finditer(pattern, text, re.M | re.S))
+    cells = [found for found in re.finditer(pattern, text, re.M | re.S)
+             if found.group(1).startswith(master)]
     if len(cells) != 1:
-        sys.exit(f"wrong {len(cells)} cells named {sram}{suffix}* (a {kind})")
+        sys.exit(f"wrong {len(cells)} {master}* cells named {sram}{suffix}* (a {kind})")
     return cells[0]
 
 
@@ -60,17 +62,13 @@ def main():
     edits = []
 
     if args.ce:
-        macro = cell(text, args.sram, ".u_ram", "macro")
-        if not macro.group(1).startswith("fakeram"):
-            sys.exit(f"wrong {macro.group(2)} is a {macro.group(1)}, not an SRAM macro")
+        macro = cell(text, args.sram, ".u_ram", "macro", "fakeram")
         pins = replace_pin(macro.group(3), "ce_in", args.ce, macro.group(2))
         edits.append((macro.start(3), macro.end(3), pins))
         print(f"ok    {macro.group(2)} ce_in driven by {args.ce}")
 
     if args.ena or args.invert_clock:
-        gate = cell(text, args.sram, ".u_clock_gate", "clock gate")
-        if not gate.group(1).startswith("ICG"):
-            sys.exit(f"wrong {gate.group(2)} is a {gate.group(1)}, not a clock gate")
+        gate = cell(text, args.sram, ".u_clock_gate", "clock gate", "ICG")
         pins = gate.group(3)
         if args.ena:
             pins = replace_pin(pins, "ENA", args.ena, gate.group(2))

@@ -49,7 +49,10 @@ sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $netlist > $work/chain_cut.v
 expect fail chain_cut "tied to constant 0" $work/chain_cut.v
 
 # The first scan flop cut off from the scan enable, so it captures in shift
-sed "0,/\.SE([^)]*)/s//.SE(1'b0)/" $netlist > $work/scan_enable.v
+awk '/^ *SDF/ && !done { inside = 1 }
+     inside && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)"); inside = 0; done = 1 }
+     { print }' $netlist > $work/scan_enable.v
+cmp -s $netlist $work/scan_enable.v && { echo "wrong no scan flop's SE in $netlist"; exit 1; }
 expect fail scan_enable "chain [0-9]*: output" $work/scan_enable.v
 
 # The first SRAM enabled by the scan enable itself, at its macro's ce_in and
