@@ -158,7 +158,7 @@ in the reports as an estimate. The netlists leave out tap and filler cells.
 
 The Liberty views are timing models of the routed level, written from its
 flow SDC without port driving cells, so that the top counts its own drivers
-once. The model writer leaves out path exceptions with ``-through`` or
+once, on the level's extracted wires (release 1.2 on; section 6.4). The model writer leaves out path exceptions with ``-through`` or
 ``-to``, so a view can be tighter than the level's own sign-off. The top's
 view times each lane by the lane's routed views.
 
@@ -181,16 +181,17 @@ open timer and from the same parasitics as sign-off's, so that the register
 and its arrival are sign-off's own. The budgets hold at the chip only if the
 chip's tree reaches the block's clock pins early by the block's insertion
 delay, which sign-off gives as the mean clock arrival at the registers. The
-table below lists it for the layouts of release 1.0. Release 1.1 keeps every
-clock-tree cell in place (section 6.3).
+table below lists it for the layouts of release 1.2, from the sign-off runs
+named in the README, with release 1.0's and 1.1's (1.1 kept 1.0's clock
+trees) in brackets.
 
-========== ============ ========= ========= =========
-Level      Clock        SS        TT        FF
-========== ============ ========= ========= =========
-mle_lane   core_clk     202.3 ps  145.9 ps  114.8 ps
-mle_top    core_clk     292.0 ps  216.7 ps  174.6 ps
-mle_top    fabric_clk   144.0 ps  100.0 ps  75.3 ps
-========== ============ ========= ========= =========
+========== ============ =================== =================== ===================
+Level      Clock        SS                  TT                  FF
+========== ============ =================== =================== ===================
+mle_lane   core_clk     180.9 ps (202.3)    130.2 ps (145.9)    102.3 ps (114.8)
+mle_top    core_clk     302.2 ps (292.0)    223.9 ps (216.7)    179.6 ps (174.6)
+mle_top    fabric_clk   141.4 ps (144.0)    98.6 ps (100.0)     74.7 ps (75.3)
+========== ============ =================== =================== ===================
 
 A timer reproduces sign-off's slack from these views when it reads the kit's
 cell libraries and SRAM views of the corner (and the lane's Liberty for the
@@ -241,6 +242,78 @@ Reports          power and IR from the 1.1 layouts and power runs
 Release 1.0 is still built from its own commit, d041c04, by ``make base``,
 and its GDS files equal those of its hand-off (``make base-check``).
 
+6.4 Changes in release 1.2
+--------------------------
+
+Release 1.2 is a new layout of both levels from the release 1.2 RTL, in which
+each of the 19 SRAMs takes its clock through a clock gate of its own, open
+only on the cycles on which that SRAM is accessed and closed in scan shift
+(specification, section 8.3). The outline, ports, pins and pin order of both
+levels are release 1.1's, which are release 1.0's, as sign-off's frozen check
+confirms against the rebuilt 1.0 layouts. The port budgets are unchanged and
+still count from the mean clock arrival at the block's registers (section
+2): the chip's tree must reach ``core_clk`` and ``fabric_clk`` early by the
+insertion delays of section 6, which the hand-off SDC carries as plain
+values. That convention was kept rather than counting the top's minimum
+input delays from the clock pin's edge, because the chip balances its tree
+to the block's registers, and a budget counted from the clock pin would
+leave the block's insertion delay to every chip path. The top's port hold
+buffers of release 1.1 came from its ingest beat registers, which sat behind
+a clock gate clocked later than the mean; release 1.2's top clocks every
+port register within 14 ps of the mean at SS (sign-off's port skew check).
+
+Each view changes as listed below. The Liberty figures are from ``make
+views-change``, which compares the views with those that release 1.1's own
+flow writes from its commit (``make release-1.1-check``).
+
+================ ==========================================================
+View             Change from release 1.1
+================ ==========================================================
+GDS              a new layout of both levels inside the same outline, the
+                 top with the new lanes merged
+LEF              unchanged, byte for byte, at both levels
+Liberty          written with the layout's wires, which release 1.1's
+                 views lacked (below); lane area 5,764.9 to 5,780.3 um2,
+                 top 28,351.5 to 28,398.7 um2; each pin's capacitance now
+                 includes its net's wire inside the block (at SS: the
+                 lane's ``core_clk`` 1.16 to 5.39 fF, the top's
+                 ``core_clk`` 1.16 to 1.32 fF and ``fabric_clk`` 1.16 to
+                 13.67 fF, at most 16.0 fF on ``ahb_hsel``); clock tree
+                 path at SS (min to max, rise) in the lane 125.7 to 175.4
+                 ps to 141.5 to 169.6 ps, at the top 132.4 to 245.9 ps to
+                 171.7 to 320.1 ps on ``core_clk`` and 50.3 to 57.1 ps to
+                 75.2 to 83.8 ps on ``fabric_clk``; every setup, hold and
+                 clock-to-output arc moves, at SS by up to 111 ps in the
+                 lane and up to 287 ps at the top (clock-to-output of
+                 ``test_scan_out[32]``). The views carry no power data:
+                 the block's power is in the power report
+Netlist          new: 19 SRAM clock gates (``ICGx8DC``) beside the SRAM
+                 clock pins, 25 lock-up latches in the top's scan chains,
+                 fewer hold buffers (lane 435, top 175; release 1.1 445 and
+                 648)
+SPEF             new, from the new layouts
+SDC              the same commands and budgets; the reference latencies
+                 follow the new trees (table above)
+Reports          power and IR from the 1.2 layouts and power runs: the
+                 SRAMs are clocked only when accessed, so their Liberty
+                 power falls with the access rate (Power recovery of
+                 release 1.2)
+================ ==========================================================
+
+The scan chains keep their number, ports and lengths (section 7), and now
+run one clock gate's flops at a time at the top, with a lock-up latch
+(``DLLx1``) between gates.
+
+The Liberty views of releases 1.0 and 1.1 were written without the layout's
+wires: the layout tool's extraction did not reach its timer in the view
+step. Their clock-to-output arcs are short by up to about 100 ps at SS in
+the lane and more at the top, where the outputs have long routes, and their
+pin capacitances leave out the wires inside the block. Release 1.2's views
+are written on the same extraction as sign-off's, and the lane's SS view
+lies within 9.2 ps of the open timer's own model of the same netlist and
+parasitics (``make view-arcs``). A chip that was timed on release 1.1's
+``mle_top`` views should be timed again on release 1.2's.
+
 7. Test access
 ==============
 
@@ -263,9 +336,9 @@ Both clocks shift at 100 MHz (10.0 ns). The chains use inverting scan flops,
 and each holds at most 1,000 flops of one clock domain, so a chain loads in
 at most 10 us. The chains are stitched by placement, so their order and
 lengths are read from the routed netlist. Release 1.1's chains hold only scan
-flops. A top built by the current flow has a lock-up latch wherever a chain
-passes from one clock gate's flops to another's (specification, section
-10.1), which changes no chain's length.
+flops. Release 1.2's top has a lock-up latch wherever a chain passes from one
+clock gate's flops to another's (specification, section 10.1), 25 in all,
+which changes no chain's length.
 
 Memory BIST runs March C- on all nineteen SRAMs at once and takes about 2,600
 core cycles. The per-SRAM results are in the MBIST_FAIL register, one bit per

@@ -38,6 +38,10 @@ mle_lane    1.1 ECO      sign-off     +55.6      0         +5.7      none       
 mle_top     1.1 ECO      sign-off     +55.3      0         +5.8      none       0     3,228 um2 cells         eco_1.1.rst
 mle_top     scan before  route        +60.7      0         +5.5      none       0     3,212 um2 cells         scan_lockup.rst
 mle_top     scan groups  route        +61.0      0         +9.4      none       0     3,204 um2 cells         scan_lockup.rst
+mle_lane    1.2 layout   sign-off     +51.2      0         +7.0      none       0     3,716 um2, 55.6%        power_recovery_1.2.rst
+mle_top     1.2 first    sign-off     +39.3      0         +8.4      none       0     3,171 um2 cells         power_recovery_1.2.rst
+mle_top     1.2 wired    sign-off     +100.3     0         +8.2      none       0     3,214 um2 cells         power_recovery_1.2.rst
+mle_top     1.2 final    sign-off     +100.3     0         +8.2      none       0     3,214 um2 cells          power_recovery_1.2.rst
 =========== ============ ============ ========== ========= ========= ========== ===== ======================= ====================
 
 The first lane run placed the first RTL at MUL_WIDTH 16. The second placed
@@ -63,7 +67,13 @@ commit, with one OA21 at each BIST engine's SRAM enable and write enable,
 eight in the lane and six at the top, and moved no base cell. The scan runs
 built the top from the 1.1 RTL through routing, before and after its chains
 were stitched one clock gate at a time with lock-up latches, and were timed
-by sign-off's slack and clocks checks alone. The top's DRC
+by sign-off's slack and clocks checks alone. The 1.2 runs laid out both
+levels again from the release 1.2 RTL at the released outline and pins. The
+lane's sign-off failed only on its mutant bar, which is open. The first 1.2
+top ran on lane views without wires and had no setup margin in its ECO; the
+wired run is the top laid out again on lane views written with their wires,
+and the final run is the same layout judged with the lane's power stated in
+the top's configuration and the lane's open item listed. The top's DRC
 column counts the router's violations.
 
 2. Other runs
@@ -106,9 +116,10 @@ eco_1.1.rst                         release 1.1: the BIST engines' reset term
 mbist_reset_test.rst                the bench's memory BIST reset rule on
                                     releases 1.0 and 1.1, and its power-up
                                     window on the lane's netlists (section 5)
-power_recovery_1.2.rst              the baseline of release 1.2's SRAM clock
-                                    gates: release 1.1's SRAM clock edges,
-                                    SRAM and block power by run and hold
-                                    buffers by class, and the SRAM clock
-                                    check failing on release 1.1
+power_recovery_1.2.rst              release 1.2: release 1.1's SRAM clock
+                                    edges, SRAM and block power and hold
+                                    buffers by class, the SRAM clock gates and
+                                    hold repair causes, the timing views'
+                                    missing wires, and every figure before
+                                    and after
 =================================== ===========================================

@@ -246,3 +246,31 @@ final stage's DEF by name (commit 62881c4), ``make reports``,
 ``make reports-test``, ``make handoff`` and ``make -j 4 handoff-timing``
 passed on the same runs (0 misses, tolerance 2.0 ps). The release run is
 section 6 of the release 1.1 record (runs/eco_1.1.rst).
+
+9. Sign-off runs of release 1.2
+===============================
+
+The runs below judged release 1.2's layouts (Power recovery of release 1.2,
+sections 4 and 5), in this order. No ``make release`` was run for release
+1.2.
+
+* ``make signoff SIGNOFF_JOBS=8`` at commit 2268432, on the first layouts:
+  lane SIGNOFF FAIL on mutants alone (25 of 30, against 26); top SIGNOFF FAIL
+  on levels alone (the lane's run failed), setup +39.29 ps. The run was
+  stopped after the power ratios, once the top's setup miss was seen.
+* ``signoff run signoff/mle_lane.toml --only mutants`` on the same RTL: the
+  same draw and the same five survivors.
+* Lane and top again with ``--record`` after the top's ECO margin (commit
+  c6c49a1); both stopped when the lane's views were found without wires.
+* ``signoff run signoff/mle_lane.toml -j 6 --record`` on the final lane:
+  SIGNOFF OPEN mle_lane, 28 passed, open: mutants (row
+  ``mle_lane:mutants:all``); setup +51.17 ps, hold +6.98 ps.
+* ``signoff run signoff/mle_top.toml -j 8 --record`` on the top laid out on
+  the wired lane views: SIGNOFF FAIL on levels alone ("no run of its own has
+  judged this GDS", the lane's run being open), setup +100.26 ps, hold
+  +8.22 ps, and the top's power without the lanes (9.23 mW).
+* ``signoff run signoff/mle_top.toml -j 10 --record`` with the configuration
+  of commit 1a6047c: SIGNOFF OPEN mle_top, 29 passed, open: levels; mutants
+  26 of 30 and control 20 of 20; power 62.852 mW, IR 0.87% VDD and 0.96%
+  VSS. runs/signoff.csv holds the figures of this run and of the lane's run
+  above.

@@ -12,9 +12,57 @@ memory BIST) and the four lanes, with 19 SRAMs in all.
 
 <img src="runs/mle_top_route.png" width="480" alt="Routed top: two lanes above and two below the spine, each lane drawn as its abstract">
 
+## Release 1.2
+
+Release 1.2 is the block's power recovery: every one of the 19 SRAMs takes
+its clock through a clock gate of its own, open only on the cycles on which
+that SRAM is accessed and closed in scan shift, and both levels are laid out
+again from the RTL at release 1.1's outline, ports, pins and pin order. The
+hold repair was cut at its causes where that worked: the top's scan chains
+run one clock gate's flops at a time with lock-up latches, and the top's
+port registers behind a late clock gate are clocked nearer the mean. The
+record is runs/power_recovery_1.2.rst (Power recovery of release 1.2).
+
+The figures below come from the layouts built from the RTL at commit
+126e20e, which every later commit of this release builds the same
+(`make final-lane final-top`), sign-off's runs of both levels with
+`--record` and the configuration of commit 1a6047c (which wrote runs/signoff.csv), and the own checks
+`make flat-timing power-ratios vt-leakage sram-enables sram-clocks
+mbist-netlist power-recovery views-change view-arcs`, as listed in the
+record's section 5.1. Release 1.1's figures are in brackets.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| SRAM clock edges | only on accesses, none in shift | all 19 SRAMs in workload, idle, quarter, mbist and scan shift; 24,337 edges for 24,337 accesses in the workload window (113,796 edges) | `make sram-clocks`, `make power-recovery` |
+| Spine SRAMs idle | leakage only | 0.387 mW for the three (8.457 mW) | `make power-recovery` |
+| SRAM power, workload, idle, quarter, mbist | | 12.594, 2.449, 5.008, 42.798 mW (49.617, 10.519, 20.929, 53.715) | `make power-recovery` |
+| Block power, standard cells and SRAMs | | 43.523 mW at full load (79.747), 4.694 idle (12.342), 14.671 at a quarter (30.096) | `make power-recovery` |
+| Standard-cell power, full load | | 30.929 mW (30.130) | `make power-ratios` |
+| Idle and quarter-load ratios | at most 15% and 40% | 7.3% and 31.2% (6.05%, 30.42%) | `make power-ratios` |
+| Lane setup at SS | at least +45.6 ps | +51.17 ps (+55.6) | lane sign-off |
+| Top setup at SS | at least +45.3 ps | +100.26 ps (+55.3) | top sign-off |
+| Flat setup at SS | at least +33.0 ps | +40.29 ps (+43.0) | `make flat-timing` |
+| Hold at FF, lane, top, flat | at least +5 ps | +6.98, +8.22, +7.00 ps (+5.7, +5.8, +5.8) | both sign-offs, `make flat-timing` |
+| Hold buffers, lane | at most 222 | 435 (445): missed, see Open | `make power-recovery` |
+| Hold buffers, top | at most 324 | 175 (648) | `make power-recovery` |
+| Outline, ports, pins, pin order | as released | unchanged: sign-off's frozen check against the rebuilt 1.0 layouts; both LEF files equal release 1.1's byte for byte | both sign-offs, `make views-change` |
+| Lane utilization | 56% | 55.6% (55.4%) | floorplan check on the final layout |
+| SLVT share | at most 35% | lane 6.2%, top 12.1%, block 7.3% (4.4%, 3.4%, 4.2%) | `make vt-leakage` |
+| Leakage at SS | under 6% of full load | 0.872 mW, 2.8% (0.595 mW, 2.0%) | `make vt-leakage` |
+| Cell area | | lane 3,716.4 um2 (3,701.0), top 3,213.5 um2 (3,227.8) | both sign-offs |
+| Static IR drop | lane 0.6%, top 1.8% | lane 0.16% VDD, 0.18% VSS (0.22%); top 0.87% VDD, 0.96% VSS (1.23%, 1.34%), the lanes charged with their own sign-off power | both sign-offs |
+| Lane time of a pixel, interval | 1,800 and 454 cycles | 1,792 and 407 (unchanged) | bench run workload |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN (mutant bar, see Open), every other check passing; top SIGNOFF OPEN on its levels check alone, which follows the lane's open item (29 checks passing, mutants 26 of 30) | both sign-offs |
+
+Release 1.0 is still built by `make base` from its commit (d041c04), and
+`make base-check` compares its GDS with release 1.0's hand-off. Release
+1.1's layouts are built from commit b0a82d8 by that tree's own make file
+(`make release-1.1-check`); its run in this release's work gave both GDS
+files equal to release 1.1's manifests (lane df380a89..., top 76300f3d...).
+
 ## Release 1.1
 
-This is release 1.1, commit b0a82d8. It holds every memory-BIST engine's
+Release 1.1 is commit b0a82d8. It holds every memory-BIST engine's
 SRAM enable and write enable low while the engine's reset is held. In
 release 1.0 the engines enabled their SRAMs and wrote word 0 while a reset
 was held with `test_mbist_en` high, the spine's three on every held cycle. The fix is one term in
@@ -27,22 +75,13 @@ record in runs/eco_1.1.rst). Sign-off's frozen check passes at both levels
 against the rebuilt 1.0 layouts: no base cell moved or went, and ports, pins,
 pin order, outline, placement and clock tree are unchanged.
 
-`rtl/` holds the 1.1 RTL, the one RTL of record for the bench, coverage,
-mutants and sign-off. Release 1.0 is still built bit for bit: `make base`
-exports its commit (d041c04) from the clone's history into `build/base` and
-runs that tree's own make file, so the base is built by release 1.0's own
-scripts and settings, and `make base-check` compares both GDS files with the
-SHA-256 of release 1.0's hand-off manifests. A clone without that commit
-(a shallow one) stops with an error. This keeps one RTL in the tree and makes
-the base exactly what was released, with nothing of 1.0 copied.
-
-`make release` builds the base, the ECO of both levels, runs the sign-off
-command at both levels with the release bars, every own check and every
-damaged-input test, and the hand-off. The figures below come from
-`make release SIGNOFF_JOBS=10` in a clean clone of commit b0a82d8 with an
-empty build folder, in 79 minutes (runs/eco_1.1.rst, section 6). `make
-signoff` on the same layouts gave the same figures, and its `--record`
-wrote runs/signoff.csv (runs/signoff_runs.rst, section 8).
+Release 1.1's tree, its ECO script included, is no longer in this tree: its
+layouts are built from its own commit (`make release-1.1-check`). Its
+figures, from `make release SIGNOFF_JOBS=10` in a clean clone of commit
+b0a82d8 (runs/eco_1.1.rst, section 6), are listed below. The views of
+releases 1.0 and 1.1 were written without wires (Power recovery of release
+1.2, section 4.6), so their Liberty clock-to-output arcs are up to about 100
+ps short at SS; flat timing, which reads the netlists, is not affected.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -89,20 +128,26 @@ commit and the target that made it. `make signoff` and `make release` build
 it, and `make handoff-timing` times it in a fresh session against the
 sign-off figures. The integration notes (`doc/integration.rst`, section 6)
 say what each view leaves out and which insertion delay the chip's tree
-must meet, and section 6.3 lists what changed in each view from release
-1.0; the LEF pins are unchanged. The SRAM figures in the power and IR
-reports are estimates.
+must meet, and sections 6.3 and 6.4 list what changed in each view in
+releases 1.1 and 1.2; the LEF files of both levels are unchanged. The SRAM
+figures in the power and IR reports are estimates. `make handoff` for
+release 1.2 is run by `make signoff` and `make release`; the hand-off of
+the figures above was built in the same work tree, and its timing session
+equals sign-off's 36 figures within 0.001 ps (`make handoff-timing`). No
+`make release` was run for release 1.2: its lane cannot pass `--release`
+while the mutant bar is open (below).
 
 ## RTL freeze
 
-The RTL was frozen at commit cf7fef1. Its one change since is release 1.1's
-(commit ed1b325), for the BIST defect that the bench's reset rule shows, and
-it reached the layouts as an ECO. The outlines fixed at the freeze are
-listed below and are unchanged.
+The RTL was frozen at commit cf7fef1. It changed since for release 1.1
+(commit ed1b325), for the BIST defect that the bench's reset rule shows,
+which reached the layouts as an ECO, and for release 1.2 (commit cbff7d2),
+the SRAM clock gates, with a new layout. The outlines fixed at the freeze
+are listed below and are unchanged.
 
 | Level | Width (um) | Height (um) | Area (um2) | Utilization |
 |---|---|---|---|---|
-| mle_lane | 126.144 | 75.600 | 9,536.5 | 55.4% routed (specification's definition) |
+| mle_lane | 126.144 | 75.600 | 9,536.5 | 55.6% routed in release 1.2 (specification's definition) |
 | mle_top (die) | 260.928 | 203.580 | 53,119.7 | |
 
 ## What is closed and what is open
@@ -114,51 +159,69 @@ Closed:
   it.
 - The reference model in `model/` is bit-exact to the lane arithmetic at
   MUL_WIDTH 14, 16 and 18 and writes the bench's cases into `tests/cases/`.
-- The whole RTL is at full size in `rtl/`, with MUL_WIDTH 18.
-- The self-checking testbench passes its twelve sign-off runs at both levels
-  and the RTL and netlist runs of `make bench` and the netlist checks. Its
-  memory BIST runs judge every SRAM edge by edge: no enable while a reset is
-  held, every access the next March C- operation from w0, and exactly 5N
-  writes and 5N reads per SRAM. The 1.0 RTL fails them
-  (runs/mbist_reset_test.rst).
-- Release 1.1's functional ECO on the rebuilt 1.0 layouts of both levels, with
-  sign-off's frozen check passing (runs/eco_1.1.rst), and the 1.0 base built
-  bit for bit from its own commit.
-- SDC for func, mbist and shift at both levels in `constraints/`.
-- The flow from RTL to GDS with scan, clock trees, routing and a scripted
-  timing ECO (stages up to `7_eco`) is kept, built release 1.0 and runs
-  through placement in CI on the 1.1 RTL. Its timing ECO times every mode at
-  SS and FF on the routed layout's extraction and plain constraints; hold
-  repair pads only ends that miss (runs/hold_repair.rst, with the
-  congestion map).
-- Whole sign-off of release 1.1: SIGNOFF PASS at the lane and at the top, in
-  func, mbist and shift, at SS and FF, the outline goals and the frozen check
-  included. The pending list `tb/pending` holds only the SRAM clock check
-  and its test, listed under Open.
+- The whole RTL is at full size in `rtl/`, with MUL_WIDTH 18, release 1.2's
+  SRAM clock gates included (specification, section 8.3).
+- The self-checking testbench, locked at release 1.1 for release 1.2, passes
+  its twelve sign-off runs at both levels and the RTL and netlist runs of
+  `make bench` and the netlist checks.
+- Release 1.2's layouts of both levels from the RTL at the released outline,
+  ports, pins and pin order (sign-off's frozen check), with both LEF files
+  equal to release 1.1's; release 1.0 rebuilt bit for bit by `make base`,
+  and release 1.1 rebuilt bit for bit from its own commit by `make
+  release-1.1-check`.
+- SRAM clocks: every SRAM is clocked only on its accesses and never in
+  shift (SRAM clock check on the final netlists), and the block's power falls
+  by 45% at full load and 62% idle (Power recovery of release 1.2).
+- Setup and hold targets: lane +51.17 ps, top +100.26 ps, flat +40.29 ps at
+  SS, all within 10 ps of release 1.1; hold at least +5 ps at FF at each
+  level and flat. Top hold buffers 175, under the target of 324.
+- Sign-off at the top passes every check of its own; the top is open only on
+  the lane's open mutant bar (below).
+- SDC for func, mbist and shift at both levels in `constraints/`. The port
+  budgets still count from the mean clock arrival at the registers
+  (integration notes, sections 2 and 6.4).
+- The flow from RTL to GDS with scan (top chains by clock gate with lock-up
+  latches), clock trees (SRAM gates beside their macros), routing and a
+  scripted timing ECO (stage `7_eco`). Its ECO's slack agrees with
+  sign-off's within 0.6 ps at both levels on release 1.2's layouts.
+- The timing views are written on the open timer's extraction, which equals
+  sign-off's; those of releases 1.0 and 1.1 had no wires (below).
 - The project's own checks on the final netlists, each seen to fail on a
   damaged input: floorplan, scan shift through every chain of both levels,
   four-state reset, power ratios, SLVT share and leakage, flat timing across
-  both levels, the SRAM enable check with March C-'s exact counts, memory
-  BIST in netlist simulation, the power and IR reports and the hand-off
-  timing session. `make signoff` and `make release` run them all.
+  both levels, the SRAM enable check with March C-'s exact counts, the SRAM
+  clock check, memory BIST in netlist simulation, the power and IR reports
+  and the hand-off timing session. `make signoff` and `make release` run
+  them all.
 - The hand-off views of both levels with their manifests (`make handoff`),
-  and the changes from release 1.0 view by view (integration notes, section
-  6.3).
+  and the changes view by view (integration notes, sections 6.3 and 6.4).
 
 Open:
 
-- The ECO's setup slack at SS reads about 12 ps below sign-off's, because the
-  router's timer gives the full adders' carry arcs about 8 ps more delay than
-  the open timer does; hold agrees. The difference is pessimistic and lies
-  inside the tool (tools/README.rst).
-- The lane's input registers are clocked up to 48 ps after the lane's mean
-  arrival at SS, which costs 351 hold buffers in each lane. The tree was not
-  changed.
-- Release 1.1's top scan chains run across clock gates, where 54 of its 60
-  scan hops that miss before repair lie. The flow now stitches each top chain
-  one clock gate at a time, with a lock-up latch between gates, which took
-  the top's scan-hop hold buffers from 333 to 4 in a routed top of the 1.1
-  RTL (runs/scan_lockup.rst).
+- Lane mutants: sign-off's mutant check catches 25 of the 30 it draws from
+  the lane RTL, in the same draw in two runs, against a bar of 26. The new
+  survivor inverts the clock of photon buffer 0's SRAM gate, which no
+  zero-delay run can tell from the design, and the bench is locked at
+  release 1.1 for this release. The SRAM clock check sees it (its test's
+  case `clock_inverted`). The lane's sign-off is therefore SIGNOFF OPEN
+  (rows `mle_lane:mutants:all` and the survivor's own row in `tb/pending`),
+  the top's `levels` check is open with it (`mle_top:levels:mle_lane`), and
+  no `--release` run can pass. The other survivors are release 1.1's
+  (tb/README.rst).
+- Lane hold buffers: 435 against the target of 222, and the block's 1,915
+  against half of release 1.1's 2,428. The lane's minimum input delay of 0
+  from its mean arrival asks for about 30 ps at each of its 232 input
+  registers, and clocking them earlier moved the misses to the SRAM inputs
+  and scan hops that they drive (Power recovery of release 1.2, section 4.2).
+- Leakage rose from 0.595 to 0.872 mW at SS (2.8% of full load, limit 6%)
+  with the SLVT share, 7.3% of the block's cells; no leakage recovery was run.
+- The views of releases 1.0 and 1.1 (and release 1.1's hand-off Liberty)
+  were written without wires: their clock-to-output arcs are up to about 100
+  ps short at SS (Power recovery of release 1.2, section 4.6).
+- The top's power and IR in sign-off charge each lane with the lane's own
+  sign-off figure (13.405 mW) stated in the top's configuration, since
+  sign-off takes a hardened block's power from its own run only when that
+  run passes.
 - lane_pixel_cycles is 1,792 against 1,800 cycles, a margin of 8 cycles; the
   figure includes the spine's latency.
 - Known weaknesses, all listed with their evidence in tb/README.rst: at
@@ -171,28 +234,10 @@ Open:
   not flagged LOW_SIGNAL (a detection threshold is a system decision); the
   burst-bank rule of the bench bounds reads by writes over a run, not beat by
   beat (design review R13).
-- Mutants that survive sign-off's draw, which changes from run to run. In
-  the release run's draw: at the lane, four of 30 (a reset term inside the
-  minimum reset, a consistent permutation of an SRAM address bit, padding
-  records that add zero, the window sign register loading every cycle) and
-  two control mutants, the BIST phase bit's hold branch, which no engine
-  reads while `test_mbist_en` is static, and the setup handing over its
-  pixel one cycle early, which the specification's cycle counts leave free;
-  at the top, four of 30, as in release 1.0. None changes what a port sees
-  in the bench's runs (tb/README.rst).
 - The SRAMs' timing views are typical only, so paths through them are
   estimates in every timing figure, held with a 10% cell derate on the
   macros at both corners (constraints/); their power is the Liberty's alone
-  in the power reports, and the Liberty's plus the fixed figures in IR. The
-  top's three SRAMs draw 2.8 mW each in the idle run by their Liberty, where
-  an idle lane's draw leakage only, because their clock pins rise on every
-  core_clk edge while a lane's stop behind the lane's clock gate.
-- The SRAM clock check (`make sram-clocks`) fails on release 1.1, whose
-  SRAMs are clocked whenever their unit's clock runs: all 19 SRAMs see clock
-  edges without an access in each of the runs workload, idle, quarter, mbist
-  and scan shift (Power recovery of release 1.2, section 3.2). Its
-  damaged-input test (`make sram-clocks-test`) needs a netlist with an SRAM
-  clock gate, which 1.1 has none of. Both stand in `tb/pending`.
+  in the power reports, and the Liberty's plus the fixed figures in IR.
 - The congestion map counts no blockages off the tracks; the router's own
   report is the measure of overflow.
 - No locked limit was found to misstate the requirements.
@@ -206,32 +251,37 @@ The test command, which CI runs through `.ci/run`:
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the fourteen bench runs on the RTL in the project's simulator
 (`make bench`: sign-off's twelve, mbist_fault and mbist_reset without a
-fault), the lane's flow from the 1.1 RTL through placement with its floorplan check (and the
-check's own test on damaged inputs), the equivalence of the placed lane with
-the RTL, the scan shift and four-state reset checks with their tests, and
-`signoff run --early` at both levels, the top with the placed lane's
-timing views. `make signoff` builds release 1.0's base from its commit and
-release 1.1's ECO of both levels (`make final-lane final-top`), checks the
-base's GDS against release 1.0's, runs the sign-off command at both levels
-with `--record`, and the project's own checks on the
-final netlists with each one's damaged-input test (`make check-floorplan
-scan-shift-lane scan-shift-top reset-x power-ratios vt-leakage flat-timing
-sram-enables sram-clocks mbist-netlist reports handoff handoff-timing`, and the same
-names with `-test` where one exists); it runs outside CI. The floorplan
-check and its test read the final layouts there (`FLOORPLAN_STAGE=8_eco`),
-so that no level is built again from the RTL. `make release` runs the same steps with the release bars in place
-of `--record`, and compares the figures with runs/signoff.csv. Other targets: `make
-synth-lane synth-top`, `make place-lane place-top`, `make equiv-lane`, `make
-early-lane early-top`, `make base base-check`, `make func-eco-lane
-func-eco-top` (the ECO and its report). `make handoff` writes the hand-off views of both
-levels with their manifests into `build/handoff/` (integration notes,
-section 6), and `make signoff` builds them too. `make handoff-timing` times
-them in a fresh session against the sign-off figures. `make hold-report`
-lists the hold ends on the final layouts by class. `make power-recovery`
-gives each SRAM's clock edges, accesses and Liberty power in each run's
-power window, the block's standard-cell and SRAM power, and the hold
-buffers of both final netlists by class (Power recovery of release 1.2,
-section 2). `build/` is a work folder and is never committed.
+fault), the lane's flow from the RTL through placement with its floorplan
+check (and the check's own test on damaged inputs), the equivalence of the
+placed lane with the RTL, the scan shift and four-state reset checks with
+their tests, and `signoff run --early` at both levels, the top with the
+placed lane's timing views.
+
+`make signoff` lays out both levels from the RTL (`make final-lane
+final-top`), builds release 1.0's base from its commit and checks its GDS
+and its outline and pins against release 1.0's (`make base-check`), runs the
+sign-off command at both levels with `--record`, and the project's own
+checks on the final netlists with each one's damaged-input test (`make
+check-floorplan scan-shift-lane scan-shift-top reset-x power-ratios
+vt-leakage flat-timing sram-enables sram-clocks mbist-netlist reports
+handoff handoff-timing`, and the same names with `-test` where one exists);
+it runs outside CI. The floorplan check and its test read the final layouts
+there (`FLOORPLAN_STAGE=7_eco`). `make release` runs the same steps with the
+release bars in place of `--record`, and compares the figures with
+runs/signoff.csv. Other targets: `make synth-lane synth-top`, `make
+place-lane place-top`, `make equiv-lane`, `make early-lane early-top`,
+`make base base-check`, `make release-1.1-check` (release 1.1's layouts from
+its commit, GDS against its manifests), `make views-change` (each level's
+views against release 1.1's), `make view-arcs` (the lane's SS view against
+the open timer's model of the same netlist). `make handoff` writes the
+hand-off views of both levels with their manifests into `build/handoff/`
+(integration notes, section 6). `make handoff-timing` times them in a fresh
+session against the sign-off figures. `make hold-report` lists the hold ends
+on the final layouts by class. `make power-recovery` gives each SRAM's clock
+edges, accesses and Liberty power in each run's power window, the block's
+standard-cell and SRAM power, and the hold buffers of both final netlists by
+class (Power recovery of release 1.2). `build/` is a work folder and is
+never committed.
 
 ## Tools
 
