@@ -682,9 +682,13 @@ reports, reports-test              pass; the top's worst rail 0.956% at the work
                                    power, 1.195% at 1.25 times (limit 3%)
 handoff, handoff-timing,           the hand-off of both levels; its timing session
                                    equals sign-off's 36 figures within 0.001 ps;
-                                   the test: see section 8
+                                   handoff-timing-test: 0 wrong
 handoff-timing-test
 ================================== ======================================================
+
+``make handoff`` was run again at commit 235d245 with a clean work tree on
+the same layouts, so that its manifests name that commit: lane GDS
+``89850d43...``, top GDS ``53f0dd4c...`` (SHA-256).
 
 ``scripts/damage_sram.py`` writes each SRAM-level damaged copy and fails when
 it does not find exactly the macro or the ICG it is asked to change.

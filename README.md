@@ -133,7 +133,10 @@ releases 1.1 and 1.2; the LEF files of both levels are unchanged. The SRAM
 figures in the power and IR reports are estimates. `make handoff` for
 release 1.2 is run by `make signoff` and `make release`; the hand-off of
 the figures above was built in the same work tree, and its timing session
-equals sign-off's 36 figures within 0.001 ps (`make handoff-timing`). No
+equals sign-off's 36 figures within 0.001 ps (`make handoff-timing`). Its
+manifests name commit 235d245, at which `make handoff` was run again with a
+clean work tree on the same layouts (lane GDS 89850d43..., top GDS
+53f0dd4c...). No
 `make release` was run for release 1.2: its lane cannot pass `--release`
 while the mutant bar is open (below).
 
