@@ -453,8 +453,9 @@ because flat timing reads the netlists and parasitics, not the views.
 --------
 
 The figures of release 1.2 in this section come from the final layouts of
-both levels built from the RTL by the flow of commit 126e20e and every
-later commit of this release (``make final-lane final-top``), and from these
+both levels built from the RTL by the flow of commit 126e20e (``make
+final-lane final-top``; no later commit of this release changes a layout
+input), and from these
 targets, run in that work tree in this order, the top's sign-off with the
 configuration of commit 1a6047c:
 

@@ -24,8 +24,8 @@ port registers behind a late clock gate are clocked nearer the mean. The
 record is runs/power_recovery_1.2.rst (Power recovery of release 1.2).
 
 The figures below come from the layouts built from the RTL at commit
-126e20e, which every later commit of this release builds the same
-(`make final-lane final-top`), sign-off's runs of both levels with
+126e20e (`make final-lane final-top`; no later commit of this release
+changes a layout input), sign-off's runs of both levels with
 `--record` and the configuration of commit 1a6047c (which wrote runs/signoff.csv), and the own checks
 `make flat-timing power-ratios vt-leakage sram-enables sram-clocks
 mbist-netlist power-recovery views-change view-arcs`, as listed in the
