@@ -423,6 +423,13 @@ vt-leakage: $(PT_DIR)/vt/mle_lane.json $(PT_DIR)/vt/mle_top.json $(PT_DIR)/power
 	  --level mle_top=$(PT_DIR)/vt/mle_top.json:1 --full $(PT_DIR)/power/workload.json \
 	  --slvt-limit 0.35 --leakage-limit 0.06 --out $(PT_DIR)/vt/summary.json
 
+# The layout stage that made each SLVT cell of the ECO layout, its slack there,
+# and whether threshold recovery kept it
+.PHONY: vt-origin
+vt-origin: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FINAL_STAGE).def) scripts/vt_origin.py
+	python3 scripts/vt_origin.py --platform $(PLATFORM_DIR) --recovered $(FINAL_STAGE) \
+	  $(foreach level,$(LEVELS),--level $(level)=$(BUILD)/$(level))
+
 # ------------------------------------------------------------------------------
 # Flat timing
 # ------------------------------------------------------------------------------

@@ -73,6 +73,10 @@ set_output_delay {*}$core -min 0           $outputs
 # The flow leaves both test-mode pins free so that repair sees the shift and
 # BIST paths. Every sign-off mode holds each of them constant by case
 # analysis, so no mode has a hold check from them, and the flow repairs none.
+# Their setup paths get ten core cycles, the shift period: timed at 1 GHz,
+# the scan enable tree drew hundreds of SLVT cells in repair that no sign-off
+# mode needs.
 if {$scan_enable eq "free" && $mbist_enable eq "free"} {
   set_false_path -hold -from [get_ports {test_scan_en test_mbist_en}]
+  set_multicycle_path -setup 10 -from [get_ports {test_scan_en test_mbist_en}]
 }

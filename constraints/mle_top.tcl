@@ -155,10 +155,10 @@ set_false_path -hold -from $core_registers -to $fabric_registers
 
 # In the flow both test-mode pins are free and reach fabric_clk registers from
 # a core_clk input delay. They are static while the clocks run, so those paths
-# take the crossing bound as well.
+# take the shift period as their bound, as the pins' core_clk paths do below.
 if {$scan_enable eq "free"} {
   set test_modes [get_ports {test_scan_en test_mbist_en}]
-  set_max_delay 1000 -ignore_clock_latency -from $test_modes -to $fabric_registers
+  set_max_delay 10000 -ignore_clock_latency -from $test_modes -to $fabric_registers
   set_false_path -hold -from $test_modes -to $fabric_registers
 }
 
@@ -172,6 +172,10 @@ if {$mbist_enable eq "free"} {
 # The flow leaves both test-mode pins free so that repair sees the shift and
 # BIST paths. Every sign-off mode holds each of them constant by case
 # analysis, so no mode has a hold check from them, and the flow repairs none.
+# Their setup paths get ten core cycles, the shift period: timed at 1 GHz,
+# the scan enable tree and the BIST multiplexers drew thousands of SLVT
+# cells in repair that no sign-off mode needs.
 if {$scan_enable eq "free" && $mbist_enable eq "free"} {
   set_false_path -hold -from [get_ports {test_scan_en test_mbist_en}]
+  set_multicycle_path -setup 10 -from [get_ports {test_scan_en test_mbist_en}]
 }

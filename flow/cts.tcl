@@ -459,6 +459,7 @@ foreach inst $lanes {
 # -----------------------------------------------------------------------------
 
 # Logic and pin order stay as synthesis left them, as in placement.
+set_dont_use $::env(REPAIR_DONT_USE)
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_pin_swap
 set hold_ends [report_hold_ends 5_cts $::env(HOLD_MARGIN)]

@@ -10,7 +10,7 @@ FLOW_SCRIPTS := flow/load.tcl flow/settings/$$*.tcl $(PNR_OPTIONS)
 # outline, ports and pins. Its final stage is the routed layout after the
 # timing ECO. The routed lane's views, its LEF and one Liberty file for each corner, stand
 # for every lane instance at the top, and are the lane's hand-off.
-FINAL_STAGE       := 7_eco
+FINAL_STAGE       := 8_leakage
 ROUTED_VIEW_DIR   := $(BUILD)/mle_lane/views
 ROUTED_LANE_LEF   := $(ROUTED_VIEW_DIR)/mle_lane.lef
 ROUTED_LANE_LIBS  := $(foreach corner,ss tt ff,$(ROUTED_VIEW_DIR)/mle_lane_$(corner).lib)
@@ -193,6 +193,7 @@ endef
   $(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def $(BUILD)/%/4_place.v $(BUILD)/%/5_cts.odb \
   $(BUILD)/%/6_route.odb $(BUILD)/%/6_route.def $(BUILD)/%/6_route.v \
   $(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v \
+  $(BUILD)/%/8_leakage.odb $(BUILD)/%/8_leakage.def $(BUILD)/%/8_leakage.v \
   $(BUILD)/%/7_base.odb $(BUILD)/%/7_base.def $(BUILD)/%/7_base.v
 
 $(BUILD)/%/1_floorplan.odb: $$(SYNTH_NETLIST_$$*) $$(SDC_FILES_$$*) $$(VIEWS_$$*) flow/pins/%.def \
@@ -223,10 +224,11 @@ $(BUILD)/%/6_route.odb $(BUILD)/%/6_route.def $(BUILD)/%/6_route.v &: $(BUILD)/%
 # Extraction and the port budgets' reference run in the open timer, as in
 # sign-off: the router's own extraction gave 10% more wire capacitance, and its
 # copy of the budget helper picked other reference registers (runs/eco.rst).
-TIMED_STAGES := 6_route 7_eco
+TIMED_STAGES := 6_route 7_eco 8_leakage
 RESOLVE_MODES   := func mbist shift
-RESOLVE_CORNERS_6_route := SS FF
-RESOLVE_CORNERS_7_eco   := SS TT FF
+RESOLVE_CORNERS_6_route   := SS FF
+RESOLVE_CORNERS_7_eco     := SS FF
+RESOLVE_CORNERS_8_leakage := SS TT FF
 
 # $(call extract_rule,level,stage)
 define extract_rule
@@ -256,6 +258,13 @@ resolved_sdcs = $(foreach mode,$(RESOLVE_MODES),$(foreach corner,$(RESOLVE_CORNE
 $(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v &: $(BUILD)/%/6_route.odb \
     $(BUILD)/%/6_route.spef $$(call resolved_sdcs,$$*,6_route) flow/eco.tcl $(FLOW_SCRIPTS)
 	$(call run_stage,$*,eco,7_eco,ECO_SPEF=$(BUILD)/$*/6_route.spef ECO_SDC_DIR=$(BUILD)/$*/sdc \
+	  ECO_MODES='$(RESOLVE_MODES)')
+
+# Threshold recovery swaps cells in place on the ECO's wires, timed as the ECO
+# times them.
+$(BUILD)/%/8_leakage.odb $(BUILD)/%/8_leakage.def $(BUILD)/%/8_leakage.v &: $(BUILD)/%/7_eco.odb \
+    $(BUILD)/%/7_eco.spef $$(call resolved_sdcs,$$*,7_eco) flow/leakage.tcl $(FLOW_SCRIPTS)
+	$(call run_stage,$*,leakage,8_leakage,ECO_SPEF=$(BUILD)/$*/7_eco.spef ECO_SDC_DIR=$(BUILD)/$*/sdc \
 	  ECO_MODES='$(RESOLVE_MODES)')
 
 
@@ -373,7 +382,7 @@ runs/%_congestion.png: $(BUILD)/%/6_congestion.txt scripts/congestion_map.py
 	cat $(BUILD)/$*/6_congestion_map.log
 
 # The placed layout by default; a release is checked at its final stage
-# (FLOORPLAN_STAGE=7_eco), so that no level is built again from the RTL.
+# (FLOORPLAN_STAGE=8_leakage), so that no level is built again from the RTL.
 FLOORPLAN_STAGE ?= 4_place
 SRAM_MACROS_mle_lane := 4
 SRAM_MACROS_mle_top  := 3
@@ -391,9 +400,9 @@ check-floorplan-test: $(BUILD)/mle_lane/$(FLOORPLAN_STAGE).def
 # ------------------------------------------------------------------------------
 
 .PHONY: floorplan-lane pdn-lane scan-lane place-lane picture-lane
-.PHONY: cts-lane route-lane eco-lane gds-lane views-lane views-placed-lane final-lane
+.PHONY: cts-lane route-lane eco-lane leakage-lane gds-lane views-lane views-placed-lane final-lane
 .PHONY: floorplan-top pdn-top scan-top place-top picture-top power-sources-top
-.PHONY: cts-top route-top eco-top gds-top views-top final-top
+.PHONY: cts-top route-top eco-top leakage-top gds-top views-top final-top
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-test
 floorplan-lane: $(BUILD)/mle_lane/1_floorplan.odb
 pdn-lane:       $(BUILD)/mle_lane/2_pdn.odb
@@ -403,10 +412,11 @@ picture-lane:   $(BUILD)/mle_lane/4_place.png
 cts-lane:       $(BUILD)/mle_lane/5_cts.odb
 route-lane:     $(BUILD)/mle_lane/6_route.odb $(BUILD)/mle_lane/6_final.gds
 eco-lane:       $(BUILD)/mle_lane/7_eco.odb
+leakage-lane:   $(BUILD)/mle_lane/8_leakage.odb
 gds-lane:       $(BUILD)/mle_lane/final.gds
 views-lane:     $(ROUTED_LANE_LEF) $(ROUTED_LANE_LIBS)
 views-placed-lane: $(PLACED_LANE_LEF) $(PLACED_LANE_LIBS)
-final-lane:     eco-lane gds-lane views-lane runs/mle_lane_route.png
+final-lane:     leakage-lane gds-lane views-lane runs/mle_lane_route.png
 floorplan-top:  $(BUILD)/mle_top/1_floorplan.odb
 pdn-top:        $(BUILD)/mle_top/2_pdn.odb
 scan-top:       $(BUILD)/mle_top/3_scan.odb
@@ -416,9 +426,10 @@ power-sources-top: signoff/mle_top_power.toml
 cts-top:        $(BUILD)/mle_top/5_cts.odb
 route-top:      $(BUILD)/mle_top/6_route.odb $(BUILD)/mle_top/6_final.gds
 eco-top:        $(BUILD)/mle_top/7_eco.odb
+leakage-top:    $(BUILD)/mle_top/8_leakage.odb
 gds-top:        $(BUILD)/mle_top/final.gds
 views-top:      $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS)
-final-top:      eco-top gds-top views-top runs/mle_top_route.png
+final-top:      leakage-top gds-top views-top runs/mle_top_route.png
 check-floorplan-lane: check-floorplan-mle_lane
 check-floorplan-top:  check-floorplan-mle_top
 check-floorplan: check-floorplan-mle_lane check-floorplan-mle_top

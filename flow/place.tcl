@@ -55,10 +55,12 @@ detailed_placement
 # Timing repair at SS
 # -----------------------------------------------------------------------------
 
-# RVT is the default threshold, so repair moves a cell to LVT or SLVT only
-# where slack needs it. The margin is kept for the clock tree and the routes.
+# RVT is the default threshold, so repair moves a cell to LVT only where slack
+# needs it, and SLVT is left to the ECO. The margin is kept for the clock tree
+# and the routes.
 # Logic and pin order stay as synthesis left them, so that the placed
 # netlist is proved against the RTL as quickly as the synthesized one.
+set_dont_use $::env(REPAIR_DONT_USE)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -max_passes $::env(PLACE_REPAIR_PASSES) \
   -skip_pin_swap

@@ -27,6 +27,7 @@ report_stage 6_global_route
 
 # Repair on the global routes, which are updated where cells changed
 global_route -start_incremental
+set_dont_use $::env(REPAIR_DONT_USE)
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_pin_swap
 set hold_ends [report_hold_ends 6_global_route $::env(HOLD_MARGIN)]

@@ -32,8 +32,8 @@ step() {
 # Layout of both levels from the RTL, and release 1.0's base from its own commit
 # ------------------------------------------------------------------------------
 
-step layout_lane $MAKE final-lane
-step layout_top  $MAKE final-top
+step layout_lane $MAKE -j 4 final-lane
+step layout_top  $MAKE -j 4 final-top
 step base_check  $MAKE base-check
 
 # ------------------------------------------------------------------------------
@@ -47,12 +47,13 @@ step signoff_top  signoff run signoff/mle_top.toml  -j "$JOBS" $RECORD
 # The project's own checks on the final netlists
 # ------------------------------------------------------------------------------
 
-step floorplan    $MAKE check-floorplan FLOORPLAN_STAGE=7_eco
+step floorplan    $MAKE check-floorplan FLOORPLAN_STAGE=8_leakage
 step scan_shift   $MAKE scan-shift-lane scan-shift-top \
-  SCAN_LANE_NETLIST=build/mle_lane/7_eco.v SCAN_TOP_NETLIST=build/mle_top/7_eco.v
+  SCAN_LANE_NETLIST=build/mle_lane/8_leakage.v SCAN_TOP_NETLIST=build/mle_top/8_leakage.v
 step reset_x      $MAKE reset-x
 step power_ratios $MAKE power-ratios
 step vt_leakage   $MAKE vt-leakage
+step vt_origin    $MAKE vt-origin
 step flat_timing  $MAKE flat-timing
 step sram_enables $MAKE sram-enables
 step sram_clocks  $MAKE sram-clocks
@@ -76,9 +77,9 @@ step hold_report    $MAKE hold-report
 # Each own check against its damaged inputs
 # ------------------------------------------------------------------------------
 
-step floorplan_test    $MAKE check-floorplan-test FLOORPLAN_STAGE=7_eco
+step floorplan_test    $MAKE check-floorplan-test FLOORPLAN_STAGE=8_leakage
 step scan_shift_test   $MAKE scan-shift-lane-test scan-shift-top-test \
-  SCAN_LANE_NETLIST=build/mle_lane/7_eco.v SCAN_TOP_NETLIST=build/mle_top/7_eco.v
+  SCAN_LANE_NETLIST=build/mle_lane/8_leakage.v SCAN_TOP_NETLIST=build/mle_top/8_leakage.v
 step reset_x_test      $MAKE reset-x-test
 step power_ratios_test $MAKE power-ratios-test
 step vt_leakage_test   $MAKE vt-leakage-test

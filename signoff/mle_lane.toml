@@ -8,7 +8,7 @@ design  = "designs/mle_lane.json"
 # The final stage unless a run judges an earlier layout (-D stage=7_base for
 # release 1.0's)
 [vars]
-stage = "7_eco"
+stage = "8_leakage"
 
 [files]
 synth = "build/synth/mle_lane/mle_lane.v"

@@ -12,7 +12,7 @@ patience = 3
 # judges an earlier layout (-D stage=7_base for release 1.0's).
 [vars]
 lane_views = "build/mle_lane/views"
-stage      = "7_eco"
+stage      = "8_leakage"
 
 [files]
 synth = "build/synth/mle_top/mle_top.v"

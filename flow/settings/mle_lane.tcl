@@ -68,6 +68,10 @@ setting POST_GLOBAL_PLACE_TCL [file dirname [info script]]/../scan_stitch.tcl
 setting PORT_BUFFER_CELL      BUFx2_ASAP7_75t_R
 setting TIE_CELL_PINS         {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H}
 setting DONT_USE_CELLS        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+# Repairs ahead of the ECO take no SLVT cell. Sized on estimated wires, they
+# resize all cells together and took SLVT on paths that end with 100 ps and
+# more to spare (runs/power_recovery_1.2.rst).
+setting REPAIR_DONT_USE       {*_ASAP7_75t_SL}
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -121,4 +125,16 @@ setting PHYSICAL_CELLS        {TAPCELL_* FILLER*}
 # photon pipe's adder chains came out 20 ps short of it.
 setting ECO_SETUP_MARGIN      50
 setting ECO_HOLD_MARGIN       5
+
+# -----------------------------------------------------------------------------
+# Threshold recovery
+# -----------------------------------------------------------------------------
+
+# Cells move to a higher threshold wherever the paths through them and through
+# the cells that they drive keep this much setup slack at SS, and the hold
+# floor at FF. Timed flat at the top, paths inside a lane read up to 17 ps
+# worse than in the lane alone, from the top's clock tree, so the floor lies
+# 5 ps above the ECO's margin.
+setting LEAKAGE_SETUP_FLOOR   55
+setting LEAKAGE_HOLD_FLOOR    6
 

@@ -94,6 +94,10 @@ setting POST_GLOBAL_PLACE_TCL [file dirname [info script]]/../scan_stitch.tcl
 setting PORT_BUFFER_CELL      BUFx2_ASAP7_75t_R
 setting TIE_CELL_PINS         {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H}
 setting DONT_USE_CELLS        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+# Repairs ahead of the ECO take no SLVT cell. Sized on estimated wires, they
+# resize all cells together and took SLVT on paths that end with 100 ps and
+# more to spare (runs/power_recovery_1.2.rst).
+setting REPAIR_DONT_USE       {*_ASAP7_75t_SL}
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -151,4 +155,15 @@ setting PHYSICAL_CELLS        {TAPCELL_* FILLER*}
 # release 1.2, section 5).
 setting ECO_SETUP_MARGIN      50
 setting ECO_HOLD_MARGIN       3
+
+# -----------------------------------------------------------------------------
+# Threshold recovery
+# -----------------------------------------------------------------------------
+
+# Cells move to a higher threshold wherever the paths through them and through
+# the cells that they drive keep this much setup slack at SS, which leaves
+# 10 ps over the top's target for the lanes' paths timed flat, and the hold
+# floor at FF.
+setting LEAKAGE_SETUP_FLOOR   55
+setting LEAKAGE_HOLD_FLOOR    6
 
