@@ -332,8 +332,9 @@ sram-enables-test mbist-netlist-test: %-test: $(SRAM_FILES) $(SRAM_DIR)/rtl/idle
 # clk pin and its accesses (core_clk edges with ce_in high) and pairs them
 # cycle by cycle. It runs in the bench runs of the SRAM enable check, traced
 # from the same 10 ns, and in a scan shift through every chain of the same
-# netlists, the power ratios' own unless SRAM_CLOCK_NETLIST_<level> names
-# another. In the idle run the spine's SRAMs must see no edge at all.
+# netlists, at the top and in the lane's own scan bench, the power ratios'
+# netlists unless SRAM_CLOCK_NETLIST_<level> names another. In the idle run
+# the spine's SRAMs must see no edge at all.
 SRAM_CLOCK_DIR   := $(BUILD)/sram_clocks
 SRAM_CLOCK_RUNS  := workload idle quarter mbist
 SRAM_CLOCK_PROBE := tests/sram_clocks/sram_clock_probe.sv
@@ -359,15 +360,28 @@ $(SRAM_CLOCK_DIR)/shift/shift.log: $(SCAN_SOURCES) tests/scan_shift/scan_shift_t
 	sed -i '1i +define+SRAM_CLOCK_REFERENCE=scan_shift_top_tb.core_clk' $(@D)/files.f
 	$(call simulate,$(@D)/files.f,scan_shift_top_tb,$(@D),$@)
 
+$(SRAM_CLOCK_DIR)/shift_lane/shift.log: $(SCAN_SOURCES) tests/scan_shift/scan_shift_lane_tb.sv $(SRAM_CLOCK_PROBE) pt-always
+	python3 scripts/scan_chains.py $(SRAM_CLOCK_NETLIST_mle_lane) --top mle_lane \
+	  --kit $(PLATFORM_DIR)/verilog/stdcell --out $(@D) \
+	  --bench tests/scan_shift/scan_shift_check.sv tests/scan_shift/scan_shift_lane_tb.sv $(SRAM_CLOCK_PROBE)
+	sed -i '1i +define+SRAM_CLOCK_REFERENCE=scan_shift_lane_tb.core_clk' $(@D)/files.f
+	$(call simulate,$(@D)/files.f,scan_shift_lane_tb,$(@D),$@)
+
+# Both levels are judged before the verdict, so that a miss in the lane's own
+# shift is reported even when the top's runs fail.
 .PHONY: sram-clocks
 sram-clocks: $(foreach run,$(SRAM_CLOCK_RUNS),$(SRAM_CLOCK_DIR)/bench/$(run).log) $(SRAM_CLOCK_DIR)/shift/shift.log \
-    scripts/sram_clocks.py
+    $(SRAM_CLOCK_DIR)/shift_lane/shift.log scripts/sram_clocks.py
 	python3 scripts/sram_clocks.py --srams $(SRAM_COUNT) --out $(SRAM_CLOCK_DIR)/summary.json \
 	  $(foreach run,$(SRAM_CLOCK_RUNS),--run $(run) $(SRAM_CLOCK_DIR)/bench/$(run).log) \
-	  --run shift $(SRAM_CLOCK_DIR)/shift/shift.log $(addprefix --never idle=,$(SRAM_CLOCK_IDLE))
+	  --run shift $(SRAM_CLOCK_DIR)/shift/shift.log $(addprefix --never idle=,$(SRAM_CLOCK_IDLE)); \
+	  top=$$?; \
+	  python3 scripts/sram_clocks.py --srams 4 --out $(SRAM_CLOCK_DIR)/summary_lane.json \
+	  --run shift_lane $(SRAM_CLOCK_DIR)/shift_lane/shift.log && exit $$top
 
 # The check must fail on a copy of the top netlist with one SRAM's clock gate
-# held open, and on a copy of the lane netlist with one gate's clock inverted.
+# held open, and on copies of the lane netlist with one gate's clock inverted
+# and with the same gate opened by scan enable.
 SRAM_CLOCK_DAMAGE      := u_burst_bank0
 SRAM_CLOCK_DAMAGE_LANE := u_photon_buf0
 
@@ -375,6 +389,50 @@ SRAM_CLOCK_DAMAGE_LANE := u_photon_buf0
 sram-clocks-test:
 	MAKE="$(MAKE)" scripts/sram_clocks_test.sh $(SRAM_CLOCK_NETLIST_mle_top) $(SRAM_CLOCK_DAMAGE) $(SRAM_CLOCK_DIR)/test \
 	  $(SRAM_CLOCK_NETLIST_mle_lane) $(SRAM_CLOCK_DAMAGE_LANE)
+
+# The bench on the RTL with a checker bound into both SRAM models, which fails
+# a run at any rising edge of a macro's clk that is not a rising edge of
+# core_clk with ce_in high. Sign-off's bench may not reach inside the design,
+# so this check stands in for it where only a macro's clock pin differs. The
+# runs are the bench's own from design.json. The lane's configuration runs
+# the same bench on the same files, so a lane run is added only where its
+# plusargs differ from every top run.
+SRAM_CLOCK_BENCH_DIR     := $(BUILD)/sram_clock_bench
+SRAM_CLOCK_CHECKER       := tests/sram_clocks/sram_clock_checker.sv
+SRAM_CLOCK_BENCH_RTL     := $(FILES_mle_top)
+SRAM_CLOCK_BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SRAM_CLOCK_BENCH_TABLE   := $(shell python3 -c 'import json, sys; \
+  top, lane = ([" ".join(entry.split()) for entry in json.load(open(name))["bench"]["plusargs"]] for name in sys.argv[1:]); \
+  runs = [(entry, "") for entry in top] + [(entry, "lane_") for entry in lane if entry not in top]; \
+  print(" ".join(prefix + entry.split()[0].removeprefix("+test=") + "=" + entry.replace(" ", ",") for entry, prefix in runs))' \
+  design.json designs/mle_lane.json)
+SRAM_CLOCK_BENCH_RUNS    := $(foreach run,$(SRAM_CLOCK_BENCH_TABLE),$(firstword $(subst =, ,$(run))))
+sram_clock_bench_args     = $(subst $(comma), ,$(patsubst $(1)=%,%,$(filter $(1)=%,$(SRAM_CLOCK_BENCH_TABLE))))
+
+$(SRAM_CLOCK_BENCH_DIR)/rtl.f: $(SRAM_CLOCK_BENCH_RTL) $(SRAM_CLOCK_BENCH_FILES) $(SRAM_CLOCK_CHECKER) \
+    $(wildcard macros/*.sv) pt-always
+	mkdir -p $(@D)
+	printf '%s\n' $(SRAM_KIT_SEQ) $(wildcard macros/*.sv) $(SRAM_CLOCK_BENCH_RTL) $(SRAM_CLOCK_BENCH_FILES) \
+	  $(SRAM_CLOCK_CHECKER) > $@
+
+# The log is kept when a run fails, for its first failing edge.
+$(SRAM_CLOCK_BENCH_DIR)/%.pass: $(SRAM_CLOCK_BENCH_DIR)/rtl.f pt-always
+	@rm -f $@
+	@echo "RUN   $* $(call sram_clock_bench_args,$*)"
+	@$(call simulate_bench,$<,mle_top_tb,$(call sram_clock_bench_args,$*),$(@:.pass=.log))
+	@touch $@
+
+.PHONY: sram-clock-bench
+sram-clock-bench: $(foreach run,$(SRAM_CLOCK_BENCH_RUNS),$(SRAM_CLOCK_BENCH_DIR)/$(run).pass)
+	@test -n "$(SRAM_CLOCK_BENCH_RUNS)" || { echo "FAIL  SRAM clock bench: no runs read from the bench"; exit 1; }
+	@echo "PASS  SRAM clock bench: $(words $(SRAM_CLOCK_BENCH_RUNS)) runs on the RTL with every SRAM clock edge on an access"
+
+# The checker must fail on a copy of the RTL with photon buffer 0's clock gate
+# clocked through an inverter, and on release 1.1's RTL, whose wrappers clock
+# every macro ungated.
+.PHONY: sram-clock-bench-test
+sram-clock-bench-test: $(FILES_mle_top) $(SRAM_CLOCK_CHECKER)
+	MAKE="$(MAKE)" scripts/sram_clock_bench_test.sh $(SRAM_CLOCK_BENCH_DIR)/test '$(REL11_COMMIT)' $(FILES_mle_top)
 
 # ------------------------------------------------------------------------------
 # SRAM clocks and power by run

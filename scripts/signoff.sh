@@ -57,6 +57,7 @@ step vt_origin    $MAKE vt-origin
 step flat_timing  $MAKE flat-timing
 step sram_enables $MAKE sram-enables
 step sram_clocks  $MAKE sram-clocks
+step sram_clock_bench $MAKE sram-clock-bench
 step mbist_netlist $MAKE mbist-netlist
 
 # ------------------------------------------------------------------------------
@@ -86,6 +87,7 @@ step vt_leakage_test   $MAKE vt-leakage-test
 step flat_timing_test  $MAKE flat-timing-test
 step sram_enables_test $MAKE sram-enables-test
 step sram_clocks_test  $MAKE sram-clocks-test
+step sram_clock_bench_test $MAKE sram-clock-bench-test
 step mbist_netlist_test $MAKE mbist-netlist-test
 step reports_test      $MAKE reports-test
 step handoff_timing_test $MAKE handoff-timing-test

@@ -4,7 +4,7 @@
 # =============================================================================
 
 # sram_clocks_test.sh TOP_NETLIST SRAM FOLDER LANE_NETLIST LANE_SRAM
-# Two damaged copies, each checked with the other level's netlist as it
+# Three damaged copies, each checked with the other level's netlist as it
 # stands; the netlists as they stand are judged by the check itself.
 #   gate_open:      the top SRAM's clock gate with its ENA pin tied high. The
 #                   check must fail on that SRAM in the idle run, where the
@@ -13,6 +13,9 @@
 #                   that its macro is clocked on the falling edge of core_clk.
 #                   The check must fail on that SRAM in the workload run, with
 #                   edges apart from the accessed edges of core_clk.
+#   scan_enable:    the lane SRAM's clock gate with its ENA pin driven by
+#                   test_scan_en. The check must fail on that SRAM in the
+#                   lane's own scan shift, where no SRAM may be clocked.
 
 top=$1
 sram=$2
@@ -53,8 +56,13 @@ python3 scripts/damage_sram.py $lane $lane_sram $work/clock_inverted.v --invert-
 expect clock_inverted "^MISS  workload +[^ ]*$lane_sram +edges +[1-9][0-9]* .*edges without an access" \
   SRAM_CLOCK_NETLIST_mle_lane=$work/clock_inverted.v SRAM_CLOCK_RUNS=workload SRAM_CLOCK_IDLE=
 
+python3 scripts/damage_sram.py $lane $lane_sram $work/scan_enable.v --ena test_scan_en || exit 1
+expect scan_enable "^MISS  shift_lane +$lane_sram +edges +[1-9][0-9]* .*edges without an access" \
+  SRAM_CLOCK_NETLIST_mle_lane=$work/scan_enable.v SRAM_CLOCK_RUNS= SRAM_CLOCK_IDLE=
+
 if [ $misses -gt 0 ]; then
   echo "FAIL  sram-clocks test: $misses cases wrong"
   exit 1
 fi
-echo "PASS  sram-clocks test: the check fails on a held-open gate ($sram) and an inverted gate clock ($lane_sram)"
+echo "PASS  sram-clocks test: the check fails on a held-open gate ($sram), an inverted gate clock ($lane_sram)" \
+  "and a gate opened by scan enable in the lane's shift ($lane_sram)"
