@@ -79,9 +79,38 @@ proc same_footprint {old new} {
   return [expr {[llength $pins] == 0}]
 }
 
+# At the top, the paths into and out of the lanes are timed through the
+# lanes' views, and flat timing read a lane's scan-out path 30 ps worse than
+# the top did once the top's repeaters on it had been swapped. Their cells keep
+# their threshold.
+set kept_cells {}
+if {[info exists ::env(LEAKAGE_KEEP_BLOCK_PATHS)] && $::env(LEAKAGE_KEEP_BLOCK_PATHS)} {
+  set block_inputs {}
+  set block_outputs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin direction] eq "input"} {
+          lappend block_inputs $pin
+        } else {
+          lappend block_outputs $pin
+        }
+      }
+    }
+  }
+  foreach cell [concat [all_fanin -to $block_inputs -flat -only_cells] \
+                  [all_fanout -from $block_outputs -flat -only_cells]] {
+    dict set kept_cells [get_full_name $cell] 1
+  }
+  utl::info FLW 126 "[dict size $kept_cells] cells on paths into and out of the lanes keep their threshold"
+}
+
 proc candidates {flavour} {
   set list {}
   foreach inst [$::block getInsts] {
+    if {[dict exists $::kept_cells [$inst getName]]} {
+      continue
+    }
     set master [[$inst getMaster] getName]
     if {![string match *_ASAP7_75t_$flavour $master] || [string match FILLER* $master]
         || [string match TAPCELL* $master] || [string match ICG* $master]

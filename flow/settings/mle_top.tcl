@@ -161,9 +161,10 @@ setting ECO_HOLD_MARGIN       3
 # -----------------------------------------------------------------------------
 
 # Cells move to a higher threshold wherever the paths through them and through
-# the cells that they drive keep this much setup slack at SS, which leaves
-# 10 ps over the top's target for the lanes' paths timed flat, and the hold
-# floor at FF.
+# the cells that they drive keep this much setup slack at SS, 10 ps over the
+# top's target, and the hold floor at FF. Cells on the paths into and out of
+# the lanes keep theirs, since the top times those through the lanes' views.
 setting LEAKAGE_SETUP_FLOOR   55
 setting LEAKAGE_HOLD_FLOOR    6
+setting LEAKAGE_KEEP_BLOCK_PATHS 1
 
