@@ -98,8 +98,8 @@ if {[info exists ::env(LEAKAGE_KEEP_BLOCK_PATHS)] && $::env(LEAKAGE_KEEP_BLOCK_P
       }
     }
   }
-  foreach cell [concat [all_fanin -to $block_inputs -flat -only_cells] \
-                  [all_fanout -from $block_outputs -flat -only_cells]] {
+  foreach cell [concat [get_fanin -to $block_inputs -flat -only_cells] \
+                  [get_fanout -from $block_outputs -flat -only_cells]] {
     dict set kept_cells [get_full_name $cell] 1
   }
   utl::info FLW 126 "[dict size $kept_cells] cells on paths into and out of the lanes keep their threshold"
