@@ -3,32 +3,32 @@ mle_lane,bench_lane_pixel_cycles,1792
 mle_lane,bench_pixel_interval_cycles,407
 mle_lane,bench_power_end_ns,18487
 mle_lane,bench_power_start_ns,11987
-mle_lane,cell_area_um2,3716.4
+mle_lane,cell_area_um2,3703.66
 mle_lane,core_area_um2,9335.87
 mle_lane,die_area_um2,9536.49
 mle_lane,excepted_endpoints,0
 mle_lane,exceptions,2
-mle_lane,hold_slack_ns,0.00698
+mle_lane,hold_slack_ns,0.008455
 mle_lane,period_ns,1
-mle_lane,power_mw,13.4047
+mle_lane,power_mw,13.219
 mle_lane,setup_slack_ns,0.05117
 mle_lane,synth_cells,22514
 mle_lane,timed_endpoints,26183
-mle_lane,wire_length_um,122704
+mle_lane,wire_length_um,126206
 mle_top,bench_lane_pixel_cycles,1792
 mle_top,bench_pixel_interval_cycles,407
 mle_top,bench_power_end_ns,18487
 mle_top,bench_power_start_ns,11987
-mle_top,cell_area_um2,3213.5
+mle_top,cell_area_um2,3280.47
 mle_top,core_area_um2,12779.5
 mle_top,die_area_um2,53119.7
 mle_top,excepted_endpoints,1712
 mle_top,exceptions,10
-mle_top,hold_slack_ns,0.00822
+mle_top,hold_slack_ns,0.008454
 mle_top,max_delays_ns,13.5
 mle_top,period_ns,1
-mle_top,power_mw,62.8516
-mle_top,setup_slack_ns,0.100258
+mle_top,power_mw,61.8224
+mle_top,setup_slack_ns,0.055339
 mle_top,synth_cells,15730
 mle_top,timed_endpoints,26136
-mle_top,wire_length_um,174902
+mle_top,wire_length_um,178203
