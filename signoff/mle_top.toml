@@ -127,3 +127,15 @@ reason = "the fabric holds the configuration word and the table entry from its r
 scheme = "qualified"
 from   = ["u_reg_core.stat_data", "u_reg_core.tbl_accept"]
 reason = "the core holds the status snapshot and the table answer from its toggle until the acknowledge returns; the fabric captures them only on the cycle the synchronized toggle arrives"
+
+# ------------------------------------------------------------------------------
+# Power of the lanes
+# ------------------------------------------------------------------------------
+
+# Sign-off takes a hardened block's power from its own run only when that run
+# passes, and the lane's is open on its mutant bar in some draws (tb/pending).
+# Each lane instance is charged the lane's own sign-off figure (power_mw of
+# mle_lane in runs/signoff.csv, its workload at SS, SRAMs included), which
+# equals what a passing lane run gives the top.
+[power]
+macro_mw.mle_lane = 13.219
