@@ -188,9 +188,9 @@ trees) in brackets.
 ========== ============ =================== =================== ===================
 Level      Clock        SS                  TT                  FF
 ========== ============ =================== =================== ===================
-mle_lane   core_clk     180.9 ps (202.3)    130.2 ps (145.9)    102.3 ps (114.8)
-mle_top    core_clk     302.2 ps (292.0)    223.9 ps (216.7)    179.6 ps (174.6)
-mle_top    fabric_clk   141.4 ps (144.0)    98.6 ps (100.0)     74.7 ps (75.3)
+mle_lane   core_clk     207.8 ps (202.3)    149.8 ps (145.9)    117.7 ps (114.8)
+mle_top    core_clk     354.3 ps (292.0)    265.7 ps (216.7)    216.0 ps (174.6)
+mle_top    fabric_clk   138.8 ps (144.0)    96.5 ps (100.0)     72.8 ps (75.3)
 ========== ============ =================== =================== ===================
 
 A timer reproduces sign-off's slack from these views when it reads the kit's
@@ -273,24 +273,29 @@ GDS              a new layout of both levels inside the same outline, the
                  top with the new lanes merged
 LEF              unchanged, byte for byte, at both levels
 Liberty          written with the layout's wires, which release 1.1's
-                 views lacked (below); lane area 5,764.9 to 5,780.3 um2,
-                 top 28,351.5 to 28,398.7 um2; each pin's capacitance now
+                 views lacked (below); lane area 5,764.9 to 5,767.6 um2,
+                 top 28,351.5 to 28,414.7 um2; each pin's capacitance now
                  includes its net's wire inside the block (at SS: the
-                 lane's ``core_clk`` 1.16 to 5.39 fF, the top's
-                 ``core_clk`` 1.16 to 1.32 fF and ``fabric_clk`` 1.16 to
-                 13.67 fF, at most 16.0 fF on ``ahb_hsel``); clock tree
-                 path at SS (min to max, rise) in the lane 125.7 to 175.4
-                 ps to 141.5 to 169.6 ps, at the top 132.4 to 245.9 ps to
-                 171.7 to 320.1 ps on ``core_clk`` and 50.3 to 57.1 ps to
-                 75.2 to 83.8 ps on ``fabric_clk``; every setup, hold and
-                 clock-to-output arc moves, at SS by up to 111 ps in the
-                 lane and up to 287 ps at the top (clock-to-output of
-                 ``test_scan_out[32]``). The views carry no power data:
-                 the block's power is in the power report
+                 lane's ``core_clk`` 1.16 to 5.58 fF, the top's
+                 ``core_clk`` 1.16 to 3.51 fF and ``fabric_clk`` 1.16 to
+                 13.75 fF, at most 15.6 fF on ``ahb_hwdata[4]``); clock
+                 tree path at SS (min to max, rise) in the lane 125.7 to
+                 175.4 ps to 165.8 to 192.2 ps, at the top 132.4 to 245.9
+                 ps to 187.9 to 370.4 ps on ``core_clk`` and 50.3 to 57.1
+                 ps to 72.5 to 80.5 ps on ``fabric_clk``; every setup, hold
+                 and clock-to-output arc moves, at SS by up to 160 ps on
+                 hold (``m_axis_tready``) and 390 ps on clock-to-output
+                 (``test_scan_out[32]``) at the top. The setup arcs of
+                 ``test_scan_en`` and ``test_mbist_en`` are written from
+                 the flow's constraints, which give both pins ten core
+                 cycles, so they are up to 1,595 ps shorter at the top and
+                 740 ps in the lane; both pins are static in every mode.
+                 The views carry no power data: the block's power is in
+                 the power report
 Netlist          new: 19 SRAM clock gates (``ICGx8DC``) beside the SRAM
                  clock pins, 25 lock-up latches in the top's scan chains,
-                 fewer hold buffers (lane 435, top 175; release 1.1 445 and
-                 648)
+                 fewer hold buffers (lane 404, top 410; release 1.1 445 and
+                 648), and 1.5% of the cells SLVT (release 1.1 4.2%)
 SPEF             new, from the new layouts
 SDC              the same commands and budgets; the reference latencies
                  follow the new trees (table above)

@@ -120,6 +120,9 @@ power_recovery_1.2.rst              release 1.2: release 1.1's SRAM clock
                                     edges, SRAM and block power and hold
                                     buffers by class, the SRAM clock gates and
                                     hold repair causes, the timing views'
-                                    missing wires, and every figure before
-                                    and after
+                                    missing wires, every figure before and
+                                    after, and the leakage work: where the
+                                    SLVT cells came from, the fixes, the
+                                    threshold recovery stage and the release
+                                    run (section 8)
 =================================== ===========================================

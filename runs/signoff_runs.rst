@@ -251,8 +251,8 @@ section 6 of the release 1.1 record (runs/eco_1.1.rst).
 ===============================
 
 The runs below judged release 1.2's layouts (Power recovery of release 1.2,
-sections 4 and 5), in this order. No ``make release`` was run for release
-1.2.
+sections 4 and 5), in this order. No ``make release`` was run on these
+layouts.
 
 * ``make signoff SIGNOFF_JOBS=8`` at commit 2268432, on the first layouts:
   lane SIGNOFF FAIL on mutants alone (25 of 30, against 26); top SIGNOFF FAIL
@@ -274,3 +274,25 @@ sections 4 and 5), in this order. No ``make release`` was run for release
   26 of 30 and control 20 of 20; power 62.852 mW, IR 0.87% VDD and 0.96%
   VSS. runs/signoff.csv holds the figures of this run and of the lane's run
   above.
+
+10. Sign-off runs of release 1.2 after the leakage work
+=======================================================
+
+The runs below judged the layouts with threshold recovery (Power recovery of
+release 1.2, section 8), in this order.
+
+* ``make signoff SIGNOFF_JOBS=8`` in a clean clone at commit 88ee0bb: lane
+  SIGNOFF PASS mle_lane, 28 passed, setup +51.17 ps, hold +8.455 ps, mutants
+  26 of 30 and control 18 of 20 (the ``tb/pending`` rows then in place had
+  nothing left under them). The run was stopped during the top's sign-off,
+  once flat timing had read +24.95 ps.
+* ``signoff run signoff/mle_top.toml -j 8 --record`` in the same clone on
+  the top of commit 502281f, with the lane's run above: SIGNOFF PASS
+  mle_top, 29 passed, setup +55.34 ps, hold +8.45 ps, power 61.822 mW with
+  each lane's power from its own run, IR 0.94% on the worse rail, mutants 26
+  of 30 and control 20 of 20. runs/signoff.csv holds the figures of this
+  run and of the lane's run above.
+* ``make release SIGNOFF_JOBS=8`` in a clean clone of commit 9419b6f with an
+  empty build folder: SIGNOFF FAIL mle_lane on mutants alone, 29 passed,
+  mutants 25 of 30 (survivors 4, 13, 14, 27 and 28), record check passed
+  with the same figures; top SIGNOFF FAIL mle_top on levels alone (the lane's run failed), 30 passed, record check passed, setup +55.34 ps, hold +8.45 ps, power 61.822 mW.

@@ -132,10 +132,9 @@ reason = "the core holds the status snapshot and the table answer from its toggl
 # Power of the lanes
 # ------------------------------------------------------------------------------
 
-# Sign-off takes a hardened block's power from its own run only when that run
-# passes, and the lane's is open on its mutant bar in some draws (tb/pending).
+# The lane's sign-off is open on its mutant bar in some draws (tb/pending).
 # Each lane instance is charged the lane's own sign-off figure (power_mw of
-# mle_lane in runs/signoff.csv, its workload at SS, SRAMs included), which
-# equals what a passing lane run gives the top.
+# mle_lane in runs/signoff.csv, its workload at SS, SRAMs included), so that
+# the top's power and IR count the lanes whatever the lane's run gave.
 [power]
 macro_mw.mle_lane = 13.219

@@ -21,38 +21,43 @@ again from the RTL at release 1.1's outline, ports, pins and pin order. The
 hold repair was cut at its causes where that worked: the top's scan chains
 run one clock gate's flops at a time with lock-up latches, and the top's
 port registers behind a late clock gate are clocked nearer the mean. The
-record is runs/power_recovery_1.2.rst (Power recovery of release 1.2).
+leakage that the new layouts' repairs had added was taken back at its
+causes, and a final stage swaps cells to a higher threshold where slack
+allows. The record is runs/power_recovery_1.2.rst (Power recovery of release
+1.2), section 8 for the leakage.
 
-The figures below come from the layouts built from the RTL at commit
-126e20e (`make final-lane final-top`; no later commit of this release
-changes a layout input), sign-off's runs of both levels with
-`--record` and the configuration of commit 1a6047c (which wrote runs/signoff.csv), and the own checks
-`make flat-timing power-ratios vt-leakage sram-enables sram-clocks
-mbist-netlist power-recovery views-change view-arcs`, as listed in the
-record's section 5.1. Release 1.1's figures are in brackets.
+The figures below come from the layouts of commit 502281f (no later commit
+changes a layout input), sign-off's runs of both levels with `--record` in a
+clean clone (which wrote runs/signoff.csv), and the own checks `make
+flat-timing vt-leakage power-ratios power-recovery` on the same layouts
+(record, sections 8.5 and 8.6). `make release SIGNOFF_JOBS=8` in a clean
+clone of commit 9419b6f with an empty build folder built the same layouts
+and gave the same sign-off figures, but the lane's mutant draw there caught
+25 of 30 against 26, so release 1.2 is not signed off (Open). Release 1.1's
+figures are in brackets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| SRAM clock edges | only on accesses, none in shift | all 19 SRAMs in workload, idle, quarter, mbist and scan shift; 24,337 edges for 24,337 accesses in the workload window (113,796 edges) | `make sram-clocks`, `make power-recovery` |
+| SRAM clock edges | only on accesses, none in shift | all 19 SRAMs in workload, idle, quarter, mbist and scan shift at both levels | `make sram-clocks`, `make power-recovery` |
 | Spine SRAMs idle | leakage only | 0.387 mW for the three (8.457 mW) | `make power-recovery` |
 | SRAM power, workload, idle, quarter, mbist | | 12.594, 2.449, 5.008, 42.798 mW (49.617, 10.519, 20.929, 53.715) | `make power-recovery` |
-| Block power, standard cells and SRAMs | | 43.523 mW at full load (79.747), 4.694 idle (12.342), 14.671 at a quarter (30.096) | `make power-recovery` |
-| Standard-cell power, full load | | 30.929 mW (30.130) | `make power-ratios` |
-| Idle and quarter-load ratios | at most 15% and 40% | 7.3% and 31.2% (6.05%, 30.42%) | `make power-ratios` |
+| Block power, standard cells and SRAMs | | 42.343 mW at full load (79.747), 3.939 idle (12.342), 13.834 at a quarter (30.096) | `make power-recovery` |
+| Standard-cell power, full load | | 29.749 mW (30.130) | `make power-ratios` |
+| Idle and quarter-load ratios | at most 15% and 40% | 5.0% and 29.7% (6.05%, 30.42%) | `make power-ratios` |
+| Leakage at SS | at most release 1.1's | 0.376 mW, 1.3% of full load (0.595 mW, 2.0%) | `make vt-leakage` |
+| SLVT share | at most 35% | lane 1.9%, top 0.2%, block 1.5% (4.4%, 3.4%, 4.2%) | `make vt-leakage` |
 | Lane setup at SS | at least +45.6 ps | +51.17 ps (+55.6) | lane sign-off |
-| Top setup at SS | at least +45.3 ps | +100.26 ps (+55.3) | top sign-off |
-| Flat setup at SS | at least +33.0 ps | +40.29 ps (+43.0) | `make flat-timing` |
-| Hold at FF, lane, top, flat | at least +5 ps | +6.98, +8.22, +7.00 ps (+5.7, +5.8, +5.8) | both sign-offs, `make flat-timing` |
-| Hold buffers, lane | at most 222 | 435 (445): missed, see Open | `make power-recovery` |
-| Hold buffers, top | at most 324 | 175 (648) | `make power-recovery` |
+| Top setup at SS | at least +45.3 ps | +55.34 ps (+55.3) | top sign-off |
+| Flat setup at SS | at least +33.0 ps | +36.31 ps (+43.0) | `make flat-timing` |
+| Hold at FF, lane, top, flat | at least +5 ps | +8.46, +8.45, +6.27 ps (+5.7, +5.8, +5.8) | both sign-offs, `make flat-timing` |
+| Hold buffers, lane | at most 222 | 404 (445): missed, see Open | `make power-recovery` |
+| Hold buffers, top | at most 324 | 410 (648): missed, see Open | `make power-recovery` |
 | Outline, ports, pins, pin order | as released | unchanged: sign-off's frozen check against the rebuilt 1.0 layouts; both LEF files equal release 1.1's byte for byte | both sign-offs, `make views-change` |
-| Lane utilization | 56% | 55.6% (55.4%) | floorplan check on the final layout |
-| SLVT share | at most 35% | lane 6.2%, top 12.1%, block 7.3% (4.4%, 3.4%, 4.2%) | `make vt-leakage` |
-| Leakage at SS | under 6% of full load | 0.872 mW, 2.8% (0.595 mW, 2.0%) | `make vt-leakage` |
-| Cell area | | lane 3,716.4 um2 (3,701.0), top 3,213.5 um2 (3,227.8) | both sign-offs |
-| Static IR drop | lane 0.6%, top 1.8% | lane 0.16% VDD, 0.18% VSS (0.22%); top 0.87% VDD, 0.96% VSS (1.23%, 1.34%), the lanes charged with their own sign-off power | both sign-offs |
+| Lane utilization | 56% | 55.4% (55.4%) | floorplan check on the final layout |
+| Cell area | | lane 3,703.7 um2 (3,701.0), top 3,280.5 um2 (3,227.8) | both sign-offs |
+| Static IR drop | lane 0.6%, top 1.8% | lane 0.23% (0.22%); top 0.94% on the worse rail (1.23% VDD, 1.34% VSS), the lanes charged with their own sign-off power | both sign-offs |
 | Lane time of a pixel, interval | 1,800 and 454 cycles | 1,792 and 407 (unchanged) | bench run workload |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN (mutant bar, see Open), every other check passing; top SIGNOFF OPEN on its levels check alone, which follows the lane's open item (29 checks passing, mutants 26 of 30) | both sign-offs |
+| Sign-off | SIGNOFF PASS at both levels, `--release` | record runs: lane SIGNOFF PASS (28 checks, mutants 26 of 30), top SIGNOFF PASS (29 checks, mutants 26 of 30); release run: lane SIGNOFF FAIL on mutants alone (25 of 30), top SIGNOFF FAIL on levels alone, which follows the lane (30 checks passing, the record check among them) | record and release runs |
 
 Release 1.0 is still built by `make base` from its commit (d041c04), and
 `make base-check` compares its GDS with release 1.0's hand-off. Release
@@ -130,15 +135,11 @@ sign-off figures. The integration notes (`doc/integration.rst`, section 6)
 say what each view leaves out and which insertion delay the chip's tree
 must meet, and sections 6.3 and 6.4 list what changed in each view in
 releases 1.1 and 1.2; the LEF files of both levels are unchanged. The SRAM
-figures in the power and IR reports are estimates. `make handoff` for
-release 1.2 is run by `make signoff` and `make release`; the hand-off of
-the figures above was built in the same work tree, and its timing session
-equals sign-off's 36 figures within 0.001 ps (`make handoff-timing`). Its
-manifests name commit 235d245, at which `make handoff` was run again with a
-clean work tree on the same layouts (lane GDS 89850d43..., top GDS
-53f0dd4c...). No
-`make release` was run for release 1.2: its lane cannot pass `--release`
-while the mutant bar is open (below).
+figures in the power and IR reports are estimates. The hand-off of release
+1.2 was built by the release run, which is not signed off (Open). Its
+manifests name commit 9419b6f (lane GDS 6fdce96f..., top GDS 0d0708f0...),
+and its timing session equals sign-off's figures within 0.001 ps (`make handoff-timing`).
+The release run passed every own check and damaged-input test.
 
 ## RTL freeze
 
@@ -166,7 +167,10 @@ Closed:
   SRAM clock gates included (specification, section 8.3).
 - The self-checking testbench, locked at release 1.1 for release 1.2, passes
   its twelve sign-off runs at both levels and the RTL and netlist runs of
-  `make bench` and the netlist checks.
+  `make bench` and the netlist checks. The lane's mutant that inverts photon
+  buffer 0's SRAM gate clock leaves every port unchanged, and the bench may
+  not reach inside the design, so `make sram-clock-bench` runs the bench with
+  a checker bound into the SRAM models and catches it.
 - Release 1.2's layouts of both levels from the RTL at the released outline,
   ports, pins and pin order (sign-off's frozen check), with both LEF files
   equal to release 1.1's; release 1.0 rebuilt bit for bit by `make base`,
@@ -174,26 +178,33 @@ Closed:
   release-1.1-check`.
 - SRAM clocks: every SRAM is clocked only on its accesses and never in
   shift (SRAM clock check on the final netlists), and the block's power falls
-  by 45% at full load and 62% idle (Power recovery of release 1.2).
-- Setup and hold targets: lane +51.17 ps, top +100.26 ps, flat +40.29 ps at
-  SS, all within 10 ps of release 1.1; hold at least +5 ps at FF at each
-  level and flat. Top hold buffers 175, under the target of 324.
-- Sign-off at the top passes every check of its own; the top is open only on
-  the lane's open mutant bar (below).
+  by 47% at full load and 68% idle (Power recovery of release 1.2).
+- Setup and hold targets: lane +51.17 ps, top +55.34 ps, flat +36.31 ps at
+  SS; hold at least +5 ps at FF at each level and flat.
+- Leakage at SS 0.376 mW, under release 1.1's 0.595 mW, at an SLVT share of
+  1.5%: the flow constraints time the test-mode pins at the shift period,
+  the repairs ahead of the ECO take no SLVT cell, and stage `8_leakage`
+  swaps cells in place to a higher threshold where slack allows (Power
+  recovery of release 1.2, section 8).
+- Sign-off with `--record`: SIGNOFF PASS at both levels in func, mbist and
+  shift at SS and FF, the top's power and IR counting each lane's power from
+  the lane's own run. Every check but the lane's mutant bar passed in the
+  release run too.
 - SDC for func, mbist and shift at both levels in `constraints/`. The port
   budgets still count from the mean clock arrival at the registers
   (integration notes, sections 2 and 6.4).
 - The flow from RTL to GDS with scan (top chains by clock gate with lock-up
-  latches), clock trees (SRAM gates beside their macros), routing and a
-  scripted timing ECO (stage `7_eco`). Its ECO's slack agrees with
-  sign-off's within 0.6 ps at both levels on release 1.2's layouts.
+  latches), clock trees (SRAM gates beside their macros), routing, a
+  scripted timing ECO (stage `7_eco`) and threshold recovery (stage
+  `8_leakage`).
 - The timing views are written on the open timer's extraction, which equals
   sign-off's; those of releases 1.0 and 1.1 had no wires (below).
 - The project's own checks on the final netlists, each seen to fail on a
   damaged input: floorplan, scan shift through every chain of both levels,
   four-state reset, power ratios, SLVT share and leakage, flat timing across
   both levels, the SRAM enable check with March C-'s exact counts, the SRAM
-  clock check, memory BIST in netlist simulation, the power and IR reports
+  clock check at both levels' scan benches, the SRAM clock checker on the
+  bench's runs, memory BIST in netlist simulation, the power and IR reports
   and the hand-off timing session. `make signoff` and `make release` run
   them all.
 - The hand-off views of both levels with their manifests (`make handoff`),
@@ -201,30 +212,30 @@ Closed:
 
 Open:
 
-- Lane mutants: sign-off's mutant check catches 25 of the 30 it draws from
-  the lane RTL, in the same draw in two runs, against a bar of 26. The new
-  survivor inverts the clock of photon buffer 0's SRAM gate, which no
-  zero-delay run can tell from the design, and the bench is locked at
-  release 1.1 for this release. The SRAM clock check sees it (its test's
-  case `clock_inverted`). The lane's sign-off is therefore SIGNOFF OPEN
-  (rows `mle_lane:mutants:all` and the survivor's own row in `tb/pending`),
-  the top's `levels` check is open with it (`mle_top:levels:mle_lane`), and
-  no `--release` run can pass. The other survivors are release 1.1's
-  (tb/README.rst).
-- Lane hold buffers: 435 against the target of 222, and the block's 1,915
-  against half of release 1.1's 2,428. The lane's minimum input delay of 0
+- Release 1.2 is not signed off. The lane's mutant bar of 26 is met or
+  missed by sign-off's draw alone: 26 of 30 in the record run and in CI's
+  test command, 25 of 30 in `make release` at commit 9419b6f. The survivors
+  there are the SRAM gate's clock inversion, which no bench that sign-off
+  accepts can see (above), and release 1.1's four, which change no port
+  (tb/README.rst); the bench is locked at release 1.1. The rows
+  `mle_lane:mutants:all` and `mle_top:levels:mle_lane` stand in `tb/pending`,
+  and the top charges each lane with the lane's sign-off power (13.219 mW)
+  for runs in which the lane's run is open.
+- Lane hold buffers: 404 against the target of 222. The lane's minimum input delay of 0
   from its mean arrival asks for about 30 ps at each of its 232 input
   registers, and clocking them earlier moved the misses to the SRAM inputs
   and scan hops that they drive (Power recovery of release 1.2, section 4.2).
-- Leakage rose from 0.595 to 0.872 mW at SS (2.8% of full load, limit 6%)
-  with the SLVT share, 7.3% of the block's cells; no leakage recovery was run.
+- Top hold buffers: 410 against the target of 324, which the layout before
+  the leakage work met with 175; 352 of them at port ends. The cause was not
+  analysed (Power recovery of release 1.2, section 8.5). The lane's root
+  clock gate is an LVT cell now, where placement repair had made it SLVT,
+  and the lane's insertion delay at SS rose from 180.9 to 207.8 ps.
+- The flow constraints give the test-mode pins' setup paths ten core
+  cycles. Every sign-off mode holds both pins constant by case analysis; no
+  bench assertion checks how long they are held before the clocks run.
 - The views of releases 1.0 and 1.1 (and release 1.1's hand-off Liberty)
   were written without wires: their clock-to-output arcs are up to about 100
   ps short at SS (Power recovery of release 1.2, section 4.6).
-- The top's power and IR in sign-off charge each lane with the lane's own
-  sign-off figure (13.405 mW) stated in the top's configuration, since
-  sign-off takes a hardened block's power from its own run only when that
-  run passes.
 - lane_pixel_cycles is 1,792 against 1,800 cycles, a margin of 8 cycles; the
   figure includes the spine's latency.
 - Known weaknesses, all listed with their evidence in tb/README.rst: at
@@ -266,10 +277,10 @@ and its outline and pins against release 1.0's (`make base-check`), runs the
 sign-off command at both levels with `--record`, and the project's own
 checks on the final netlists with each one's damaged-input test (`make
 check-floorplan scan-shift-lane scan-shift-top reset-x power-ratios
-vt-leakage flat-timing sram-enables sram-clocks mbist-netlist reports
-handoff handoff-timing`, and the same names with `-test` where one exists);
-it runs outside CI. The floorplan check and its test read the final layouts
-there (`FLOORPLAN_STAGE=7_eco`). `make release` runs the same steps with the
+vt-leakage vt-origin flat-timing sram-enables sram-clocks sram-clock-bench
+mbist-netlist reports handoff handoff-timing`, and the same names with
+`-test` where one exists); it runs outside CI. The floorplan check and its
+test read the final layouts there (`FLOORPLAN_STAGE=8_leakage`). `make release` runs the same steps with the
 release bars in place of `--record`, and compares the figures with
 runs/signoff.csv. Other targets: `make synth-lane synth-top`, `make
 place-lane place-top`, `make equiv-lane`, `make early-lane early-top`,
@@ -283,8 +294,10 @@ session against the sign-off figures. `make hold-report` lists the hold ends
 on the final layouts by class. `make power-recovery` gives each SRAM's clock
 edges, accesses and Liberty power in each run's power window, the block's
 standard-cell and SRAM power, and the hold buffers of both final netlists by
-class (Power recovery of release 1.2). `build/` is a work folder and is
-never committed.
+class (Power recovery of release 1.2). `make vt-origin` names the layout
+stage that made each SLVT cell of the ECO's layout, with its slack, and
+whether threshold recovery kept it. `build/` is a work folder and is never
+committed.
 
 ## Tools
 
