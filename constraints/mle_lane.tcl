@@ -76,6 +76,20 @@ set_output_delay {*}$core -min 0           $outputs
 # Their setup paths get ten core cycles, the shift period: timed at 1 GHz,
 # the scan enable tree drew hundreds of SLVT cells in repair that no sign-off
 # mode needs.
+#
+# Why ten cycles and no hold check are safe. Each sign-off mode (func,
+# mbist, shift) sets both pins by case analysis, so no signed-off path starts
+# at them, and these two lines exist only in the flow, where both are free.
+# The interface specification (Top ports) lets either pin change only with
+# both clocks stopped, stable 10 ns before the next edge and after the last,
+# or with both resets held low from before the change until 40 ns after it.
+# With the clocks stopped, no edge falls within 10 ns of a change, so a path
+# from the pin that meets ten core cycles settles before the first edge that
+# captures it, and no edge can see the new value early. Under reset, the pin
+# has settled by the tenth core edge and the reset holds on for at least 30
+# more: a register with reset is cleared after that, and one without reset
+# may already hold any value after reset, which the four-state reset check
+# allows for.
 if {$scan_enable eq "free" && $mbist_enable eq "free"} {
   set_false_path -hold -from [get_ports {test_scan_en test_mbist_en}]
   set_multicycle_path -setup 10 -from [get_ports {test_scan_en test_mbist_en}]

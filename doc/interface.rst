@@ -62,6 +62,13 @@ chains 32 to 37 to the top's core_clk registers and chains 38 and 39 to its
 fabric_clk registers. The RTL drives ``test_scan_out`` low, and the chains
 are stitched in the layout.
 
+``test_scan_en`` and ``test_mbist_en`` are static. Either pin may change only
+while both clocks are stopped, or while both resets are held low from before
+the change until at least 40 ns after it. With the clocks stopped, the pin
+must be stable for at least 10 ns (ten core cycles, one shift period) before
+the next clock edge and after the last one. ``test_mbist_en`` is set before
+the resets are released (integration notes, section 7).
+
 3. Formats
 ==========
 
