@@ -267,6 +267,15 @@ $(BUILD)/%/8_leakage.odb $(BUILD)/%/8_leakage.def $(BUILD)/%/8_leakage.v &: $(BU
 	$(call run_stage,$*,leakage,8_leakage,ECO_SPEF=$(BUILD)/$*/7_eco.spef ECO_SDC_DIR=$(BUILD)/$*/sdc \
 	  ECO_MODES='$(RESOLVE_MODES)')
 
+# The recovery's check that no cell moved must fail on a moved cell.
+LEAKAGE_TEST_DIR := $(BUILD)/mle_lane/leakage_test
+.PHONY: leakage-check-test
+leakage-check-test: $(BUILD)/mle_lane/7_eco.odb $(BUILD)/mle_lane/7_eco.spef $(call resolved_sdcs,mle_lane,7_eco) \
+    flow/leakage.tcl scripts/leakage_check_test.sh
+	LEAKAGE_TEST_DIR=$(LEAKAGE_TEST_DIR) LEAKAGE_STAGE_RUN="$(call stage_env,mle_lane) \
+	  RESULTS_DIR=$(LEAKAGE_TEST_DIR) ECO_SPEF=$(BUILD)/mle_lane/7_eco.spef ECO_SDC_DIR=$(BUILD)/mle_lane/sdc \
+	  ECO_MODES='$(RESOLVE_MODES)' $(PNR) -exit flow/leakage.tcl" scripts/leakage_check_test.sh $<
+
 
 # One session for each corner, the LEF with the slow one
 $(ROUTED_VIEW_DIR)/mle_lane_%.lib: $(BUILD)/mle_lane/$(FINAL_STAGE).odb $(BUILD)/mle_lane/$(FINAL_STAGE).spef \

@@ -254,6 +254,13 @@ foreach flavour {SL L} {
 # Checks and results
 # -----------------------------------------------------------------------------
 
+# The damaged-input test of the check below moves one cell by its width
+if {[info exists ::env(LEAKAGE_TEST_MOVE)] && $::env(LEAKAGE_TEST_MOVE) ne ""} {
+  set inst [$block findInst $::env(LEAKAGE_TEST_MOVE)]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+}
+
 set moved 0
 foreach inst [$block getInsts] {
   if {[dict get $locations [$inst getName]] ne [concat [$inst getLocation] [$inst getOrient]]} {

@@ -32,6 +32,11 @@ step() {
 # Layout of both levels from the RTL, and release 1.0's base from its own commit
 # ------------------------------------------------------------------------------
 
+# Release 1.1's layouts are built from its own commit alongside the rest and
+# judged at the end.
+$MAKE release-1.1-check > "$LOGS/release_1.1_check.log" 2>&1 &
+release_11=$!
+
 step layout_lane $MAKE -j 4 final-lane
 step layout_top  $MAKE -j 4 final-top
 step base_check  $MAKE base-check
@@ -91,6 +96,19 @@ step sram_clock_bench_test $MAKE sram-clock-bench-test
 step mbist_netlist_test $MAKE mbist-netlist-test
 step reports_test      $MAKE reports-test
 step handoff_timing_test $MAKE handoff-timing-test
+step leakage_check_test $MAKE leakage-check-test
+
+# ------------------------------------------------------------------------------
+# Release 1.1 from its own commit, started at the beginning
+# ------------------------------------------------------------------------------
+
+if wait $release_11; then
+  echo "PASS  release_1.1_check  (built alongside)"
+else
+  failed+=("release_1.1_check")
+  echo "FAIL  release_1.1_check  (built alongside)"
+fi
+grep -E '^(PASS|FAIL)  release 1.1' "$LOGS/release_1.1_check.log" | sed 's/^/      /'
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "not signed off: ${failed[*]}"
