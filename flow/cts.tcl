@@ -339,26 +339,46 @@ dict for {name registers} $port_leaves {
 }
 detailed_placement
 
-# Each new leaf's buffer is sized so that its registers are clocked
-# PORT_REGISTER_ADVANCE ahead of the mean late arrival at SS.
+# Each new leaf's buffer is sized, and fed from the tree level, that clock
+# its registers nearest to PORT_REGISTER_ADVANCE ahead of the mean late
+# arrival at SS. One level up was not enough once the top's tree grew a
+# level: the ingest's beat registers came out 72 ps after that target, and
+# their port ends took 352 hold buffers (runs/power_recovery_1.2.rst).
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 set scene [string tolower [lindex $corners 0]]
 set target [expr {[mean_clock_arrival $::env(PIN_CLOCK) $scene] - $::env(PORT_REGISTER_ADVANCE)}]
 foreach {buffer register feed count} $moved {
+  set feeds [list [$block findNet $feed]]
+  set driver [net_driver [lindex $feeds end]]
+  while {[llength $feeds] < $::env(PORT_CLOCK_LEVELS) && $driver ne "NULL"
+         && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    lappend feeds [[$driver findITerm A] getNet]
+    set driver [net_driver [lindex $feeds end]]
+  }
+  set input [$buffer findITerm A]
   set best {}
-  foreach cell $::env(PORT_CLOCK_BUFFERS) {
-    $buffer swapMaster [[ord::get_db] findMaster $cell]
-    lassign [clock_arrival [get_pins [$register getName]/CLK] $scene] early late
-    set error [expr {abs($late - $target)}]
-    if {$best eq "" || $error < [lindex $best 1]} {
-      set best [list $cell $error $late]
+  foreach net $feeds {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    foreach cell $::env(PORT_CLOCK_BUFFERS) {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      lassign [clock_arrival [get_pins [$register getName]/CLK] $scene] early late
+      set error [expr {abs($late - $target)}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $cell $error $late $net]
+      }
     }
   }
-  $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+  lassign $best cell error late net
+  $input disconnect
+  $input connect $net
+  $buffer swapMaster [[ord::get_db] findMaster $cell]
+  estimate_parasitics -placement
   utl::info FLW 54 [format "%d port registers on %s (%s from %s), late arrival %.1f ps against %.1f" \
-    $count [$buffer getName] [lindex $best 0] $feed [lindex $best 2] $target]
+    $count [$buffer getName] $cell [$net getName] $late $target]
 }
 detailed_placement
 
