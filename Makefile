@@ -430,6 +430,15 @@ sram-clock-bench: $(foreach run,$(SRAM_CLOCK_BENCH_RUNS),$(SRAM_CLOCK_BENCH_DIR)
 # The checker must fail on a copy of the RTL with photon buffer 0's clock gate
 # clocked through an inverter, and on release 1.1's RTL, whose wrappers clock
 # every macro ungated.
+# The bench's own SRAM checks must fail on copies of the RTL with photon
+# buffer 0's gate clock inverted in lane 0, and with address bit 5 of photon
+# buffer 1 in lane 0 and of table B in lane 3 inverted.
+SRAM_TIME_BENCH_DIR := $(BUILD)/sram_time_bench
+
+.PHONY: sram-time-bench-test
+sram-time-bench-test: $(FILES_mle_top) $(PT_BENCH) scripts/sram_time_bench_test.sh
+	MAKE="$(MAKE)" scripts/sram_time_bench_test.sh $(SRAM_TIME_BENCH_DIR)/test $(FILES_mle_top)
+
 .PHONY: sram-clock-bench-test
 sram-clock-bench-test: $(FILES_mle_top) $(SRAM_CLOCK_CHECKER)
 	MAKE="$(MAKE)" scripts/sram_clock_bench_test.sh $(SRAM_CLOCK_BENCH_DIR)/test '$(REL11_COMMIT)' $(FILES_mle_top)

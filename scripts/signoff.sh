@@ -93,6 +93,7 @@ step flat_timing_test  $MAKE flat-timing-test
 step sram_enables_test $MAKE sram-enables-test
 step sram_clocks_test  $MAKE sram-clocks-test
 step sram_clock_bench_test $MAKE sram-clock-bench-test
+step sram_time_bench_test $MAKE sram-time-bench-test
 step mbist_netlist_test $MAKE mbist-netlist-test
 step reports_test      $MAKE reports-test
 step handoff_timing_test $MAKE handoff-timing-test

@@ -312,6 +312,7 @@ module mle_top_tb;
   task automatic finish_run();
     core_cycles(4);
     check_sram_use();
+    access_summary();
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1975,6 +1976,249 @@ module mle_top_tb;
                      5 * words, 5 * words, what));
     end
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // SRAM access time and address order
+  // ---------------------------------------------------------------------------
+
+  // Each SRAM is clocked through a gate of its own on core_clk (specification,
+  // section 8.3), so a model's counts may change only in the time step of a
+  // rising edge of core_clk. The counts are sampled a quarter and three
+  // quarters of a period after every edge, and a change between the two
+  // samples is an access off the core edge. A macro clocked on the falling
+  // edge makes the same accesses with the same data, so only its time shows
+  // it. Judging starts at the edge after the first one with core_rst_n low,
+  // once the power-up reset has acted.
+  //
+  // The access of each edge, the change from the late sample of the edge
+  // before to the early sample, is also held to the address order of the
+  // specification, section 5.7, in functional mode. The photon buffers are
+  // judged from the third edge after that first reset edge and the pulse
+  // tables from the fourth, the bounds of the BIST runs' power-up window.
+  localparam int SRAM_SPINE   = 0;
+  localparam int SRAM_BUFFER  = 1;
+  localparam int SRAM_TABLE_A = 2;
+  localparam int SRAM_TABLE_B = 3;
+
+  string           access_names   [$];
+  int              access_kinds   [$];
+  int              access_lanes   [$];
+  longint unsigned early_reads    [$];
+  longint unsigned early_writes   [$];
+  longint unsigned late_reads     [$];
+  longint unsigned late_writes    [$];
+  int              fill_next      [$];
+  int              fill_words     [$];
+  int              read_next      [$];
+  int              access_edge    = 0;
+  real             access_edge_ns = 0.0;
+  int              reset_edge     = NEVER;
+  int              timed_edges    = 0;
+  int              ordered_buffer = 0;
+  int              ordered_table  = 0;
+
+  // Table writes and table reads of the current edge
+  int table_writes;
+  int table_write_word;
+  int table_read_a [4];
+  int table_read_b [4];
+
+  function automatic void access_list();
+    access_names.delete();
+    foreach (mle_sram_access_pkg::reads[name]) begin
+      access_names.push_back(name);
+      access_kinds.push_back(holds(name, "photon_buf") ? SRAM_BUFFER
+                           : holds(name, "pulse_table_a") ? SRAM_TABLE_A
+                           : holds(name, "pulse_table_b") ? SRAM_TABLE_B : SRAM_SPINE);
+      access_lanes.push_back(holds(name, "u_lane1") ? 1 : holds(name, "u_lane2") ? 2
+                           : holds(name, "u_lane3") ? 3 : 0);
+      early_reads.push_back(mle_sram_access_pkg::reads[name]);
+      early_writes.push_back(mle_sram_access_pkg::writes[name]);
+      late_reads.push_back(mle_sram_access_pkg::reads[name]);
+      late_writes.push_back(mle_sram_access_pkg::writes[name]);
+      fill_next.push_back(-1);
+      fill_words.push_back(0);
+      read_next.push_back(-1);
+    end
+  endfunction
+
+  function automatic void order_miss(string label, string message);
+    errors = errors + 1;
+    $error("SRAM address order at the core edge at %0.3f ns: %s: %s", access_edge_ns, label, message);
+  endfunction
+
+  // Every dead time that the configuration has held in this run
+  function automatic bit dead_time_known(int value);
+    if (value == RESET_DEAD_TIME) begin
+      return 1'b1;
+    end
+    for (int i = 0; i < change_count; i++) begin
+      if (change_old[i] == value || change_new[i] == value) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // One edge's access of SRAM i
+  function automatic void order_access(int i, longint unsigned reads, longint unsigned writes);
+    int    kind;
+    int    word;
+    string label;
+    kind = access_kinds[i];
+    if (reads + writes == 0 || kind == SRAM_SPINE || test_mbist_en !== 1'b0) begin
+      return;
+    end
+    if (access_edge < reset_edge + (kind == SRAM_BUFFER ? 3 : 4)) begin
+      return;
+    end
+    label = sram_label(access_names[i]);
+    word  = int'(mle_sram_access_pkg::address[access_names[i]]);
+    if (kind == SRAM_BUFFER) begin
+      ordered_buffer++;
+    end
+    else begin
+      ordered_table++;
+    end
+    if (reads + writes > 1) begin
+      order_miss(label, $sformatf("%0d reads and %0d writes on one edge", reads, writes));
+      return;
+    end
+
+    // Photon buffer: a fill writes from word 0 up, a pass reads from word 0 up
+    if (kind == SRAM_BUFFER) begin
+      if (writes == 1) begin
+        if (word != 0 && word != fill_next[i]) begin
+          order_miss(label, fill_next[i] < 0 ? $sformatf("write to word %0d, expected word 0", word)
+                          : $sformatf("write to word %0d, expected word 0 or %0d", word, fill_next[i]));
+        end
+        fill_next[i]  = word + 1;
+        fill_words[i] = word + 1;
+      end
+      else begin
+        if (word != 0 && word != read_next[i]) begin
+          order_miss(label, read_next[i] < 0 ? $sformatf("read of word %0d, expected word 0", word)
+                          : $sformatf("read of word %0d, expected word 0 or %0d", word, read_next[i]));
+        end
+        else if (word >= fill_words[i]) begin
+          order_miss(label, $sformatf("read of word %0d, beyond the %0d words of the last fill", word,
+                                      fill_words[i]));
+        end
+        read_next[i] = word + 1;
+      end
+      return;
+    end
+
+    // Pulse tables: a write goes to one word of all eight copies
+    if (writes == 1) begin
+      table_writes++;
+      if (table_write_word < 0) begin
+        table_write_word = word;
+      end
+      else if (word != table_write_word) begin
+        order_miss(label, $sformatf("table write to word %0d, while another copy is written at word %0d", word,
+                                    table_write_word));
+      end
+    end
+    else if (kind == SRAM_TABLE_A) begin
+      table_read_a[access_lanes[i]] = word;
+    end
+    else begin
+      table_read_b[access_lanes[i]] = word;
+    end
+  endfunction
+
+  // A photon's two table reads lie the pixel's dead time apart
+  function automatic void order_tables();
+    if (table_writes != 0 && table_writes != 8) begin
+      order_miss("pulse tables", $sformatf("a table write reached %0d of the eight copies", table_writes));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (table_read_a[lane] >= 0 && table_read_b[lane] >= 0
+          && !dead_time_known(table_read_b[lane] - table_read_a[lane])) begin
+        order_miss($sformatf("lane %0d pulse tables", lane),
+                   $sformatf("table A read at word %0d and table B at word %0d, %0d apart, %s", table_read_a[lane],
+                             table_read_b[lane], table_read_b[lane] - table_read_a[lane],
+                             "which is no dead time of this run"));
+      end
+    end
+  endfunction
+
+  // Early sample: the access of this edge, then the counts
+  function automatic void access_early();
+    longint unsigned reads;
+    longint unsigned writes;
+    table_writes     = 0;
+    table_write_word = -1;
+    for (int lane = 0; lane < 4; lane++) begin
+      table_read_a[lane] = -1;
+      table_read_b[lane] = -1;
+    end
+    for (int i = 0; i < access_names.size(); i++) begin
+      reads  = mle_sram_access_pkg::reads[access_names[i]];
+      writes = mle_sram_access_pkg::writes[access_names[i]];
+      order_access(i, reads - late_reads[i], writes - late_writes[i]);
+      early_reads[i]  = reads;
+      early_writes[i] = writes;
+    end
+    order_tables();
+  endfunction
+
+  // Late sample: no count may have moved since the early one
+  function automatic void access_late();
+    longint unsigned reads;
+    longint unsigned writes;
+    timed_edges++;
+    for (int i = 0; i < access_names.size(); i++) begin
+      reads  = mle_sram_access_pkg::reads[access_names[i]];
+      writes = mle_sram_access_pkg::writes[access_names[i]];
+      if (reads != early_reads[i] || writes != early_writes[i]) begin
+        errors = errors + 1;
+        $error("SRAM access off the core edge: %s made %0d reads and %0d writes between %0.3f ns and %0.3f ns, %s",
+               sram_label(access_names[i]), reads - early_reads[i], writes - early_writes[i],
+               access_edge_ns + core_period / 4.0, access_edge_ns + 3.0 * core_period / 4.0,
+               $sformatf("after the rising edge of core_clk at %0.3f ns", access_edge_ns));
+      end
+      late_reads[i]  = reads;
+      late_writes[i] = writes;
+    end
+  endfunction
+
+  // Both checks must have judged every SRAM by its kind
+  function automatic void access_summary();
+    int buffers;
+    int tables;
+    buffers = 0;
+    tables  = 0;
+    foreach (access_kinds[i]) begin
+      buffers += access_kinds[i] == SRAM_BUFFER ? 1 : 0;
+      tables  += access_kinds[i] == SRAM_TABLE_A || access_kinds[i] == SRAM_TABLE_B ? 1 : 0;
+    end
+    if (reset_edge == NEVER || timed_edges == 0) begin
+      fail("the SRAM access time check never started: core_rst_n was never low at a core edge");
+    end
+    else if (access_names.size() != 19 || buffers != 8 || tables != 8) begin
+      fail($sformatf("the SRAM access checks found %0d SRAMs, %0d photon buffers and %0d pulse tables, %s",
+                     access_names.size(), buffers, tables, "not 19, 8 and 8"));
+    end
+    note($sformatf("SRAM accesses: time judged on %0d edges, address order on %0d photon buffer and %0d %s",
+                   timed_edges, ordered_buffer, ordered_table, "table accesses"));
+  endfunction
+
+  always @(posedge core_clk) begin
+    access_edge++;
+    access_edge_ns = $realtime;
+    if (reset_edge == NEVER && core_rst_n === 1'b0) begin
+      reset_edge = access_edge;
+      access_list();
+    end
+    else if (reset_edge != NEVER) begin
+      #(core_period / 4.0);
+      access_early();
+      #(core_period / 2.0);
+      access_late();
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Memory BIST
