@@ -127,14 +127,3 @@ reason = "the fabric holds the configuration word and the table entry from its r
 scheme = "qualified"
 from   = ["u_reg_core.stat_data", "u_reg_core.tbl_accept"]
 reason = "the core holds the status snapshot and the table answer from its toggle until the acknowledge returns; the fabric captures them only on the cycle the synchronized toggle arrives"
-
-# ------------------------------------------------------------------------------
-# Power of the lanes
-# ------------------------------------------------------------------------------
-
-# The lane's sign-off is open on its mutant bar in some draws (tb/pending).
-# Each lane instance is charged the lane's own sign-off figure (power_mw of
-# mle_lane in runs/signoff.csv, its workload at SS, SRAMs included), so that
-# the top's power and IR count the lanes whatever the lane's run gave.
-[power]
-macro_mw.mle_lane = 13.219
