@@ -127,8 +127,10 @@ setting PORT_REGISTER_SKIP    {*_rst_n}
 setting ROOT_GATE_NAME        {}
 # Sign-off holds port registers within 50 ps (5% of the period) of the mean
 setting PORT_REGISTER_ADVANCE 30
-# Tree levels that a port leaf may climb to meet the advance
-setting PORT_CLOCK_LEVELS     4
+# Tree levels that a port leaf may be fed from, its own and one above. Fed
+# three levels up, the leaf's long branch read 45 ps faster in sign-off than
+# in the flow, and the port registers missed sign-off's 50 ps port skew.
+setting PORT_CLOCK_LEVELS     2
 setting PORT_CLOCK_BUFFERS    {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                                BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 setting LANE_BALANCE_LIMIT    12
