@@ -189,8 +189,8 @@ trees) in brackets.
 Level      Clock        SS                  TT                  FF
 ========== ============ =================== =================== ===================
 mle_lane   core_clk     207.8 ps (202.3)    149.8 ps (145.9)    117.7 ps (114.8)
-mle_top    core_clk     354.3 ps (292.0)    265.7 ps (216.7)    216.0 ps (174.6)
-mle_top    fabric_clk   138.8 ps (144.0)    96.5 ps (100.0)     72.8 ps (75.3)
+mle_top    core_clk     355.0 ps (292.0)    266.2 ps (216.7)    216.5 ps (174.6)
+mle_top    fabric_clk   134.6 ps (144.0)    93.6 ps (100.0)     70.8 ps (75.3)
 ========== ============ =================== =================== ===================
 
 A timer reproduces sign-off's slack from these views when it reads the kit's
@@ -260,7 +260,7 @@ to the block's registers, and a budget counted from the clock pin would
 leave the block's insertion delay to every chip path. The top's port hold
 buffers of release 1.1 came from its ingest beat registers, which sat behind
 a clock gate clocked later than the mean; release 1.2's top clocks every
-port register within 14 ps of the mean at SS (sign-off's port skew check).
+port register within 29 ps of the mean at SS (sign-off's port skew check).
 
 Each view changes as listed below. The Liberty figures are from ``make
 views-change``, which compares the views with those that release 1.1's own
@@ -274,27 +274,27 @@ GDS              a new layout of both levels inside the same outline, the
 LEF              unchanged, byte for byte, at both levels
 Liberty          written with the layout's wires, which release 1.1's
                  views lacked (below); lane area 5,764.9 to 5,767.6 um2,
-                 top 28,351.5 to 28,414.7 um2; each pin's capacitance now
+                 top 28,351.5 to 28,376.3 um2; each pin's capacitance now
                  includes its net's wire inside the block (at SS: the
                  lane's ``core_clk`` 1.16 to 5.58 fF, the top's
-                 ``core_clk`` 1.16 to 3.51 fF and ``fabric_clk`` 1.16 to
-                 13.75 fF, at most 15.6 fF on ``ahb_hwdata[4]``); clock
+                 ``core_clk`` 1.16 to 3.54 fF and ``fabric_clk`` 1.16 to
+                 12.92 fF, at most 14.6 fF on ``ahb_hwdata[3]``); clock
                  tree path at SS (min to max, rise) in the lane 125.7 to
                  175.4 ps to 165.8 to 192.2 ps, at the top 132.4 to 245.9
-                 ps to 187.9 to 370.4 ps on ``core_clk`` and 50.3 to 57.1
-                 ps to 72.5 to 80.5 ps on ``fabric_clk``; every setup, hold
-                 and clock-to-output arc moves, at SS by up to 160 ps on
-                 hold (``m_axis_tready``) and 390 ps on clock-to-output
+                 ps to 187.8 to 370.9 ps on ``core_clk`` and 50.3 to 57.1
+                 ps to 71.8 to 79.1 ps on ``fabric_clk``; every setup, hold
+                 and clock-to-output arc moves, at SS by up to 148 ps on
+                 hold (``m_axis_tready``) and 405 ps on clock-to-output
                  (``test_scan_out[32]``) at the top. The setup arcs of
                  ``test_scan_en`` and ``test_mbist_en`` are written from
                  the flow's constraints, which give both pins ten core
-                 cycles, so they are up to 1,595 ps shorter at the top and
+                 cycles, so they are up to 1,265 ps shorter at the top and
                  740 ps in the lane; both pins are static in every mode.
                  The views carry no power data: the block's power is in
                  the power report
 Netlist          new: 19 SRAM clock gates (``ICGx8DC``) beside the SRAM
                  clock pins, 25 lock-up latches in the top's scan chains,
-                 fewer hold buffers (lane 404, top 410; release 1.1 445 and
+                 fewer hold buffers (lane 404, top 350; release 1.1 445 and
                  648), and 1.5% of the cells SLVT (release 1.1 4.2%)
 SPEF             new, from the new layouts
 SDC              the same commands and budgets; the reference latencies

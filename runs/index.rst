@@ -124,5 +124,9 @@ power_recovery_1.2.rst              release 1.2: release 1.1's SRAM clock
                                     after, and the leakage work: where the
                                     SLVT cells came from, the fixes, the
                                     threshold recovery stage and the release
-                                    run (section 8)
+                                    run (section 8), and the bench's SRAM
+                                    access time and address order checks,
+                                    the top's hold buffers at their cause
+                                    with three attempts, and the release
+                                    run (section 9)
 =================================== ===========================================

@@ -296,3 +296,24 @@ release 1.2, section 8), in this order.
   empty build folder: SIGNOFF FAIL mle_lane on mutants alone, 29 passed,
   mutants 25 of 30 (survivors 4, 13, 14, 27 and 28), record check passed
   with the same figures; top SIGNOFF FAIL mle_top on levels alone (the lane's run failed), 30 passed, record check passed, setup +55.34 ps, hold +8.45 ps, power 61.822 mW.
+
+11. Release run of release 1.2
+==============================
+
+The runs below judged the layouts of commit f4fe5c8, with the bench's SRAM
+access time and address order checks (Power recovery of release 1.2,
+section 9), in this order.
+
+* ``make release SIGNOFF_JOBS=8`` in a clean clone of commit f4fe5c8 with an
+  empty build folder: SIGNOFF PASS mle_lane, 30 passed, setup +51.17 ps,
+  hold +8.455 ps, power 13.219 mW, IR 0.23%, mutants 27 of 30 (survivors
+  4, 27 and 28) and control 18 of 20; SIGNOFF PASS mle_top, 31 passed, its
+  levels and record checks among them, setup +51.25 ps, hold +4.43 ps,
+  power 61.816 mW with each lane's power from the lane's own run, IR 0.94%
+  on the worse rail, mutants 27 of 30 (survivors 0, 11 and 15) and control
+  20 of 20. Both with ``--release``. The run's SRAM clock test failed on
+  its expectation (Power recovery of release 1.2, section 9.6), so ``make
+  release`` ended with an error.
+* ``signoff run CONFIG -j 4 --record`` for the lane and then the top in a
+  clean clone of commit f4fe5c8 on the same layouts (equal GDS digests):
+  runs/signoff.csv holds the figures of these two runs.

@@ -23,18 +23,26 @@ run one clock gate's flops at a time with lock-up latches, and the top's
 port registers behind a late clock gate are clocked nearer the mean. The
 leakage that the new layouts' repairs had added was taken back at its
 causes, and a final stage swaps cells to a higher threshold where slack
-allows. The record is runs/power_recovery_1.2.rst (Power recovery of release
-1.2), section 8 for the leakage.
+allows. The bench judges the time and address of every SRAM access from the
+models' access counts. The record is runs/power_recovery_1.2.rst (Power
+recovery of release 1.2), section 8 for the leakage and section 9 for the
+bench checks, the top's hold buffers and the release run.
 
-The figures below come from the layouts of commit 502281f (no later commit
-changes a layout input), sign-off's runs of both levels with `--record` in a
-clean clone (which wrote runs/signoff.csv), and the own checks `make
-flat-timing vt-leakage power-ratios power-recovery` on the same layouts
-(record, sections 8.5 and 8.6). `make release SIGNOFF_JOBS=8` in a clean
-clone of commit 9419b6f with an empty build folder built the same layouts
-and gave the same sign-off figures, but the lane's mutant draw there caught
-25 of 30 against 26, so release 1.2 is not signed off (Open). Release 1.1's
-figures are in brackets.
+The figures below come from `make release SIGNOFF_JOBS=8` in a clean clone of
+commit f4fe5c8 with an empty build folder (record, sections 9.5 and 9.6):
+its sign-off runs of both levels with `--release`, which gave SIGNOFF PASS
+at `mle_lane` and `mle_top` in func, mbist and shift at SS and FF, and its
+own checks on the same layouts. runs/signoff.csv was recorded by sign-off
+runs with `--record` on the same layouts. The same run failed one
+damaged-input test, so `make release` ended with an error and release 1.2
+is not yet released (Open): the SRAM clock check's test expected the
+check's own line on the netlist with an inverted gate clock, where the
+bench's new access time check now stops that run first. Commit e8e688c
+takes either line, and the test then passed on the release run's layouts.
+The targets that the table marks as missed are listed under Open. The SRAM and
+block power rows are from `make power-recovery` on the layouts of commit
+502281f, whose lane is the same and whose SRAM figures do not depend on the
+layout. Release 1.1's figures are in brackets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,27 +50,27 @@ figures are in brackets.
 | Spine SRAMs idle | leakage only | 0.387 mW for the three (8.457 mW) | `make power-recovery` |
 | SRAM power, workload, idle, quarter, mbist | | 12.594, 2.449, 5.008, 42.798 mW (49.617, 10.519, 20.929, 53.715) | `make power-recovery` |
 | Block power, standard cells and SRAMs | | 42.343 mW at full load (79.747), 3.939 idle (12.342), 13.834 at a quarter (30.096) | `make power-recovery` |
-| Standard-cell power, full load | | 29.749 mW (30.130) | `make power-ratios` |
+| Standard-cell power, full load | | 29.746 mW (30.130) | `make power-ratios` |
 | Idle and quarter-load ratios | at most 15% and 40% | 5.0% and 29.7% (6.05%, 30.42%) | `make power-ratios` |
-| Leakage at SS | at most release 1.1's | 0.376 mW, 1.3% of full load (0.595 mW, 2.0%) | `make vt-leakage` |
-| SLVT share | at most 35% | lane 1.9%, top 0.2%, block 1.5% (4.4%, 3.4%, 4.2%) | `make vt-leakage` |
+| Leakage at SS | at most release 1.1's | 0.372 mW, 1.2% of full load (0.595 mW, 2.0%) | `make vt-leakage` |
+| SLVT share | at most 35% | lane 1.9%, top 0.1%, block 1.5% (4.4%, 3.4%, 4.2%) | `make vt-leakage` |
 | Lane setup at SS | at least +45.6 ps | +51.17 ps (+55.6) | lane sign-off |
-| Top setup at SS | at least +45.3 ps | +55.34 ps (+55.3) | top sign-off |
-| Flat setup at SS | at least +33.0 ps | +36.31 ps (+43.0) | `make flat-timing` |
-| Hold at FF, lane, top, flat | at least +5 ps | +8.46, +8.45, +6.27 ps (+5.7, +5.8, +5.8) | both sign-offs, `make flat-timing` |
-| Hold buffers, lane | at most 222 | 404 (445): missed, see Open | `make power-recovery` |
-| Hold buffers, top | at most 324 | 410 (648): missed, see Open | `make power-recovery` |
+| Top setup at SS | at least +45.3 ps | +51.25 ps (+55.3) | top sign-off |
+| Flat setup at SS | at least +33.0 ps | +27.79 ps (+43.0): missed, see Open | `make flat-timing` |
+| Hold at FF, lane, top, flat | at least +5 ps | +8.46, +4.43, +4.37 ps (+5.7, +5.8, +5.8): top and flat missed, see Open | both sign-offs, `make flat-timing` |
+| Hold buffers, lane | at most 222 | 404 (445): missed, see Open | final netlist |
+| Hold buffers, top | at most 324 | 350 (648): missed after three attempts, see Open | final netlist |
 | Outline, ports, pins, pin order | as released | unchanged: sign-off's frozen check against the rebuilt 1.0 layouts; both LEF files equal release 1.1's byte for byte | both sign-offs, `make views-change` |
 | Lane utilization | 56% | 55.4% (55.4%) | floorplan check on the final layout |
-| Cell area | | lane 3,703.7 um2 (3,701.0), top 3,280.5 um2 (3,227.8) | both sign-offs |
+| Cell area | | lane 3,703.7 um2 (3,701.0), top 3,242.1 um2 (3,227.8) | both sign-offs |
 | Static IR drop | lane 0.6%, top 1.8% | lane 0.23% (0.22%); top 0.94% on the worse rail (1.23% VDD, 1.34% VSS), the lanes charged with their own sign-off power | both sign-offs |
 | Lane time of a pixel, interval | 1,800 and 454 cycles | 1,792 and 407 (unchanged) | bench run workload |
-| Sign-off | SIGNOFF PASS at both levels, `--release` | record runs: lane SIGNOFF PASS (28 checks, mutants 26 of 30), top SIGNOFF PASS (29 checks, mutants 26 of 30); release run: lane SIGNOFF FAIL on mutants alone (25 of 30), top SIGNOFF FAIL on levels alone, which follows the lane (30 checks passing, the record check among them) | record and release runs |
+| Sign-off | SIGNOFF PASS at both levels, `--release` | lane SIGNOFF PASS (30 checks, mutants 27 of 30), top SIGNOFF PASS (31 checks, mutants 27 of 30, its levels and record checks among them); the run's SRAM clock test failed (Open) | release run |
 
 Release 1.0 is still built by `make base` from its commit (d041c04), and
 `make base-check` compares its GDS with release 1.0's hand-off. Release
 1.1's layouts are built from commit b0a82d8 by that tree's own make file
-(`make release-1.1-check`); its run in this release's work gave both GDS
+(`make release-1.1-check`), which the release run ran and which gave both GDS
 files equal to release 1.1's manifests (lane df380a89..., top 76300f3d...).
 
 ## Release 1.1
@@ -136,10 +144,12 @@ say what each view leaves out and which insertion delay the chip's tree
 must meet, and sections 6.3 and 6.4 list what changed in each view in
 releases 1.1 and 1.2; the LEF files of both levels are unchanged. The SRAM
 figures in the power and IR reports are estimates. The hand-off of release
-1.2 was built by the release run, which is not signed off (Open). Its
-manifests name commit 9419b6f (lane GDS 6fdce96f..., top GDS 0d0708f0...),
-and its timing session equals sign-off's figures within 0.001 ps (`make handoff-timing`).
-The release run passed every own check and damaged-input test.
+1.2 was built by the release run. Its manifests name commit f4fe5c8, marked
+dirty because the layout run redrew the top's route picture
+(runs/mle_top_route.png, committed with these records), with lane GDS
+6fdce96f... and top GDS e5ad4f54..., and its timing session equals sign-off's
+figures within 0.001 ps (`make handoff-timing`). The release run passed every
+own check and every damaged-input test but the SRAM clock check's (Open).
 
 ## RTL freeze
 
@@ -165,12 +175,18 @@ Closed:
   MUL_WIDTH 14, 16 and 18 and writes the bench's cases into `tests/cases/`.
 - The whole RTL is at full size in `rtl/`, with MUL_WIDTH 18, release 1.2's
   SRAM clock gates included (specification, section 8.3).
-- The self-checking testbench, locked at release 1.1 for release 1.2, passes
-  its twelve sign-off runs at both levels and the RTL and netlist runs of
-  `make bench` and the netlist checks. The lane's mutant that inverts photon
-  buffer 0's SRAM gate clock leaves every port unchanged, and the bench may
-  not reach inside the design, so `make sram-clock-bench` runs the bench with
-  a checker bound into the SRAM models and catches it.
+- The self-checking testbench passes its twelve sign-off runs at both levels
+  on the RTL, the synthesized netlists and the final netlists, and the RTL and
+  netlist runs of `make bench`. Release 1.2 added to it, and removed nothing:
+  every SRAM access must fall on a rising edge of `core_clk` (the count of
+  the models' access record must not change between a quarter and three
+  quarters of a period after the edge), and the photon buffers and pulse
+  tables must follow the address order of the specification (section 5.7).
+  These catch the SRAM gate's clock inversion and release 1.1's buffer and
+  table address-bit survivors, and `make sram-time-bench-test` shows them
+  failing on damaged RTL. Both levels meet their mutant bars (27 of 30 in
+  the release run). `make sram-clock-bench` also sees a macro clock edge
+  without an access, with a checker bound into the SRAM models.
 - Release 1.2's layouts of both levels from the RTL at the released outline,
   ports, pins and pin order (sign-off's frozen check), with both LEF files
   equal to release 1.1's; release 1.0 rebuilt bit for bit by `make base`,
@@ -179,17 +195,17 @@ Closed:
 - SRAM clocks: every SRAM is clocked only on its accesses and never in
   shift (SRAM clock check on the final netlists), and the block's power falls
   by 47% at full load and 68% idle (Power recovery of release 1.2).
-- Setup and hold targets: lane +51.17 ps, top +55.34 ps, flat +36.31 ps at
-  SS; hold at least +5 ps at FF at each level and flat.
-- Leakage at SS 0.376 mW, under release 1.1's 0.595 mW, at an SLVT share of
+- Setup targets at each level: lane +51.17 ps and top +51.25 ps at SS; lane
+  hold +8.46 ps at FF.
+- Leakage at SS 0.372 mW, under release 1.1's 0.595 mW, at an SLVT share of
   1.5%: the flow constraints time the test-mode pins at the shift period,
   the repairs ahead of the ECO take no SLVT cell, and stage `8_leakage`
   swaps cells in place to a higher threshold where slack allows (Power
   recovery of release 1.2, section 8).
-- Sign-off with `--record`: SIGNOFF PASS at both levels in func, mbist and
-  shift at SS and FF, the top's power and IR counting each lane's power from
-  the lane's own run. Every check but the lane's mutant bar passed in the
-  release run too.
+- Sign-off: the release run at commit f4fe5c8 gave SIGNOFF PASS with
+  `--release` at both levels in func, mbist and shift at SS and FF, the top's
+  power and IR counting each lane's power from the lane's own passing run,
+  and `tb/pending` is empty.
 - SDC for func, mbist and shift at both levels in `constraints/`. The port
   budgets still count from the mean clock arrival at the registers
   (integration notes, sections 2 and 6.4).
@@ -205,34 +221,44 @@ Closed:
   both levels, the SRAM enable check with March C-'s exact counts, the SRAM
   clock check at both levels' scan benches, the SRAM clock checker on the
   bench's runs, memory BIST in netlist simulation, the power and IR reports
-  and the hand-off timing session. `make signoff` and `make release` run
-  them all.
+  the hand-off timing session and threshold recovery's check that no cell
+  moved (`make leakage-check-test`). `make signoff` and `make release` run
+  them all, and build release 1.1 from its own commit alongside.
 - The hand-off views of both levels with their manifests (`make handoff`),
   and the changes view by view (integration notes, sections 6.3 and 6.4).
 
 Open:
 
-- Release 1.2 is not signed off. The lane's mutant bar of 26 is met or
-  missed by sign-off's draw alone: 26 of 30 in the record run and in CI's
-  test command, 25 of 30 in `make release` at commit 9419b6f. The survivors
-  there are the SRAM gate's clock inversion, which no bench that sign-off
-  accepts can see (above), and release 1.1's four, which change no port
-  (tb/README.rst); the bench is locked at release 1.1. The rows
-  `mle_lane:mutants:all` and `mle_top:levels:mle_lane` stand in `tb/pending`,
-  and the top charges each lane with the lane's sign-off power (13.219 mW)
-  for runs in which the lane's run is open.
+- Release 1.2 is not yet released. `make release` at commit f4fe5c8 gave
+  SIGNOFF PASS with `--release` at both levels and passed every own check,
+  but its SRAM clock test (`make sram-clocks-test`) found its inverted gate
+  clock case wrong: the damaged netlist failed, by the bench's own access
+  time error, not by the line that the test expected. The test takes either
+  line since commit e8e688c and passed on that run's layouts; a new release
+  run in a clean clone is still to be made, and the hand-off's manifests
+  name commit f4fe5c8.
 - Lane hold buffers: 404 against the target of 222. The lane's minimum input delay of 0
   from its mean arrival asks for about 30 ps at each of its 232 input
   registers, and clocking them earlier moved the misses to the SRAM inputs
   and scan hops that they drive (Power recovery of release 1.2, section 4.2).
-- Top hold buffers: 410 against the target of 324, which the layout before
-  the leakage work met with 175; 352 of them at port ends. The cause was not
-  analysed (Power recovery of release 1.2, section 8.5). The lane's root
-  clock gate is an LVT cell now, where placement repair had made it SLVT,
-  and the lane's insertion delay at SS rose from 180.9 to 207.8 ps.
+- Top hold buffers: 350 against the target of 324 after three attempts
+  (Power recovery of release 1.2, section 9.2). They rose to 410 in the
+  leakage work because the top's tree grew a level and the port registers'
+  leaf, one level up, reached the ingest's beat registers 72 ps after its
+  target. The lane's root clock gate was not the cause. Fed from higher up,
+  the leaf gave 219 buffers but missed sign-off's port skew, since the flow
+  and sign-off read its long branch 45 ps apart; the release feeds it one
+  level up.
+- Top hold at FF +4.43 ps and flat timing +27.79 ps setup at SS and +4.37 ps
+  hold at FF, against +5, +33.0 and +5 ps. Sign-off passes them, but the
+  margins of release 1.2's layout before this work (+8.45, +36.31 and +6.27
+  ps, with 410 hold buffers) are not kept. The setup end is `m_axis_tvalid`
+  from the core reset synchronizer, the hold end the result ring's head
+  pointer into the result queue's SRAM (record, section 9.5).
 - The flow constraints give the test-mode pins' setup paths ten core
-  cycles. Every sign-off mode holds both pins constant by case analysis; no
-  bench assertion checks how long they are held before the clocks run.
+  cycles and no hold check. The proof beside the constraint rests on the
+  interface specification's rule for changing the pins (section 2) and the
+  modes' case analysis; no bench assertion checks it.
 - The views of releases 1.0 and 1.1 (and release 1.1's hand-off Liberty)
   were written without wires: their clock-to-output arcs are up to about 100
   ps short at SS (Power recovery of release 1.2, section 4.6).
@@ -279,7 +305,10 @@ checks on the final netlists with each one's damaged-input test (`make
 check-floorplan scan-shift-lane scan-shift-top reset-x power-ratios
 vt-leakage vt-origin flat-timing sram-enables sram-clocks sram-clock-bench
 mbist-netlist reports handoff handoff-timing`, and the same names with
-`-test` where one exists); it runs outside CI. The floorplan check and its
+`-test` where one exists, with `make sram-time-bench-test` for the bench's
+SRAM checks and `make leakage-check-test` for threshold recovery's cell
+check), and builds release 1.1 from its commit alongside (`make
+release-1.1-check`); it runs outside CI. The floorplan check and its
 test read the final layouts there (`FLOORPLAN_STAGE=8_leakage`). `make release` runs the same steps with the
 release bars in place of `--record`, and compares the figures with
 runs/signoff.csv. Other targets: `make synth-lane synth-top`, `make
