@@ -50,6 +50,200 @@ proc net_pins {block} {
   return $pins
 }
 
+# -----------------------------------------------------------------------------
+# Hold into SRAM pins
+# -----------------------------------------------------------------------------
+
+# Hold ends into SRAM pins are brought to ECO_SRAM_HOLD_MARGIN, above the
+# general hold margin. First the cells on each such path take a slower
+# threshold of the same outline, or a smaller drive of the same cell, where
+# the setup slack through them and the cells that they drive stays at the
+# setup margin, no slew or load limit is broken, and the hold slack of every
+# path through the cells that drive them does not fall under the margin;
+# only what remains gets hold buffers. Returns the classes of the ends that
+# were under the margin, for the buffer count.
+
+# Worst slack in ps over the pins of the cells, over every scene
+proc cells_slack {cells minmax} {
+  set worst 1e9
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects $cell] {
+      set slack [get_property $pin slack_$minmax]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# The cell and the cells that it drives, and the cells that drive it
+proc loads_of {cell} {
+  set cells [list $cell]
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      lappend cells [get_cells -of_objects $load]
+    }
+  }
+  return $cells
+}
+proc drivers_of {cell} {
+  set cells {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      if {[get_cells -quiet -of_objects $driver] ne ""} {
+        lappend cells [get_cells -of_objects $driver]
+      }
+    }
+  }
+  return $cells
+}
+
+proc pin_names {master} {
+  lsort [lmap mterm [$master getMTerms] {$mterm getName}]
+}
+
+# Masters of the same cell family and pins that the flow may use: every drive
+# at the cell's own threshold or a slower one
+proc hold_alternatives {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9p]+f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base drive vt]} {
+    return {}
+  }
+  set rank {SL 0 L 1 R 2}
+  set list {}
+  foreach lib_cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_*] {
+    set name [get_name $lib_cell]
+    set other [[ord::get_db] findMaster $name]
+    if {$other eq "NULL" || $name eq [$master getName] || $name in $list
+        || ![regexp "^${base}x\[0-9p\]+f?_ASAP7_75t_(R|L|SL)\$" $name -> other_vt]
+        || [dict get $rank $other_vt] < [dict get $rank $vt]
+        || [pin_names $other] ne [pin_names $master]} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      lappend list $name
+    }
+  }
+  return $list
+}
+
+proc end_hold {end} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay min -to $end -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc sram_hold_ends {margin} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL" && [string match fakeram* [[$inst getMaster] getName]]} {
+      lappend ends $path
+    }
+  }
+  return $ends
+}
+
+proc sram_hold_repair {margin} {
+  set block [ord::get_db_block]
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  set changed 0
+  set ends [sram_hold_ends $margin]
+  utl::info FLW 132 "[llength $ends] hold ends into SRAM pins under [format %.1f $margin] ps"
+  foreach path $ends {
+    set end [get_property $path endpoint]
+    set cells {}
+    set seen {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq "" || [dict exists $seen [get_full_name $cell]]} {
+        continue
+      }
+      dict set seen [get_full_name $cell] 1
+      set inst [sta::sta_to_db_inst $cell]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch] || [sram_on_clock $inst]} {
+        continue
+      }
+      lappend cells $cell
+    }
+    set slack [end_hold $end]
+    foreach cell $cells {
+      if {$slack >= $margin} {
+        break
+      }
+      set name [get_full_name $cell]
+      set inst [sta::sta_to_db_inst $cell]
+      set old [[$inst getMaster] getName]
+      set affected [concat [loads_of $cell] [drivers_of $cell]]
+      set side {}
+      foreach driver [drivers_of $cell] {
+        lappend side {*}[loads_of $driver]
+      }
+      set side_hold [cells_slack $side min]
+      # Of the changes that reach the margin the one that slows the path
+      # least, else the one that slows it most
+      set best [list $old $slack]
+      foreach new [hold_alternatives [$inst getMaster]] {
+        replace_cell $cell [get_lib_cells */$new]
+        set hold [end_hold $end]
+        if {$hold > $slack && [cells_slack $affected max] >= $setup_margin
+            && [cells_slack $side min] >= min($side_hold, $margin)
+            && [sta::max_slew_violation_count] <= $slews
+            && [sta::max_capacitance_violation_count] <= $caps} {
+          set best_hold [lindex $best 1]
+          if {($hold >= $margin && ($best_hold < $margin || $hold < $best_hold))
+              || ($hold < $margin && $best_hold < $margin && $hold > $best_hold)} {
+            set best [list $new $hold]
+          }
+        }
+        replace_cell $cell [get_lib_cells */$old]
+      }
+      if {[lindex $best 0] ne $old} {
+        replace_cell $cell [get_lib_cells */[lindex $best 0]]
+        utl::info FLW 133 [format "%s: %s to %s for %s, hold %.2f to %.2f ps" $name $old [lindex $best 0] \
+          [get_full_name $end] $slack [lindex $best 1]]
+        set slack [lindex $best 1]
+        incr changed
+      }
+    }
+  }
+  utl::info FLW 134 "$changed cells changed for hold into SRAM pins"
+  set classes {}
+  set late [sram_hold_ends $margin]
+  if {[llength $late] > 0} {
+    set classes [report_hold_ends 7_eco_sram $margin]
+    repair_timing -hold -hold_margin $margin {*}[repair_options eco_hold]
+  }
+  utl::info FLW 135 "[llength $late] hold ends into SRAM pins left for hold buffers"
+  return $classes
+}
+
+# A cell whose pins carry a clock
+proc sram_on_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [sta::is_clock [sta::find_pin [$iterm getName]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 remove_fillers
 set before [net_pins $block]
 set cells_before {}
@@ -65,6 +259,9 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip
 set hold_ends [report_hold_ends 7_eco $::env(ECO_HOLD_MARGIN)]
 set cells_before_hold [instance_names]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}[repair_options eco_hold]
+if {[info exists ::env(ECO_SRAM_HOLD_MARGIN)] && $::env(ECO_SRAM_HOLD_MARGIN) ne ""} {
+  set hold_ends [dict merge $hold_ends [sram_hold_repair $::env(ECO_SRAM_HOLD_MARGIN)]]
+}
 report_hold_buffers 7_eco $hold_ends $cells_before_hold
 buffer_bare_ports
 

@@ -363,12 +363,24 @@ $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.def flow/picture.tcl
 $(BUILD)/%/$(FINAL_STAGE).png: $(BUILD)/%/$(FINAL_STAGE).def flow/picture.tcl
 	$(call picture,$*,$(FINAL_STAGE),$@)
 
-# The pictures kept in runs/, cut to a small palette
-runs/%_place.png: $(BUILD)/%/4_place.png
+# The pictures kept in runs/, cut to a small palette. A layout run writes
+# them under the build folder and changes no committed file, so that the
+# hand-off's manifests name a clean commit; make pictures copies them into
+# runs/ for the records.
+PICTURE_DIR := $(BUILD)/pictures
+$(PICTURE_DIR)/%_place.png: $(BUILD)/%/4_place.png
+	mkdir -p $(@D)
 	convert $< -resize 800x -colors 64 -define png:exclude-chunks=date,time $@
 
-runs/%_route.png: $(BUILD)/%/$(FINAL_STAGE).png
+$(PICTURE_DIR)/%_route.png: $(BUILD)/%/$(FINAL_STAGE).png
+	mkdir -p $(@D)
 	convert $< -resize 800x -colors 64 -define png:exclude-chunks=date,time $@
+
+runs/%.png: $(PICTURE_DIR)/%.png
+	cp $< $@
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),runs/$(level)_route.png)
 
 # Hold ends by class on the final layout, within a window of hold slack
 HOLD_WINDOW := 20
@@ -425,7 +437,7 @@ leakage-lane:   $(BUILD)/mle_lane/8_leakage.odb
 gds-lane:       $(BUILD)/mle_lane/final.gds
 views-lane:     $(ROUTED_LANE_LEF) $(ROUTED_LANE_LIBS)
 views-placed-lane: $(PLACED_LANE_LEF) $(PLACED_LANE_LIBS)
-final-lane:     leakage-lane gds-lane views-lane runs/mle_lane_route.png
+final-lane:     leakage-lane gds-lane views-lane $(PICTURE_DIR)/mle_lane_route.png
 floorplan-top:  $(BUILD)/mle_top/1_floorplan.odb
 pdn-top:        $(BUILD)/mle_top/2_pdn.odb
 scan-top:       $(BUILD)/mle_top/3_scan.odb
@@ -438,7 +450,7 @@ eco-top:        $(BUILD)/mle_top/7_eco.odb
 leakage-top:    $(BUILD)/mle_top/8_leakage.odb
 gds-top:        $(BUILD)/mle_top/final.gds
 views-top:      $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS)
-final-top:      leakage-top gds-top views-top runs/mle_top_route.png
+final-top:      leakage-top gds-top views-top $(PICTURE_DIR)/mle_top_route.png
 check-floorplan-lane: check-floorplan-mle_lane
 check-floorplan-top:  check-floorplan-mle_top
 check-floorplan: check-floorplan-mle_lane check-floorplan-mle_top

@@ -91,11 +91,56 @@ proc define_mode_scenes {sdc_dir prefix parasitics} {
   foreach mode $::modes {
     foreach corner $::corners {
       set scene ${mode}_$corner
-      read_constraints $sdc_dir/${prefix}_$scene.sdc $scene
+      set sdc [output_offset_sdc $sdc_dir/${prefix}_$scene.sdc]
+      read_constraints $sdc $scene
       define_scene $scene -mode $scene -liberty $::corner_libs($corner) -spef $parasitics
       lappend ::scenes $scene
     }
   }
+}
+
+# OUTPUT_SETUP_OFFSET lists clocks and a time in ps, {CLOCK PS ...}. The
+# stages that repair or recover on the routed layout then time each output
+# port of that clock with its late output delay raised by that much, so that
+# they keep its setup slack above their floor by that offset as well. At the
+# top it is the amount by which flat timing reads the output ports' budget
+# tighter than the top's own timing: flat timing counts it from a register at
+# the mean arrival of the whole die, which lies in a lane and is clocked
+# earlier than the top's own reference. The plain constraints, which the
+# final reports and sign-off read, are unchanged. Returns the file to read:
+# the given one, or a copy with the raised delays under RESULTS_DIR.
+proc output_offset_sdc {sdc} {
+  if {![info exists ::env(OUTPUT_SETUP_OFFSET)] || $::env(OUTPUT_SETUP_OFFSET) eq ""} {
+    return $sdc
+  }
+  set file [open $sdc]
+  set lines [split [read $file] \n]
+  close $file
+  set raised 0
+  set out {}
+  foreach line $lines {
+    foreach {clock offset} $::env(OUTPUT_SETUP_OFFSET) {
+      if {[regexp {^set_output_delay (\S+) (.*)$} $line -> value rest]
+          && [string first "-clock \[get_clocks \{$clock\}\]" $rest] >= 0
+          && [regexp {(^| )-max( |$)} $rest]} {
+        set line [format "set_output_delay %.6f %s" [expr {$value + $offset}] $rest]
+        incr raised
+      }
+    }
+    lappend out $line
+  }
+  if {$raised == 0} {
+    utl::error FLW 130 "OUTPUT_SETUP_OFFSET raised no late output delay in $sdc"
+  }
+  file mkdir $::results/offset_sdc
+  set copy $::results/offset_sdc/[file tail $sdc]
+  set file [open $copy w]
+  puts $file "# Written by flow/load.tcl from [file tail $sdc]: late output delays raised by OUTPUT_SETUP_OFFSET"
+  puts $file "# ($::env(OUTPUT_SETUP_OFFSET)) for the layout's own repair, $raised lines"
+  puts -nonewline $file [join $out \n]
+  close $file
+  utl::info FLW 131 "[file tail $sdc]: $raised late output delays raised by OUTPUT_SETUP_OFFSET"
+  return $copy
 }
 
 # -----------------------------------------------------------------------------

@@ -64,6 +64,7 @@ step sram_enables $MAKE sram-enables
 step sram_clocks  $MAKE sram-clocks
 step sram_clock_bench $MAKE sram-clock-bench
 step mbist_netlist $MAKE mbist-netlist
+step power_recovery $MAKE power-recovery
 
 # ------------------------------------------------------------------------------
 # Power and IR reports, from the power runs and both sign-off runs above

@@ -159,6 +159,17 @@ setting PHYSICAL_CELLS        {TAPCELL_* FILLER*}
 # release 1.2, section 5).
 setting ECO_SETUP_MARGIN      50
 setting ECO_HOLD_MARGIN       3
+# Hold ends into SRAM pins are brought to 6 ps, 1 ps over the top's hold
+# floor of 5 ps at FF. At 3 ps, the result ring's head pointer into the
+# result queue's SRAM was left at +4.5 ps, which sign-off read as +4.43 and
+# flat timing as +4.37 (runs/power_recovery_1.2.rst, section 10).
+setting ECO_SRAM_HOLD_MARGIN  6
+# Flat timing counts the core_clk output budgets from a register at the mean
+# arrival of the whole die, which lies in a lane and is clocked earlier than
+# the top's own reference: m_axis_tvalid read +62.33 ps in the top's sign-off
+# and +27.79 ps in flat timing at SS on the layouts of commit f4fe5c8. The
+# ECO and threshold recovery time those ports 35 ps tighter.
+setting OUTPUT_SETUP_OFFSET   {core_clk 35}
 
 # -----------------------------------------------------------------------------
 # Threshold recovery
