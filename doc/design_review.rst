@@ -92,7 +92,7 @@ gives. The RTL was not part of that run.
      - Power-ratio script on the final netlists (bench runs idle, quarter and
        workload), and the SLVT share and leakage from the first placed
        netlist on.
-     - passed on the final netlists of release 1.0 (commit d041c04, sign-off's extraction, propagated clocks): idle 6.05%, quarter 30.42%, SLVT 4.2% of cells, leakage 2.0% of full load at SS (release record); earlier at commit 707982b idle 6.4%, quarter 30.7% (power and timing record, section 5)
+     - passed on the final netlists of release 1.2 (release run at commit 1e7810f, sign-off's extraction, propagated clocks): idle 5.0%, quarter 29.7%, SLVT 1.5% of cells, leakage 1.2% of full load at SS (Power recovery of release 1.2, section 10.4); release 1.0 (commit d041c04): idle 6.05%, quarter 30.42%, SLVT 4.2% of cells, leakage 2.0% of full load at SS (release record); earlier at commit 707982b idle 6.4%, quarter 30.7% (power and timing record, section 5)
    * - R6
      - Moderate
      - Table-write acceptance was judged on an idle snapshot taken before a
@@ -113,7 +113,7 @@ gives. The RTL was not part of that run.
      - Every SRAM wrapper holds its enable low while ``test_scan_en`` is
        high.
      - Scan shift simulation, which also checks that no SRAM enable rises.
-     - passed on the final netlists: scan shift check of both levels, 40 chains with all 19 SRAM enables low (commit 1dbd929, final checks record)
+     - passed on the final netlists: scan shift check of both levels, 40 chains with all 19 SRAM enables low (release 1.2's release run at commit 1e7810f; earlier commit 1dbd929, final checks record)
    * - R8
      - Moderate
      - A core reset alone returns the core's copy of RUN and D to the
@@ -130,7 +130,7 @@ gives. The RTL was not part of that run.
        turn and the one-lane power case never occurs.
      - The dispatcher picks the lowest-numbered lane with a free buffer.
      - Bench run quarter (one lane works, activity for the 40% ratio).
-     - passed: bench run quarter (lane 0 only); quarter-load ratio 30.42% on the final netlists of release 1.0 (commit d041c04)
+     - passed: bench run quarter (lane 0 only); quarter-load ratio 29.7% on the final netlists of release 1.2 (release run at commit 1e7810f), 30.42% on those of release 1.0 (commit d041c04)
    * - R10
      - Moderate
      - The turnaround count left out the three cycles from the last word read
@@ -150,7 +150,7 @@ gives. The RTL was not part of that run.
        lane's clock pin early by the lane's insertion delay, and the
        integration notes state the convention.
      - Sign-off timing and the flat timing script.
-     - passed: flat timing on the final netlists of release 1.0 with propagated clocks, worst +43.01 ps setup at SS and +5.83 ps hold at FF in every mode (commit d041c04); port budgets in the lane's whole sign-off run
+     - passed: flat timing on the final netlists of release 1.2 with propagated clocks, worst +41.01 ps setup at SS and +6.03 ps hold at FF in every mode (release run at commit 1e7810f); release 1.0: +43.01 ps and +5.83 ps (commit d041c04); port budgets in the lane's whole sign-off run
    * - R12
      - Not taken
      - Setting MUL_WIDTH by cell count was said to add logic only to reach a

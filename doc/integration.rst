@@ -263,8 +263,9 @@ a clock gate clocked later than the mean; release 1.2's top clocks every
 port register within 29 ps of the mean at SS (sign-off's port skew check).
 
 Each view changes as listed below. The Liberty figures are from ``make
-views-change``, which compares the views with those that release 1.1's own
-flow writes from its commit (``make release-1.1-check``).
+views-change`` in the release run's clone at commit 1e7810f, which compares
+the views with those that release 1.1's own flow writes from its commit
+(``make release-1.1-check``).
 
 ================ ==========================================================
 View             Change from release 1.1
@@ -274,7 +275,7 @@ GDS              a new layout of both levels inside the same outline, the
 LEF              unchanged, byte for byte, at both levels
 Liberty          written with the layout's wires, which release 1.1's
                  views lacked (below); lane area 5,764.9 to 5,767.6 um2,
-                 top 28,351.5 to 28,376.3 um2; each pin's capacitance now
+                 top 28,351.5 to 28,376.4 um2; each pin's capacitance now
                  includes its net's wire inside the block (at SS: the
                  lane's ``core_clk`` 1.16 to 5.58 fF, the top's
                  ``core_clk`` 1.16 to 3.54 fF and ``fabric_clk`` 1.16 to

@@ -42,6 +42,9 @@ mle_lane    1.2 layout   sign-off     +51.2      0         +7.0      none       
 mle_top     1.2 first    sign-off     +39.3      0         +8.4      none       0     3,171 um2 cells         power_recovery_1.2.rst
 mle_top     1.2 wired    sign-off     +100.3     0         +8.2      none       0     3,214 um2 cells         power_recovery_1.2.rst
 mle_top     1.2 final    sign-off     +100.3     0         +8.2      none       0     3,214 um2 cells          power_recovery_1.2.rst
+mle_top     1.2 ECO      timing       +51.3      0         +8.8      none       --    3,242 um2 cells         power_recovery_1.2.rst
+mle_lane    1.2 release  sign-off     +51.2      0         +8.5      none       0     3,704 um2 cells         power_recovery_1.2.rst
+mle_top     1.2 release  sign-off     +51.3      0         +8.8      none       0     3,242 um2 cells         power_recovery_1.2.rst
 =========== ============ ============ ========== ========= ========= ========== ===== ======================= ====================
 
 The first lane run placed the first RTL at MUL_WIDTH 16. The second placed
@@ -73,8 +76,14 @@ lane's sign-off failed only on its mutant bar, which is open. The first 1.2
 top ran on lane views without wires and had no setup margin in its ECO; the
 wired run is the top laid out again on lane views written with their wires,
 and the final run is the same layout judged with the lane's power stated in
-the top's configuration and the lane's open item listed. The top's DRC
-column counts the router's violations.
+the top's configuration and the lane's open item listed. The 1.2 ECO run
+ran the top's timing ECO and threshold recovery again on the routed top of
+the release run at commit f4fe5c8, with hold into SRAM pins brought to 6 ps
+and the core_clk output ports timed 35 ps tighter, and was judged by
+sign-off's timing and clocks checks alone; flat timing read +41.01 ps setup
+and +6.03 ps hold on it. The 1.2 release runs are the release run at commit
+1e7810f, which built the same layout. The top's DRC column counts the
+router's violations.
 
 2. Other runs
 =============
@@ -128,5 +137,8 @@ power_recovery_1.2.rst              release 1.2: release 1.1's SRAM clock
                                     access time and address order checks,
                                     the top's hold buffers at their cause
                                     with three attempts, and the release
-                                    run (section 9)
+                                    run (section 9), and the top's hold and
+                                    flat timing margins at their causes and
+                                    the release run at commit 1e7810f
+                                    (section 10)
 =================================== ===========================================

@@ -19,15 +19,15 @@ mle_top,bench_lane_pixel_cycles,1792
 mle_top,bench_pixel_interval_cycles,407
 mle_top,bench_power_end_ns,18487
 mle_top,bench_power_start_ns,11987
-mle_top,cell_area_um2,3242.14
+mle_top,cell_area_um2,3242.21
 mle_top,core_area_um2,12779.5
 mle_top,die_area_um2,53119.7
 mle_top,excepted_endpoints,1712
 mle_top,exceptions,10
-mle_top,hold_slack_ns,0.004425
+mle_top,hold_slack_ns,0.00876
 mle_top,max_delays_ns,13.5
 mle_top,period_ns,1
-mle_top,power_mw,61.8163
+mle_top,power_mw,61.8162
 mle_top,setup_slack_ns,0.051248
 mle_top,synth_cells,15730
 mle_top,timed_endpoints,26136

@@ -317,3 +317,30 @@ section 9), in this order.
 * ``signoff run CONFIG -j 4 --record`` for the lane and then the top in a
   clean clone of commit f4fe5c8 on the same layouts (equal GDS digests):
   runs/signoff.csv holds the figures of these two runs.
+
+12. Release of release 1.2
+==========================
+
+The runs below judged the layouts of commit 1e7810f, in which the top's
+timing ECO brings hold into SRAM pins to 6 ps and the ECO and threshold
+recovery time the top's core_clk output ports 35 ps tighter (Power recovery
+of release 1.2, section 10), in this order.
+
+* ``signoff run signoff/mle_top.toml --only timing,clocks -j 4`` on a trial
+  of the same ECO on the routed top of the release run at commit f4fe5c8
+  (the same layout as the release run below, DEF equal): SIGNOFF PARTIAL, 8
+  passed, setup +51.25 ps, hold +8.76 ps, port skew 28.7 ps at SS.
+* ``make release SIGNOFF_JOBS=8`` in a clean clone of commit 1e7810f with an
+  empty build folder: SIGNOFF PASS mle_lane, 30 passed, setup +51.17 ps,
+  hold +8.455 ps, power 13.219 mW, IR 0.23%, mutants 27 of 30 (survivors 4,
+  27 and 28) and control 18 of 20; SIGNOFF PASS mle_top, 31 passed, its
+  levels and record checks among them, setup +51.25 ps, hold +8.76 ps,
+  power 61.816 mW with each lane's power from the lane's own run, IR 0.94%
+  on the worse rail, mutants 27 of 30 (survivors 0, 11 and 15) and control
+  20 of 20. Both with ``--release``.
+* ``signoff run CONFIG -j 4 --record`` for the lane and then the top in a
+  clean clone of commit 1e7810f on the same layouts (a copy of the release
+  run's build folder): SIGNOFF PASS mle_lane (29 passed) and SIGNOFF PASS
+  mle_top (30 passed), record not applicable in a recording run, with the
+  same figures as the release run. runs/signoff.csv holds the figures of
+  these two runs.

@@ -25,47 +25,49 @@ leakage that the new layouts' repairs had added was taken back at its
 causes, and a final stage swaps cells to a higher threshold where slack
 allows. The bench judges the time and address of every SRAM access from the
 models' access counts. The record is runs/power_recovery_1.2.rst (Power
-recovery of release 1.2), section 8 for the leakage and section 9 for the
-bench checks, the top's hold buffers and the release run.
+recovery of release 1.2), section 8 for the leakage, section 9 for the
+bench checks and the top's hold buffers, and section 10 for the top's hold
+and flat timing margins and the release run.
 
 The figures below come from `make release SIGNOFF_JOBS=8` in a clean clone of
-commit f4fe5c8 with an empty build folder (record, sections 9.5 and 9.6):
+commit 1e7810f with an empty build folder (record, sections 10.4 and 10.5):
 its sign-off runs of both levels with `--release`, which gave SIGNOFF PASS
 at `mle_lane` and `mle_top` in func, mbist and shift at SS and FF, and its
-own checks on the same layouts. runs/signoff.csv was recorded by sign-off
-runs with `--record` on the same layouts. The same run failed one
-damaged-input test, so `make release` ended with an error and release 1.2
-is not yet released (Open): the SRAM clock check's test expected the
-check's own line on the netlist with an inverted gate clock, where the
-bench's new access time check now stops that run first. Commit e8e688c
-takes either line, and the test then passed on the release run's layouts.
-The targets that the table marks as missed are listed under Open. The SRAM and
-block power rows are from `make power-recovery` on the layouts of commit
-502281f, whose lane is the same and whose SRAM figures do not depend on the
-layout. Release 1.1's figures are in brackets.
+own checks on the same layouts, `make power-recovery` for the SRAM and block
+power and the hold buffers by class among them. The run passed every own
+check and every damaged-input test, and built the hand-off, so release 1.2
+is released at commit 1e7810f. runs/signoff.csv was recorded by sign-off
+runs with `--record` on the same layouts. That commit brought the top's hold
+and flat timing back over their floors at their causes (record, section
+10): the timing ECO brings every hold end into an SRAM pin to 6 ps by a
+slower threshold or another drive of the cells on its path, and the ECO and
+threshold recovery time the top's core_clk output ports 35 ps tighter, the
+amount by which flat timing reads their budget tighter than the top. The
+targets that the table marks as missed are listed under Open. Release 1.1's
+figures are in brackets.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | SRAM clock edges | only on accesses, none in shift | all 19 SRAMs in workload, idle, quarter, mbist and scan shift at both levels | `make sram-clocks`, `make power-recovery` |
 | Spine SRAMs idle | leakage only | 0.387 mW for the three (8.457 mW) | `make power-recovery` |
 | SRAM power, workload, idle, quarter, mbist | | 12.594, 2.449, 5.008, 42.798 mW (49.617, 10.519, 20.929, 53.715) | `make power-recovery` |
-| Block power, standard cells and SRAMs | | 42.343 mW at full load (79.747), 3.939 idle (12.342), 13.834 at a quarter (30.096) | `make power-recovery` |
+| Block power, standard cells and SRAMs | | 42.340 mW at full load (79.747), 3.933 idle (12.342), 13.829 at a quarter (30.096) | `make power-recovery` |
 | Standard-cell power, full load | | 29.746 mW (30.130) | `make power-ratios` |
 | Idle and quarter-load ratios | at most 15% and 40% | 5.0% and 29.7% (6.05%, 30.42%) | `make power-ratios` |
 | Leakage at SS | at most release 1.1's | 0.372 mW, 1.2% of full load (0.595 mW, 2.0%) | `make vt-leakage` |
-| SLVT share | at most 35% | lane 1.9%, top 0.1%, block 1.5% (4.4%, 3.4%, 4.2%) | `make vt-leakage` |
+| SLVT share | at most 35% | lane 1.9%, top 0.2%, block 1.5% (4.4%, 3.4%, 4.2%) | `make vt-leakage` |
 | Lane setup at SS | at least +45.6 ps | +51.17 ps (+55.6) | lane sign-off |
 | Top setup at SS | at least +45.3 ps | +51.25 ps (+55.3) | top sign-off |
-| Flat setup at SS | at least +33.0 ps | +27.79 ps (+43.0): missed, see Open | `make flat-timing` |
-| Hold at FF, lane, top, flat | at least +5 ps | +8.46, +4.43, +4.37 ps (+5.7, +5.8, +5.8): top and flat missed, see Open | both sign-offs, `make flat-timing` |
-| Hold buffers, lane | at most 222 | 404 (445): missed, see Open | final netlist |
-| Hold buffers, top | at most 324 | 350 (648): missed after three attempts, see Open | final netlist |
+| Flat setup at SS | at least +33.0 ps | +41.01 ps (+43.0) | `make flat-timing` |
+| Hold at FF, lane, top, flat | at least +5 ps | +8.46, +8.76, +6.03 ps (+5.7, +5.8, +5.8) | both sign-offs, `make flat-timing` |
+| Hold buffers, lane | at most 222 | 404 (445): missed, see Open | final netlist, `make power-recovery` |
+| Hold buffers, top | at most 324 | 350 (648): missed after three attempts, see Open | final netlist, `make power-recovery` |
 | Outline, ports, pins, pin order | as released | unchanged: sign-off's frozen check against the rebuilt 1.0 layouts; both LEF files equal release 1.1's byte for byte | both sign-offs, `make views-change` |
 | Lane utilization | 56% | 55.4% (55.4%) | floorplan check on the final layout |
-| Cell area | | lane 3,703.7 um2 (3,701.0), top 3,242.1 um2 (3,227.8) | both sign-offs |
+| Cell area | | lane 3,703.7 um2 (3,701.0), top 3,242.2 um2 (3,227.8) | both sign-offs |
 | Static IR drop | lane 0.6%, top 1.8% | lane 0.23% (0.22%); top 0.94% on the worse rail (1.23% VDD, 1.34% VSS), the lanes charged with their own sign-off power | both sign-offs |
 | Lane time of a pixel, interval | 1,800 and 454 cycles | 1,792 and 407 (unchanged) | bench run workload |
-| Sign-off | SIGNOFF PASS at both levels, `--release` | lane SIGNOFF PASS (30 checks, mutants 27 of 30), top SIGNOFF PASS (31 checks, mutants 27 of 30, its levels and record checks among them); the run's SRAM clock test failed (Open) | release run |
+| Sign-off | SIGNOFF PASS at both levels, `--release` | lane SIGNOFF PASS (30 checks, mutants 27 of 30), top SIGNOFF PASS (31 checks, mutants 27 of 30, its levels and record checks among them) | release run |
 
 Release 1.0 is still built by `make base` from its commit (d041c04), and
 `make base-check` compares its GDS with release 1.0's hand-off. Release
@@ -144,12 +146,11 @@ say what each view leaves out and which insertion delay the chip's tree
 must meet, and sections 6.3 and 6.4 list what changed in each view in
 releases 1.1 and 1.2; the LEF files of both levels are unchanged. The SRAM
 figures in the power and IR reports are estimates. The hand-off of release
-1.2 was built by the release run. Its manifests name commit f4fe5c8, marked
-dirty because the layout run redrew the top's route picture
-(runs/mle_top_route.png, committed with these records), with lane GDS
-6fdce96f... and top GDS e5ad4f54..., and its timing session equals sign-off's
-figures within 0.001 ps (`make handoff-timing`). The release run passed every
-own check and every damaged-input test but the SRAM clock check's (Open).
+1.2 was built by the release run at commit 1e7810f. Its manifests name that
+commit, clean, with lane GDS 6fdce96f... (the same lane layout as before) and
+top GDS 46ac17db..., and its timing session equals sign-off's figures within
+0.001 ps in all 36 figures (`make handoff-timing`). The layout run writes its pictures
+under the build folder; `make pictures` copies them into runs/.
 
 ## RTL freeze
 
@@ -195,17 +196,20 @@ Closed:
 - SRAM clocks: every SRAM is clocked only on its accesses and never in
   shift (SRAM clock check on the final netlists), and the block's power falls
   by 47% at full load and 68% idle (Power recovery of release 1.2).
-- Setup targets at each level: lane +51.17 ps and top +51.25 ps at SS; lane
-  hold +8.46 ps at FF.
+- Timing targets at each level and flat: setup lane +51.17 ps, top +51.25
+  ps and flat +41.01 ps at SS; hold lane +8.46 ps, top +8.76 ps and flat
+  +6.03 ps at FF (record, section 10).
 - Leakage at SS 0.372 mW, under release 1.1's 0.595 mW, at an SLVT share of
   1.5%: the flow constraints time the test-mode pins at the shift period,
   the repairs ahead of the ECO take no SLVT cell, and stage `8_leakage`
   swaps cells in place to a higher threshold where slack allows (Power
   recovery of release 1.2, section 8).
-- Sign-off: the release run at commit f4fe5c8 gave SIGNOFF PASS with
-  `--release` at both levels in func, mbist and shift at SS and FF, the top's
-  power and IR counting each lane's power from the lane's own passing run,
-  and `tb/pending` is empty.
+- Release 1.2 is released: `make release` in a clean clone of commit 1e7810f
+  gave SIGNOFF PASS with `--release` at both levels in func, mbist and shift
+  at SS and FF, the top's power and IR counting each lane's power from the
+  lane's own passing run, passed every own check and damaged-input test, and
+  built the hand-off with manifests that name that commit clean; `tb/pending`
+  is empty.
 - SDC for func, mbist and shift at both levels in `constraints/`. The port
   budgets still count from the mean clock arrival at the registers
   (integration notes, sections 2 and 6.4).
@@ -229,14 +233,6 @@ Closed:
 
 Open:
 
-- Release 1.2 is not yet released. `make release` at commit f4fe5c8 gave
-  SIGNOFF PASS with `--release` at both levels and passed every own check,
-  but its SRAM clock test (`make sram-clocks-test`) found its inverted gate
-  clock case wrong: the damaged netlist failed, by the bench's own access
-  time error, not by the line that the test expected. The test takes either
-  line since commit e8e688c and passed on that run's layouts; a new release
-  run in a clean clone is still to be made, and the hand-off's manifests
-  name commit f4fe5c8.
 - Lane hold buffers: 404 against the target of 222. The lane's minimum input delay of 0
   from its mean arrival asks for about 30 ps at each of its 232 input
   registers, and clocking them earlier moved the misses to the SRAM inputs
@@ -249,12 +245,15 @@ Open:
   the leaf gave 219 buffers but missed sign-off's port skew, since the flow
   and sign-off read its long branch 45 ps apart; the release feeds it one
   level up.
-- Top hold at FF +4.43 ps and flat timing +27.79 ps setup at SS and +4.37 ps
-  hold at FF, against +5, +33.0 and +5 ps. Sign-off passes them, but the
-  margins of release 1.2's layout before this work (+8.45, +36.31 and +6.27
-  ps, with 410 hold buffers) are not kept. The setup end is `m_axis_tvalid`
-  from the core reset synchronizer, the hold end the result ring's head
-  pointer into the result queue's SRAM (record, section 9.5).
+- Sign-off reads the result queue's write-data hold ends 6 to 7 ps above
+  the flow and flat timing (for example +12.71 against +6.03 ps), where the
+  address ends agree within 0.1 ps; the cause was not traced, and the flow
+  repairs to its own, lower figure (record, section 10.1).
+- The 35 ps by which the ECO and threshold recovery tighten the top's
+  core_clk output ports is a figure measured on one path (34.54 ps at SS);
+  the flow does not measure it again when the lanes' insertion delay or the
+  top's mean arrival moves, and flat timing in `make signoff` and `make
+  release` is the check (record, section 10.6).
 - The flow constraints give the test-mode pins' setup paths ten core
   cycles and no hold check. The proof beside the constraint rests on the
   interface specification's rule for changing the pins (section 2) and the
@@ -304,7 +303,8 @@ sign-off command at both levels with `--record`, and the project's own
 checks on the final netlists with each one's damaged-input test (`make
 check-floorplan scan-shift-lane scan-shift-top reset-x power-ratios
 vt-leakage vt-origin flat-timing sram-enables sram-clocks sram-clock-bench
-mbist-netlist reports handoff handoff-timing`, and the same names with
+mbist-netlist power-recovery reports handoff handoff-timing hold-report`,
+and the same names with
 `-test` where one exists, with `make sram-time-bench-test` for the bench's
 SRAM checks and `make leakage-check-test` for threshold recovery's cell
 check), and builds release 1.1 from its commit alongside (`make
@@ -325,8 +325,9 @@ edges, accesses and Liberty power in each run's power window, the block's
 standard-cell and SRAM power, and the hold buffers of both final netlists by
 class (Power recovery of release 1.2). `make vt-origin` names the layout
 stage that made each SLVT cell of the ECO's layout, with its slack, and
-whether threshold recovery kept it. `build/` is a work folder and is never
-committed.
+whether threshold recovery kept it. `make pictures` copies the layout
+pictures, which the layout targets write under `build/pictures/`, into
+runs/. `build/` is a work folder and is never committed.
 
 ## Tools
 
