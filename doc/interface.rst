@@ -184,7 +184,8 @@ Bits      Field
           step limit
 47        CURVATURE: some pass ended with a curvature H that is not negative
 48        LOW_SIGNAL: the signal level or rho was limited to its bound
-51:49     0
+49        SUSPECT: any of bits 48:44 is set (from release 1.4, 0 before)
+51:50     0
 53:52     index of the lane that processed the pixel
 63:54     0
 ========= ====================================================================
@@ -192,6 +193,9 @@ Bits      Field
 Results leave in sequence order, one beat per pixel, with ``m_axis_tlast``
 high on every beat. An EMPTY pixel has tau 0 and signal 0, copies OVERFLOW
 from its header, and has CLAMP, CURVATURE and LOW_SIGNAL clear.
+
+SUSPECT lets software reject a pixel by one bit. It is formed at the top as
+the result is queued, so a lane's own result word has bit 49 clear.
 
 4. Registers
 ============
@@ -205,7 +209,7 @@ with OKAY. The registers are listed below.
 ======= =============== ==== ========== =====================================================
 Offset  Name            Type Reset      Function
 ======= =============== ==== ========== =====================================================
-0x000   ID              RO   0x4D4C4501 block identifier
+0x000   ID              RO   0x4D4C4502 block identifier (0x4D4C4501 before release 1.4)
 0x004   CTRL            RW   0          bit 0 RUN: ingest accepts pixels
 0x008   DEAD_TIME       RW   40         bits 7:0 dead time D in bins
 0x00C   STEP_LIMIT      RW   2048       bits 11:0 Newton step limit in 1/256 bin
