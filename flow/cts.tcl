@@ -7,7 +7,7 @@
 set corners {SS FF}
 source [file dirname [info script]]/load.tcl
 
-read_db $results/4_place.odb
+read_db $results/4_spares.odb
 read_constraints $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
@@ -136,7 +136,7 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 # hold, while its read paths have time to spare.
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
     continue
   }
   set net [[$inst findITerm CLK] getNet]
@@ -258,7 +258,7 @@ proc net_driver {net} {
 set port_leaves {}
 foreach inst [expr {$::env(PORT_REGISTER_MOVE) ? [$block getInsts] : {}}] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock] || [$inst findITerm D] eq "NULL"} {
+  if {![$master isSequential] || [$master isBlock] || [$inst findITerm D] eq "NULL" || [$inst isDoNotTouch]} {
     continue
   }
   if {[port_register $inst]} {

@@ -126,6 +126,44 @@ release-1.1: $(REL11_OUTPUTS)
 release-1.1-check: $(REL11_OUTPUTS)
 	$(foreach level,$(LEVELS),$(call release_check,$(level)))
 
+# ------------------------------------------------------------------------------
+# Release 1.2
+# ------------------------------------------------------------------------------
+
+# Release 1.2 is built as release 1.1 is, from its commit's own tree by its own
+# make file, and its GDS files must equal those of its hand-off manifests. Its
+# final layouts are release 1.3's frozen reference for outline, ports and pins.
+REL12_COMMIT := 1e7810f54abf342bfd6a2d9c4194b0c0f1ed8c22
+REL12_DIR    := $(BUILD)/release_1.2
+REL12_GDS_SHA256_mle_lane := 6fdce96f3273f02961d6698103730aa5e688bcef00f07b0705e88e747736692b
+REL12_GDS_SHA256_mle_top  := 46ac17dbb4d5b09b83ce02bbedca7dcce481400ef72ca18f100316a7bf30db5d
+REL12_OUTPUTS := $(foreach level,$(LEVELS),$(REL12_DIR)/build/$(level)/final.gds \
+  $(REL12_DIR)/build/$(level)/8_leakage.def)
+
+$(REL12_DIR)/source.txt:
+	@git cat-file -e $(REL12_COMMIT)^{commit} 2>/dev/null || { echo "ERROR: release 1.2 needs commit" \
+	  "$(REL12_COMMIT) in this clone's history (a shallow clone or an export has none)"; exit 1; }
+	rm -rf $(REL12_DIR) && mkdir -p $(REL12_DIR)
+	git archive $(REL12_COMMIT) | tar -x -C $(REL12_DIR)
+	echo $(REL12_COMMIT) > $@
+
+$(REL12_OUTPUTS) &: $(REL12_DIR)/source.txt
+	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL GIT_DIR=$(abspath $(shell git rev-parse --git-dir)) \
+	  $(MAKE) -C $(REL12_DIR) final-lane final-top > $(REL12_DIR)/release.log 2>&1 || (tail -30 $(REL12_DIR)/release.log; exit 1)
+
+define release12_check
+	@sum=$$(sha256sum $(REL12_DIR)/build/$(1)/final.gds | cut -d' ' -f1); \
+	  if [ "$$sum" = "$(REL12_GDS_SHA256_$(1))" ]; then echo "PASS  release 1.2 $(1) GDS equals its manifest's ($$sum)"; \
+	  else echo "FAIL  release 1.2 $(1) GDS $$sum, its manifest's is $(REL12_GDS_SHA256_$(1))"; exit 1; fi
+
+endef
+
+.PHONY: release-1.2 release-1.2-check
+release-1.2: $(REL12_OUTPUTS)
+
+release-1.2-check: $(REL12_OUTPUTS)
+	$(foreach level,$(LEVELS),$(call release12_check,$(level)))
+
 # The lane's SS timing model written again from its final netlist and
 # extracted parasitics, once by the open timer and once by the router, each
 # compared with the flow's view: the flow's clock-to-output arcs came out
@@ -190,7 +228,8 @@ endef
 
 # Every checkpoint stays, so that a later stage can start from it.
 .NOTINTERMEDIATE: $(BUILD)/%/1_floorplan.odb $(BUILD)/%/2_pdn.odb $(BUILD)/%/3_scan.odb \
-  $(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def $(BUILD)/%/4_place.v $(BUILD)/%/5_cts.odb \
+  $(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def $(BUILD)/%/4_place.v \
+  $(BUILD)/%/4_spares.odb $(BUILD)/%/4_spares.def $(BUILD)/%/4_spares.v $(BUILD)/%/5_cts.odb \
   $(BUILD)/%/6_route.odb $(BUILD)/%/6_route.def $(BUILD)/%/6_route.v \
   $(BUILD)/%/7_eco.odb $(BUILD)/%/7_eco.def $(BUILD)/%/7_eco.v \
   $(BUILD)/%/8_leakage.odb $(BUILD)/%/8_leakage.def $(BUILD)/%/8_leakage.v \
@@ -210,7 +249,11 @@ $(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def $(BUILD)/%/4_place.v: $(BUILD)/%/3
     flow/place.tcl $(FLOW_SCRIPTS)
 	$(call run_stage,$*,place,4_place)
 
-$(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb flow/cts.tcl $(FLOW_SCRIPTS)
+$(BUILD)/%/4_spares.odb $(BUILD)/%/4_spares.def $(BUILD)/%/4_spares.v &: $(BUILD)/%/4_place.odb \
+    flow/spares.tcl $(FLOW_SCRIPTS)
+	$(call run_stage,$*,spares,4_spares)
+
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/4_spares.odb flow/cts.tcl $(FLOW_SCRIPTS)
 	$(call run_stage,$*,cts,5_cts)
 
 $(BUILD)/%/6_route.odb $(BUILD)/%/6_route.def $(BUILD)/%/6_route.v &: $(BUILD)/%/5_cts.odb \
@@ -402,9 +445,9 @@ runs/%_congestion.png: $(BUILD)/%/6_congestion.txt scripts/congestion_map.py
 	python3 scripts/congestion_map.py $< --out $@ > $(BUILD)/$*/6_congestion_map.log
 	cat $(BUILD)/$*/6_congestion_map.log
 
-# The placed layout by default; a release is checked at its final stage
+# The placed layout with its spares by default; a release is checked at its final stage
 # (FLOORPLAN_STAGE=8_leakage), so that no level is built again from the RTL.
-FLOORPLAN_STAGE ?= 4_place
+FLOORPLAN_STAGE ?= 4_spares
 SRAM_MACROS_mle_lane := 4
 SRAM_MACROS_mle_top  := 3
 check-floorplan-%: $(BUILD)/%/$(FLOORPLAN_STAGE).def
@@ -420,15 +463,16 @@ check-floorplan-test: $(BUILD)/mle_lane/$(FLOORPLAN_STAGE).def
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: floorplan-lane pdn-lane scan-lane place-lane picture-lane
+.PHONY: floorplan-lane pdn-lane scan-lane place-lane spares-lane picture-lane
 .PHONY: cts-lane route-lane eco-lane leakage-lane gds-lane views-lane views-placed-lane final-lane
-.PHONY: floorplan-top pdn-top scan-top place-top picture-top power-sources-top
+.PHONY: floorplan-top pdn-top scan-top place-top spares-top picture-top power-sources-top
 .PHONY: cts-top route-top eco-top leakage-top gds-top views-top final-top
 .PHONY: check-floorplan check-floorplan-lane check-floorplan-top check-floorplan-test
 floorplan-lane: $(BUILD)/mle_lane/1_floorplan.odb
 pdn-lane:       $(BUILD)/mle_lane/2_pdn.odb
 scan-lane:      $(BUILD)/mle_lane/3_scan.odb
 place-lane:     $(BUILD)/mle_lane/4_place.odb
+spares-lane:    $(BUILD)/mle_lane/4_spares.odb
 picture-lane:   $(BUILD)/mle_lane/4_place.png
 cts-lane:       $(BUILD)/mle_lane/5_cts.odb
 route-lane:     $(BUILD)/mle_lane/6_route.odb $(BUILD)/mle_lane/6_final.gds
@@ -442,6 +486,7 @@ floorplan-top:  $(BUILD)/mle_top/1_floorplan.odb
 pdn-top:        $(BUILD)/mle_top/2_pdn.odb
 scan-top:       $(BUILD)/mle_top/3_scan.odb
 place-top:      $(BUILD)/mle_top/4_place.odb
+spares-top:     $(BUILD)/mle_top/4_spares.odb
 picture-top:    $(BUILD)/mle_top/4_place.png
 power-sources-top: signoff/mle_top_power.toml
 cts-top:        $(BUILD)/mle_top/5_cts.odb
@@ -455,10 +500,10 @@ check-floorplan-lane: check-floorplan-mle_lane
 check-floorplan-top:  check-floorplan-mle_top
 check-floorplan: check-floorplan-mle_lane check-floorplan-mle_top
 
-PLACED_DEF_mle_lane     := $(BUILD)/mle_lane/4_place.def
-PLACED_NETLIST_mle_lane := $(BUILD)/mle_lane/4_place.v
-PLACED_DEF_mle_top      := $(BUILD)/mle_top/4_place.def
-PLACED_NETLIST_mle_top  := $(BUILD)/mle_top/4_place.v
+PLACED_DEF_mle_lane     := $(BUILD)/mle_lane/4_spares.def
+PLACED_NETLIST_mle_lane := $(BUILD)/mle_lane/4_spares.v
+PLACED_DEF_mle_top      := $(BUILD)/mle_top/4_spares.def
+PLACED_NETLIST_mle_top  := $(BUILD)/mle_top/4_spares.v
 
 clean::
 	rm -rf $(BUILD)/mle_lane $(BUILD)/mle_top

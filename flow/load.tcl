@@ -219,11 +219,11 @@ proc check_scan_enable_tree {} {
     incr levels
   }
   # The SRAMs' clock gates hold their test enable low, because scan shift
-  # must leave the SRAMs unclocked.
+  # must leave the SRAMs unclocked. Spare flops are tied and on no chain.
   set expected 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master] && [sram_clock_gate $inst]} {
+    if {([string match ICG* $master] && [sram_clock_gate $inst]) || [string match spare_* [$inst getName]]} {
       continue
     }
     if {[regexp {^(SDF|ICG)} $master]} {

@@ -450,6 +450,9 @@ set gates 0
 set stray_gates {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match ICG* $master] && [sram_gate $inst]} {
     incr sram_gates
     if {![tied_low [[$inst findITerm SE] getNet]]} {
@@ -483,6 +486,107 @@ judge [expr {$sram_gates == $::env(SRAM_MACROS) && [llength $open_sram_gates] ==
   "$sram_gates SRAM clock gates of $::env(SRAM_MACROS), [llength $open_sram_gates] without their test enable tied low [lrange $open_sram_gates 0 2]"
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+
+# Clusters by name, spare_NN_*, each with the mix of the settings and its own
+# tie cell. Every spare input is on the cluster's tie net, every output open.
+set clusters {}
+foreach inst $cells {
+  if {[regexp {^(spare_\d+)_} [$inst getName] -> cluster]} {
+    dict lappend clusters $cluster $inst
+  }
+}
+set mix {}
+foreach {master count} $::env(SPARE_CELLS) {
+  dict set mix $master $count
+}
+lassign [split $::env(SPARE_TIE_CELL) /] tie_master tie_pin
+dict set mix $tie_master 1
+
+set wrong_mix {}
+set loose {}
+set movable {}
+set centres {}
+set spare_count 0
+dict for {cluster insts} $clusters {
+  set found {}
+  set tie_net NULL
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    dict incr found [[$inst getMaster] getName]
+    if {[[$inst getMaster] getName] eq $tie_master} {
+      set tie_net [[$inst findITerm $tie_pin] getNet]
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend movable [$inst getName]
+    }
+    lassign [box_of $inst] x0 y0 x1 y1
+    set sum_x [expr {$sum_x + ($x0 + $x1) / 2.0}]
+    set sum_y [expr {$sum_y + ($y0 + $y1) / 2.0}]
+  }
+  if {[lsort -stride 2 $found] ne [lsort -stride 2 $mix]} {
+    lappend wrong_mix $cluster
+  }
+  foreach inst $insts {
+    if {[[$inst getMaster] getName] eq $tie_master} {
+      continue
+    }
+    incr spare_count
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
+        if {$net eq "NULL" || $tie_net eq "NULL" || [$net getName] ne [$tie_net getName]} {
+          lappend loose [$iterm getName]
+        }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend loose [$iterm getName]
+      }
+    }
+  }
+  lappend centres [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+set pitch $::env(SPARE_PITCH)
+set bound $::env(SPARE_DISTANCE_BOUND)
+judge [expr {[dict size $clusters] > 0}] spare_count \
+  [format "%d clusters, %d spare cells, %.2f%% of %d cells" [dict size $clusters] $spare_count \
+    [expr {100.0 * $spare_count / max(1, [llength $cells])}] [llength $cells]]
+judge [expr {[llength $wrong_mix] == 0}] spare_mix \
+  "[llength $wrong_mix] clusters off the mix {$::env(SPARE_CELLS)} [lrange $wrong_mix 0 2]"
+judge [expr {$pitch > 0 && $pitch <= 25.0}] spare_pitch "$pitch um, at most 25"
+judge [expr {[llength $loose] == 0}] spare_ties \
+  "[llength $loose] spare pins off their tie net or driving a load [lrange $loose 0 2]"
+judge [expr {[llength $movable] == 0}] spare_fixed "[llength $movable] spares not fixed [lrange $movable 0 2]"
+
+# Largest distance from a logic cell to the centre of its nearest cluster
+set farthest 0.0
+set farthest_cell -
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]] || [string match TAPCELL* $master]} {
+    continue
+  }
+  lassign [box_of $inst] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  set nearest 1e9
+  foreach centre $centres {
+    set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_cell [$inst getName]
+  }
+}
+judge [expr {[llength $centres] > 0 && $farthest <= $bound}] spare_distance \
+  [format "%.1f um from %s to its nearest cluster, bound %.1f um" $farthest $farthest_cell $bound]
+
+# =============================================================================
 # Constraints
 # =============================================================================
 
@@ -494,7 +598,17 @@ judge $matched constraints_match [expr {$matched ? [file tail $sdc] : [lindex [s
 if {$matched} {
   tee -variable gaps {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
   set lines [regexp -all -inline -line {^.*\S.*$} $gaps]
-  judge [expr {[llength $lines] == 0}] constraint_coverage "[llength $lines] report lines [lrange $lines 0 2]"
+
+  # A spare flop's clock is tied, so it is unclocked by design. Its lines are
+  # left out only where every unclocked pin is a spare's.
+  set spare_clocks [lsearch -all -inline -regexp $lines {^\s*spare_\d+_\S+/CLK$}]
+  set header [lsearch -inline -regexp $lines {There are \d+ unclocked register/latch pins}]
+  if {[llength $spare_clocks] > 0 && [regexp {There are (\d+) unclocked} $header -> unclocked]
+      && $unclocked == [llength $spare_clocks]} {
+    set lines [lsearch -all -inline -not -exact [lsearch -all -inline -not -regexp $lines {^\s*spare_\d+_\S+/CLK$}] $header]
+  }
+  judge [expr {[llength $lines] == 0}] constraint_coverage \
+    "[llength $lines] report lines [lrange $lines 0 2], [llength $spare_clocks] tied spare clocks left out"
 }
 
 puts "$misses misses"

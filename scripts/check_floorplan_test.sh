@@ -92,5 +92,24 @@ sed '/set_output_delay/d' constraints/mle_lane.tcl > $work/open_outputs/mle_lane
 cp constraints/mle_lane_flow.sdc $work/open_outputs/flow.sdc
 expect fail unconstrained_endpoint constraint_coverage CHECK_DEF=$def CHECK_SDC=$work/open_outputs/flow.sdc
 
+# Spares renamed out of their clusters, as if the spare stage had not run
+sed 's/spare_\([0-9]\)/loose_\1/g' $def > $work/no_spares.def
+expect fail no_spares spare_count CHECK_DEF=$work/no_spares.def
+
+# Distance bound tighter than the grid allows
+expect fail spare_distance spare_distance CHECK_DEF=$def SPARE_DISTANCE_BOUND=5
+
+# One spare input taken off its tie net, left floating
+sed '0,/( spare_00_nand2x1_1 A )/s/( spare_00_nand2x1_1 A )//' $def > $work/floating_spare.def
+expect fail floating_spare spare_ties CHECK_DEF=$work/floating_spare.def
+
+# One spare left movable
+sed 's/^\( *- spare_00_xor2x1_1 [^ ]* + \)FIXED/\1PLACED/' $def > $work/movable_spare.def
+expect fail movable_spare spare_fixed CHECK_DEF=$work/movable_spare.def
+
+# An unclocked flop that is not a spare
+sed 's/\( ( \)\(spare_03_sdfhx1_1 CLK )\)/\1\2/; s/spare_03_sdfhx1_1/u_stray_flop/g' $def > $work/stray_flop.def
+expect fail unclocked_flop constraint_coverage CHECK_DEF=$work/stray_flop.def
+
 echo "$misses wrong"
 [ $misses -eq 0 ]

@@ -52,10 +52,10 @@ run function_top  signoff_only signoff/mle_top.toml  lock,design,bench,coverage,
 run bench_rtl     make bench
 
 # ------------------------------------------------------------------------------
-# Lane flow through placement, equivalence and the floorplan check
+# Lane flow through placement and spares, equivalence and the floorplan check
 # ------------------------------------------------------------------------------
 
-run lane_flow            make place-lane
+run lane_flow            make spares-lane
 run lane_floorplan       make check-floorplan-mle_lane
 run floorplan_check_test make check-floorplan-test
 run lane_equivalence     make equiv-lane

@@ -23,11 +23,11 @@ gds   = "build/mle_top/final.gds"
 # Released outline and pins
 # ------------------------------------------------------------------------------
 
-# Release 1.2 is a new layout from the RTL. Against release 1.0's layout as
-# rebuilt from its release commit, which release 1.1 kept, the outline, the
-# ports and the pins with their order stay.
+# Release 1.3 is a new layout of the release 1.2 RTL with spare cells. Against
+# release 1.2's final layout as rebuilt from its release commit, the outline,
+# the ports and the pins with their order stay.
 [frozen]
-start = "build/mle_top/7_base.def"
+start = "build/release_1.2/build/mle_top/8_leakage.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
