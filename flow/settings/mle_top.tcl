@@ -100,6 +100,22 @@ setting DONT_USE_CELLS        {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 setting REPAIR_DONT_USE       {*_ASAP7_75t_SL}
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# One cluster of this mix on each usable grid point, about 1% of the cells
+setting SPARE_PITCH           25
+setting SPARE_CELLS           {INVx2_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 1 HB2xp67_ASAP7_75t_R 1
+                               NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AOI21x1_ASAP7_75t_R 1
+                               OAI21x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1}
+setting SPARE_TIE_CELL        TIELOx1_ASAP7_75t_R/L
+setting SPARE_WINDOW          {6.0 4}
+setting SPARE_CHANNEL_WIDTH   12.0
+setting SPARE_MIN_SHARE       0.03
+setting SPARE_MAX_SPREAD      6.0
+setting SPARE_DISTANCE_BOUND  25
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 
@@ -183,3 +199,15 @@ setting LEAKAGE_SETUP_FLOOR   55
 setting LEAKAGE_HOLD_FLOOR    6
 setting LEAKAGE_KEEP_BLOCK_PATHS 1
 
+
+# -----------------------------------------------------------------------------
+# Metal ECO of release 1.4
+# -----------------------------------------------------------------------------
+
+# The change's taps: the result queue's data pins, the BIST select port, the
+# data-phase index registers and the read data port
+setting ECO_QUEUE             u_result_queue.u_ram
+setting ECO_BIST_SELECT       test_mbist_en
+setting ECO_INDEX_REGISTER    u_reg_fabric.data_index_q
+setting ECO_READ_DATA         ahb_hrdata
+setting ECO_HOLD_BUFFERS      3
