@@ -249,7 +249,8 @@ $(BUILD)/%/4_place.odb $(BUILD)/%/4_place.def $(BUILD)/%/4_place.v: $(BUILD)/%/3
     flow/place.tcl $(FLOW_SCRIPTS)
 	$(call run_stage,$*,place,4_place)
 
-$(BUILD)/%/4_spares.odb $(BUILD)/%/4_spares.def $(BUILD)/%/4_spares.v &: $(BUILD)/%/4_place.odb \
+$(BUILD)/%/4_spares.odb $(BUILD)/%/4_spares.def $(BUILD)/%/4_spares.v $(BUILD)/%/4_spares.rpt &: \
+    $(BUILD)/%/4_place.odb \
     flow/spares.tcl $(FLOW_SCRIPTS)
 	$(call run_stage,$*,spares,4_spares)
 
@@ -406,6 +407,12 @@ $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.def flow/picture.tcl
 $(BUILD)/%/$(FINAL_STAGE).png: $(BUILD)/%/$(FINAL_STAGE).def flow/picture.tcl
 	$(call picture,$*,$(FINAL_STAGE),$@)
 
+# The placed die with a ring at each spare cluster
+$(BUILD)/%/4_spares.png: $(BUILD)/%/4_spares.def flow/spares_picture.tcl
+	$(call stage_env,$*) PICTURE_WIDTH=$(PICTURE_WIDTH_$*) PICTURE_FILE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/spares_picture.tcl > $(BUILD)/$*/spares_picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/spares_picture.log; exit 1)
+
 # The pictures kept in runs/, cut to a small palette. A layout run writes
 # them under the build folder and changes no committed file, so that the
 # hand-off's manifests name a clean commit; make pictures copies them into
@@ -419,11 +426,15 @@ $(PICTURE_DIR)/%_route.png: $(BUILD)/%/$(FINAL_STAGE).png
 	mkdir -p $(@D)
 	convert $< -resize 800x -colors 64 -define png:exclude-chunks=date,time $@
 
+$(PICTURE_DIR)/%_spares.png: $(BUILD)/%/4_spares.png $(BUILD)/%/4_spares.rpt scripts/mark_spares.py
+	mkdir -p $(@D)
+	python3 scripts/mark_spares.py $< $(BUILD)/$*/4_spares.rpt $(BUILD)/$*/4_spares.def --out $@
+
 runs/%.png: $(PICTURE_DIR)/%.png
 	cp $< $@
 
 .PHONY: pictures
-pictures: $(foreach level,$(LEVELS),runs/$(level)_route.png)
+pictures: $(foreach level,$(LEVELS),runs/$(level)_route.png runs/$(level)_spares.png)
 
 # Hold ends by class on the final layout, within a window of hold slack
 HOLD_WINDOW := 20
@@ -481,7 +492,7 @@ leakage-lane:   $(BUILD)/mle_lane/8_leakage.odb
 gds-lane:       $(BUILD)/mle_lane/final.gds
 views-lane:     $(ROUTED_LANE_LEF) $(ROUTED_LANE_LIBS)
 views-placed-lane: $(PLACED_LANE_LEF) $(PLACED_LANE_LIBS)
-final-lane:     leakage-lane gds-lane views-lane $(PICTURE_DIR)/mle_lane_route.png
+final-lane:     leakage-lane gds-lane views-lane $(PICTURE_DIR)/mle_lane_route.png $(PICTURE_DIR)/mle_lane_spares.png
 floorplan-top:  $(BUILD)/mle_top/1_floorplan.odb
 pdn-top:        $(BUILD)/mle_top/2_pdn.odb
 scan-top:       $(BUILD)/mle_top/3_scan.odb
@@ -495,7 +506,7 @@ eco-top:        $(BUILD)/mle_top/7_eco.odb
 leakage-top:    $(BUILD)/mle_top/8_leakage.odb
 gds-top:        $(BUILD)/mle_top/final.gds
 views-top:      $(TOP_VIEW_LEF) $(TOP_VIEW_LIBS)
-final-top:      leakage-top gds-top views-top $(PICTURE_DIR)/mle_top_route.png
+final-top:      leakage-top gds-top views-top $(PICTURE_DIR)/mle_top_route.png $(PICTURE_DIR)/mle_top_spares.png
 check-floorplan-lane: check-floorplan-mle_lane
 check-floorplan-top:  check-floorplan-mle_top
 check-floorplan: check-floorplan-mle_lane check-floorplan-mle_top
