@@ -59,6 +59,14 @@ $(eval $(call extract_rule,mle_top,$(ECO_STAGE)))
 $(foreach mode,$(RESOLVE_MODES),$(foreach corner,$(RESOLVE_CORNERS_$(ECO_STAGE)),\
   $(eval $(call resolve_rule,mle_top,$(ECO_STAGE),$(mode),$(corner)))))
 
+# Timing of the ECO's layout on its own extraction, with the paths through
+# each spare used
+$(ECO_LAYOUT)_final_timing.rpt: $(ECO_LAYOUT).odb $(ECO_LAYOUT).spef $(call resolved_sdcs,mle_top,$(ECO_STAGE)) \
+    flow/stage_timing.tcl flow/load.tcl flow/settings/mle_top.tcl
+	$(call run_stage,mle_top,stage_timing,$(ECO_STAGE)_final_timing,TIMING_STAGE=$(ECO_STAGE) \
+	  TIMING_THROUGH=$(ECO_LAYOUT)_spares.tsv ECO_MODES='$(RESOLVE_MODES)')
+	grep -E '^$(ECO_STAGE)_final ' $@
+
 # GDS, with release 1.3's lane
 ECO_GDS := $(BUILD)/mle_top/metal_eco.gds
 $(ECO_GDS): $(ECO_LAYOUT).def flow/stream.py $(STREAM_BLOCK_GDS_mle_top)
@@ -80,4 +88,86 @@ $(ECO_VIEW_LEF): $(ECO_VIEW_DIR)/mle_top_ss.lib
 metal-eco:  $(ECO_LAYOUT).odb
 eco-gds:    $(ECO_GDS)
 eco-views:  $(ECO_VIEW_LEF) $(ECO_VIEW_LIBS)
-final-eco:  metal-eco eco-gds eco-views eco-synth eco-cases
+final-eco:  metal-eco eco-gds eco-views eco-synth eco-cases $(ECO_LAYOUT)_final_timing.rpt
+
+# ------------------------------------------------------------------------------
+# Netlist checks of release 1.4
+# ------------------------------------------------------------------------------
+
+# The power ratios, the SRAM enable and clock checks and memory BIST run on
+# release 1.4's top netlist and release 1.3's lane, with the patched RTL and
+# bench, in folders of their own.
+ECO_NETLIST_CHECKS := power-ratios sram-enables sram-clocks mbist-netlist
+eco_netlist_make = $(MAKE) --no-print-directory $(1) PT_DIR=$(ECO_DIR)/power_timing \
+  SRAM_DIR=$(ECO_DIR)/sram_enables SRAM_CLOCK_DIR=$(ECO_DIR)/sram_clocks \
+  PT_STAGE_mle_top=$(ECO_STAGE) PT_NETLIST_mle_top=$(ECO_LAYOUT).v PT_DB_mle_top=$(ECO_LAYOUT).odb \
+  PT_SPEF_mle_top=$(ECO_LAYOUT).spef FILES_mle_top='$(ECO_RTL)' PT_BENCH='$(ECO_PACKAGE) $(ECO_BENCH_FILES)'
+
+.PHONY: eco-netlist-checks
+eco-netlist-checks: $(ECO_LAYOUT).v $(ECO_LAYOUT).spef $(ECO_CASES_STAMP)
+	$(foreach check,$(ECO_NETLIST_CHECKS),$(call eco_netlist_make,$(check)) &&) true
+
+# ------------------------------------------------------------------------------
+# Hand-off of release 1.4
+# ------------------------------------------------------------------------------
+
+# The top's changed views. Its LEF must equal release 1.3's byte for byte,
+# and the GDS differs from release 1.3's in metal and via layers alone, as
+# the layer-by-layer comparison lists them for the mask change.
+ECO_HANDOFF_DIR    := $(BUILD)/handoff_1.4/mle_top
+ECO_GDS_BASE_LAYER := 18
+KLAYOUT_PYTHON     ?= $(or $(PYTHON_EXE),python3)
+
+$(eval $(call handoff_copy,$(ECO_GDS),$(ECO_HANDOFF_DIR)/mle_top.gds))
+$(eval $(call handoff_copy,$(ECO_LAYOUT).v,$(ECO_HANDOFF_DIR)/mle_top.v))
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_copy,$(ECO_VIEW_DIR)/mle_top_$(corner).lib,$(ECO_HANDOFF_DIR)/mle_top_$(corner).lib)))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_copy,$(BUILD)/mle_top/sdc/$(ECO_STAGE)_$(mode)_$(CORNER_NAME_$(corner)).sdc,\
+    $(ECO_HANDOFF_DIR)/mle_top_$(mode)_$(corner).sdc))))
+
+$(ECO_HANDOFF_DIR)/mle_top.lef: $(ECO_VIEW_LEF) $(TOP_VIEW_LEF)
+	cmp $(ECO_VIEW_LEF) $(TOP_VIEW_LEF) || { echo "FAIL  release 1.4's LEF differs from release 1.3's"; exit 1; }
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_HANDOFF_DIR)/mle_top_%.spef: $(ECO_LAYOUT).spef
+	mkdir -p $(@D)
+	sed '1,10s/^\*DATE .*/*DATE ""/' $< > $@
+
+$(ECO_HANDOFF_DIR)/MASK_CHANGES.txt: $(ECO_GDS) $(BUILD)/mle_top/final.gds scripts/gds_layers.py
+	mkdir -p $(@D)
+	$(KLAYOUT_PYTHON) scripts/gds_layers.py $(BUILD)/mle_top/final.gds $(ECO_GDS) \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --base-max-layer $(ECO_GDS_BASE_LAYER) --out $@.tmp
+	sed -e 's|^base .*|base release 1.3 mle_top.gds|' -e 's|^eco .*|eco  release 1.4 mle_top.gds|' $@.tmp > $@
+	rm $@.tmp
+
+ECO_HANDOFF_VIEWS := $(addprefix $(ECO_HANDOFF_DIR)/,mle_top.gds mle_top.lef mle_top.v MASK_CHANGES.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),mle_top_$(corner).lib) $(foreach corner,$(HANDOFF_SPEFS),mle_top_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),mle_top_$(mode)_$(corner).sdc)))
+
+$(ECO_HANDOFF_DIR)/MANIFEST.txt: $(ECO_HANDOFF_VIEWS) scripts/handoff_manifest.py
+	cd $(ECO_HANDOFF_DIR) && python3 $(CURDIR)/scripts/handoff_manifest.py --level mle_top --out MANIFEST.txt \
+	  --repository $(CURDIR) \
+	  --file mle_top.gds GDS - "make eco-gds: flow/stream.py" \
+	  --file mle_top.lef LEF - "make eco-views: flow/abstract.tcl, equal to release 1.3's" \
+	  $(foreach corner,$(HANDOFF_CORNERS),--file mle_top_$(corner).lib Liberty $(CORNER_NAME_$(corner)) \
+	    "make eco-views: flow/abstract.tcl") \
+	  --file mle_top.v Netlist - "make metal-eco: flow/metal_eco.tcl" \
+	  $(foreach corner,$(HANDOFF_SPEFS),--file mle_top_$(corner).spef SPEF $(CORNER_NAME_$(corner)) \
+	    "make handoff-1.4: flow/extract.tcl") \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--file mle_top_$(mode)_$(corner).sdc SDC \
+	    "$(mode) $(CORNER_NAME_$(corner))" "make handoff-1.4: flow/resolve_sdc.tcl")) \
+	  --file MASK_CHANGES.txt "Mask change list" - "make handoff-1.4: scripts/gds_layers.py"
+
+.PHONY: handoff-1.4
+handoff-1.4: $(ECO_HANDOFF_DIR)/MANIFEST.txt
+	@grep -E '^layers changed' $(ECO_HANDOFF_DIR)/MASK_CHANGES.txt
+	@echo "PASS  handoff-1.4: $(ECO_HANDOFF_DIR)"
+
+# The comparison must fail on a copy with a front-end shape added and on one
+# with a cell moved.
+.PHONY: gds-layers-test
+gds-layers-test: $(ECO_GDS) $(BUILD)/mle_top/final.gds scripts/gds_layers.py scripts/gds_layers_test.sh
+	KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) scripts/gds_layers_test.sh $(BUILD)/mle_top/final.gds $(ECO_GDS) \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyp $(ECO_DIR)/gds_layers_test

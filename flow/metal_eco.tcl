@@ -428,6 +428,5 @@ if {[llength $changed] > 0 || [dict size $cells_after] != [dict size $cells_befo
 }
 utl::info FLW 160 "[llength $used] spares used, no base cell changed, [llength $touched] nets routed again"
 
-report_stage 9_metal_eco
 save_checkpoint 9_metal_eco
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $results/9_metal_eco.v

@@ -29,17 +29,33 @@ step() {
 }
 
 # ------------------------------------------------------------------------------
-# Layout of both levels from the RTL, and release 1.0's base from its own commit
+# Layout of both levels from the RTL, release 1.2 and release 1.0's base
 # ------------------------------------------------------------------------------
 
-# Release 1.1's layouts are built from its own commit alongside the rest and
-# judged at the end.
-$MAKE release-1.1-check > "$LOGS/release_1.1_check.log" 2>&1 &
-release_11=$!
+# Release 1.2's layouts, built from its own commit alongside the rest, are
+# the frozen reference of both levels' sign-off, and release 1.0's base gives
+# the outline and pins that every release keeps.
+$MAKE release-1.2-check > "$LOGS/release_1.2_check.log" 2>&1 &
+release_12=$!
+$MAKE base-check > "$LOGS/base_check.log" 2>&1 &
+base=$!
 
 step layout_lane $MAKE -j 4 final-lane
 step layout_top  $MAKE -j 4 final-top
-step base_check  $MAKE base-check
+
+# wait_step NAME PID: a step that ran alongside, judged by its log
+wait_step() {
+  if wait "$2"; then
+    echo "PASS  $1  (built alongside)"
+  else
+    failed+=("$1")
+    echo "FAIL  $1  (built alongside)"
+  fi
+  grep -E '^(PASS|FAIL)  ' "$LOGS/$1.log" | sed 's/^/      /'
+}
+
+wait_step release_1.2_check $release_12
+wait_step base_check $base
 
 # ------------------------------------------------------------------------------
 # Sign-off command, the lane first because the top's levels check reads it
@@ -47,6 +63,13 @@ step base_check  $MAKE base-check
 
 step signoff_lane signoff run signoff/mle_lane.toml -j "$JOBS" $RECORD
 step signoff_top  signoff run signoff/mle_top.toml  -j "$JOBS" $RECORD
+
+# ------------------------------------------------------------------------------
+# Release 1.4: metal ECO on the routed top, and its own sign-off
+# ------------------------------------------------------------------------------
+
+step metal_eco    $MAKE -j 4 final-eco
+step signoff_eco  signoff run signoff/mle_top_eco.toml -j "$JOBS" $RECORD
 
 # ------------------------------------------------------------------------------
 # The project's own checks on the final netlists
@@ -65,6 +88,10 @@ step sram_clocks  $MAKE sram-clocks
 step sram_clock_bench $MAKE sram-clock-bench
 step mbist_netlist $MAKE mbist-netlist
 step power_recovery $MAKE power-recovery
+step eco_bench     $MAKE eco-bench eco-model-test
+step eco_netlist   $MAKE eco-netlist-checks
+step eco_bench_netlist $MAKE eco-bench-netlist ECO_BENCH_EXPECT=pass \
+  ECO_BENCH_NETLISTS="build/mle_top/9_metal_eco.v build/mle_lane/8_leakage.v"
 
 # ------------------------------------------------------------------------------
 # Power and IR reports, from the power runs and both sign-off runs above
@@ -79,6 +106,7 @@ step reports      $MAKE reports
 step handoff        $MAKE handoff
 step handoff_timing $MAKE -j 4 handoff-timing
 step hold_report    $MAKE hold-report
+step handoff_1.4    $MAKE handoff-1.4
 
 # ------------------------------------------------------------------------------
 # Each own check against its damaged inputs
@@ -99,18 +127,10 @@ step mbist_netlist_test $MAKE mbist-netlist-test
 step reports_test      $MAKE reports-test
 step handoff_timing_test $MAKE handoff-timing-test
 step leakage_check_test $MAKE leakage-check-test
-
-# ------------------------------------------------------------------------------
-# Release 1.1 from its own commit, started at the beginning
-# ------------------------------------------------------------------------------
-
-if wait $release_11; then
-  echo "PASS  release_1.1_check  (built alongside)"
-else
-  failed+=("release_1.1_check")
-  echo "FAIL  release_1.1_check  (built alongside)"
-fi
-grep -E '^(PASS|FAIL)  release 1.1' "$LOGS/release_1.1_check.log" | sed 's/^/      /'
+step eco_bench_before  $MAKE eco-bench-before
+step gds_layers_test   $MAKE gds-layers-test
+step eco_bench_release_1.3 $MAKE eco-bench-netlist ECO_BENCH_EXPECT=fail \
+  ECO_BENCH_NETLISTS="build/mle_top/8_leakage.v build/mle_lane/8_leakage.v"
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "not signed off: ${failed[*]}"
