@@ -297,10 +297,13 @@ SRAM_ARGS_mbist_fault := +sram_fault_256x64
 # checks, so its trace holds March C-'s accesses and any extra one.
 SRAM_TRACE   := +sram_trace +sram_trace_from=10
 
-$(SRAM_DIR)/rtl.f: $(FILES_mle_top) $(PT_BENCH) $(wildcard macros/*.sv)
+# The RTL that the netlists' SRAM accesses are compared with
+SRAM_RTL ?= $(FILES_mle_top)
+
+$(SRAM_DIR)/rtl.f: $(SRAM_RTL) $(PT_BENCH) $(wildcard macros/*.sv)
 	mkdir -p $(@D)
-	printf '%s\n' $(SRAM_KIT_SEQ) $(wildcard macros/*.sv) $(FILES_mle_top) \
-	  $(filter-out $(FILES_mle_top),$(PT_BENCH)) > $@
+	printf '%s\n' $(SRAM_KIT_SEQ) $(wildcard macros/*.sv) $(SRAM_RTL) \
+	  $(filter-out $(SRAM_RTL),$(PT_BENCH)) > $@
 
 $(SRAM_DIR)/rtl/%.log: $(SRAM_DIR)/rtl.f
 	mkdir -p $(@D)

@@ -96,12 +96,13 @@ final-eco:  metal-eco eco-gds eco-views eco-synth eco-cases $(ECO_LAYOUT)_final_
 
 # The power ratios, the SRAM enable and clock checks and memory BIST run on
 # release 1.4's top netlist and release 1.3's lane, with the patched RTL and
-# bench, in folders of their own.
+# bench, in folders of their own. The released RTL stays the RTL of every
+# other rule, so that nothing is synthesized or laid out again.
 ECO_NETLIST_CHECKS := power-ratios sram-enables sram-clocks mbist-netlist
 eco_netlist_make = $(MAKE) --no-print-directory $(1) PT_DIR=$(ECO_DIR)/power_timing \
   SRAM_DIR=$(ECO_DIR)/sram_enables SRAM_CLOCK_DIR=$(ECO_DIR)/sram_clocks \
   PT_STAGE_mle_top=$(ECO_STAGE) PT_NETLIST_mle_top=$(ECO_LAYOUT).v PT_DB_mle_top=$(ECO_LAYOUT).odb \
-  PT_SPEF_mle_top=$(ECO_LAYOUT).spef FILES_mle_top='$(ECO_RTL)' PT_BENCH='$(ECO_PACKAGE) $(ECO_BENCH_FILES)'
+  PT_SPEF_mle_top=$(ECO_LAYOUT).spef SRAM_RTL='$(ECO_RTL)' PT_BENCH='$(ECO_PACKAGE) $(ECO_BENCH_FILES)'
 
 .PHONY: eco-netlist-checks
 eco-netlist-checks: $(ECO_LAYOUT).v $(ECO_LAYOUT).spef $(ECO_CASES_STAMP)

@@ -341,14 +341,16 @@ detailed_placement
 
 # Each new leaf's buffer is sized, and fed from the tree level, that clock
 # its registers nearest to PORT_REGISTER_ADVANCE ahead of the mean late
-# arrival at SS. One level up was not enough once the top's tree grew a
+# arrival at SS, raised by PORT_CLOCK_ROUTE_OFFSET for what the routed
+# wires take off the estimate. One level up was not enough once the top's tree grew a
 # level: the ingest's beat registers came out 72 ps after that target, and
 # their port ends took 352 hold buffers (runs/power_recovery_1.2.rst).
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 set scene [string tolower [lindex $corners 0]]
-set target [expr {[mean_clock_arrival $::env(PIN_CLOCK) $scene] - $::env(PORT_REGISTER_ADVANCE)}]
+set route_offset [expr {[info exists ::env(PORT_CLOCK_ROUTE_OFFSET)] ? $::env(PORT_CLOCK_ROUTE_OFFSET) : 0}]
+set target [expr {[mean_clock_arrival $::env(PIN_CLOCK) $scene] - $::env(PORT_REGISTER_ADVANCE) + $route_offset}]
 foreach {buffer register feed count} $moved {
   set feeds [list [$block findNet $feed]]
   set driver [net_driver [lindex $feeds end]]

@@ -251,9 +251,129 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]
 }
 
+global_route -start_incremental
+
+# -----------------------------------------------------------------------------
+# Port clock leaves on the routed wires
+# -----------------------------------------------------------------------------
+
+# The tree stage sizes each port registers' leaf buffer on estimated wires
+# (cts.tcl), and on the routed top of release 1.3's trial the ingest's beat
+# registers came out 75 ps before the registers' mean at SS, over the port
+# skew limit (runs/spare_cells_1.3.rst). Each leaf buffer whose registers lie
+# more than PORT_SKEW_GUARD from the mean at SS is sized again on the routed
+# parasitics, to the drive that brings its registers nearest the tree
+# stage's target, PORT_REGISTER_ADVANCE before the mean, among the drives
+# that keep them within the guard. Arrivals are the
+# mean of the early and the late arrival, as the port budgets take them.
+proc clock_midpoint {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set pattern [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $::env(PIN_CLOCK)]
+  if {![regexp $pattern $text -> early late]} {
+    return {}
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Mean arrival at the clock pins of the registers of PIN_CLOCK, spares aside
+proc mean_arrival {scene} {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [$inst findITerm CLK] eq "NULL"
+        || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set arrival [clock_midpoint [get_pins [$inst getName]/CLK] $scene]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / max(1, $count)}]
+}
+
+# Clock pins of the registers behind a leaf buffer, through clock gates and
+# the tree's buffers
+proc leaf_registers {buffer} {
+  set pins {}
+  set nets [list [[$buffer findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[string match $::env(CLOCK_GATE_MASTER) [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm GCLK] getNet]
+        } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend pins [get_pins [$inst getName]/CLK]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+proc leaf_spread {pins mean scene} {
+  set worst 0.0
+  set sum 0.0
+  foreach pin $pins {
+    set arrival [clock_midpoint $pin $scene]
+    if {$arrival eq ""} {
+      utl::error FLW 136 "no rising $::env(PIN_CLOCK) arrival at [get_full_name $pin]"
+    }
+    set worst [expr {max($worst, abs($arrival - $mean))}]
+    set sum [expr {$sum + $arrival}]
+  }
+  return [list $worst [expr {$sum / [llength $pins]}]]
+}
+
+if {[info exists ::env(PORT_SKEW_GUARD)] && $::env(PORT_SKEW_GUARD) ne ""} {
+  set scene [lindex $::scenes [lsearch -glob $::scenes *_SS]]
+  set mean [mean_arrival $scene]
+  set target [expr {$mean - $::env(PORT_REGISTER_ADVANCE)}]
+  foreach buffer [$block getInsts] {
+    if {![string match port_clock_buffer_* [$buffer getName]]} {
+      continue
+    }
+    set pins [leaf_registers $buffer]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    lassign [leaf_spread $pins $mean $scene] worst group
+    set original [[$buffer getMaster] getName]
+    if {$worst <= $::env(PORT_SKEW_GUARD)} {
+      utl::info FLW 137 [format "%s: %d registers within %.1f ps of the mean %.1f ps" \
+        [$buffer getName] [llength $pins] $worst $mean]
+      continue
+    }
+    $buffer setDoNotTouch 0
+    set best {}
+    foreach cell $::env(PORT_CLOCK_BUFFERS) {
+      replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */$cell] 0]
+      lassign [leaf_spread $pins $mean $scene] cell_worst cell_group
+      set error [expr {abs($cell_group - $target)}]
+      set over [expr {$cell_worst > $::env(PORT_SKEW_GUARD)}]
+      if {$best eq "" || $over < [lindex $best 4] || ($over == [lindex $best 4] && $error < [lindex $best 1])} {
+        set best [list $cell $error $cell_worst $cell_group $over]
+      }
+    }
+    lassign $best cell error cell_worst cell_group over
+    replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells */$cell] 0]
+    utl::info FLW 138 [format "%s: %d registers from %.1f to %.1f ps (%s to %s), farthest %.1f to %.1f ps from the mean %.1f ps" \
+      [$buffer getName] [llength $pins] $group $cell_group $original $cell $worst $cell_worst $mean]
+  }
+}
+
 # Setup repair on a routed level changes as few cells as the router allows,
 # because each changed net loses its wires.
-global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal \
   {*}[repair_options eco_setup]
 set hold_ends [report_hold_ends 7_eco $::env(ECO_HOLD_MARGIN)]

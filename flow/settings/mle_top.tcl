@@ -143,6 +143,12 @@ setting PORT_REGISTER_SKIP    {*_rst_n}
 setting ROOT_GATE_NAME        {}
 # Sign-off holds port registers within 50 ps (5% of the period) of the mean
 setting PORT_REGISTER_ADVANCE 30
+# On the routed top of release 1.3's trial, the ingest's beat registers sat
+# 73 ps before the registers' mean (the midpoint of early and late arrival
+# at SS), where the tree stage had put their late arrival 41 ps before its
+# estimated mean: the routed wires take 32 ps off the estimate, and the
+# target is raised by that (runs/spare_cells_1.3.rst).
+setting PORT_CLOCK_ROUTE_OFFSET 32
 # Tree levels that a port leaf may be fed from, its own and one above. Fed
 # three levels up, the leaf's long branch read 45 ps faster in sign-off than
 # in the flow, and the port registers missed sign-off's 50 ps port skew.
@@ -186,6 +192,10 @@ setting ECO_SRAM_HOLD_MARGIN  6
 # and +27.79 ps in flat timing at SS on the layouts of commit f4fe5c8. The
 # ECO and threshold recovery time those ports 35 ps tighter.
 setting OUTPUT_SETUP_OFFSET   {core_clk 35}
+# Port registers farther than this from the mean clock arrival at SS get
+# their leaf buffer sized again on the routed wires; sign-off's port skew
+# limit is 50 ps.
+setting PORT_SKEW_GUARD       40
 
 # -----------------------------------------------------------------------------
 # Threshold recovery
