@@ -114,8 +114,8 @@ early-top: $(SYNTH_NETLIST_mle_top) $(PLACED_LANE_LEF) $(PLACED_LANE_LIBS)
 # from an unknown start. The top runs with the placed lane netlist in each of
 # its four lane instances, so chains 0 to 31 are shifted through the lanes.
 SCAN_DIR          := $(BUILD)/scan_shift
-SCAN_LANE_NETLIST := $(BUILD)/mle_lane/4_place.v
-SCAN_TOP_NETLIST  := $(BUILD)/mle_top/4_place.v
+SCAN_LANE_NETLIST := $(BUILD)/mle_lane/4_spares.v
+SCAN_TOP_NETLIST  := $(BUILD)/mle_top/4_spares.v
 SCAN_SOURCES      := scripts/scan_chains.py tests/scan_shift/scan_shift_check.sv
 
 # $(call scan_shift,level,bench top,netlist,lane netlist)

@@ -211,6 +211,18 @@ class Design:
                 return None
         return None
 
+    def tied(self, name, pin):
+        """A pin held by a tie cell or a constant"""
+        try:
+            net = self.source(self.pin(name, pin))
+        except KeyError:
+            return False
+        if net.startswith("const_"):
+            return True
+        if net not in self.driver:
+            return False
+        return self.module.instances[self.driver[net][0]][0].startswith("TIE")
+
     def trace(self, index):
         """Flops of one chain from its input to its output, its inversion and
         its lock-up latches"""
@@ -301,6 +313,11 @@ class Design:
                 misses.append(f"chain {index} has flops of clock roots {self.domains[-1]}")
         flops = [name for name, (cell, _) in self.module.instances.items() if cell.startswith("SDF")]
         off_chain = [name for name in flops if name not in on_chain]
+        # Spare flops have their clock, data and scan inputs tied and stay
+        # off the chains; any other flop off a chain is a miss.
+        self.spares = [name for name in off_chain if all(self.tied(name, pin) for pin in ("CLK", "D", "SI", "SE"))]
+        off_chain = [name for name in off_chain if name not in self.spares]
+        flops = [name for name in flops if name not in self.spares]
         twice = [name for name, chains in on_chain.items() if len(chains) > 1]
         if off_chain:
             misses.append(f"{len(off_chain)} scan flops on no chain, first {off_chain[0]}")
@@ -347,7 +364,8 @@ def main():
                 misses.append(f"{name}: {miss}")
             blocks[name] = block
             netlists.append(path)
-            print(f"INFO  {name}: {block.flops} scan flops, chain lengths {block.chains}")
+            print(f"INFO  {name}: {block.flops} scan flops, chain lengths {block.chains}, "
+                  f"{len(block.spares)} tied spare flops off the chains")
         design = Design(read_netlist(args.netlist)[args.top], blocks)
         chains = len(bits_of(design.module, "test_scan_out"))
         misses += [f"{args.top}: {miss}" for miss in design.chain_report(chains)]
@@ -355,7 +373,8 @@ def main():
     except (NetlistError, KeyError, ValueError) as error:
         print(f"MISS  netlist: {error}")
         return 1
-    print(f"INFO  {args.top}: {design.flops} scan flops of its own, chain lengths {design.chains}")
+    print(f"INFO  {args.top}: {design.flops} scan flops of its own, chain lengths {design.chains}, "
+          f"{len(design.spares)} tied spare flops off the chains")
     for index, domain in enumerate(design.domains):
         print(f"INFO  chain {index}: {design.chains[index]} flops, {design.latches[index]} lock-up latches, "
               f"{'inverting' if design.inverts[index] else 'not inverting'}, clock {domain}")

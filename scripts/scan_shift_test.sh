@@ -44,12 +44,14 @@ expect() {
 # Netlist as placed
 expect pass placed - $netlist
 
-# Chain cut: the first scan flop's scan input tied low
-sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $netlist > $work/chain_cut.v
+# Chain cut: the first scan flop's scan input tied low, spares aside
+python3 -c "import re, sys; t = open(sys.argv[1]).read(); \
+print(re.sub(r'\.SI\((?!spare_)[^)]*\)', \".SI(1'b0)\", t, count=1), end='')" $netlist > $work/chain_cut.v
 expect fail chain_cut "tied to constant 0" $work/chain_cut.v
 
-# The first scan flop cut off from the scan enable, so it captures in shift
-awk '/^ *SDF/ && !done { inside = 1 }
+# The first scan flop cut off from the scan enable, so it captures in shift,
+# spares aside
+awk '/^ *SDF/ && !/ spare_/ && !done { inside = 1 }
      inside && /\.SE\(/ { sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)"); inside = 0; done = 1 }
      { print }' $netlist > $work/scan_enable.v
 cmp -s $netlist $work/scan_enable.v && { echo "wrong no scan flop's SE in $netlist"; exit 1; }
@@ -85,6 +87,11 @@ open(sys.argv[2], "w").write(text.replace(latch.group(0), statement))
 EOF
   expect fail lockup_clock "lock-up latch" $work/lockup_clock.v
 fi
+
+# A spare flop clocked, so that it is no longer a tied spare but a flop on
+# no chain
+sed "s/\(spare_00_sdfhx1_1 (\.CLK(\)[^)]*)/\1core_clk)/" $netlist > $work/clocked_spare.v
+expect fail clocked_spare "scan flops on no chain" $work/clocked_spare.v
 
 echo "$misses wrong"
 [ $misses -eq 0 ]
