@@ -12,7 +12,9 @@ Kungsbacka-MLE design review
 The plan was reviewed from the requirements and the plan alone, first before
 design work and then a second time. Each finding below was shown with a
 concrete failing case. Findings R1 to R12 come from the first review and R13
-to R16 from the second. R17 was found by the model accuracy run. Bench runs
+to R16 from the second. R17 was found by the model accuracy run. R18 to R23
+come from the review of the spare cells and the release 1.4 change
+(specification, section 12). Bench runs
 are runs of the top-level testbench, named by their run. The status column
 reads "planned" until the covering test or run has passed, and it is updated
 as they land.
@@ -210,3 +212,74 @@ gives. The RTL was not part of that run.
      - Model accuracy run, and the exact comparison of RTL and model in
        every bench run.
      - passed: model run and every bench run's exact comparison (commit 463265f)
+   * - R18
+     - Serious
+     - With the grid's first point a whole pitch in from the core's edge
+       and the bound equal to the pitch, a lane cell at the bottom edge lay
+       20.0 um from its nearest cluster against 18 um, and cells beside an
+       SRAM column 19 to 24 um. At the top, a point blocked by an SRAM left
+       the cells beside it over 40 um from a cluster.
+     - Squares of one pitch start at the core's corner, and a blocked
+       square's cluster takes the usable place nearest its centre (the lane
+       at 20 um, the top at 25 um). No logic cell of the top lies in a
+       channel. The floorplan check prints the farthest cell and fails past
+       the bound.
+     - Floorplan check (spare_distance) on the placed and the routed
+       layouts, and its damaged-input test (bound of 5 um).
+     - passed on the trial layouts of release 1.3 (lane 14.0 um, top 17.9
+       um; runs/spare_cells_1.3.rst); release run planned
+   * - R19
+     - Minor
+     - The plan's 18 um lane grid left about 16 usable points, 0.8% of the
+       cells against the planned 1%.
+     - The counts are derived from the grid as built: 22 clusters, 264
+       spares (1.04% of the routed lane's cells), and 22 at the top
+       (1.07%).
+     - Spare stage report and floorplan check (spare_count).
+     - passed on the trial layouts; release run planned
+   * - R20
+     - Minor
+     - The lane's 6,738 um2 is the area that cells may use, not their area,
+       and at 55.4% the spares left about 12 um2 below the 56% ceiling for
+       everything else that a new layout changes, with no way to recover it
+       after release 1.3.
+     - The figure is relabelled and the headroom stated (specification,
+       section 12.2). If the routed lane exceeds 56%, the spare flop leaves
+       the mix of both levels.
+     - Floorplan check (utilization) on the routed lane.
+     - passed on the trial lane at 55.9%; release run planned
+   * - R21
+     - Minor
+     - One TIELOx1 drives 24 do-not-touch pins, and no repair can split it
+       if a fanout or capacitance limit applies.
+     - Neither the constraints nor the tie cell's Liberty view sets a
+       fanout or capacitance limit, so sign-off's electrical check has none
+       to apply. This is stated in the specification, section 12.3.
+     - Sign-off electrical check on both levels.
+     - passed on the trial layouts of both levels (sign-off's electrical
+       check); release run planned
+   * - R22
+     - Minor
+     - A select decoded from the four index registers reads 2 at an
+       unlisted address that decodes to index 0, or on an ERROR reply, if
+       the read data depends on more than those registers.
+     - The read data is a function of the four data-phase index registers
+       alone, which hold 15 for any address from 0x040 up, and the RTL
+       drives the same read data whatever the size or the response. Their
+       decode of 0 is therefore exactly the RTL's ID term (specification,
+       section 12.5).
+     - Sign-off equivalence of the release 1.4 layout with the patched RTL,
+       and bench run idle (unlisted addresses, wrong sizes) on the release
+       1.4 netlist.
+     - passed on the trial ECO layout: sign-off's equiv and rtl checks, and
+       bench run idle on its netlist (runs/metal_eco_1.4.rst); release run
+       planned
+   * - R23
+     - Minor
+     - The slacks quoted for the change were release 1.2's, while the ECO
+       is made on release 1.3's new layout.
+     - The release 1.4 record gives the changed paths on release 1.3's
+       layout before and after the ECO.
+     - Release 1.4 record, section 3.
+     - done for the trial layouts (runs/metal_eco_1.4.rst); release run
+       planned

@@ -320,6 +320,41 @@ lies within 9.2 ps of the open timer's own model of the same netlist and
 parasitics (``make view-arcs``). A chip that was timed on release 1.1's
 ``mle_top`` views should be timed again on release 1.2's.
 
+6.5 Changes in releases 1.3 and 1.4
+-----------------------------------
+
+Release 1.3 is a new layout of both levels from the release 1.2 RTL with
+spare cells (specification, section 12): 22 clusters of twelve spares and a
+tie cell in each lane and at the top. The spares are fixed, do-not-touch
+cells whose inputs are tied low and whose outputs are open, so they change
+no function and draw leakage alone (about 1.7 uW for the block at SS). In
+the trial layouts both LEF files came out equal to release 1.2's byte for
+byte. The Liberty views change with the new trees and repairs, as for any
+new layout.
+
+Release 1.4 changes the top alone, on release 1.3's routed top, with twelve
+of its spares and new wiring. Its result word carries SUSPECT in bit 49 and
+its ID reads 0x4D4C4502 (interface specification, sections 3.5 and 4). Each
+view of release 1.4 changes as listed below.
+
+================ ==========================================================
+View             Change from release 1.3
+================ ==========================================================
+GDS              metal and via layers only; ``MASK_CHANGES.txt`` in the
+                 hand-off lists each layer and whether it changed (M1 to M7
+                 and V1 to V6 in the trial)
+LEF              unchanged, byte for byte (the hand-off stops otherwise)
+Liberty          new from the ECO's layout: the arcs of ``ahb_hrdata[0]``
+                 and ``[1]`` pass the new gates; the lanes are release
+                 1.3's
+Netlist          twelve spares connected, their tie-net pins moved
+SPEF             the changed nets and their neighbours
+SDC              the same commands
+================ ==========================================================
+
+The release run has not yet been made for either release; the figures of
+both come from that run when it is.
+
 7. Test access
 ==============
 

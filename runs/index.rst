@@ -45,6 +45,9 @@ mle_top     1.2 final    sign-off     +100.3     0         +8.2      none       
 mle_top     1.2 ECO      timing       +51.3      0         +8.8      none       --    3,242 um2 cells         power_recovery_1.2.rst
 mle_lane    1.2 release  sign-off     +51.2      0         +8.5      none       0     3,704 um2 cells         power_recovery_1.2.rst
 mle_top     1.2 release  sign-off     +51.3      0         +8.8      none       0     3,242 um2 cells         power_recovery_1.2.rst
+mle_lane    1.3 trial    sign-off     +51.4      0         +6.5      none       0     3,736 um2 cells         spare_cells_1.3.rst
+mle_top     1.3 trial 1  sign-off     +55.1      0         +8.3      none       0     3,256 um2 cells         spare_cells_1.3.rst
+mle_top     1.3 trial 2  sign-off     +55.1      0         +8.6      none       0     3,288 um2 cells         spare_cells_1.3.rst
 =========== ============ ============ ========== ========= ========= ========== ===== ======================= ====================
 
 The first lane run placed the first RTL at MUL_WIDTH 16. The second placed
@@ -82,7 +85,10 @@ the release run at commit f4fe5c8, with hold into SRAM pins brought to 6 ps
 and the core_clk output ports timed 35 ps tighter, and was judged by
 sign-off's timing and clocks checks alone; flat timing read +41.01 ps setup
 and +6.03 ps hold on it. The 1.2 release runs are the release run at commit
-1e7810f, which built the same layout. The top's DRC column counts the
+1e7810f, which built the same layout. The 1.3 trials laid both levels out
+again with spare cells from release 1.2's netlists; top trial 1 failed
+sign-off's port skew (74.8 ps) and trial 2, with the port registers' leaf
+aimed for the routed wires, passed. The top's DRC column counts the
 router's violations.
 
 2. Other runs
@@ -93,6 +99,15 @@ The runs below decided the design outside the layout.
 =================================== ===========================================
 Record                              Decided
 =================================== ===========================================
+spare_cells_1.3.rst                 release 1.3: the spare clusters' mix, grid
+                                    and amount, the floorplan check's spare
+                                    items, the trial layouts of both levels,
+                                    and the port registers' leaf aimed for
+                                    the routed wires
+metal_eco_1.4.rst                   release 1.4: SUSPECT and the new ID by a
+                                    metal-only ECO with twelve spares, the
+                                    patched bench failing release 1.3 and
+                                    passing 1.4, and the changed paths
 model_accuracy.rst                  the window start and rounded per-photon
                                     terms of the lane arithmetic, and the
                                     range-accuracy target

@@ -12,6 +12,44 @@ memory BIST) and the four lanes, with 19 SRAMs in all.
 
 <img src="runs/mle_top_route.png" width="480" alt="Routed top: two lanes above and two below the spine, each lane drawn as its abstract">
 
+## Release 1.3 and release 1.4 (in progress)
+
+Release 1.3 lays both levels out again from the release 1.2 RTL with spare
+cells: 22 clusters of twelve RVT spares and a tie cell at each level, on a
+grid of 20 um in the lane and 25 um at the top, placed and fixed after
+placement and before the clock tree (specification, section 12; record
+runs/spare_cells_1.3.rst). Release 1.4 makes result word bit 49 SUSPECT
+and the ID 0x4D4C4502 on release 1.3's routed top with twelve of those
+spares and wiring alone (record runs/metal_eco_1.4.rst). The RTL, model and
+bench changes are patches in `eco/` applied to copies, so the released
+sources still build release 1.3.
+
+Neither release is made: the release run (`make release`, which now builds
+release 1.3, the 1.4 ECO and release 1.2 from its commit, and signs off
+`mle_lane`, `mle_top` and `mle_top_eco`) has not been run. The figures
+below come from trial layouts of the flow at the commits named, built from
+release 1.2's synthesized netlists in a copy of release 1.2's build folder,
+and judged by the sign-off command without `--release`.
+
+| Target | Limit | Trial figure | Run |
+|---|---|---|---|
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, frozen against release 1.2 rebuilt | lane trial, commit 1909286 |
+| Lane setup at SS, hold at FF | +45.6 ps, +5 ps | +51.43 ps, +6.50 ps | lane trial sign-off |
+| Lane utilization | 56% | 55.9% with the spares | floorplan check, lane trial |
+| Spares, lane and top | about 1%, pitch at most 25 um | 264 (1.04%) at 20 um, 264 (1.06%) at 25 um; farthest cell 14.0 and 17.9 um | floorplan check, trials |
+| Hold buffers, lane, top | within 10% of 404, 350 | 432, 240 (top: fewer, more than 10% apart, see Open) | trial layouts |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, frozen against release 1.2 rebuilt, mutants 27 of 30 (the first top trial failed port skew at 74.8 ps against 50) | top trial 2, commit bd4b002 |
+| Top setup at SS, hold at FF, port skew | +45.3 ps, +5 ps, 50 ps | +55.10 ps, +8.55 ps, 34.7 ps | top trial 2 sign-off |
+| Top power, IR | IR 1.8% | 61.799 mW, 0.94% | top trial 2 sign-off |
+| Spare leakage at SS | block at most 0.372 mW plus the spares' | 1.7 uW for the block's spares (RVT; 7.2 times that at LVT) | router's power report, lane trial |
+| Release 1.2 rebuilt | GDS equal to its manifests | both equal (lane 6fdce96f..., top 46ac17db...) | `make release-1.2-check` |
+| 1.4 bench on 1.3 | fails on the ID read and the first SUSPECT pixel | fails exactly so, on RTL and on release 1.2's netlists | `make eco-bench-before`, `eco-bench-netlist` |
+| 1.4 bench on 1.4 | passes | 14 runs on the patched RTL; idle, edge and pileup on the trial ECO netlist | `make eco-bench`, `eco-bench-netlist` |
+| 1.4 ECO | spares and wiring only | 12 spares; sign-off's frozen check on base layers, ports, pins, pin order and outline passed with cells added, removed, resized and moved all 0 and 30 nets rerouted; LEF equal to 1.3's; 13 metal and via layers changed | ECO on top trial 2 (commit bd4b002), its sign-off, `make handoff-1.4` |
+| 1.4 sign-off | SIGNOFF PASS | every check passed but record (30 of 31): runs/signoff.csv had no row for `mle_top_eco`; equivalence with the patched RTL's synthesis and the RTL check passed | `signoff run signoff/mle_top_eco.toml` on the trial |
+| 1.4 top setup at SS, hold at FF | +45.3 ps, +5 ps | +55.10 ps, +8.55 ps; SRAM pin 49 +132.4 ps and +89.5 ps (before +156.3 and +84.1) | 1.4 trial sign-off |
+| 1.4 ratios, SRAM checks, BIST | 15%, 40%, never, passes | 5.0%, 29.7%; SRAM enables and clocks clean; BIST passes on the netlists | `make eco-netlist-checks` on the trial |
+
 ## Release 1.2
 
 Release 1.2 is the block's power recovery: every one of the 19 SRAMs takes
@@ -233,6 +271,15 @@ Closed:
 
 Open:
 
+- Releases 1.3 and 1.4 are not made: their release run has not been run,
+  and every figure of them is from the trial layouts (section Release 1.3
+  and release 1.4). The first top trial failed sign-off's port skew (74.8
+  ps against 50 at SS); the flow now aims the port registers' leaf for the
+  routed wires, and the second trial passed at 34.7 ps
+  (runs/spare_cells_1.3.rst).
+- Top hold buffers in the trial of release 1.3: 240 against release 1.2's
+  350, more than 10% apart, fewer; the cause was not traced beyond the new
+  tree of the port registers' leaf.
 - Lane hold buffers: 404 against the target of 222. The lane's minimum input delay of 0
   from its mean arrival asks for about 30 ps at each of its 232 input
   registers, and clocking them earlier moved the misses to the SRAM inputs
@@ -288,18 +335,24 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the fourteen bench runs on the RTL in the project's simulator
+at both levels, `signoff run --only lock,design,bench` on release 1.4's
+configuration after making its patched sources and cases (`make eco-cases`), the fourteen bench runs on the RTL in the project's simulator
 (`make bench`: sign-off's twelve, mbist_fault and mbist_reset without a
-fault), the lane's flow from the RTL through placement with its floorplan
-check (and the check's own test on damaged inputs), the equivalence of the
-placed lane with the RTL, the scan shift and four-state reset checks with
+fault), the lane's flow from the RTL through placement and its spare cells
+with its floorplan check (and the check's own test on damaged inputs), the
+equivalence of the placed lane, spares included, with the RTL, the scan shift and four-state reset checks with
 their tests, and `signoff run --early` at both levels, the top with the
 placed lane's timing views.
 
 `make signoff` lays out both levels from the RTL (`make final-lane
-final-top`), builds release 1.0's base from its commit and checks its GDS
-and its outline and pins against release 1.0's (`make base-check`), runs the
-sign-off command at both levels with `--record`, and the project's own
+final-top`), builds release 1.2 from its commit and compares its GDS with
+release 1.2's manifests (`make release-1.2-check`, the frozen reference of
+both levels) and release 1.0's base with its outline and pins (`make
+base-check`) alongside, runs the sign-off command at both levels with
+`--record`, makes release 1.4's metal ECO on the routed top (`make
+final-eco`: patched sources, their synthesis and cases, stage
+`9_metal_eco`, its extraction, GDS, views and timing) and signs it off
+(`signoff/mle_top_eco.toml`), and the project's own
 checks on the final netlists with each one's damaged-input test (`make
 check-floorplan scan-shift-lane scan-shift-top reset-x power-ratios
 vt-leakage vt-origin flat-timing sram-enables sram-clocks sram-clock-bench
@@ -307,8 +360,12 @@ mbist-netlist power-recovery reports handoff handoff-timing hold-report`,
 and the same names with
 `-test` where one exists, with `make sram-time-bench-test` for the bench's
 SRAM checks and `make leakage-check-test` for threshold recovery's cell
-check), and builds release 1.1 from its commit alongside (`make
-release-1.1-check`); it runs outside CI. The floorplan check and its
+check), release 1.4's bench on the patched RTL and on both releases'
+netlists (`make eco-bench eco-bench-before eco-bench-netlist`), its netlist
+checks (`make eco-netlist-checks`), its hand-off with the mask change list
+(`make handoff-1.4`) and the list's own test (`make gds-layers-test`); it
+runs outside CI. `make release-1.1-check` still builds release 1.1 from its
+commit, and is no longer part of the run. The floorplan check and its
 test read the final layouts there (`FLOORPLAN_STAGE=8_leakage`). `make release` runs the same steps with the
 release bars in place of `--record`, and compares the figures with
 runs/signoff.csv. Other targets: `make synth-lane synth-top`, `make
