@@ -344,3 +344,26 @@ of release 1.2, section 10), in this order.
   mle_top (30 passed), record not applicable in a recording run, with the
   same figures as the release run. runs/signoff.csv holds the figures of
   these two runs.
+
+13. Trials of releases 1.3 and 1.4
+==================================
+
+The runs below judged trial layouts of the spare cells and of the metal ECO
+(runs/spare_cells_1.3.rst, runs/metal_eco_1.4.rst), without ``--release``,
+in this order. None is a release run.
+
+* ``signoff run signoff/mle_lane.toml -j 4`` on the lane trial (flow of
+  commit 1909286): SIGNOFF PASS mle_lane, 30 passed, setup +51.43 ps, hold
+  +6.50 ps, power 13.214 mW, frozen against release 1.2 as rebuilt by ``make
+  release-1.2-check``.
+* ``signoff run signoff/mle_top.toml -j 4`` on top trial 1: SIGNOFF FAIL,
+  30 passed, clocks failed on port skew (74.8 ps at SS against 50).
+* ``signoff run signoff/mle_top.toml -j 4`` on top trial 2 (flow of commit
+  bd4b002): SIGNOFF PASS mle_top, 31 passed, setup +55.10 ps, hold +8.55
+  ps, port skew 34.7 ps, power 61.799 mW, IR 0.94%, mutants 27 of 30
+  (survivors 0, 11 and 15).
+* ``signoff run signoff/mle_top_eco.toml -j 4`` on the ECO of top trial 2:
+  SIGNOFF FAIL, 30 passed, record failed for want of a row in
+  runs/signoff.csv; frozen passed with cells added, removed, resized and
+  moved all 0 and 30 nets rerouted; equiv, rtl and bench (the patched
+  bench, 16 of 16) passed.
