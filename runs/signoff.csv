@@ -32,3 +32,20 @@ mle_top,setup_slack_ns,0.051248
 mle_top,synth_cells,15730
 mle_top,timed_endpoints,26136
 mle_top,wire_length_um,176018
+mle_top_eco,bench_lane_pixel_cycles,1792
+mle_top_eco,bench_pixel_interval_cycles,407
+mle_top_eco,bench_power_end_ns,18487
+mle_top_eco,bench_power_start_ns,11987
+mle_top_eco,cell_area_um2,3287.66
+mle_top_eco,core_area_um2,12779.5
+mle_top_eco,die_area_um2,53119.7
+mle_top_eco,excepted_endpoints,1712
+mle_top_eco,exceptions,10
+mle_top_eco,hold_slack_ns,0.008552
+mle_top_eco,max_delays_ns,13.5
+mle_top_eco,period_ns,1
+mle_top_eco,power_mw,61.7989
+mle_top_eco,setup_slack_ns,0.0551
+mle_top_eco,synth_cells,15748
+mle_top_eco,timed_endpoints,26136
+mle_top_eco,wire_length_um,177032

@@ -367,3 +367,7 @@ in this order. None is a release run.
   runs/signoff.csv; frozen passed with cells added, removed, resized and
   moved all 0 and 30 nets rerouted; equiv, rtl and bench (the patched
   bench, 16 of 16) passed.
+* ``signoff run signoff/mle_top_eco.toml -j 4 --record`` on the same
+  layout: SIGNOFF PASS mle_top_eco, 30 passed, record not applicable in a
+  recording run, with the same figures. runs/signoff.csv holds its rows,
+  which a release run of release 1.4 is compared with.

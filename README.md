@@ -46,7 +46,7 @@ and judged by the sign-off command without `--release`.
 | 1.4 bench on 1.3 | fails on the ID read and the first SUSPECT pixel | fails exactly so, on RTL and on release 1.2's netlists | `make eco-bench-before`, `eco-bench-netlist` |
 | 1.4 bench on 1.4 | passes | 14 runs on the patched RTL; idle, edge and pileup on the trial ECO netlist | `make eco-bench`, `eco-bench-netlist` |
 | 1.4 ECO | spares and wiring only | 12 spares; sign-off's frozen check on base layers, ports, pins, pin order and outline passed with cells added, removed, resized and moved all 0 and 30 nets rerouted; LEF equal to 1.3's; 13 metal and via layers changed | ECO on top trial 2 (commit bd4b002), its sign-off, `make handoff-1.4` |
-| 1.4 sign-off | SIGNOFF PASS | every check passed but record (30 of 31): runs/signoff.csv had no row for `mle_top_eco`; equivalence with the patched RTL's synthesis and the RTL check passed | `signoff run signoff/mle_top_eco.toml` on the trial |
+| 1.4 sign-off | SIGNOFF PASS | every check passed but record (30 of 31), since runs/signoff.csv had no row for `mle_top_eco`; a run with `--record` on the same layout then gave SIGNOFF PASS (30 passed, record not applicable) and wrote its rows; equivalence with the patched RTL's synthesis and the RTL check passed | `signoff run signoff/mle_top_eco.toml` on the trial |
 | 1.4 top setup at SS, hold at FF | +45.3 ps, +5 ps | +55.10 ps, +8.55 ps; SRAM pin 49 +132.4 ps and +89.5 ps (before +156.3 and +84.1) | 1.4 trial sign-off |
 | 1.4 ratios, SRAM checks, BIST | 15%, 40%, never, passes | 5.0%, 29.7%; SRAM enables and clocks clean; BIST passes on the netlists | `make eco-netlist-checks` on the trial |
 
