@@ -132,8 +132,11 @@ def read_run(folder, level, blocks=()):
 
 def layout_of(run, stage):
     """The DEF of the stage that the run read, checked against the one in the build. A run
-    with a frozen check also reads the layout that it compares against."""
-    defs = [path for path in run["inputs"] if Path(path).name == f"{stage}.def"]
+    with a frozen check also reads the layout that it compares against, which can be a
+    stage of the same name in an earlier release's build, so the level's own folder
+    decides."""
+    own = Path("build", run["name"], f"{stage}.def")
+    defs = [path for path in run["inputs"] if Path(path) == own]
     if len(defs) != 1:
         raise Unreadable(f"{run['folder']}: {len(defs)} DEF inputs of stage {stage} in report.json")
     path = defs[0]
