@@ -48,12 +48,16 @@ case $check in
     ;;
 
   vt-leakage)
-    # Every second RVT cell of the lane swapped to its SLVT twin
+    # Every second RVT cell of the lane swapped to its SLVT twin, leaving
+    # out the spares, which are do-not-touch
     cat > $work/swap.tcl <<EOF
 read_db $database
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[\$inst getMaster] getName]
+  if {[\$inst isDoNotTouch]} {
+    continue
+  }
   if {[regexp {^(.*)_ASAP7_75t_R\$} \$name -> base] && [incr count] % 2 == 0} {
     \$inst swapMaster [[ord::get_db] findMaster \${base}_ASAP7_75t_SL]
   }
