@@ -16,6 +16,8 @@ FLAG_OVERFLOW = 1 << 45
 FLAG_CLAMP = 1 << 46
 FLAG_CURVATURE = 1 << 47
 FLAG_LOW_SIGNAL = 1 << 48
+FLAG_SUSPECT = 1 << 49
+FLAGS = FLAG_EMPTY | FLAG_OVERFLOW | FLAG_CLAMP | FLAG_CURVATURE | FLAG_LOW_SIGNAL
 
 
 # ------------------------------------------------------------------------------
@@ -427,7 +429,16 @@ def lane(words, table, width, lane_index=0, trace=None):
     return result_word(tau, header.sequence, signal, flags, lane_index)
 
 
+# ------------------------------------------------------------------------------
+# Result queue
+# ------------------------------------------------------------------------------
+
+def queued_word(word):
+    """A lane's result word as the top queues it, with SUSPECT added."""
+    return word | FLAG_SUSPECT if word & FLAGS else word
+
+
 def estimate(beats, table, width, dead_time=40, step_limit=2048, first_sequence=0):
     """Result words of every pixel in a beat stream, in pixel order."""
-    return [lane(dispatch_words(pixel), table, width)
+    return [queued_word(lane(dispatch_words(pixel), table, width))
             for pixel in ingest(beats, dead_time, step_limit, first_sequence)]

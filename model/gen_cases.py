@@ -188,6 +188,16 @@ ROUNDING_PIXELS = (
 )
 
 
+# Short pixels whose only flag is CLAMP, and whose only flag is CURVATURE, at
+# every width, so that each term of SUSPECT shows alone. They were found by a
+# search over the model and are given as their shot count and photon time bins.
+ONE_FLAG_PIXELS = (
+    (52, (1205, 1208, 1209, 1209, 1211, 1212, 1220, 1220, 1220, 1221, 1221, 1221, 1222, 1222, 1222, 1222,
+          1223, 1223, 1224, 1224, 1224, 1224, 1225, 1226, 1226, 1226)),
+    (28, (2664, 2666, 2667, 2670, 2676, 2676, 2677, 2677, 2677, 2678, 2678, 2678, 2678, 2679)),
+)
+
+
 def listed_pixel(shots, times):
     records = [SOS | t for t in times] + [SOS | ND] * (shots - len(times))
     return photons.pack_beats(records)
@@ -205,6 +215,7 @@ def extreme_pixels():
     pixels.append(photons.pack_beats(photons.shot_records(shots)))
 
     pixels += [listed_pixel(shots, times) for shots, times in ROUNDING_PIXELS]
+    pixels += [listed_pixel(shots, times) for shots, times in ONE_FLAG_PIXELS]
     return pixels
 
 
@@ -515,7 +526,8 @@ def main():
             beats = [beat for pixel in pixel_beats for beat in pixel]
             pixels = estimator.ingest(beats, dead_time, step_limit)
             assert len(pixels) == len(pixel_beats)
-            results = [estimator.lane(estimator.dispatch_words(p), table, width) for p in pixels]
+            results = [estimator.queued_word(estimator.lane(estimator.dispatch_words(p), table, width))
+                       for p in pixels]
             check_case(name, width, pixels, results)
 
             write_lines(os.path.join(folder, name + ".cfg"),

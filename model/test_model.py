@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import estimator
 import gen_cases
 import pulse
-from estimator import FLAG_EMPTY, FLAG_LOW_SIGNAL, FLAG_OVERFLOW
+from estimator import FLAG_EMPTY, FLAG_LOW_SIGNAL, FLAG_OVERFLOW, FLAG_SUSPECT, FLAGS
 from likelihood import Likelihood, parameters
 from photons import ND, SOS, pack_beats
 
@@ -263,6 +263,22 @@ class LaneTest(unittest.TestCase):
         self.assertEqual([w >> 20 & 0xFF for w in words], [254, 255, 0])
         self.assertEqual(words[0] >> 52, 0)
 
+    def test_suspect_added_at_the_queue(self):
+        # A lane leaves bit 49 clear, and the queued word sets it for any flag.
+        empty = [SOS | ND] * 9
+        overflow = [SOS | (i * 7 % 4096) for i in range(600)]
+        plain = [SOS | 1000 + (i % 5) for i in range(40)]
+        pixels = (empty, overflow, plain)
+        flagged = []
+        for records in pixels:
+            beats = pack_beats(records)
+            _, word = run_pixel(records)
+            queued = estimator.estimate(beats, TABLE, 16)[0]
+            self.assertFalse(word & FLAG_SUSPECT)
+            self.assertEqual(queued, word | (FLAG_SUSPECT if word & FLAGS else 0))
+            flagged.append(bool(queued & FLAG_SUSPECT))
+        self.assertEqual(flagged, [True, True, False])
+
 
 # ------------------------------------------------------------------------------
 # Case files
@@ -272,6 +288,22 @@ class CaseFileTest(unittest.TestCase):
 
     def test_committed_files_match_model(self):
         self.assertEqual(gen_cases.check_files(CASES), [])
+
+    def test_suspect_in_case_files(self):
+        for width in gen_cases.WIDTHS:
+            suspects = 0
+            for name in gen_cases.CASE_NAMES:
+                for word in gen_cases.read_values(os.path.join(CASES, "w%d" % width, name + ".results.hex")):
+                    self.assertEqual(bool(word & FLAG_SUSPECT), bool(word & FLAGS), "w%d/%s" % (width, name))
+                    suspects += bool(word & FLAG_SUSPECT)
+            self.assertGreater(suspects, 0, "w%d" % width)
+
+    def test_one_flag_pixels(self):
+        flags = (estimator.FLAG_CLAMP, estimator.FLAG_CURVATURE)
+        for (shots, times), flag in zip(gen_cases.ONE_FLAG_PIXELS, flags):
+            for width in gen_cases.WIDTHS:
+                word = estimator.estimate(gen_cases.listed_pixel(shots, times), TABLE, width)[0]
+                self.assertEqual(word & (FLAGS | FLAG_SUSPECT), flag | FLAG_SUSPECT, "W=%d" % width)
 
     def test_corrupted_file_detected(self):
         with tempfile.TemporaryDirectory() as folder:

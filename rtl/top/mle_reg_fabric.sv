@@ -56,7 +56,7 @@ module mle_reg_fabric (
   localparam logic [3:0] INDEX_MBIST_FAIL    = 4'd9;
   localparam logic [3:0] INDEX_NONE          = 4'd15;
 
-  localparam logic [31:0] ID_VALUE         = 32'h4D4C_4501;
+  localparam logic [31:0] ID_VALUE         = 32'h4D4C_4502;
   localparam logic [7:0]  RESET_DEAD_TIME  = 8'd40;
   localparam logic [11:0] RESET_STEP_LIMIT = 12'd2048;
   localparam logic [2:0]  SIZE_WORD        = 3'b010;

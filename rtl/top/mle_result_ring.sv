@@ -129,9 +129,14 @@ module mle_result_ring (
   logic [7:0]   write_seq;
   logic [1:0]   occupancy;
   logic         read;
+  logic         suspect;
 
   assign write_seq = write_data[27:20];
   assign occupancy = fifo_count_q + {1'b0, read_pending_q};
+
+  // SUSPECT is set with any of EMPTY, OVERFLOW, CLAMP, CURVATURE and
+  // LOW_SIGNAL as the word is queued, so the lanes' own bit 49 stays clear.
+  assign suspect = |write_data[48:44];
 
   // A write wins over the drain read, which then waits for a free cycle
   assign read  = ~write & present_q[head_q] & (occupancy < 2'd2);
@@ -140,7 +145,7 @@ module mle_result_ring (
   assign ram_ce    = write | read;
   assign ram_we    = write;
   assign ram_addr  = write ? write_seq : head_q;
-  assign ram_wdata = write_data;
+  assign ram_wdata = {write_data[63:50], write_data[49] | suspect, write_data[48:0]};
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
