@@ -381,8 +381,9 @@ flops. Release 1.2's top has a lock-up latch wherever a chain passes from one
 clock gate's flops to another's (specification, section 10.1), 25 in all,
 which changes no chain's length.
 
-Memory BIST runs March C- on all nineteen SRAMs at once and takes about 2,600
-core cycles. The per-SRAM results are in the MBIST_FAIL register, one bit per
+Memory BIST runs March C- on all nineteen SRAMs at once, and
+``test_mbist_done`` rises within 2,600 core cycles of the core reset's
+release. The per-SRAM results are in the MBIST_FAIL register, one bit per
 SRAM, and STATUS bits 3 and 4 repeat the two pins (interface specification,
 section 4). A BIST run goes as follows:
 

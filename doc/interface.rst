@@ -67,7 +67,9 @@ while both clocks are stopped, or while both resets are held low from before
 the change until at least 40 ns after it. With the clocks stopped, the pin
 must be stable for at least 10 ns (ten core cycles, one shift period) before
 the next clock edge and after the last one. ``test_mbist_en`` is set before
-the resets are released (integration notes, section 7).
+the resets are released (integration notes, section 7). While
+``test_scan_en`` is high the stream and AHB outputs are undefined and the
+ports carry no transfer. Both resets are held after shift, as at power-up.
 
 3. Formats
 ==========
@@ -202,9 +204,11 @@ the result is queued, so a lane's own result word has bit 49 clear.
 
 The registers sit on ``fabric_clk`` and are the master copy of the
 configuration. Only 32-bit accesses (``ahb_hsize`` 3'b010) are supported.
-An access of another size is answered with ERROR, and a write of another size
-changes nothing. An address that is not listed reads 0 and ignores writes,
-with OKAY. The registers are listed below.
+An access of another size is answered with ERROR at every address, and a
+write of another size changes nothing. An address that is not listed reads 0
+and ignores writes, with OKAY. A write to a read-only register is ignored,
+with OKAY. Bits outside a register's listed fields read 0 and ignore writes.
+The registers are listed below.
 
 ======= =============== ==== ========== =====================================================
 Offset  Name            Type Reset      Function
@@ -223,11 +227,14 @@ Offset  Name            Type Reset      Function
 
 STATUS holds bit 0 CORE_RESET (the core is in reset), bit 1 CFG_PENDING (a
 configuration update has not yet been acknowledged by the core), bit 2 IDLE
-(RUN is clear in the core, no pixel is held anywhere, every lane is idle and
-the result ring is empty), bit 3 MBIST_DONE, bit 4 MBIST_FAIL and bits 8:5
-the lanes' busy flags. Status and RESULT_COUNT are snapshots that the core
-sends continuously. A snapshot is at most about 40 fabric cycles old.
-RESULT_COUNT is counted in the core and restarts from 0 on a core reset.
+(RUN is clear in the core, no pixel is held anywhere, every lane is idle, no
+table entry is being written and the result ring is empty), bit 3
+MBIST_DONE, bit 4 MBIST_FAIL and bits 8:5 the lanes' busy flags. Bits 0 and 1
+are current. Bits 2 to 8, RESULT_COUNT and MBIST_FAIL are snapshots that the
+core sends continuously, at most 40 fabric cycles old while neither domain is
+in reset. While the core is in reset they keep the last snapshot, and after a
+fabric reset they read 0 until the first snapshot arrives. RESULT_COUNT is
+counted in the core and restarts from 0 on a core reset.
 
 MBIST_FAIL bit 0 is u_burst_bank0, bit 1 u_burst_bank1, bit 2
 u_result_queue, and bits 3+4l to 6+4l are lane l's u_photon_buf0,
@@ -243,8 +250,10 @@ when a pixel's first beat is accepted, and the pixel carries the values in
 its header, so a write in mid-pixel takes effect from the next pixel. The
 configuration is also sent when the core leaves a reset of its own and when
 the register block leaves a fabric reset, so the core always ends up on the
-values that the registers read back. Ingest accepts no beat from core reset
-until the first configuration has arrived.
+values that the registers read back. CFG_PENDING clears within 20 fabric
+cycles of the last configuration write while neither domain is in reset, and
+the core copy holds the update by then. Ingest accepts no beat from core
+reset until the first configuration has arrived.
 
 Clearing RUN stops ingest at the next pixel boundary. The pixel in progress
 is accepted to its last beat, and no further beat is taken.
@@ -258,7 +267,7 @@ data phase waits (``ahb_hreadyout`` low) until the core answers. The request
 is sent only when no configuration update is pending (STATUS.CFG_PENDING
 clear), so a configuration write just before it reaches the core first.
 
-The core decides when the request arrives. It accepts the entry only if RUN
+The core decides when the request arrives. It accepts the entry exactly when RUN
 is clear in the core copy, ingest is between pixels, no pixel is held in the
 burst buffer or the dispatcher, every lane is idle and ``test_mbist_en`` is
 low. An accepted entry is acknowledged on the edge that presents it to the
@@ -266,9 +275,11 @@ lanes, and the acknowledge survives a core reset that follows. The entry is
 written into both table copies of all four lanes, TABLE_ADDR advances by one
 (wrapping at 256) and the access ends with OKAY. A rejected entry writes
 nothing, TABLE_ADDR keeps its value and the access ends with ERROR.
-TABLE_DATA_HI holds the written value in either case.
+TABLE_DATA_HI holds the written value whether the core accepts or rejects the
+entry.
 
-While the core is in reset, a write to TABLE_DATA_HI ends with ERROR at once.
+While the core is in reset, a write to TABLE_DATA_HI ends with ERROR at once
+and changes nothing.
 If the fabric side sees a core reset while it waits for an answer, it waits
 4 fabric cycles for the answer, then withdraws the request and ends the
 access with ERROR. OKAY therefore always means that the entry was written
@@ -298,9 +309,12 @@ core_rst_n alone          Ingest, histogram, burst buffer, dispatcher, result ri
                           reset.
 fabric_rst_n alone        The registers return to their reset values, and the configuration
                           (now RUN = 0) is sent to the core when the register block leaves
-                          reset. The core finishes the pixel in progress and then stops. A
-                          table write in progress is abandoned by the fabric side, and the
-                          core side drops its half of the handshake.
+                          reset. Until that configuration arrives the core goes on taking
+                          pixels with its own copy, and it then finishes the pixel in
+                          progress and stops. A table write in progress is abandoned by the
+                          fabric side, and the core side drops its half of the handshake.
+                          The entry being written may or may not be written, and no other
+                          entry changes.
 both                      As both rows above.
 ========================= =====================================================================
 
@@ -315,7 +329,9 @@ register block leaves reset (two or three fabric edges after the pin
 rises), and the transfer is then performed normally.
 
 No stream handshake completes while the logic behind it is in reset or
-while ``test_mbist_en`` is high.
+while ``test_mbist_en`` is high. Raising ``test_mbist_en`` acts on both
+streams as a core reset does: ``s_axis_tready`` and ``m_axis_tvalid`` fall at
+once, and a presented result is lost.
 
 6. Where requests meet
 ======================
