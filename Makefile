@@ -58,8 +58,6 @@ $(foreach level,$(LEVELS),$(eval SYNTH_NETLIST_$(level) := $(SYNTH_DIR)/$(level)
 
 -include flow/flow.mk
 include flow/handoff.mk
-include eco/eco.mk
-include eco/bench.mk
 
 # Placed views that layout leaves, unless its own make file names them
 PLACED_DEF_mle_lane     ?= $(BUILD)/mle_lane/4_place.def

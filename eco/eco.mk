@@ -2,9 +2,10 @@
 # eco.mk  Release 1.4 sources, patched copies of release 1.3's
 # ==============================================================================
 
-# The released RTL, bench, model and cases stay as they are, so that make
-# still rebuilds release 1.3. Release 1.4's are copies with the patches in
-# eco/ applied.
+# The Makefile of commit a2c93e1 includes this file and eco/bench.mk, and its
+# make release builds release 1.4 by them. The sources of later commits hold
+# the patches already, so neither file is included there. Release 1.4's
+# sources are copies of release 1.3's with the patches in eco/ applied.
 ECO_DIR     := $(BUILD)/eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))

@@ -51,10 +51,6 @@ run function_lane signoff_only signoff/mle_lane.toml lock,design,bench,coverage,
 run function_top  signoff_only signoff/mle_top.toml  lock,design,bench,coverage,mutants build/ci/function_top
 run bench_rtl     make bench
 
-# Release 1.4's patched sources and cases, and its configuration's function
-run eco_cases     make eco-cases
-run function_eco  signoff_only signoff/mle_top_eco.toml lock,design,bench build/ci/function_eco
-
 # ------------------------------------------------------------------------------
 # Lane flow through placement and spares, equivalence and the floorplan check
 # ------------------------------------------------------------------------------

@@ -65,13 +65,6 @@ step signoff_lane signoff run signoff/mle_lane.toml -j "$JOBS" $RECORD
 step signoff_top  signoff run signoff/mle_top.toml  -j "$JOBS" $RECORD
 
 # ------------------------------------------------------------------------------
-# Release 1.4: metal ECO on the routed top, and its own sign-off
-# ------------------------------------------------------------------------------
-
-step metal_eco    $MAKE -j 4 final-eco
-step signoff_eco  signoff run signoff/mle_top_eco.toml -j "$JOBS" $RECORD
-
-# ------------------------------------------------------------------------------
 # The project's own checks on the final netlists
 # ------------------------------------------------------------------------------
 
@@ -88,10 +81,6 @@ step sram_clocks  $MAKE sram-clocks
 step sram_clock_bench $MAKE sram-clock-bench
 step mbist_netlist $MAKE mbist-netlist
 step power_recovery $MAKE power-recovery
-step eco_bench     $MAKE eco-bench eco-model-test
-step eco_netlist   $MAKE eco-netlist-checks
-step eco_bench_netlist $MAKE eco-bench-netlist ECO_BENCH_EXPECT=pass \
-  ECO_BENCH_NETLISTS="build/mle_top/9_metal_eco.v build/mle_lane/8_leakage.v"
 
 # ------------------------------------------------------------------------------
 # Power and IR reports, from the power runs and both sign-off runs above
@@ -106,7 +95,6 @@ step reports      $MAKE reports
 step handoff        $MAKE handoff
 step handoff_timing $MAKE -j 4 handoff-timing
 step hold_report    $MAKE hold-report
-step handoff_1.4    $MAKE handoff-1.4
 
 # ------------------------------------------------------------------------------
 # Each own check against its damaged inputs
@@ -127,10 +115,6 @@ step mbist_netlist_test $MAKE mbist-netlist-test
 step reports_test      $MAKE reports-test
 step handoff_timing_test $MAKE handoff-timing-test
 step leakage_check_test $MAKE leakage-check-test
-step eco_bench_before  $MAKE eco-bench-before
-step gds_layers_test   $MAKE gds-layers-test
-step eco_bench_release_1.3 $MAKE eco-bench-netlist ECO_BENCH_EXPECT=fail \
-  ECO_BENCH_NETLISTS="build/mle_top/8_leakage.v build/mle_lane/8_leakage.v"
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "not signed off: ${failed[*]}"
