@@ -384,7 +384,8 @@ tbl_wake             in   1      a table write is coming: high at least 2 cycles
 tbl_valid            in   1      one-cycle table write
 tbl_addr             in   8      table address
 tbl_data             in   64     table entry, written to both copies
-res_valid            out  1      one-cycle result
+res_valid            out  1      one-cycle result, at least 4 cycles after the lane's previous
+                                 one
 res_data             out  64     result word
 stat_buf_release     out  1      one-cycle pulse when a photon buffer becomes free, in the
                                  cycle of the pixel's res_valid
