@@ -88,10 +88,17 @@ module mle_lane_control (
   logic       low_signal;
   logic       result_now;
   logic       empty_now;
+  logic       empty_wait;
+  logic       res_valid_q;
 
   assign photon_last = (photon_index == photon_count - 10'd1);
   assign empty_now   = (state == CTRL_START) & (photon_count == '0);
   assign result_now  = empty_now | (finishing & (turn_count == K_DONE));
+
+  // An EMPTY pixel gives its result in its start cycle, so it starts no
+  // earlier than 4 cycles after the previous result. The spine holds one
+  // result slot per lane and relies on that spacing.
+  assign empty_wait  = (photon_count == '0) & (res_valid | res_valid_q);
 
   assign pixel_start       = (state == CTRL_START);
   assign setup_take        = (state == CTRL_START);
@@ -111,7 +118,7 @@ module mle_lane_control (
     else begin
       case (state)
         CTRL_IDLE: begin
-          if (filled[buffer] && setup_ready) begin
+          if (filled[buffer] && setup_ready && !empty_wait) begin
             state <= CTRL_START;
           end
         end
@@ -224,12 +231,14 @@ module mle_lane_control (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid      <= 1'b0;
+      res_valid_q    <= 1'b0;
       release_valid  <= 1'b0;
       release_buffer <= 1'b0;
       res_data       <= '0;
     end
     else begin
       res_valid     <= result_now;
+      res_valid_q   <= res_valid;
       release_valid <= result_now;
       if (result_now) begin
         release_buffer <= buffer;
@@ -283,6 +292,13 @@ module mle_lane_control (
        || $past(read0, 25) || $past(read0, 26) || $past(read0, 27) || $past(read0, 28) || $past(read0, 29)
        || $past(read0, 30) || $past(read0, 31) || $past(read0, 32) || $past(read0, 33) || $past(read0, 34)
        || $past(read0, 35) || $past(read0, 36) || $past(read0, 37) || $past(read0, 38) || $past(read0, 39))
+  );
+
+  // Two results of the lane are at least 4 cycles apart
+  a_result_spacing: assert property (
+    @(posedge clk) disable iff (!core_rst_n || !rst_n)
+    res_valid && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)
+    |-> !$past(res_valid, 1) && !$past(res_valid, 2) && !$past(res_valid, 3)
   );
 
 endmodule

@@ -229,4 +229,11 @@ module mle_result_ring (
     ram_ce && !ram_we && !test_mbist_en && !test_scan_en |=> read_pending_q
   );
 
+  // A slot is written to the ring before its lane gives the next result,
+  // which the lanes' spacing of 4 cycles between results ensures.
+  a_slot_free: assert property (
+    @(posedge core_clk) disable iff (!rst_n)
+    (res_valid & slot_valid_q & ~grant) == 4'd0
+  );
+
 endmodule
