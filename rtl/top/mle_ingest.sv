@@ -69,8 +69,9 @@ module mle_ingest (
   logic [9:0]  burst_used;
 
   // The reset synchronizer output drops tready on the edge at which reset
-  // asserts, before the synchronous reset of tready_q can act.
-  assign s_axis_tready = tready_q & rst_n;
+  // asserts, before the synchronous reset of tready_q can act. The BIST pin
+  // drops it at once, because the pin may rise while the clocks are stopped.
+  assign s_axis_tready = tready_q & rst_n & ~test_mbist_en;
   assign accept        = s_axis_tvalid & s_axis_tready;
   assign last_accept   = accept & s_axis_tlast;
 
