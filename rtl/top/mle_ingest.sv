@@ -71,7 +71,10 @@ module mle_ingest (
   // The reset synchronizer output drops tready on the edge at which reset
   // asserts, before the synchronous reset of tready_q can act. The BIST pin
   // drops it at once, because the pin may rise while the clocks are stopped.
-  assign s_axis_tready = tready_q & rst_n & ~test_mbist_en;
+  // A first beat also needs RUN in the current configuration copy, whose D
+  // and step limit the header takes at the same edge, because tready_q was
+  // formed from the copy of the cycle before.
+  assign s_axis_tready = tready_q & rst_n & ~test_mbist_en & (cfg_run | mid_pixel_q);
   assign accept        = s_axis_tvalid & s_axis_tready;
   assign last_accept   = accept & s_axis_tlast;
 
