@@ -103,7 +103,7 @@ module mle_reg_core (
 
   assign cfg_arrival = (cfg_req_sync != cfg_seen_q) & ~fabric_in_reset;
   assign tbl_arrival = (tbl_req_sync != tbl_seen_q) & ~fabric_in_reset & rst_n & ~tbl_pending_q;
-  assign stat_load   = (stat_ack_sync == stat_req_q) & ~fabric_in_reset;
+  assign stat_load   = (stat_ack_sync == stat_req_q) & ~fabric_in_reset & rst_n;
 
   // Table entries are accepted only with ingest stopped, no pixel held and
   // every lane idle
@@ -193,8 +193,9 @@ module mle_reg_core (
   // Captured data
   // ---------------------------------------------------------------------------
 
-  // Request data is held by the fabric until the acknowledge returns, and
-  // is captured here only under the synchronized toggle.
+  // Request data is held by the fabric from its toggle until the acknowledge
+  // returns or this side has seen the fabric reset, and is captured here
+  // only under the synchronized toggle.
   always_ff @(posedge register_clk) begin
     if (!rst_n) begin
       cfg_run        <= RESET_RUN;
@@ -214,6 +215,8 @@ module mle_reg_core (
     end
   end
 
+  // The snapshot is loaded only with its toggle and never in reset, so one
+  // that is still crossing when the core reset asserts keeps its data.
   always_ff @(posedge register_clk) begin
     if (stat_load) begin
       stat_data <= {mbist_fail_bits,

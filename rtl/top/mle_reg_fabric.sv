@@ -318,9 +318,6 @@ module mle_reg_fabric (
     end
   end
 
-  assign tbl_addr = table_addr_q;
-  assign tbl_data = {table_hi_q, table_lo_q};
-
   // ---------------------------------------------------------------------------
   // Configuration request
   // ---------------------------------------------------------------------------
@@ -333,7 +330,7 @@ module mle_reg_fabric (
   logic cfg_send;
 
   assign cfg_outstanding = (cfg_req_q != cfg_ack_sync);
-  assign cfg_send        = cfg_dirty_q & ~cfg_outstanding & ~core_in_reset;
+  assign cfg_send        = cfg_dirty_q & ~cfg_outstanding & ~core_in_reset & rst_n;
   assign cfg_pending     = cfg_dirty_q | cfg_outstanding;
 
   always_ff @(posedge fabric_clk) begin
@@ -349,6 +346,8 @@ module mle_reg_fabric (
     end
   end
 
+  // The word is loaded only with its toggle and never in reset, so an update
+  // that is still crossing when the fabric reset asserts keeps its data.
   always_ff @(posedge fabric_clk) begin
     if (cfg_send) begin
       cfg_data <= {run_q, dead_time_q, step_limit_q};
@@ -361,12 +360,10 @@ module mle_reg_fabric (
   // Table-write request
   // ---------------------------------------------------------------------------
 
-  // The entry is held in the table registers, which no transfer can change
-  // while the data phase waits.
   logic tbl_req_q;
   logic tbl_send;
 
-  assign tbl_send = data_valid_q & (phase_q == PHASE_TABLE_SEND) & ~core_in_reset & ~cfg_pending;
+  assign tbl_send = data_valid_q & (phase_q == PHASE_TABLE_SEND) & ~core_in_reset & ~cfg_pending & rst_n;
 
   always_ff @(posedge fabric_clk) begin
     if (!rst_n) begin
@@ -374,6 +371,16 @@ module mle_reg_fabric (
     end
     else if (tbl_send || table_withdraw) begin
       tbl_req_q <= ~tbl_req_q;
+    end
+  end
+
+  // The entry is sent from a copy of its own, because the fabric reset
+  // clears the table registers while a request may still be crossing. The
+  // copy has no reset and changes only with the next request.
+  always_ff @(posedge fabric_clk) begin
+    if (tbl_send) begin
+      tbl_addr <= table_addr_q;
+      tbl_data <= {table_hi_q, table_lo_q};
     end
   end
 
