@@ -119,11 +119,10 @@ reason = "toggle handshakes of the register block: each request and acknowledge 
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_reg_fabric.cfg_data", "u_reg_fabric.table_addr_q", "u_reg_fabric.table_hi_q",
-          "u_reg_fabric.table_lo_q"]
-reason = "the fabric holds the configuration word and the table entry from its request toggle until the acknowledge returns; the core captures them only on the cycle the synchronized toggle arrives"
+from   = ["u_reg_fabric.cfg_data", "u_reg_fabric.tbl_addr", "u_reg_fabric.tbl_data"]
+reason = "the fabric loads the configuration word and its own copy of the table entry only on the edge that flips the request toggle, never in its reset or while it sees the core in reset, and no reset clears them, so they hold from the toggle until the core has taken the request or a reset on either side has masked it. The core captures them only on the cycle the synchronized toggle arrives"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_core.stat_data", "u_reg_core.tbl_accept"]
-reason = "the core holds the status snapshot and the table answer from its toggle until the acknowledge returns; the fabric captures them only on the cycle the synchronized toggle arrives"
+reason = "the core loads the status snapshot only on the edge that flips its toggle, and the table answer when the request arrives, at or before the edge that flips the acknowledge. Neither is loaded in the core's reset or while the core sees the fabric in reset, and no reset clears them, so each holds from its toggle until the fabric has taken it or a reset on either side has masked it. The fabric captures them only on the cycle the synchronized toggle arrives"
