@@ -407,8 +407,7 @@ module mle_top_tb;
     return 1'b1;
   endfunction
 
-  // Release 1.4's cases are the patched model's, made under the build folder
-  string case_root = "build/eco/src/tests/cases";
+  string case_root = "tests/cases";
 
   function automatic string case_path(string name, string suffix);
     return $sformatf("%s/w%0d/%s.%s", case_root, WIDTH, name, suffix);
