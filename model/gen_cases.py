@@ -368,20 +368,155 @@ def narrow_pixels():
 
 
 # ------------------------------------------------------------------------------
+# Lanes finishing together
+# ------------------------------------------------------------------------------
+
+def dense_pixel(source, total):
+    """An ordinary pixel whose shots without a detection are left out, so
+    that every record is a photon and the pixel takes ceil(total / 4) beats."""
+    tau = source.uniform(96.0, 4000.0)
+    shots = photons.pixel_shots(source, tau, source.uniform(0.3, 0.6), source.uniform(0.3, 1.0), DEAD_TIME, total)
+    return photons.pack_beats(photons.shot_records([detections for detections in shots if detections]))
+
+
+# Long pixels, each followed by an empty pixel in the same lane. At the full
+# ingest rate the long pixels of lanes 0 to 2 end within a few cycles of each
+# other, and each lane's empty pixel is then ready at once.
+TOGETHER_PHOTONS = (402, 367, 336, 312)
+
+
+def together_pixels():
+    source = Source(2501)
+    pixels = []
+    for total in TOGETHER_PHOTONS:
+        pixels.append(dense_pixel(source, total))
+        pixels.append(photons.pack_beats([]))
+    return pixels
+
+
+def sparse_pixel(source, total):
+    """A one-beat pixel of total photons (0 to 3) near a random range, each a
+    shot of its own, with the rest of the beat's records empty shots."""
+    tau = source.uniform(96.0, 4000.0)
+    records = [SOS | int(round(tau + pulse.SIGMA * source.normal())) for _ in range(total)]
+    records += [SOS | ND] * source.integer(1, 4 - total)
+    return photons.pack_beats(records)
+
+
+# Long pixels that end within a few cycles of each other in all four lanes,
+# with pixels of 0 to 3 photons made of records behind them and after them.
+SPARSE_PHOTONS = (402, 367, 336, 306)
+SPARSE_BEHIND = (2, 0, 0, 0)
+SPARSE_AFTER = 12
+
+
+def sparse_pixels():
+    source = Source(2502)
+    pixels = []
+    for total, behind in zip(SPARSE_PHOTONS, SPARSE_BEHIND):
+        pixels.append(dense_pixel(source, total))
+        pixels.append(sparse_pixel(source, behind))
+    pixels += [sparse_pixel(source, source.integer(0, 3)) for _ in range(SPARSE_AFTER)]
+    return pixels
+
+
+# ------------------------------------------------------------------------------
+# Random pulse table
+# ------------------------------------------------------------------------------
+
+# Every entry is large and h is positive, so that every entry and both
+# table reads of a photon change the result of a pixel that reads them.
+def random_table_words():
+    source = Source(2601)
+    limit = 0.2
+    words = []
+    for _ in range(pulse.TABLE_SIZE):
+        h = field_code(source.uniform(0.02, limit))
+        h1 = field_code(source.uniform(-limit, limit))
+        h2 = field_code(source.uniform(-limit, limit))
+        words.append(pulse.pack_entry(h, h1, h2))
+    return words
+
+
+def random_table_entries():
+    return [pulse.unpack_entry(word) for word in random_table_words()]
+
+
+# ------------------------------------------------------------------------------
+# Pixels under the random table
+# ------------------------------------------------------------------------------
+
+# Configurations of the RUN-clear race: the two that software sets with RUN
+# set, the one that clears RUN, and the fabric reset's.
+RACE_CONFIGS = {"race": (249, 63), "race_step5": (249, 5), "race_cleared": (19, 5), "race_reset": (40, 2048)}
+RACE_PIXELS = 16
+
+
+def race_pixels():
+    """One-beat pixels of four photons, each of whose results under a
+    configuration with RUN set differs from its results under the cleared
+    and the reset configurations at every width, so that a pixel that
+    carries either shows in its result word."""
+    source = Source(2701)
+    table = random_table_entries()
+    pixels = []
+    while len(pixels) < RACE_PIXELS:
+        tau = source.uniform(300.0, 3800.0)
+        beats = photons.pack_beats([SOS | int(round(tau + source.uniform(-64.0, 64.0))) for _ in range(4)])
+        distinct = True
+        for width in WIDTHS:
+            words = {name: estimator.estimate(beats, table, width, *config)[0]
+                     for name, config in RACE_CONFIGS.items()}
+            distinct = distinct and words["race_cleared"] not in (words["race"], words["race_step5"])
+            distinct = distinct and words["race_reset"] != words["race"]
+        if distinct:
+            pixels.append(beats)
+    return pixels
+
+
+def probe_pixel(source, centre, reach, cluster):
+    """A cluster of photons at centre, which sets the start range, and one
+    photon in every bin within reach of it, in random order."""
+    times = [centre + int(round(pulse.SIGMA * source.normal())) for _ in range(cluster)]
+    times += [centre + offset for offset in range(-reach, reach)]
+    for i in range(len(times) - 1, 0, -1):
+        j = source.integer(0, i)
+        times[i], times[j] = times[j], times[i]
+    return photons.pack_beats([SOS | t for t in times])
+
+
+def probe_pixels():
+    """A pixel whose result changes at every width when any one entry of the
+    random table is cleared. Its photons reach 192 bins to either side, so
+    every entry is read in every pass, even after the three steps."""
+    pixel = probe_pixel(Source(2801), 2040, 192, 100)
+    table = random_table_entries()
+    for width in WIDTHS:
+        word = estimator.estimate(pixel, table, width)[0]
+        for k in range(pulse.TABLE_SIZE):
+            cleared = table[:k] + [(0, 0, 0)] + table[k + 1:]
+            assert estimator.estimate(pixel, cleared, width)[0] != word, \
+                "probe pixel at W=%d does not see entry %d cleared" % (width, k)
+    return [pixel]
+
+
+# ------------------------------------------------------------------------------
 # Case list
 # ------------------------------------------------------------------------------
 
 CASE_NAMES = ("workload", "edge", "pileup5", "pileup10", "sky", "known", "deadtime20", "short",
-              "extreme", "narrow")
+              "extreme", "narrow", "together", "sparse", "race", "race_step5", "race_cleared", "race_reset",
+              "probe")
 
 # Cases run with a pulse table other than pulse_table.hex
 CASE_TABLES = {"narrow": "pulse_table_narrow.hex"}
+CASE_TABLES.update({name: "pulse_table_random.hex" for name in tuple(RACE_CONFIGS) + ("probe",)})
 
 
 def build_cases():
     """name -> (dead time, step limit, list of pixels as beat lists)."""
     workload = workload_pixels()
-    return {
+    cases = {
         "workload": (DEAD_TIME, STEP_LIMIT, workload),
         "edge": (DEAD_TIME, STEP_LIMIT, edge_pixels()),
         "pileup5": (DEAD_TIME, STEP_LIMIT, pileup_pixels(5.0, 1901)),
@@ -394,7 +529,14 @@ def build_cases():
                   ordinary_pixels(2101, 16, (0.3, 0.7), (0.2, 0.6), photon_range=(16, 64))),
         "extreme": (DEAD_TIME, STEP_LIMIT, extreme_pixels()),
         "narrow": (DEAD_TIME, STEP_LIMIT, narrow_pixels()),
+        "together": (DEAD_TIME, STEP_LIMIT, together_pixels()),
+        "sparse": (DEAD_TIME, STEP_LIMIT, sparse_pixels()),
     }
+    race = race_pixels()
+    for name, (dead_time, step_limit) in RACE_CONFIGS.items():
+        cases[name] = (dead_time, step_limit, race)
+    cases["probe"] = (DEAD_TIME, STEP_LIMIT, probe_pixels())
+    return cases
 
 
 def table_entries():
@@ -494,7 +636,8 @@ def main():
         cases = build_cases()
         for name in arguments.reach or ["narrow"]:
             dead_time, step_limit, pixel_beats = cases[name]
-            table = narrow_table_entries() if name in CASE_TABLES else table_entries()
+            table = {"pulse_table_narrow.hex": narrow_table_entries,
+                     "pulse_table_random.hex": random_table_entries}.get(CASE_TABLES.get(name), table_entries)()
             beats = [beat for pixel in pixel_beats for beat in pixel]
             for width in arguments.widths:
                 largest_h, largest_gw = reach(beats, table, width, dead_time, step_limit)
@@ -514,7 +657,9 @@ def main():
     words = pulse.table_words()
     write_lines(os.path.join(arguments.out, "pulse_table.hex"), ["%016x" % w for w in words])
     write_lines(os.path.join(arguments.out, CASE_TABLES["narrow"]), ["%016x" % w for w in narrow_table_words()])
-    tables = {"pulse_table.hex": table_entries(), CASE_TABLES["narrow"]: narrow_table_entries()}
+    write_lines(os.path.join(arguments.out, CASE_TABLES["probe"]), ["%016x" % w for w in random_table_words()])
+    tables = {"pulse_table.hex": table_entries(), CASE_TABLES["narrow"]: narrow_table_entries(),
+              CASE_TABLES["probe"]: random_table_entries()}
 
     cases = build_cases()
     assert tuple(cases) == CASE_NAMES
