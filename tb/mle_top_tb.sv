@@ -72,11 +72,29 @@ module mle_top_tb;
   logic core_clk      = 1'b0;
   logic fabric_clk    = 1'b0;
 
+  // A stop holds each clock low from its next falling edge until the stop
+  // ends. A stretch lengthens one low phase of fabric_clk, which moves the
+  // fabric edges against the core edges from then on.
+  bit  clocks_stop       = 1'b0;
+  bit  core_stopped      = 1'b0;
+  bit  fabric_stopped    = 1'b0;
+  real fabric_stretch_ns = 0.0;
+  real last_core_edge_ns = 0.0;
+
+  always @(posedge core_clk) begin
+    last_core_edge_ns = $realtime;
+  end
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
     forever begin
       #(core_period / 2.0);
       core_clk = ~core_clk;
+      if (!core_clk && clocks_stop) begin
+        core_stopped = 1'b1;
+        wait (!clocks_stop);
+        core_stopped = 1'b0;
+      end
     end
   end
 
@@ -85,6 +103,15 @@ module mle_top_tb;
     forever begin
       #(fabric_period / 2.0);
       fabric_clk = ~fabric_clk;
+      if (!fabric_clk && fabric_stretch_ns > 0.0) begin
+        #(fabric_stretch_ns);
+        fabric_stretch_ns = 0.0;
+      end
+      if (!fabric_clk && clocks_stop) begin
+        fabric_stopped = 1'b1;
+        wait (!clocks_stop);
+        fabric_stopped = 1'b0;
+      end
     end
   end
 
@@ -355,6 +382,33 @@ module mle_top_tb;
   function automatic int to_cycles(real ns);
     return int'(ns / core_period);
   endfunction
+
+  // Both clocks low and held
+  task automatic stop_clocks();
+    clocks_stop = 1'b1;
+    wait (core_stopped && fabric_stopped);
+  endtask
+
+  // The first core edge follows half a core period later, the first fabric
+  // edge half a fabric period later
+  function automatic void start_clocks();
+    clocks_stop = 1'b0;
+  endfunction
+
+  // Returns at a fabric edge that lies after_core_ns after a core edge. The
+  // next fabric edge lies half a fabric period further on.
+  task automatic fabric_phase_to(real after_core_ns);
+    real next;
+    real stretch;
+    @(posedge fabric_clk);
+    next    = $realtime + fabric_period - last_core_edge_ns;
+    stretch = after_core_ns - (next - core_period * $floor(next / core_period));
+    if (stretch < 0.0) begin
+      stretch = stretch + core_period;
+    end
+    fabric_stretch_ns = stretch;
+    @(posedge fabric_clk);
+  endtask
 
   // Bench random numbers, independent of the simulator's own seed
   logic [31:0] random_state = 32'h1234_5679;
@@ -2354,6 +2408,74 @@ module mle_top_tb;
     check_status(32'h18, faulty ? 32'h18 : 32'h08, "STATUS after BIST");
   endtask
 
+  // test_mbist_en raised while both clocks are stopped, with an ingest beat
+  // offered and taken on every edge before the stop and a result waiting on
+  // m_axis. Neither stream may complete a handshake from the pin's change on
+  // (interface specification, sections 2 and 5).
+  localparam real PIN_SETTLE_NS = 12.0;
+
+  task automatic mbist_with_clocks_stopped(int edge_case);
+    int t;
+    int taken;
+
+    // Functional mode, the pin changed with both resets held
+    core_rst_n   = 1'b0;
+    fabric_rst_n = 1'b0;
+    #1.0;
+    test_mbist_en = 1'b0;
+    #(RESET_MIN_NS);
+    core_rst_n   = 1'b1;
+    fabric_rst_n = 1'b1;
+    fabric_registers_reset();
+    wait_core_ready("functional mode after BIST");
+
+    // A result waiting, then a long pixel in ingest
+    m_ready_percent = 0;
+    write_run(1);
+    t = new_ticket(edge_case, 8);
+    ticket_free_check[t] = 1'b1;
+    job_queue.push_back(t);
+    while (!m_axis_tvalid) begin
+      @(posedge core_clk);
+    end
+    t = new_ticket(edge_case, 1);
+    ticket_free_check[t] = 1'b1;
+    job_queue.push_back(t);
+    wait_ticket_beats(t, 40);
+
+    // Clocks stopped with the next beat offered
+    stop_clocks();
+    if (!(s_axis_tvalid && s_axis_tready && m_axis_tvalid)) begin
+      fail($sformatf("BIST pin with clocks stopped: s_axis_tvalid %b, s_axis_tready %b, m_axis_tvalid %b %s",
+                     s_axis_tvalid, s_axis_tready, m_axis_tvalid, "at the stop, expected all high"));
+    end
+    #(PIN_SETTLE_NS);
+    test_mbist_en = 1'b1;
+    #(DRIVE_SKEW);
+    if (s_axis_tready !== 1'b0) begin
+      fail($sformatf("s_axis_tready still high %0.1f ns after test_mbist_en rose with both clocks stopped %s",
+                     DRIVE_SKEW, "(interface specification, section 5: no stream handshake while test_mbist_en is high)"));
+    end
+    if (m_axis_tvalid !== 1'b0) begin
+      fail($sformatf("m_axis_tvalid still high %0.1f ns after test_mbist_en rose with both clocks stopped",
+                     DRIVE_SKEW));
+    end
+    #(PIN_SETTLE_NS - DRIVE_SKEW);
+
+    // Clocks restarted: no beat taken, and the result not offered
+    taken = ticket_beats_done[t];
+    m_ready_percent = 100;
+    start_clocks();
+    core_cycles(20);
+    if (ticket_beats_done[t] != taken) begin
+      fail($sformatf("%0d beats taken from the first core edge after the clocks restarted with test_mbist_en high",
+                     ticket_beats_done[t] - taken));
+    end
+    if (results_seen != 0) begin
+      fail($sformatf("%0d results taken with test_mbist_en high", results_seen));
+    end
+  endtask
+
   task automatic run_mbist(bit faulty);
     int cycles;
     int fail_cycle;
@@ -2385,6 +2507,7 @@ module mle_top_tb;
       end
     join
     mbist_results(faulty, cycles, fail_cycle);
+    mbist_with_clocks_stopped(edge_case);
   endtask
 
   // ---------------------------------------------------------------------------
