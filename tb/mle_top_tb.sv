@@ -1532,15 +1532,52 @@ module mle_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Lanes finishing together
+  // ---------------------------------------------------------------------------
+
+  // Every result must leave, in sequence order, and the stream must go on
+  // (interface specification, section 6: lanes finishing together). A lost
+  // result stops the in-order drain for good, so the run then recovers with
+  // a core reset.
+  task automatic results_in_order(real limit_ns, string what);
+    real start;
+    int  taken_before;
+    int  waiting;
+    start  = $realtime;
+    taken_before = results_seen;
+    while (!stream_quiet() && $realtime - start < limit_ns) begin
+      @(posedge core_clk);
+    end
+    if (stream_quiet()) begin
+      return;
+    end
+    waiting = expect_queue.size();
+    if (waiting > 0) begin
+      fail($sformatf("%s: %0d results left m_axis, then none for %0.0f ns while sequence %0d and %0d results %s",
+                     what, results_seen - taken_before, limit_ns, ticket_sequence[expect_queue[0]], waiting - 1,
+                     "behind it wait (interface specification, section 6: lanes finishing together, none is lost)"));
+    end else begin
+      fail($sformatf("%s: %0d pixels not taken by ingest after %0.0f ns", what,
+                     job_queue.size() + (current_ticket >= 0 ? 1 : 0), limit_ns));
+    end
+    core_reset_pulse(0.3, RESET_MIN_NS);
+    wait_core_ready({what, ": after the core reset"});
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: edge pixels and a long result stall
   // ---------------------------------------------------------------------------
 
   task automatic run_edge();
     int  edge_case;
     int  short_case;
+    int  together;
+    int  sparse;
     int  results_before;
     edge_case  = load_case("edge");
     short_case = load_case("short");
+    together   = load_case("together");
+    sparse     = load_case("sparse");
     start_design();
     load_table();
     write_run(1);
@@ -1571,6 +1608,17 @@ module mle_top_tb;
                      case_pixels[edge_case] + case_pixels[short_case]));
     end
     check_result_count(results_seen, "RESULT_COUNT after edge");
+
+    // From idle, long pixels in lanes 0 to 3 that end within a few cycles of
+    // each other, each with an empty pixel behind it in the same lane, then
+    // two short pixels
+    send_case(together, 0, 8);
+    send_case(short_case, 0, 2);
+    results_in_order(5000.0, "lanes finishing together");
+
+    // Pixels of no to three photons behind long pixels
+    send_case(sparse, 0, case_pixels[sparse]);
+    results_in_order(5000.0, "sparse pixels behind long pixels");
   endtask
 
   // ---------------------------------------------------------------------------
