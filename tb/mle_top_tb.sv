@@ -2501,8 +2501,9 @@ module mle_top_tb;
     test_mbist_en = 1'b1;
     #(DRIVE_SKEW);
     if (s_axis_tready !== 1'b0) begin
-      fail($sformatf("s_axis_tready still high %0.1f ns after test_mbist_en rose with both clocks stopped %s",
-                     DRIVE_SKEW, "(interface specification, section 5: no stream handshake while test_mbist_en is high)"));
+      fail($sformatf("s_axis_tready still high %0.1f ns after test_mbist_en rose with both clocks stopped %s %s",
+                     DRIVE_SKEW, "(interface specification, section 5:",
+                     "no stream handshake while test_mbist_en is high)"));
     end
     if (m_axis_tvalid !== 1'b0) begin
       fail($sformatf("m_axis_tvalid still high %0.1f ns after test_mbist_en rose with both clocks stopped",
@@ -2716,6 +2717,7 @@ module mle_top_tb;
   task automatic run_fabric_reset();
     int  dead20;
     int  workload;
+    int  probe;
     int  t;
     real release_ns;
     int  started;
@@ -2723,6 +2725,8 @@ module mle_top_tb;
     int  waits;
     workload = load_case("workload");
     dead20   = load_case("deadtime20");
+    probe    = load_case("probe");
+    race_load();
     start_design();
     load_table();
     write_dead_time(20);
@@ -2794,6 +2798,91 @@ module mle_top_tb;
     core_cycles(100);
     stream_pause = 1'b0;
     wait_results(10000.0, "pixels after the third fabric reset");
+
+    // RUN cleared by a fabric reset against pixel starts, then fabric
+    // resets across table writes, both with the random pulse table
+    race_sweep(1'b1);
+    table_write_resets(probe);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Fabric reset across a table write
+  // ---------------------------------------------------------------------------
+
+  // Entry 9 of the random pulse table is written with its own value, and a
+  // 40 ns fabric reset starts in the TABLE_DATA_HI data phase, at 25 ps
+  // steps over its first four fabric cycles, which hold the request's
+  // crossing of the core's four-stage synchronizer when it leaves at the
+  // second edge. Each trial first moves the fabric edges 100 ps further
+  // from the core edges. Entry 9 may or may not be written, and no entry
+  // may change (interface specification, section 5, and integration notes,
+  // section 8), which the probe pixel shows: its result changes when any
+  // one entry is cleared.
+  localparam int  TABLE_RESET_CYCLES = 4;
+  localparam real TABLE_RESET_STEP   = 0.025;
+  localparam int  TABLE_RESET_ENTRY  = 9;
+
+  // The probe pixel against the table as loaded
+  task automatic table_probe(int probe, string what);
+    int t;
+    write_run(1);
+    wait_core_ready(what);
+    t = new_ticket(probe, 0);
+    ticket_free_check[t] = 1'b1;
+    job_queue.push_back(t);
+    wait_ticket_result(t, 5000.0);
+    write_run(0);
+    if (ticket_state[t] == TICKET_DONE
+        && !same_result(ticket_result[t], pixel_result[global_pixel(probe, 0)])) begin
+      fail($sformatf("%s: the probe pixel gave %s, the table as loaded gives %s: an entry changed %s %s", what,
+                     result_fields(ticket_result[t]),
+                     result_fields(own_fields(pixel_result[global_pixel(probe, 0)], t, ticket_result[t])),
+                     "(interface specification, section 5: a fabric reset abandons a table write,",
+                     "and the tables keep their contents)"));
+    end
+  endtask
+
+  task automatic table_write_resets(int probe);
+    int  trials;
+    int  okay;
+    int  rejected;
+    int  abandoned;
+    real offset;
+    table_probe(probe, "probe before the fabric resets across table writes");
+    trials    = int'(real'(TABLE_RESET_CYCLES) * fabric_period / TABLE_RESET_STEP);
+    okay      = 0;
+    rejected  = 0;
+    abandoned = 0;
+    for (int i = 0; i < trials; i++) begin
+      offset = real'(i) * TABLE_RESET_STEP;
+      fabric_phase_to(0.05 + 0.1 * real'(i % 10));
+      ahb_lock();
+      ahb_add(REG_TABLE_ADDR, 1'b1, 32'(TABLE_RESET_ENTRY), 3'b010);
+      ahb_add(REG_TABLE_DATA_LO, 1'b1, pulse_table[TABLE_RESET_ENTRY][31:0], 3'b010);
+      ahb_add(REG_TABLE_DATA_HI, 1'b1, {1'b0, pulse_table[TABLE_RESET_ENTRY][62:32]}, 3'b010);
+      fork
+        ahb_run();
+        begin
+          // The data phase of the third transfer starts at the fourth edge
+          fabric_cycles(4);
+          #(offset);
+          fabric_rst_n = 1'b0;
+          #(RESET_MIN_NS);
+          fabric_rst_n = 1'b1;
+          fabric_registers_reset();
+        end
+      join
+      case (ahb_list_resp[2])
+        RESP_OKAY:  okay++;
+        RESP_ERROR: rejected++;
+        default:    abandoned++;
+      endcase
+      ahb_unlock();
+      wait_core_ready($sformatf("fabric reset %0.3f ns into a table write", offset));
+    end
+    note($sformatf("fabric resets across table writes: %0d trials, %0d OKAY, %0d ERROR, %0d ended by the reset",
+                   trials, okay, rejected, abandoned));
+    table_probe(probe, $sformatf("probe after %0d fabric resets across table writes", trials));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3015,6 +3104,210 @@ module mle_top_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // RUN cleared against pixel starts
+  // ---------------------------------------------------------------------------
+
+  // One-beat pixels are offered back to back, a first beat every 9 core
+  // cycles, while the core's copy goes from RUN set under D 249 and step limit
+  // 63 to RUN clear. Either STEP_LIMIT = 5, CTRL = 0 and DEAD_TIME = 19 are
+  // written back to back, so that (RUN 0, D 19, step limit 5) follows
+  // (RUN 1, D 249, step limit 5) in one update, or a fabric reset sends
+  // (RUN 0, D 40, step limit 2048). Each trial starts the pixels one core
+  // cycle later against the writes or the reset, over the 9 cycles of the
+  // pixel period, and each set of 9 trials moves the fabric edges 100 ps
+  // further from the core edges. Every pixel taken must carry a copy with
+  // RUN set (interface specification, section 4.1), which its result word
+  // shows under the random pulse table.
+  localparam int RACE_OFFSETS = 9;
+  localparam int RACE_PHASES  = 10;
+  localparam int RACE_BURST   = 8;
+  localparam int RACE_LEFT    = 4;
+
+  localparam string RACE_RULE = {"a beat was taken after RUN was cleared in the core copy ",
+                                 "(interface specification, section 4.1)"};
+
+  int    race_set;
+  int    race_step5;
+  int    race_cleared;
+  int    race_reset;
+  int    race_next = 0;
+  int    race_tickets [$];
+  string race_what     [MAX_TICKETS];
+  real   race_clear_ns [MAX_TICKETS];
+
+  task automatic race_load();
+    race_set     = load_case("race");
+    race_step5   = load_case("race_step5");
+    race_cleared = load_case("race_cleared");
+    race_reset   = load_case("race_reset");
+  endtask
+
+  // RUN set under D 249 and step limit 63, written as one list
+  task automatic race_start(string what);
+    real start;
+    start = $realtime;
+    ahb_lock();
+    ahb_add(REG_STEP_LIMIT, 1'b1, 32'd63, 3'b010);
+    ahb_add(REG_DEAD_TIME, 1'b1, 32'd249, 3'b010);
+    ahb_add(REG_CTRL, 1'b1, 32'd1, 3'b010);
+    ahb_run();
+    for (int i = 0; i < 3; i++) begin
+      if (ahb_list_resp[i] != RESP_OKAY) begin
+        fail($sformatf("%s: configuration write %0d answered %s", what, i, resp_name(ahb_list_resp[i])));
+      end
+    end
+    ahb_unlock();
+    record_change(start, $realtime, register_dead_time, 249);
+    register_run        = 1;
+    register_dead_time  = 249;
+    register_step_limit = 63;
+    wait_core_ready(what);
+  endtask
+
+  // STEP_LIMIT = 5, CTRL = 0 and DEAD_TIME = 19 back to back
+  task automatic race_clear(string what);
+    real start;
+    start = $realtime;
+    ahb_lock();
+    ahb_add(REG_STEP_LIMIT, 1'b1, 32'd5, 3'b010);
+    ahb_add(REG_CTRL, 1'b1, 32'd0, 3'b010);
+    ahb_add(REG_DEAD_TIME, 1'b1, 32'd19, 3'b010);
+    ahb_run();
+    for (int i = 0; i < 3; i++) begin
+      if (ahb_list_resp[i] != RESP_OKAY) begin
+        fail($sformatf("%s: configuration write %0d answered %s", what, i, resp_name(ahb_list_resp[i])));
+      end
+    end
+    ahb_unlock();
+    record_change(start, $realtime, register_dead_time, 19);
+    register_run        = 0;
+    register_dead_time  = 19;
+    register_step_limit = 5;
+  endtask
+
+  // The result of one pixel of the trial against the configurations that
+  // had RUN set
+  function automatic void race_judge(int t, bit by_reset, real clear_ns, string what);
+    logic [63:0] word;
+    int          index;
+    index = ticket_index[t];
+    word  = ticket_result[t];
+    if (word[27:20] != 8'(ticket_sequence[t])) begin
+      fail($sformatf("%s: race pixel %0d: expected sequence %0d, got %0d", what, index, ticket_sequence[t],
+                     word[27:20]));
+    end
+    if (same_result(word, pixel_result[global_pixel(race_set, index)])
+        || (!by_reset && same_result(word, pixel_result[global_pixel(race_step5, index)]))) begin
+      return;
+    end
+    if (same_result(word, pixel_result[global_pixel(race_cleared, index)])) begin
+      fail($sformatf("%s: race pixel %0d, first beat taken %0.1f ns after the writes began, %s %s", what, index,
+                     ticket_first_ns[t] - clear_ns, "carries D 19 and step limit 5 from a copy with RUN clear:",
+                     RACE_RULE));
+    end else if (same_result(word, pixel_result[global_pixel(race_reset, index)])) begin
+      fail($sformatf("%s: race pixel %0d, first beat taken %0.1f ns after the fabric reset began, %s %s", what,
+                     index, ticket_first_ns[t] - clear_ns,
+                     "carries D 40 and step limit 2048 from the reset's copy with RUN clear:", RACE_RULE));
+    end else begin
+      fail($sformatf("%s: race pixel %0d gave %s, which no configuration of the trial gives", what, index,
+                     result_fields(word)));
+    end
+  endfunction
+
+  task automatic race_trial(bit by_reset, int offset, real phase_ns);
+    string what;
+    string cause;
+    int    tickets [$];
+    int    t;
+    int    taken;
+    real   clear_ns;
+    cause = by_reset ? "a fabric reset" : "writes";
+    what  = $sformatf("RUN cleared by %s, pixels %0d cycles on, fabric edges %0.2f ns after core edges", cause,
+                      offset, phase_ns);
+    race_start(what);
+
+    // Lanes with room for the pixels, so that ingest is held by nothing
+    // but the pixel gap
+    while (expect_queue.size() > RACE_LEFT) begin
+      @(posedge core_clk);
+    end
+    fabric_phase_to(phase_ns);
+
+    // The writes follow 4 fabric cycles after the aligned edge, and the
+    // fabric reset's configuration about 13 ns after its release, so each
+    // lands inside the pixels' 72 cycles.
+    fork
+      begin
+        core_cycles((by_reset ? 40 : 0) + offset);
+        for (int i = 0; i < RACE_BURST; i++) begin
+          t = new_ticket(race_set, race_next);
+          race_next = (race_next + 1) % case_pixels[race_set];
+          ticket_free_check[t] = 1'b1;
+          tickets.push_back(t);
+          job_queue.push_back(t);
+        end
+      end
+      begin
+        if (by_reset) begin
+          #(DRIVE_SKEW);
+          clear_ns     = $realtime;
+          fabric_rst_n = 1'b0;
+          #(RESET_MIN_NS);
+          fabric_rst_n = 1'b1;
+          fabric_registers_reset();
+        end else begin
+          fabric_cycles(4);
+          clear_ns = $realtime;
+          race_clear(what);
+        end
+      end
+    join
+    core_cycles(40);
+
+    // Pixels not yet offered are dropped. The one offered stays offered and
+    // is taken when the next trial sets RUN.
+    job_queue.delete();
+    taken = 0;
+    foreach (tickets[i]) begin
+      race_tickets.push_back(tickets[i]);
+      race_what[tickets[i]]     = what;
+      race_clear_ns[tickets[i]] = clear_ns;
+      taken += ticket_state[tickets[i]] != TICKET_QUEUED ? 1 : 0;
+    end
+    if (taken == 0 || taken == RACE_BURST) begin
+      fail($sformatf("%s: %0d of %0d pixels taken, so RUN did not clear inside the pixels", what, taken,
+                     RACE_BURST));
+    end
+  endtask
+
+  // Every offset at every phase, with the random pulse table, then every
+  // result judged
+  task automatic race_sweep(bit by_reset);
+    write_run(0);
+    wait_results(5000.0, "before the RUN-clear race");
+    load_pulse_table("pulse_table_random.hex");
+    load_table();
+    race_tickets.delete();
+    for (int phase = 0; phase < RACE_PHASES; phase++) begin
+      for (int offset = 0; offset < RACE_OFFSETS; offset++) begin
+        race_trial(by_reset, offset, 0.05 + 0.1 * real'(phase));
+      end
+    end
+    for (int i = 0; i < 5000 && expect_queue.size() > 0; i++) begin
+      @(posedge core_clk);
+    end
+    if (expect_queue.size() > 0) begin
+      fail($sformatf("RUN-clear race: %0d results outstanding 5000 cycles after the last trial",
+                     expect_queue.size()));
+    end
+    foreach (race_tickets[i]) begin
+      if (ticket_state[race_tickets[i]] == TICKET_DONE) begin
+        race_judge(race_tickets[i], by_reset, race_clear_ns[race_tickets[i]], race_what[race_tickets[i]]);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run: configuration writes in mid-pixel
   // ---------------------------------------------------------------------------
 
@@ -3033,6 +3326,7 @@ module mle_top_tb;
     real stop_ns;
     workload = load_case("workload");
     dead20   = load_case("deadtime20");
+    race_load();
     start_design();
     load_table();
     write_run(1);
@@ -3064,6 +3358,9 @@ module mle_top_tb;
       end
     end
     check_status(32'h2, 32'h0, "STATUS.CFG_PENDING after configuration writes");
+
+    // RUN cleared by back-to-back writes against pixel starts
+    race_sweep(1'b0);
   endtask
 
   // ---------------------------------------------------------------------------
