@@ -438,7 +438,13 @@ def queued_word(word):
     return word | FLAG_SUSPECT if word & FLAGS else word
 
 
-def estimate(beats, table, width, dead_time=40, step_limit=2048, first_sequence=0):
-    """Result words of every pixel in a beat stream, in pixel order."""
-    return [queued_word(lane(dispatch_words(pixel), table, width))
+def lane_words(beats, table, width, dead_time=40, step_limit=2048, first_sequence=0):
+    """The lanes' result words of every pixel in a beat stream, in pixel order."""
+    return [lane(dispatch_words(pixel), table, width)
             for pixel in ingest(beats, dead_time, step_limit, first_sequence)]
+
+
+def estimate(beats, table, width, dead_time=40, step_limit=2048, first_sequence=0):
+    """Result words of every pixel in a beat stream as the block sends them."""
+    return [queued_word(word)
+            for word in lane_words(beats, table, width, dead_time, step_limit, first_sequence)]

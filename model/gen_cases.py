@@ -215,8 +215,11 @@ def extreme_pixels():
     pixels.append(photons.pack_beats(photons.shot_records(shots)))
 
     pixels += [listed_pixel(shots, times) for shots, times in ROUNDING_PIXELS]
-    pixels += [listed_pixel(shots, times) for shots, times in ONE_FLAG_PIXELS]
     return pixels
+
+
+def flag_pixels():
+    return [listed_pixel(shots, times) for shots, times in ONE_FLAG_PIXELS]
 
 
 # ------------------------------------------------------------------------------
@@ -506,7 +509,7 @@ def probe_pixels():
 
 CASE_NAMES = ("workload", "edge", "pileup5", "pileup10", "sky", "known", "deadtime20", "short",
               "extreme", "narrow", "together", "sparse", "race", "race_step5", "race_cleared", "race_reset",
-              "probe")
+              "probe", "flags")
 
 # Cases run with a pulse table other than pulse_table.hex
 CASE_TABLES = {"narrow": "pulse_table_narrow.hex"}
@@ -536,6 +539,7 @@ def build_cases():
     for name, (dead_time, step_limit) in RACE_CONFIGS.items():
         cases[name] = (dead_time, step_limit, race)
     cases["probe"] = (DEAD_TIME, STEP_LIMIT, probe_pixels())
+    cases["flags"] = (DEAD_TIME, STEP_LIMIT, flag_pixels())
     return cases
 
 
@@ -579,7 +583,7 @@ def check_files(root):
             dead_time, step_limit, beat_count, pixel_count = read_values(os.path.join(folder, name + ".cfg"))
             beats = read_beats(os.path.join(folder, name + ".beats.hex"))
             expected = read_values(os.path.join(folder, name + ".results.hex"))
-            results = estimator.estimate(beats, table, width, dead_time, step_limit)
+            results = estimator.lane_words(beats, table, width, dead_time, step_limit)
             if len(beats) != beat_count or len(results) != pixel_count or len(expected) != pixel_count:
                 problems.append("w%d/%s: counts differ" % (width, name))
                 continue
@@ -671,8 +675,9 @@ def main():
             beats = [beat for pixel in pixel_beats for beat in pixel]
             pixels = estimator.ingest(beats, dead_time, step_limit)
             assert len(pixels) == len(pixel_beats)
-            results = [estimator.queued_word(estimator.lane(estimator.dispatch_words(p), table, width))
-                       for p in pixels]
+            # The files hold the lanes' words. The ring adds SUSPECT as it
+            # queues each one (estimator.queued_word), and so does the bench.
+            results = [estimator.lane(estimator.dispatch_words(p), table, width) for p in pixels]
             check_case(name, width, pixels, results)
 
             write_lines(os.path.join(folder, name + ".cfg"),

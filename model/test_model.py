@@ -289,13 +289,13 @@ class CaseFileTest(unittest.TestCase):
     def test_committed_files_match_model(self):
         self.assertEqual(gen_cases.check_files(CASES), [])
 
-    def test_suspect_in_case_files(self):
+    def test_case_files_hold_lane_words(self):
         for width in gen_cases.WIDTHS:
             suspects = 0
             for name in gen_cases.CASE_NAMES:
                 for word in gen_cases.read_values(os.path.join(CASES, "w%d" % width, name + ".results.hex")):
-                    self.assertEqual(bool(word & FLAG_SUSPECT), bool(word & FLAGS), "w%d/%s" % (width, name))
-                    suspects += bool(word & FLAG_SUSPECT)
+                    self.assertFalse(word & FLAG_SUSPECT, "w%d/%s" % (width, name))
+                    suspects += bool(estimator.queued_word(word) & FLAG_SUSPECT)
             self.assertGreater(suspects, 0, "w%d" % width)
 
     def test_one_flag_pixels(self):

@@ -34,8 +34,7 @@ module mle_stream_checker #(
         errors = errors + 1;
         $display("ERROR %0.3f ns: %s handshake while test_mbist_en is high", $realtime, NAME);
       end
-      // A valid that falls with test_mbist_en is the specified way out
-      if (stalled && rst_n && !blocked && !valid) begin
+      if (stalled && rst_n && !valid) begin
         errors = errors + 1;
         $display("ERROR %0.3f ns: %s valid fell before its handshake", $realtime, NAME);
       end

@@ -189,7 +189,8 @@ module mle_top_tb;
   // Port checkers
   // ---------------------------------------------------------------------------
 
-  logic checks_armed = 1'b0;
+  logic checks_armed        = 1'b0;
+  logic result_checks_armed = 1'b1;
   int   ingest_errors;
   int   result_errors;
   int   ahb_errors;
@@ -208,7 +209,7 @@ module mle_top_tb;
   mle_stream_checker #(.WIDTH(65), .NAME("m_axis")) u_result_checker (
     .clk     (core_clk),
     .rst_n   (core_rst_n),
-    .armed   (checks_armed),
+    .armed   (checks_armed && result_checks_armed),
     .blocked (test_mbist_en),
     .valid   (m_axis_tvalid),
     .ready   (m_axis_tready),
@@ -530,7 +531,7 @@ module mle_top_tb;
           return -1;
         end
         pixel_beats[pixel] = beat_fill + i + 1 - pixel_first_beat[pixel];
-        pixel_result[pixel] = file_results[pixel - pixel_fill];
+        pixel_result[pixel] = queued_word(file_results[pixel - pixel_fill]);
         pixel = pixel + 1;
         if (pixel < MAX_PIXELS) begin
           pixel_first_beat[pixel] = beat_fill + i + 1;
@@ -553,6 +554,12 @@ module mle_top_tb;
     pixel_fill = pixel_fill + pixels;
     case_count = case_count + 1;
     return id;
+  endfunction
+
+  // The case files hold the lanes' words, and the result ring sets SUSPECT
+  // (bit 49) on a word with any flag as it queues it.
+  function automatic logic [63:0] queued_word(logic [63:0] word);
+    return {word[63:50], word[49] | (|word[48:44]), word[48:0]};
   endfunction
 
   function automatic void load_pulse_table(string file = "pulse_table.hex");
@@ -2498,6 +2505,11 @@ module mle_top_tb;
                      s_axis_tvalid, s_axis_tready, m_axis_tvalid, "at the stop, expected all high"));
     end
     #(PIN_SETTLE_NS);
+
+    // The stream checker counts a valid that falls before its handshake as
+    // an error, and the pin drops the waiting result's valid here by design,
+    // so m_axis is checked by this task alone from the pin's change on.
+    result_checks_armed = 1'b0;
     test_mbist_en = 1'b1;
     #(DRIVE_SKEW);
     if (s_axis_tready !== 1'b0) begin
@@ -3078,12 +3090,14 @@ module mle_top_tb;
     int pileup10;
     int sky;
     int extreme;
+    int flags;
     int first;
     int last;
     pileup5  = load_case("pileup5");
     pileup10 = load_case("pileup10");
     sky      = load_case("sky");
     extreme  = load_case("extreme");
+    flags    = load_case("flags");
     start_design();
     load_table();
     write_run(1);
@@ -3094,6 +3108,7 @@ module mle_top_tb;
     send_case(sky, 0, case_pixels[sky]);
     last = ticket_count;
     send_case(extreme, 0, case_pixels[extreme]);
+    send_case(flags, 0, case_pixels[flags]);
     wait_results(80000.0, "pileup, sky and extreme");
     for (int t = first; t < last; t++) begin
       if (ticket_state[t] == TICKET_DONE && !ticket_result[t][48]) begin
