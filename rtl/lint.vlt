@@ -65,6 +65,9 @@ lint_off -rule TICKCOUNT -file "*/mle_lane_control.sv"
 // asserts the lane reset pipeline asynchronously
 lint_off -rule SYNCASYNCNET -file "*/mle_reset_sync.sv" -match "*u_core_reset_sync.sync_q*"
 
+// The reset pin also disables the result ring's slot assertion
+lint_off -rule SYNCASYNCNET -file "*/mle_top.sv" -match "*core_rst_n*"
+
 // -----------------------------------------------------------------------------
 // Top ports and fields that a unit does not use
 // -----------------------------------------------------------------------------

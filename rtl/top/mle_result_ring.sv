@@ -4,6 +4,7 @@
 
 module mle_result_ring (
   input  logic             core_clk,
+  input  logic             core_rst_n,
   input  logic             rst_n,
   input  logic             test_scan_en,
   input  logic             test_mbist_en,
@@ -230,9 +231,11 @@ module mle_result_ring (
   );
 
   // A slot is written to the ring before its lane gives the next result,
-  // which the lanes' spacing of 4 cycles between results ensures.
+  // which the lanes' spacing of 4 cycles between results ensures. The reset
+  // pin disables it as well, because the lanes' result registers and the
+  // slots are random until the synchronized reset has reached them.
   a_slot_free: assert property (
-    @(posedge core_clk) disable iff (!rst_n)
+    @(posedge core_clk) disable iff (!core_rst_n || !rst_n)
     (res_valid & slot_valid_q & ~grant) == 4'd0
   );
 

@@ -408,6 +408,7 @@ module mle_top (
 
   mle_result_ring u_result_ring (
     .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
     .rst_n         (core_rst_sync_n),
     .test_scan_en  (test_scan_en),
     .test_mbist_en (test_mbist_en),
