@@ -23,9 +23,9 @@ gds   = "build/mle_top/final.gds"
 # Released outline and pins
 # ------------------------------------------------------------------------------
 
-# Release 1.3 is a new layout of the release 1.2 RTL with spare cells. Against
-# release 1.2's final layout as rebuilt from its release commit, the outline,
-# the ports and the pins with their order stay.
+# Every layout since release 1.2 keeps its outline, ports and pins with their
+# order. They are judged against release 1.2's final layout as rebuilt from
+# its release commit.
 [frozen]
 start = "build/release_1.2/build/mle_top/8_leakage.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
