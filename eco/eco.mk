@@ -2,7 +2,7 @@
 # eco.mk  Release 1.4 sources, patched copies of release 1.3's
 # ==============================================================================
 
-# The Makefile of commit 8820627 includes this file and eco/bench.mk, and its
+# The Makefile of commit 9bbd8d2 includes this file and eco/bench.mk, and its
 # make release builds release 1.4 by them. The sources of later commits hold
 # the patches already, so neither file is included there. Release 1.4's
 # sources are copies of release 1.3's with the patches in eco/ applied.
