@@ -14,7 +14,7 @@ the ID) has the four defects below, each seen at the top's ports in
 simulation. Release 1.5 mends them in the RTL, which now holds release
 1.4's two functions itself, and lays both levels out again. The metal ECO
 of release 1.4 (``eco/``, ``flow/metal_eco.tcl``) is no longer part of the
-build; ``make release`` at commit 8820627 runs it.
+build; ``make release`` at commit 9bbd8d2 runs it.
 
 Lost result. A lane gave the result of an EMPTY pixel in the cycle that
 pixel started, which could be two cycles after the lane's previous result.
