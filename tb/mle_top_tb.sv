@@ -2472,6 +2472,7 @@ module mle_top_tb;
   task automatic mbist_with_clocks_stopped(int edge_case);
     int t;
     int taken;
+    int seen;
 
     // Functional mode, the pin changed with both resets held
     core_rst_n   = 1'b0;
@@ -2525,6 +2526,7 @@ module mle_top_tb;
 
     // Clocks restarted: no beat taken, and the result not offered
     taken = ticket_beats_done[t];
+    seen  = results_seen;
     m_ready_percent = 100;
     start_clocks();
     core_cycles(20);
@@ -2532,8 +2534,8 @@ module mle_top_tb;
       fail($sformatf("%0d beats taken from the first core edge after the clocks restarted with test_mbist_en high",
                      ticket_beats_done[t] - taken));
     end
-    if (results_seen != 0) begin
-      fail($sformatf("%0d results taken with test_mbist_en high", results_seen));
+    if (results_seen != seen) begin
+      fail($sformatf("%0d results taken with test_mbist_en high", results_seen - seen));
     end
   endtask
 
@@ -2568,7 +2570,6 @@ module mle_top_tb;
       end
     join
     mbist_results(faulty, cycles, fail_cycle);
-    mbist_with_clocks_stopped(edge_case);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2643,6 +2644,7 @@ module mle_top_tb;
     send_pixel(edge_case, 3);
     send_pixel(edge_case, 8);
     wait_results(5000.0, "empty pixels after BIST");
+    mbist_with_clocks_stopped(edge_case);
   endtask
 
   // ---------------------------------------------------------------------------
