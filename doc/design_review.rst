@@ -226,8 +226,8 @@ gives. The RTL was not part of that run.
        the bound.
      - Floorplan check (spare_distance) on the placed and the routed
        layouts, and its damaged-input test (bound of 5 um).
-     - passed on the trial layouts of release 1.3 (lane 14.0 um, top 17.9
-       um; runs/spare_cells_1.3.rst); release run planned
+     - passed in the release run of commit 9bbd8d2 (lane 14.0 um, top
+       17.9 um; runs/spare_cells_1.3.rst, section 4)
    * - R19
      - Minor
      - The plan's 18 um lane grid left about 16 usable points, 0.8% of the
@@ -236,7 +236,8 @@ gives. The RTL was not part of that run.
        spares (1.04% of the routed lane's cells), and 22 at the top
        (1.07%).
      - Spare stage report and floorplan check (spare_count).
-     - passed on the trial layouts; release run planned
+     - passed in the release run of commit 9bbd8d2 (264 spares at each
+       level, 1.04% and 1.06%)
    * - R20
      - Minor
      - The lane's 6,738 um2 is the area that cells may use, not their area,
@@ -247,7 +248,7 @@ gives. The RTL was not part of that run.
        section 12.2). If the routed lane exceeds 56%, the spare flop leaves
        the mix of both levels.
      - Floorplan check (utilization) on the routed lane.
-     - passed on the trial lane at 55.9%; release run planned
+     - passed in the release run of commit 9bbd8d2 at 55.9%
    * - R21
      - Minor
      - One TIELOx1 drives 24 do-not-touch pins, and no repair can split it
@@ -256,8 +257,8 @@ gives. The RTL was not part of that run.
        fanout or capacitance limit, so sign-off's electrical check has none
        to apply. This is stated in the specification, section 12.3.
      - Sign-off electrical check on both levels.
-     - passed on the trial layouts of both levels (sign-off's electrical
-       check); release run planned
+     - passed in the release run of commit 9bbd8d2 (sign-off's electrical
+       check at both levels)
    * - R22
      - Minor
      - A select decoded from the four index registers reads 2 at an
@@ -271,9 +272,9 @@ gives. The RTL was not part of that run.
      - Sign-off equivalence of the release 1.4 layout with the patched RTL,
        and bench run idle (unlisted addresses, wrong sizes) on the release
        1.4 netlist.
-     - passed on the trial ECO layout: sign-off's equiv and rtl checks, and
-       bench run idle on its netlist (runs/metal_eco_1.4.rst); release run
-       planned
+     - passed in the release run of commit 9bbd8d2: sign-off's equiv and
+       rtl checks, and the patched bench on the ECO's netlist
+       (runs/metal_eco_1.4.rst, section 6)
    * - R23
      - Minor
      - The slacks quoted for the change were release 1.2's, while the ECO
@@ -281,5 +282,5 @@ gives. The RTL was not part of that run.
      - The release 1.4 record gives the changed paths on release 1.3's
        layout before and after the ECO.
      - Release 1.4 record, section 3.
-     - done for the trial layouts (runs/metal_eco_1.4.rst); release run
-       planned
+     - done (runs/metal_eco_1.4.rst, section 3); the release run's
+       layouts equal the trial's

@@ -176,8 +176,35 @@ Scan shift (top, lane)          40 and 8 chains shifted, 22 tied spare flops
   to the whole make file, which then synthesized and laid out the top again
   from it. Only the SRAM enable check's RTL run now takes the patched RTL.
 
-6. Open
+6. Release run
+==============
+
+Release 1.4 was made by ``make release`` in a clean clone of commit 9bbd8d2
+with an empty build folder, on that run's release 1.3 top (runs/spare_cells_1.3.rst,
+section 4). The ECO chose the same twelve spares and routed the same nets
+as on the trial. Its sign-off with ``--release`` ended::
+
+   SIGNOFF PASS mle_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+with the frozen check's cells added, removed, resized and moved all 0 and
+30 nets rerouted, against release 1.3's routed top of the same run. Its
+figures equal the trial's: setup +55.10 ps at SS, hold +8.55 ps at FF, port
+skew 34.7 ps, power 61.799 mW, IR 0.94%, mutants 27 of 30, and its record
+check passed against the rows of runs/signoff.csv. In the same run the
+patched bench passed on the patched RTL (``make eco-bench``) and on the
+ECO's netlist with the lanes of release 1.3 (``make eco-bench-netlist``),
+failed on release 1.3's netlists exactly at the ID read and the first
+SUSPECT pixel (``make eco-bench-before`` and the netlist run of release
+1.3), and ``make eco-netlist-checks`` passed (ratios 5.0% and 29.7%, SRAM
+enables and clocks, BIST on the netlists). ``make handoff-1.4`` built the
+hand-off with the LEF equal to release 1.3's and a mask change list of 13
+changed layers (M1 to M7, V1 to V6) and none at or below V0; its manifest
+names commit 9bbd8d2, clean (GDS bd9c53e3...). ``make
+gds-layers-test`` failed the list on an Active shape and on a moved cell.
+
+7. Open
 =======
 
-The release run has not been made: release 1.4's sign-off, the mask change
-list, the hand-off and the figures of this record come from that run.
+Release 1.5 mends four RTL defects of release 1.4 with a new layout of both
+levels (runs/rtl_mends_1.5.rst). From release 1.5 on, the ECO of this record
+is no longer part of the build: ``make release`` at commit 9bbd8d2 runs it.

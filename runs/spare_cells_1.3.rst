@@ -148,9 +148,94 @@ The same cells at LVT leak 2.38 uW a level, 7.2 times as much.
   lines only where every unclocked pin is a spare's, and a damaged input
   with one other unclocked flop still fails it.
 
-4. Open
+4. Release run
+==============
+
+Release 1.3 was made by ``make release`` in a clean clone of commit 9bbd8d2
+with an empty build folder. The same run made release 1.4 (its record). Its
+layouts equal the trials' figure for figure. A first release run at commit
+a2c93e1 built the same layouts and signed off all three configurations, and
+failed four of its own steps, each at a script of the project:
+
+* ``make reports`` and ``make handoff`` stopped in the IR report, which
+  took the sign-off run's DEF of the final stage by name. With the frozen
+  start in release 1.2's rebuilt build, the run reads two files named
+  ``8_leakage.def``. The report now takes the one in the level's own build
+  folder (commit 8820627), and ``make reports-test`` failed for the same
+  reason.
+* ``make vt-leakage-test`` could not write its damaged copy: its swap of
+  every second RVT cell to SLVT stopped at the first spare, which is
+  do-not-touch (ODB-0368). The swap now leaves do-not-touch cells out
+  (commit 9bbd8d2).
+
+The release run's figures are listed below with release 1.2's and the
+targets. The sign-off runs used ``--release``; the others are the project's
+own checks in the same run on the final layouts.
+
+=================================== ================== ================== ======================
+Figure                              Release 1.2        Release 1.3        Target
+=================================== ================== ================== ======================
+Lane sign-off                       PASS, 30 checks    PASS, 30 checks    SIGNOFF PASS
+Lane setup at SS, hold at FF        +51.17, +8.46 ps   +51.43, +6.50 ps   +45.6, +5 ps
+Lane power, IR drop                 13.219 mW, 0.23%   13.214 mW, 0.17%   IR 0.6%
+Lane mutants                        27 of 30           28 of 30           26 of 30
+Top sign-off                        PASS, 31 checks    PASS, 31 checks    SIGNOFF PASS
+Top setup at SS, hold at FF         +51.25, +8.76 ps   +55.10, +8.55 ps   +45.3, +5 ps
+Top port skew at SS                 28.7 ps            34.7 ps            at most 50 ps
+Top power, IR drop                  61.816 mW, 0.94%   61.799 mW, 0.94%   IR 1.8%
+Top mutants                         27 of 30           27 of 30           26 of 30
+Flat setup at SS, hold at FF        +41.01, +6.03 ps   +37.68, +8.56 ps   +33.0, +5 ps
+Lane utilization (routed)           55.4%              55.9%              at most 56%
+Spares, lane and top                none               264 and 264,       about 1%
+                                                       1.04% and 1.06%
+Farthest cell from a cluster        none               14.0 and 17.9 um   20 and 25 um
+Hold buffers, lane and top          404, 350           432, 240           444, 385 (+10%)
+Block leakage at SS                 0.372 mW           0.377 mW           0.372 mW plus the
+                                                                          spares' 1.7 uW
+SLVT, lane, top, block              1.9%, 0.2%, 1.5%   1.7%, 0.2%, 1.4%   at most 35%
+Idle and quarter ratios             5.0%, 29.7%        5.0%, 29.7%        15%, 40%
+Standard cells at full load         29.746 mW          29.720 mW
+Lane time, pixel interval           1,792, 407         1,792, 407         1,800, 454 cycles
+=================================== ================== ================== ======================
+
+The lane's sign-off ended::
+
+   SIGNOFF PASS mle_lane: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and the top's::
+
+   SIGNOFF PASS mle_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both frozen checks passed against release 1.2's layouts, which the same run
+rebuilt from commit 1e7810f with both GDS files equal to release 1.2's
+manifests. Every own check and damaged-input test passed: floorplan (with
+the spare count, mix, pitch, ties, fixed status and distance), scan shift
+through the 40 top chains and the 8 lane chains with 22 tied spare flops
+off each level's chains, the four-state reset check, power ratios, SLVT
+share and leakage, flat timing, the SRAM enable and clock checks, memory
+BIST on the netlists, power recovery, the IR and power reports and the
+hand-off timing session. Both LEF files are equal to release 1.2's byte for
+byte. The hand-off manifests name commit 9bbd8d2, clean (lane GDS
+9e0a0592..., top GDS 71ba3b9f...).
+
+Two targets are missed:
+
+* Top hold buffers are 240 against release 1.2's 350, more than 10% apart.
+  They are fewer, and the cause lies at global route. In release 1.2 the
+  port ends' worst hold at FF after global route was -16.9 ps at 70 ends,
+  and that stage added 144 buffers (139 at port ends); in release 1.3 the
+  worst was +3.7 ps and the stage added 12. The tree stage now aims the port
+  registers' leaf for the routed wires (section 3), so their arrival at
+  global route no longer falls short of the input ports' hold.
+* Block leakage at SS is 0.377 mW against release 1.2's 0.372 mW plus the
+  spares' 1.7 uW, 3 uW over. The lanes' standard cells leak 76.0 uW each
+  (75.8 in release 1.2); the top's leak 72.8 uW (68.4), of which its 286
+  spare and tie cells are about 0.3 uW. The top holds 1,232 LVT cells
+  against 972, from the new tree and repairs, and threshold recovery kept
+  them for their slack.
+
+5. Open
 =======
 
-The release run of release 1.3 has not been made. The flat timing, power
-ratio, SRAM and scan checks on the 1.3 netlists, and the release figures of
-this record come from that run.
+The two misses above stay open in release 1.3. Release 1.5 is a new layout
+of both levels, and its record gives its own figures.
