@@ -327,10 +327,9 @@ Release 1.3 is a new layout of both levels from the release 1.2 RTL with
 spare cells (specification, section 12): 22 clusters of twelve spares and a
 tie cell in each lane and at the top. The spares are fixed, do-not-touch
 cells whose inputs are tied low and whose outputs are open, so they change
-no function and draw leakage alone (about 1.7 uW for the block at SS). In
-the trial layouts both LEF files came out equal to release 1.2's byte for
-byte. The Liberty views change with the new trees and repairs, as for any
-new layout.
+no function and draw leakage alone (about 1.7 uW for the block at SS). Both
+LEF files are equal to release 1.2's byte for byte. The Liberty views change
+with the new trees and repairs, as for any new layout.
 
 Release 1.4 changes the top alone, on release 1.3's routed top, with twelve
 of its spares and new wiring. Its result word carries SUSPECT in bit 49 and
@@ -342,7 +341,7 @@ View             Change from release 1.3
 ================ ==========================================================
 GDS              metal and via layers only; ``MASK_CHANGES.txt`` in the
                  hand-off lists each layer and whether it changed (M1 to M7
-                 and V1 to V6 in the trial)
+                 and V1 to V6)
 LEF              unchanged, byte for byte (the hand-off stops otherwise)
 Liberty          new from the ECO's layout: the arcs of ``ahb_hrdata[0]``
                  and ``[1]`` pass the new gates; the lanes are release
@@ -352,8 +351,34 @@ SPEF             the changed nets and their neighbours
 SDC              the same commands
 ================ ==========================================================
 
-The release run has not yet been made for either release; the figures of
-both come from that run when it is.
+Both releases were made by the release run at commit 9bbd8d2, which is
+also the commit that builds them.
+
+6.6 Changes in release 1.5
+--------------------------
+
+Release 1.5 is a new layout of both levels from RTL that holds release 1.4's
+two functions and mends four defects of release 1.4 (interface
+specification, sections 4.1, 5 and 6). The spare clusters are placed as in
+release 1.3. The changes that an integrator sees are listed below.
+
+================ ==========================================================
+View             Change from release 1.4
+================ ==========================================================
+GDS              new layout of both levels at the same outline, ports, pins
+                 and spare grid
+LEF              unchanged, byte for byte equal to releases 1.2 to 1.4
+Liberty          new from the new layouts. ``s_axis_tready`` is gated by
+                 ``test_mbist_en`` and by the configuration's RUN bit after
+                 its register, so its clock-to-output arc passes one more
+                 gate
+Netlist, SPEF    new
+SDC              the same commands
+================ ==========================================================
+
+At the ports, ``s_axis_tready`` and ``m_axis_tvalid`` fall with
+``test_mbist_en`` at once, a lane's results come at least 4 cycles apart,
+and a table write cut by a fabric reset writes its own entry or none.
 
 7. Test access
 ==============
