@@ -48,6 +48,11 @@ mle_top     1.2 release  sign-off     +51.3      0         +8.8      none       
 mle_lane    1.3 trial    sign-off     +51.4      0         +6.5      none       0     3,736 um2 cells         spare_cells_1.3.rst
 mle_top     1.3 trial 1  sign-off     +55.1      0         +8.3      none       0     3,256 um2 cells         spare_cells_1.3.rst
 mle_top     1.3 trial 2  sign-off     +55.1      0         +8.6      none       0     3,288 um2 cells         spare_cells_1.3.rst
+mle_lane    1.3 release  sign-off     +51.4      0         +6.5      none       0     3,736 um2, 55.9%        spare_cells_1.3.rst
+mle_top     1.3 release  sign-off     +55.1      0         +8.6      none       0     3,288 um2 cells         spare_cells_1.3.rst
+mle_top     1.4 release  sign-off     +55.1      0         +8.6      none       0     3,288 um2 cells         metal_eco_1.4.rst
+mle_lane    1.5 trial    sign-off     +55.1      0         +8.7      none       0     3,716 um2, 55.6%        rtl_mends_1.5.rst
+mle_top     1.5 trial    sign-off     +55.2      0         +6.1      none       0     3,298 um2 cells         rtl_mends_1.5.rst
 =========== ============ ============ ========== ========= ========= ========== ===== ======================= ====================
 
 The first lane run placed the first RTL at MUL_WIDTH 16. The second placed
@@ -88,7 +93,10 @@ and +6.03 ps hold on it. The 1.2 release runs are the release run at commit
 1e7810f, which built the same layout. The 1.3 trials laid both levels out
 again with spare cells from release 1.2's netlists; top trial 1 failed
 sign-off's port skew (74.8 ps) and trial 2, with the port registers' leaf
-aimed for the routed wires, passed. The top's DRC column counts the
+aimed for the routed wires, passed. The 1.3 and 1.4 release rows are the
+release run at commit 9bbd8d2, whose layouts equal the trials'. The 1.5
+trials laid both levels out from the mended RTL; their release run gave
+the same figures (runs/rtl_mends_1.5.rst). The top's DRC column counts the
 router's violations.
 
 2. Other runs
@@ -108,6 +116,10 @@ metal_eco_1.4.rst                   release 1.4: SUSPECT and the new ID by a
                                     metal-only ECO with twelve spares, the
                                     patched bench failing release 1.3 and
                                     passing 1.4, and the changed paths
+rtl_mends_1.5.rst                   release 1.5: four RTL defects of release
+                                    1.4 at their causes and mends, the bench
+                                    tests that fail on 1.4 and pass on 1.5,
+                                    and the new layouts of both levels
 model_accuracy.rst                  the window start and rounded per-photon
                                     terms of the lane arithmetic, and the
                                     range-accuracy target

@@ -371,3 +371,42 @@ in this order. None is a release run.
   layout: SIGNOFF PASS mle_top_eco, 30 passed, record not applicable in a
   recording run, with the same figures. runs/signoff.csv holds its rows,
   which a release run of release 1.4 is compared with.
+
+14. Release of releases 1.3 and 1.4
+===================================
+
+``make release SIGNOFF_JOBS=8`` ran the sign-off command with
+``--release`` three times in each run below, in clean clones with empty
+build folders.
+
+* Commit a2c93e1: SIGNOFF PASS mle_lane (30 passed), SIGNOFF PASS mle_top
+  (31 passed), SIGNOFF PASS mle_top_eco (31 passed). The run failed four of
+  its own steps (reports, handoff, reports_test, vt_leakage_test) at two
+  scripts of the project (runs/spare_cells_1.3.rst, section 4).
+* Commit 9bbd8d2: the same three verdicts with the same figures (lane setup
+  +51.43 ps, hold +6.50 ps; top and ECO setup +55.10 ps, hold +8.55 ps,
+  port skew 34.7 ps, 61.799 mW), and every own step passed ("every level
+  signed off"). Releases 1.3 and 1.4 are made at this commit.
+
+15. Release 1.5
+===============
+
+* ``signoff run signoff/mle_lane.toml -j 4`` on the first trial layout of
+  release 1.5: SIGNOFF FAIL, gatesim at 2 of 24 items (the result ring's
+  slot assertion at power-up from all-ones state), and lock on the case
+  files regenerated with bit 49; both mended (runs/rtl_mends_1.5.rst,
+  section 4).
+* ``signoff run signoff/mle_lane.toml -j 4 --record`` on the second trial:
+  SIGNOFF PASS mle_lane, 29 passed, setup +55.07 ps, hold +8.74 ps, 13.270
+  mW, mutants 27 of 30.
+* ``signoff run signoff/mle_top.toml -j 4 --record`` on the same trial:
+  SIGNOFF PASS mle_top, 30 passed, setup +55.17 ps, hold +6.05 ps, port skew
+  25.7 ps, 61.998 mW, mutants 27 of 30. runs/signoff.csv holds the rows of
+  both.
+* ``make release`` at commit 4becb81: SIGNOFF PASS mle_lane (30 passed) and
+  mle_top (31 passed) with ``--release``, the same figures; the SRAM enable
+  check failed (runs/rtl_mends_1.5.rst, section 4) and the run was stopped.
+* ``make release`` at commit 7d44717: SIGNOFF PASS mle_lane (30 passed)
+  and SIGNOFF PASS mle_top (31 passed) with ``--release``, the trial's
+  figures, and every own step passed ("every level signed off"). Release
+  1.5 is made at this commit.

@@ -12,7 +12,55 @@ memory BIST) and the four lanes, with 19 SRAMs in all.
 
 <img src="runs/mle_top_route.png" width="480" alt="Routed top: two lanes above and two below the spine, each lane drawn as its abstract">
 
-## Release 1.3 and release 1.4 (in progress)
+## Release 1.5
+
+Release 1.5 lays both levels out again from RTL that holds release 1.4's two
+functions (result word bit 49 SUSPECT, ID 0x4D4C4502) and mends four
+defects of release 1.4: a lane's EMPTY result could overwrite its result
+slot and stop the result stream, a pixel could be taken one cycle after RUN
+was cleared with the new copy's dead time, a fabric reset just after a
+table request could write cleared data into entry 0, and a stream beat
+could be taken after `test_mbist_en` rose with the clocks stopped. Each
+defect has a bench test that fails on release 1.4's RTL and passes on
+release 1.5's. The spare clusters stay as in release 1.3. The record is
+runs/rtl_mends_1.5.rst. Release 1.4's metal ECO, its patches in `eco/` and
+`flow/metal_eco.tcl` stay in the tree, outside the build and CI; `make
+release` at commit 9bbd8d2 runs them.
+
+Release 1.5 was made by `make release SIGNOFF_JOBS=8` in a clean clone of
+commit 7d44717 with an empty build folder. It laid both levels out from the
+RTL, built release 1.2 from its commit (both GDS files equal to its
+manifests) and release 1.0's base, gave SIGNOFF PASS with `--release` at
+`mle_lane` (30 checks) and `mle_top` (31 checks) in func, mbist and shift
+at SS and FF, passed every own check and damaged-input test, and built the
+hand-off with manifests that name that commit clean (lane GDS
+ff14f15d..., top GDS 3a55d004...). runs/signoff.csv was recorded from
+trial layouts of the same flow, which the release run equals figure for
+figure. A first release run at commit 4becb81 failed the SRAM enable
+check, because the BIST-pin test then closed run mbist (record, section 4).
+Two targets are missed and listed under Open: flat setup in the project's
+flat timing check, and block leakage. Release 1.3's figures are in
+brackets.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Lane sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS, 30 checks, frozen against release 1.2 rebuilt, record within 2% of runs/signoff.csv, mutants 27 of 30 | release run |
+| Lane setup at SS, hold at FF | +45.6 ps, +5 ps | +55.07 ps, +8.74 ps (+51.43, +6.50) | lane sign-off |
+| Top sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS, 31 checks, frozen against release 1.2 rebuilt, mutants 27 of 30 | release run |
+| Top setup at SS, hold at FF, port skew | +45.3 ps, +5 ps, 50 ps | +55.17 ps, +6.05 ps, 25.7 ps (+55.10, +8.55, 34.7) | top sign-off |
+| Power, IR, lane and top | IR 0.6%, 1.8% | 13.270 mW, 0.24%; 61.998 mW, 0.95% | both sign-offs |
+| Flat setup at SS, hold at FF | +33.0 ps, +5 ps | +22.06 ps (missed, see Open), +6.07 ps | `make flat-timing` |
+| Lane utilization | at most 56% | 55.6% with the spares | floorplan check |
+| Spares, lane and top | about 1%, within the pitch | 264 (1.05%) and 264 (1.06%); farthest cell 14.1 and 18.0 um | floorplan check |
+| Hold buffers, lane and top | | 378 and 146 (432 and 240) | final netlists |
+| Block leakage at SS | at most 0.372 mW plus the spares' 1.7 uW | 0.378 mW: missed by 4 uW, see Open | `make vt-leakage` |
+| SLVT share, lane, top, block | at most 35% | 1.8%, 0.2%, 1.5% | `make vt-leakage` |
+| Idle and quarter ratios | 15%, 40% | 4.9%, 29.6% | `make power-ratios` |
+| Lane time, pixel interval | 1,800 and 454 cycles | 1,792 and 407 (unchanged) | bench run workload, both sign-offs |
+| Defect tests | fail on 1.4's RTL, pass on 1.5's | runs edge, mbist_reset, config and fabric_reset fail on release 1.4's RTL (commit a51edb7) and pass on 1.5's; all twelve sign-off runs and the fourteen of `make bench` pass | `tb/run.sh`, `make bench` |
+| Outline, ports, pins, pin order | as released | unchanged (frozen check); both LEF files equal to release 1.2's | both sign-offs, hand-off |
+
+## Releases 1.3 and 1.4
 
 Release 1.3 lays both levels out again from the release 1.2 RTL with spare
 cells: 22 clusters of twelve RVT spares and a tie cell at each level, on a
@@ -20,35 +68,41 @@ grid of 20 um in the lane and 25 um at the top, placed and fixed after
 placement and before the clock tree (specification, section 12; record
 runs/spare_cells_1.3.rst). Release 1.4 makes result word bit 49 SUSPECT
 and the ID 0x4D4C4502 on release 1.3's routed top with twelve of those
-spares and wiring alone (record runs/metal_eco_1.4.rst). The RTL, model and
-bench changes are patches in `eco/` applied to copies, so the released
-sources still build release 1.3.
+spares and wiring alone (record runs/metal_eco_1.4.rst).
 
-Neither release is made: the release run (`make release`, which now builds
-release 1.3, the 1.4 ECO and release 1.2 from its commit, and signs off
-`mle_lane`, `mle_top` and `mle_top_eco`) has not been run. The figures
-below come from trial layouts of the flow at the commits named, built from
-release 1.2's synthesized netlists in a copy of release 1.2's build folder,
-and judged by the sign-off command without `--release`.
+Both were made by `make release SIGNOFF_JOBS=8` in a clean clone of commit
+9bbd8d2 with an empty build folder. It built release 1.3 from the RTL,
+release 1.4 by the metal ECO on release 1.3's routed top, release 1.2 from
+its commit (both GDS files equal to its manifests) and release 1.0's base,
+gave SIGNOFF PASS with `--release` at `mle_lane`, `mle_top` and
+`mle_top_eco` in func, mbist and shift at SS and FF, passed every own check
+and damaged-input test, and built both hand-offs with manifests that name
+that commit clean (lane GDS 9e0a0592..., top GDS 71ba3b9f..., release 1.4's
+top GDS bd9c53e3...). A first release run at commit a2c93e1 failed the IR
+report, the hand-off that reads it, the report's test and the SLVT check's
+damaged-input test at two scripts of the project, which commits 8820627 and
+9bbd8d2 mend (release 1.3 record, section 4). Release 1.2's figures are in
+brackets.
 
-| Target | Limit | Trial figure | Run |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, frozen against release 1.2 rebuilt | lane trial, commit 1909286 |
-| Lane setup at SS, hold at FF | +45.6 ps, +5 ps | +51.43 ps, +6.50 ps | lane trial sign-off |
-| Lane utilization | 56% | 55.9% with the spares | floorplan check, lane trial |
-| Spares, lane and top | about 1%, pitch at most 25 um | 264 (1.04%) at 20 um, 264 (1.06%) at 25 um; farthest cell 14.0 and 17.9 um | floorplan check, trials |
-| Hold buffers, lane, top | within 10% of 404, 350 | 432, 240 (top: fewer, more than 10% apart, see Open) | trial layouts |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, frozen against release 1.2 rebuilt, mutants 27 of 30 (the first top trial failed port skew at 74.8 ps against 50) | top trial 2, commit bd4b002 |
-| Top setup at SS, hold at FF, port skew | +45.3 ps, +5 ps, 50 ps | +55.10 ps, +8.55 ps, 34.7 ps | top trial 2 sign-off |
-| Top power, IR | IR 1.8% | 61.799 mW, 0.94% | top trial 2 sign-off |
-| Spare leakage at SS | block at most 0.372 mW plus the spares' | 1.7 uW for the block's spares (RVT; 7.2 times that at LVT) | router's power report, lane trial |
-| Release 1.2 rebuilt | GDS equal to its manifests | both equal (lane 6fdce96f..., top 46ac17db...) | `make release-1.2-check` |
-| 1.4 bench on 1.3 | fails on the ID read and the first SUSPECT pixel | fails exactly so, on RTL and on release 1.2's netlists | `make eco-bench-before`, `eco-bench-netlist` |
-| 1.4 bench on 1.4 | passes | 14 runs on the patched RTL; idle, edge and pileup on the trial ECO netlist | `make eco-bench`, `eco-bench-netlist` |
-| 1.4 ECO | spares and wiring only | 12 spares; sign-off's frozen check on base layers, ports, pins, pin order and outline passed with cells added, removed, resized and moved all 0 and 30 nets rerouted; LEF equal to 1.3's; 13 metal and via layers changed | ECO on top trial 2 (commit bd4b002), its sign-off, `make handoff-1.4` |
-| 1.4 sign-off | SIGNOFF PASS | every check passed but record (30 of 31), since runs/signoff.csv had no row for `mle_top_eco`; a run with `--record` on the same layout then gave SIGNOFF PASS (30 passed, record not applicable) and wrote its rows; equivalence with the patched RTL's synthesis and the RTL check passed | `signoff run signoff/mle_top_eco.toml` on the trial |
-| 1.4 top setup at SS, hold at FF | +45.3 ps, +5 ps | +55.10 ps, +8.55 ps; SRAM pin 49 +132.4 ps and +89.5 ps (before +156.3 and +84.1) | 1.4 trial sign-off |
-| 1.4 ratios, SRAM checks, BIST | 15%, 40%, never, passes | 5.0%, 29.7%; SRAM enables and clocks clean; BIST passes on the netlists | `make eco-netlist-checks` on the trial |
+| Lane sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS, 30 checks, frozen against release 1.2 rebuilt, mutants 28 of 30 | release run |
+| Lane setup at SS, hold at FF | +45.6 ps, +5 ps | +51.43 ps, +6.50 ps (+51.17, +8.46) | lane sign-off |
+| Lane utilization | at most 56% | 55.9% with the spares (55.4%) | floorplan check |
+| Spares, lane and top | about 1%, every cell within the pitch of a cluster | 264 (1.04%) at 20 um, 264 (1.06%) at 25 um; farthest cell 14.0 and 17.9 um | floorplan check |
+| Top sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS, 31 checks, frozen against release 1.2 rebuilt, mutants 27 of 30 | release run |
+| Top setup at SS, hold at FF, port skew | +45.3 ps, +5 ps, 50 ps | +55.10 ps, +8.55 ps, 34.7 ps (+51.25, +8.76, 28.7) | top sign-off |
+| Top power, IR | IR 1.8% | 61.799 mW, 0.94% (61.816 mW, 0.94%) | top sign-off |
+| Flat setup at SS, hold at FF | +33.0 ps, +5 ps | +37.68 ps, +8.56 ps (+41.01, +6.03) | `make flat-timing` |
+| Hold buffers, lane and top | within 10% of 404 and 350 | 432 (+6.9%) and 240 (fewer, more than 10% apart, see Open) | final netlists |
+| Block leakage at SS | at most 0.372 mW plus the spares' 1.7 uW | 0.377 mW: missed by 3 uW, see Open | `make vt-leakage` |
+| SLVT share, lane, top, block | at most 35% | 1.7%, 0.2%, 1.4% | `make vt-leakage` |
+| Idle and quarter ratios | 15%, 40% | 5.0%, 29.7% | `make power-ratios` |
+| Lane time, pixel interval | 1,800 and 454 cycles | 1,792 and 407 (unchanged) | bench run workload |
+| 1.4 sign-off | SIGNOFF PASS, `--release` | SIGNOFF PASS, 31 checks; frozen base layers, ports, pins, pin order and outline against release 1.3 with cells added, removed, resized and moved all 0 and 30 nets rerouted | release run |
+| 1.4 setup at SS, hold at FF | +45.3 ps, +5 ps | +55.10 ps, +8.55 ps; SRAM pin 49 +132.4 and +89.5 ps (+156.3, +84.1 before) | ECO sign-off |
+| 1.4 bench | fails on 1.3, passes on 1.4 | fails on release 1.3's netlists at the ID read and the first SUSPECT pixel; passes on the patched RTL and the ECO's netlist | `make eco-bench eco-bench-before eco-bench-netlist` |
+| 1.4 netlist checks, mask changes | ratios 15%, 40% | 5.0%, 29.7%; SRAM enables and clocks, BIST pass; 13 metal and via layers changed, none at or below V0; LEF equal to 1.3's | `make eco-netlist-checks handoff-1.4` |
 
 ## Release 1.2
 
@@ -181,21 +235,25 @@ commit and the target that made it. `make signoff` and `make release` build
 it, and `make handoff-timing` times it in a fresh session against the
 sign-off figures. The integration notes (`doc/integration.rst`, section 6)
 say what each view leaves out and which insertion delay the chip's tree
-must meet, and sections 6.3 and 6.4 list what changed in each view in
-releases 1.1 and 1.2; the LEF files of both levels are unchanged. The SRAM
+must meet, and sections 6.3 to 6.6 list what changed in each view in
+releases 1.1 to 1.5; the LEF files of both levels are unchanged. The SRAM
 figures in the power and IR reports are estimates. The hand-off of release
 1.2 was built by the release run at commit 1e7810f. Its manifests name that
 commit, clean, with lane GDS 6fdce96f... (the same lane layout as before) and
 top GDS 46ac17db..., and its timing session equals sign-off's figures within
-0.001 ps in all 36 figures (`make handoff-timing`). The layout run writes its pictures
+0.001 ps in all 36 figures (`make handoff-timing`). The hand-offs of
+releases 1.3 and 1.4 were built by the release run at commit 9bbd8d2, and
+release 1.5's by its release run (section Release 1.5). The layout run writes its pictures
 under the build folder; `make pictures` copies them into runs/.
 
 ## RTL freeze
 
 The RTL was frozen at commit cf7fef1. It changed since for release 1.1
 (commit ed1b325), for the BIST defect that the bench's reset rule shows,
-which reached the layouts as an ECO, and for release 1.2 (commit cbff7d2),
-the SRAM clock gates, with a new layout. The outlines fixed at the freeze
+which reached the layouts as an ECO, for release 1.2 (commit cbff7d2),
+the SRAM clock gates, with a new layout, and for release 1.5 (commits
+a51edb7 to f27ef0a), release 1.4's two functions and the four mends, with a
+new layout. The outlines fixed at the freeze
 are listed below and are unchanged.
 
 | Level | Width (um) | Height (um) | Area (um2) | Utilization |
@@ -213,7 +271,20 @@ Closed:
 - The reference model in `model/` is bit-exact to the lane arithmetic at
   MUL_WIDTH 14, 16 and 18 and writes the bench's cases into `tests/cases/`.
 - The whole RTL is at full size in `rtl/`, with MUL_WIDTH 18, release 1.2's
-  SRAM clock gates included (specification, section 8.3).
+  SRAM clock gates (specification, section 8.3), release 1.4's SUSPECT bit
+  and ID, and release 1.5's four mends.
+- Releases 1.3 and 1.4 are released: `make release` in a clean clone of
+  commit 9bbd8d2 (section Releases 1.3 and 1.4).
+- Release 1.5 is released: `make release` in a clean clone of commit
+  7d44717 (section Release 1.5).
+- Top hold buffers: 146 in release 1.5, under the target of 324 that
+  release 1.2 missed at 350 (Power recovery of release 1.2, section 9.2);
+  the tree stage aims the port registers' leaf for the routed wires.
+- The four defects of release 1.4 are mended in the RTL, each with a bench
+  test that fails on release 1.4's RTL and passes on release 1.5's
+  (runs/rtl_mends_1.5.rst); the interface specification and the
+  specification say what the design does in the places that left a reader
+  to guess.
 - The self-checking testbench passes its twelve sign-off runs at both levels
   on the RTL, the synthesized netlists and the final netlists, and the RTL and
   netlist runs of `make bench`. Release 1.2 added to it, and removed nothing:
@@ -234,10 +305,10 @@ Closed:
 - SRAM clocks: every SRAM is clocked only on its accesses and never in
   shift (SRAM clock check on the final netlists), and the block's power falls
   by 47% at full load and 68% idle (Power recovery of release 1.2).
-- Timing targets at each level and flat: setup lane +51.17 ps, top +51.25
-  ps and flat +41.01 ps at SS; hold lane +8.46 ps, top +8.76 ps and flat
-  +6.03 ps at FF (record, section 10).
-- Leakage at SS 0.372 mW, under release 1.1's 0.595 mW, at an SLVT share of
+- Timing targets at each level in release 1.5: setup lane +55.07 ps and top
+  +55.17 ps at SS, hold lane +8.74 ps, top +6.05 ps and flat +6.07 ps at FF
+  (flat setup is open, below).
+- Leakage at SS 0.372 mW in release 1.2, under release 1.1's 0.595 mW, at an SLVT share of
   1.5%: the flow constraints time the test-mode pins at the shift period,
   the repairs ahead of the ECO take no SLVT cell, and stage `8_leakage`
   swaps cells in place to a higher threshold where slack allows (Power
@@ -265,33 +336,39 @@ Closed:
   bench's runs, memory BIST in netlist simulation, the power and IR reports
   the hand-off timing session and threshold recovery's check that no cell
   moved (`make leakage-check-test`). `make signoff` and `make release` run
-  them all, and build release 1.1 from its own commit alongside.
+  them all, and build release 1.2 from its own commit alongside.
 - The hand-off views of both levels with their manifests (`make handoff`),
   and the changes view by view (integration notes, sections 6.3 and 6.4).
 
 Open:
 
-- Releases 1.3 and 1.4 are not made: their release run has not been run,
-  and every figure of them is from the trial layouts (section Release 1.3
-  and release 1.4). The first top trial failed sign-off's port skew (74.8
-  ps against 50 at SS); the flow now aims the port registers' leaf for the
-  routed wires, and the second trial passed at 34.7 ps
-  (runs/spare_cells_1.3.rst).
-- Top hold buffers in the trial of release 1.3: 240 against release 1.2's
-  350, more than 10% apart, fewer; the cause was not traced beyond the new
-  tree of the port registers' leaf.
-- Lane hold buffers: 404 against the target of 222. The lane's minimum input delay of 0
+- Flat setup of release 1.5 at SS: +22.06 ps in the project's flat timing
+  check (laypnr's timer) against the target of +33.0 ps. The path lies inside
+  lane 1's boundary accumulator (`u_acc_bd.sum[8]` to `sum[46]`, a chain of
+  FAx1 carries); sign-off reads the lane at +55.07 ps, and OpenSTA on the
+  same flat netlists and parasitics read +55.07 ps as the worst flat path in
+  a run outside the flow (trial layout, equal to the release's). laypnr's
+  timer gives FAx1 carry arcs more delay than OpenSTA (tools/README.rst,
+  section 2); the cause of the 33 ps on this path was not traced further,
+  and the check still runs in laypnr.
+- Block leakage of release 1.5 at SS: 0.378 mW against 0.372 mW plus the
+  spares' 1.7 uW, 4 uW over. Each lane leaks 77.5 uW (76.0 in release 1.3),
+  with 1,909 LVT and 430 SLVT cells (1,866 and 422), and the top 68.0 uW
+  (72.8); threshold recovery kept those cells for their slack.
+- Top hold buffers of release 1.3: 240 against release 1.2's 350, more
+  than 10% apart, fewer. In release 1.2 the port ends' worst hold at FF after
+  global route was -16.9 ps and that stage added 144 buffers; with the port
+  registers' leaf aimed for the routed wires it was +3.7 ps and the stage
+  added 12 (release 1.3 record, section 4).
+- Block leakage of release 1.3 at SS: 0.377 mW against release 1.2's 0.372
+  mW plus the spares' 1.7 uW, 3 uW over. The top holds 1,232 LVT cells
+  against 972 from its new tree and repairs, and threshold recovery kept
+  them for their slack (release 1.3 record, section 4).
+- Lane hold buffers: 378 in release 1.5 (404 in release 1.2) against the
+  target of 222. The lane's minimum input delay of 0
   from its mean arrival asks for about 30 ps at each of its 232 input
   registers, and clocking them earlier moved the misses to the SRAM inputs
   and scan hops that they drive (Power recovery of release 1.2, section 4.2).
-- Top hold buffers: 350 against the target of 324 after three attempts
-  (Power recovery of release 1.2, section 9.2). They rose to 410 in the
-  leakage work because the top's tree grew a level and the port registers'
-  leaf, one level up, reached the ingest's beat registers 72 ps after its
-  target. The lane's root clock gate was not the cause. Fed from higher up,
-  the leaf gave 219 buffers but missed sign-off's port skew, since the flow
-  and sign-off read its long branch 45 ps apart; the release feeds it one
-  level up.
 - Sign-off reads the result queue's write-data hold ends 6 to 7 ps above
   the flow and flat timing (for example +12.71 against +6.03 ps), where the
   address ends agree within 0.1 ps; the cause was not traced, and the flow
@@ -335,8 +412,7 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, `signoff run --only lock,design,bench` on release 1.4's
-configuration after making its patched sources and cases (`make eco-cases`), the fourteen bench runs on the RTL in the project's simulator
+at both levels, the fourteen bench runs on the RTL in the project's simulator
 (`make bench`: sign-off's twelve, mbist_fault and mbist_reset without a
 fault), the lane's flow from the RTL through placement and its spare cells
 with its floorplan check (and the check's own test on damaged inputs), the
@@ -349,10 +425,7 @@ final-top`), builds release 1.2 from its commit and compares its GDS with
 release 1.2's manifests (`make release-1.2-check`, the frozen reference of
 both levels) and release 1.0's base with its outline and pins (`make
 base-check`) alongside, runs the sign-off command at both levels with
-`--record`, makes release 1.4's metal ECO on the routed top (`make
-final-eco`: patched sources, their synthesis and cases, stage
-`9_metal_eco`, its extraction, GDS, views and timing) and signs it off
-(`signoff/mle_top_eco.toml`), and the project's own
+`--record`, and runs the project's own
 checks on the final netlists with each one's damaged-input test (`make
 check-floorplan scan-shift-lane scan-shift-top reset-x power-ratios
 vt-leakage vt-origin flat-timing sram-enables sram-clocks sram-clock-bench
@@ -360,11 +433,10 @@ mbist-netlist power-recovery reports handoff handoff-timing hold-report`,
 and the same names with
 `-test` where one exists, with `make sram-time-bench-test` for the bench's
 SRAM checks and `make leakage-check-test` for threshold recovery's cell
-check), release 1.4's bench on the patched RTL and on both releases'
-netlists (`make eco-bench eco-bench-before eco-bench-netlist`), its netlist
-checks (`make eco-netlist-checks`), its hand-off with the mask change list
-(`make handoff-1.4`) and the list's own test (`make gds-layers-test`); it
-runs outside CI. `make release-1.1-check` still builds release 1.1 from its
+check); it runs outside CI. Release 1.4's metal ECO (`eco/eco.mk`,
+`eco/bench.mk`, `flow/metal_eco.tcl`, `signoff/mle_top_eco.toml`) is built
+and signed off by `make release` at commit 9bbd8d2, whose make file
+includes it; later commits hold its patches in the sources. `make release-1.1-check` still builds release 1.1 from its
 commit, and is no longer part of the run. The floorplan check and its
 test read the final layouts there (`FLOORPLAN_STAGE=8_leakage`). `make release` runs the same steps with the
 release bars in place of `--record`, and compares the figures with
